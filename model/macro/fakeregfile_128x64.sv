@@ -1,0 +1,43 @@
+// =============================================================================
+// fakeregfile_128x64.sv Behavioural model of the 128x64 register file
+// =============================================================================
+
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic        wen_in,
+  input  logic [6:0]  raddr_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [0:127];
+
+  // Masked write
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Clocked read; the output holds between reads. A read of the word that
+  // is written on the same edge is undefined in the macro.
+  always_ff @(posedge rclk) begin
+    if (ren_in && wen_in && raddr_in == waddr_in) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1 && wen_in === 1'b1) begin
+      assert (raddr_in !== waddr_in)
+        else $error("fakeregfile_128x64: read and write of word %0d in one cycle", raddr_in);
+    end
+  end
+
+endmodule
