@@ -1,0 +1,130 @@
+# =============================================================================
+# sgl_walker.sdc        Top-level constraints, func and shift modes
+# =============================================================================
+# Times in ps, capacitance in fF.
+
+if {[info exists SIGNOFF_MODE]} {
+  set mode $SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+set core_period [dict get {func 1000 shift 10000} $mode]
+set ring_period [dict get {func 5000 shift 10000} $mode]
+
+create_clock -name clk      -period $core_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8   [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Shift runs with every clock gate open, scan muxes selected and the reset
+# synchronizers bypassed, func with none of these
+set test_level [dict get {func 0 shift 1} $mode]
+set_case_analysis $test_level [get_ports scan_en]
+set_case_analysis $test_level [get_ports test_mode]
+
+# -----------------------------------------------------------------------------
+# Port drivers and loads
+# -----------------------------------------------------------------------------
+
+if {[info exists ::env(SDC_NO_CLOCK_DRIVER)] && $::env(SDC_NO_CLOCK_DRIVER)} {
+  set driven_inputs [all_inputs -no_clocks]
+} else {
+  set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Interfaces on clk
+# -----------------------------------------------------------------------------
+
+set core [at_mean_arrival clk]
+
+set budgets {
+  {cmd_valid cmd_data*}                      {cmd_ready}                        450
+  {cpl_valid cpl_data* cpl_tag*}             {cpl_ready}                        450
+  {drd_ready}                                {drd_valid drd_data*}              500
+  {xlt_req_ready xlt_rsp_valid xlt_rsp_data*} {xlt_req_valid xlt_req_data* xlt_rsp_ready} 400
+  {dma_credit}                               {dma_valid dma_data*}              550
+  {scan_in*}                                 {scan_out*}                        500
+}
+foreach {inputs outputs budget} $budgets {
+  set_input_delay  {*}$core -max $budget [get_ports $inputs]
+  set_input_delay  {*}$core -min 0       [get_ports $inputs]
+  set_output_delay {*}$core -max $budget [get_ports $outputs]
+  set_output_delay {*}$core -min 0       [get_ports $outputs]
+}
+
+if {$mode eq "func"} {
+  # The tester reads scan_out only while shifting, so in func mode the chain's
+  # last flop in slice 7, 450 um up the spine, owes the port nothing.
+  set_false_path -to [get_ports scan_out*]
+}
+
+# -----------------------------------------------------------------------------
+# Register ring on ring_clk
+# -----------------------------------------------------------------------------
+
+set ring [at_mean_arrival ring_clk]
+
+set_input_delay  {*}$ring -max 2000 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay  {*}$ring -min 0    [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$ring -max 2000 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring -min 0    [get_ports {ring_out_valid ring_out_data*}]
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+  # Both resets are asynchronous and enter through two-flop synchronizers.
+  # The bypass for shift merges into the reset logic of every register, so
+  # each path from the pin is bounded from the pin itself and has no hold
+  # requirement.
+  set_input_delay {*}$core 0 [get_ports rst_n]
+  set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+} else {
+  set_input_delay {*}$core -max 500 [get_ports rst_n]
+  set_input_delay {*}$core -min 0   [get_ports rst_n]
+  set_input_delay {*}$ring -max 500 [get_ports ring_rst_n]
+  set_input_delay {*}$ring -min 0   [get_ports ring_rst_n]
+}
+
+# -----------------------------------------------------------------------------
+# Crossing between clk and ring_clk
+# -----------------------------------------------------------------------------
+
+# The ring node crosses by a four-phase handshake through two-flop
+# synchronizers with held data, so each crossing wire is bounded to well
+# under a core period instead of being timed between unrelated edges.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# The handshake holds its data until the far side has seen the request, so
+# no hold check applies across the crossing.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

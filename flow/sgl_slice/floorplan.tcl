@@ -1,0 +1,164 @@
+# =============================================================================
+# floorplan.tcl         Slice outline, register file stack and pins
+# =============================================================================
+
+source $::env(FLOW_DIR)/common/read.tcl
+source $::env(FLOW_DIR)/common/util.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Measured area
+# -----------------------------------------------------------------------------
+
+# Flops count at the size of their scan twins, which replace them below
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  set twin [scan_twin $master]
+  if {$twin ne "NULL"} {
+    set master $twin
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+set macros [get_macros $register_file]
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width  [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
+
+set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width  [expr {sqrt($core_area * $aspect_ratio)}]
+set core_height [expr {$core_area / $core_width}]
+
+# The stack sets the least outline: two macros high with room for a strip of
+# logic above and below, and five columns wide with the logic beside them.
+set stack_height [expr {2 * $macro_height + $macro_pair_gap}]
+set stack_width  [expr {5 * $macro_width + 2 * $logic_channel + 2 * $macro_pair_gap + $macro_halo}]
+set core_height  [expr {max($core_height, $stack_height + 2 * $least_strip_height)}]
+set core_width   [expr {max($core_width, $stack_width + $least_logic_width)}]
+
+set rows        [expr {2 * int(ceil($core_height / (2 * $row_height)))}]
+set sites       [expr {10 * int(ceil($core_width / (10 * $site_width)))}]
+set core_height [expr {$rows * $row_height}]
+set core_width  [expr {$sites * $site_width}]
+
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+                     -core_area [list $core_margin $core_margin \
+                                      [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+                     -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+puts [format "Outline %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+        $core_width $core_height $cell_area $macro_area \
+        [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# -----------------------------------------------------------------------------
+# Register file stack
+# -----------------------------------------------------------------------------
+
+# Columns from the west edge: bank 0 and bank 1 face each other across the
+# first channel, bank 2 and bank 3 across the second, and the segment store
+# faces the release logic. A macro's pins lie on its west edge as drawn, so
+# the columns that face east are mirrored about y (MY). The upper macro of
+# each column is also flipped about x, so both clock pins meet in the middle.
+set stores [group_macros $macros]
+set segment_store [lsearch -inline -glob [dict keys $stores] $segment_store_match]
+set banks [lsort -dictionary [lsearch -all -inline -not -exact [dict keys $stores] $segment_store]]
+if {[llength $banks] != 4} {
+  error "expected four descriptor banks, found: $banks"
+}
+if {$segment_store eq ""} {
+  puts "Warning: no segment store matches $segment_store_match; its column stays empty"
+}
+
+set x0 $core_margin
+set x1 [expr {$x0 + $macro_width + $logic_channel}]
+set x2 [expr {$x1 + $macro_width + $macro_pair_gap}]
+set x3 [expr {$x2 + $macro_width + $logic_channel}]
+set x4 [expr {$x3 + $macro_width + $macro_pair_gap}]
+set columns [list \
+  [list [lindex $banks 0] $x0 MY] \
+  [list [lindex $banks 1] $x1 R0] \
+  [list [lindex $banks 2] $x2 MY] \
+  [list [lindex $banks 3] $x3 R0] \
+  [list $segment_store    $x4 MY]]
+
+set y_low  [expr {$core_margin + [snap [expr {($core_height - $stack_height) / 2}] [expr {2 * $row_height}]]}]
+set y_high [expr {$y_low + $macro_height + $macro_pair_gap}]
+set upper_orientation {MY R180 R0 MX}
+
+foreach column $columns {
+  lassign $column store x orientation
+  if {$store eq ""} {
+    continue
+  }
+  set pair  [dict get $stores $store]
+  set low   [lsearch -inline -glob $pair *_lo]
+  set high  [lsearch -inline -glob $pair *_hi]
+  set upper [dict get $upper_orientation $orientation]
+  place_macro -macro_name $low  -location [list $x $y_low]  -orientation $orientation -exact
+  place_macro -macro_name $high -location [list $x $y_high] -orientation $upper -exact
+}
+
+foreach macro $macros {
+  $macro setPlacementStatus FIRM
+}
+
+# -----------------------------------------------------------------------------
+# Rows, taps and halos
+# -----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance \
+        -tapcell_master $tap_cell \
+        -endcap_master $tap_cell \
+        -halo_width_x $macro_halo \
+        -halo_width_y $macro_halo
+
+# -----------------------------------------------------------------------------
+# Pins on the spine edge
+# -----------------------------------------------------------------------------
+
+# The clock enters at the middle of the edge
+place_pin -pin_name clk -layer M4 -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
+
+# Each interface takes a band of the edge in proportion to its pins, in the
+# order of the setup from north to south. Every band gets room for a few
+# more pins, since the clock pin and the corners take places.
+set pin_count 0
+foreach group $pin_groups {
+  incr pin_count [expr {[llength [get_ports $group]] + 8}]
+}
+set band_top $die_height
+foreach group $pin_groups {
+  set names [lsort -dictionary [lmap port [get_ports $group] {get_full_name $port}]]
+  set band_bottom [expr {max(0.0, $band_top - $die_height * ([llength $names] + 8) / double($pin_count))}]
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $pin_edge $band_bottom $band_top]
+  set band_top $band_bottom
+}
+place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+
+swap_scan_flops [$block findNet scan_en]
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+
+write_db  $build_dir/2_floorplan.odb
+write_def $build_dir/2_floorplan.def

@@ -1,0 +1,94 @@
+# =============================================================================
+# setup.tcl             Slice settings by stage of the flow
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+set flow_mode             func
+
+# Corner of the timing view that the top reads
+set view_corner           ss
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Cells after scan and the register files over the core
+set core_utilization      0.53
+set aspect_ratio          1.3
+set row_height            0.270
+set site_width            0.054
+
+# Rails stop short of the die edge, so only the M6 straps become supply pins
+set core_margin           0.54
+
+# Register file stack: five columns of two, never turned by 90 degrees.
+# Banks 0 and 1 face a logic channel from either side, as do banks 2 and 3,
+# since one decoder read and one completion beat use exactly one such pair.
+# The segment store faces the release logic.
+set register_file         fakeregfile_128x64
+set segment_store_match   "*u_release*"
+set macro_halo            1.0
+set logic_channel         16.2
+set macro_pair_gap        2.0
+set least_logic_width     40.0
+set least_strip_height    10.0
+
+# Pins on the spine edge
+set pin_edge              right
+set pin_layers            {M4 M6}
+set pin_groups {
+  {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_rvalid cfg_rdata*}
+  {bist_* rst_done idle}
+  {cmd_valid cmd_data* cmd_credit}
+  {cpl_*}
+  {drd_*}
+  {rst_n scan_en test_mode}
+  {xlt_req_*}
+  {xlt_rsp_*}
+  {dma_*}
+  {scan_in* scan_out*}
+}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set grid_pin_layer        M6
+set rail_width            0.018
+set rail_pitch            0.540
+set strap_pitch           5.4
+set m5_strap_width        0.12
+set m5_strap_spacing      0.072
+set m5_strap_offset       0.300
+set m6_strap_width        0.288
+set m6_strap_spacing      0.096
+set m6_strap_offset       0.513
+set macro_strap_pitch     2.16
+set macro_strap_offset    1.0
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+# M1 holds the cells' own pins and the rails, so signals start at M2
+set signal_layers         M2-M6
+set clock_layers          M4-M6
+set top_routing_layer     M6
+
+# Wires over a register file may take 60% of its M6 tracks
+set macro_m6_share        0.60
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density         0.62
+
+# Scan chains, stitched by place after global placement
+set scan_chains           8
+set scan_strip_height     4.32
+set tap_distance          25
+set tap_cell              TAPCELL_ASAP7_75t_R
