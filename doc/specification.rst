@@ -193,8 +193,8 @@ Bits        Field       Use
 ==========  ==========  ========================================================
 
 Every command produces requests whose ranges follow each other without a gap
-in offset order, starting at offset 0, and exactly one of them, the one with the
-highest offset, has last set. Requests of different commands interleave freely.
+in offset order, starting at offset 0. Exactly one of them has last set, and it
+is the command's final request. Requests of different commands interleave freely.
 
 2.9 Register ring
 -----------------
@@ -370,6 +370,11 @@ commands arrived. Pieces of one command can go out on consecutive cycles.
 A command describes at most 16 MiB (2^24 bytes). A piece whose range would end
 past 2^24 bytes ends the command with an error instead (4.6). A range that ends
 exactly at 2^24 is allowed.
+
+A zero-length request (a final carrier or an error request) of a command that
+has already described exactly 2^24 bytes stands at offset 2^24, which the 24-bit
+offset field can't hold. It is sent with offset 0. It moves no data, and only
+its last and error flags count.
 
 4.6 Errors
 ----------

@@ -1,0 +1,650 @@
+// =============================================================================
+// sgl_decode.sv         Descriptor decoder and piece splitter
+// =============================================================================
+
+module sgl_decode
+  import sgl_pkg::*;
+#(
+  localparam int CTX_W = $clog2(ACTIVE_CMDS)
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // New command
+  input  logic                   cmd_valid,
+  input  logic [CTX_W-1:0]       cmd_ctx,
+  input  logic                   cmd_write,
+
+  // Blocks from the fetch engine
+  input  logic [ACTIVE_CMDS-1:0] block_ready,
+  output logic                   block_pop,
+  output logic [CTX_W-1:0]       block_pop_ctx,
+  input  logic [LOCAL_TAG_W-1:0] block_head_tag,
+  output logic [LOCAL_TAG_W-1:0] info_tag,
+  input  logic [3:0]             info_last_index,
+  input  logic [1:0]             info_kind,
+  input  logic                   info_final,
+  output logic                   tag_free,
+  output logic [LOCAL_TAG_W-1:0] tag_free_tag,
+
+  // Descriptor store read
+  output logic                   read_enable,
+  output logic [LOCAL_TAG_W-1:0] read_tag,
+  output logic [2:0]             read_pair,
+  output logic                   read_upper,
+  output logic                   read_capture,
+  input  logic [2*DESC_W-1:0]    read_data,
+
+  // Segment pointer to the fetch engine
+  output logic                   seg_valid,
+  input  logic                   seg_ready,
+  output logic [CTX_W-1:0]       seg_ctx,
+  output logic [59:0]            seg_addr,
+  output logic [27:0]            seg_count,
+  output logic                   seg_last,
+
+  // Context state to the fetch engine
+  output logic [ACTIVE_CMDS-1:0] ctx_closed,
+  input  logic [ACTIVE_CMDS-1:0] fetch_active,
+  output logic [CTX_W-1:0]       func_ctx,
+  input  logic [7:0]             func,
+
+  // Pieces to the back end
+  output logic                   piece_valid,
+  input  logic                   piece_ready,
+  output logic [CTX_W-1:0]       piece_ctx,
+  output logic [63:0]            piece_addr,
+  output logic [LENGTH_W-1:0]    piece_len,
+  output logic [OFFSET_W-1:0]    piece_offset,
+  output logic [7:0]             piece_func,
+  output logic                   piece_translate,
+  output logic                   piece_bucket,
+  output logic                   piece_last,
+  output logic                   piece_error,
+
+  // Abort and done
+  input  logic                   abort_valid,
+  input  logic [CTX_W-1:0]       abort_ctx,
+  output logic                   done_valid,
+  output logic [CTX_W-1:0]       done_ctx,
+
+  // Status
+  output logic                   decode_idle
+);
+
+  localparam logic [1:0] KIND_INLINE  = 2'd0;
+  localparam logic [1:0] KIND_SEGMENT = 2'd2;
+  localparam logic [1:0] KIND_LAST    = 2'd3;
+
+  // Lengths are held to 2^25, which ends past 2^24 from any offset
+  localparam int REM_W   = 26;
+  localparam int ROOM_W  = PAGE_BITS + 1;
+  localparam int RANGE_W = OFFSET_W + 1;
+
+  // ---------------------------------------------------------------------------
+  // Context state
+  // ---------------------------------------------------------------------------
+  // A context is closed once nothing more of it is decoded, and killed when
+  // pieces already split off must be dropped as well (abort, range error).
+
+  logic [ACTIVE_CMDS-1:0]              busy;
+  logic [ACTIVE_CMDS-1:0]              closed;
+  logic [ACTIVE_CMDS-1:0]              killed;
+  logic [ACTIVE_CMDS-1:0]              write_cmd;
+  logic [ACTIVE_CMDS-1:0][RANGE_W-1:0] offset_table;
+
+  assign ctx_closed = closed;
+
+  // ---------------------------------------------------------------------------
+  // Block pick
+  // ---------------------------------------------------------------------------
+
+  logic                   next_valid;
+  logic [CTX_W-1:0]       next_ctx;
+  logic [LOCAL_TAG_W-1:0] next_tag;
+  logic [CTX_W-1:0]       pick_last;
+  logic [CTX_W-1:0]       pick_ctx;
+  logic                   cur_load;
+
+  always_comb begin
+    logic [ACTIVE_CMDS-1:0] upper;
+
+    pick_ctx = '0;
+    for (int c = 0; c < ACTIVE_CMDS; c++) begin
+      upper[c] = block_ready[c] & (CTX_W'(c) > pick_last);
+    end
+    for (int c = ACTIVE_CMDS - 1; c >= 0; c--) begin
+      if (block_ready[c]) begin
+        pick_ctx = CTX_W'(c);
+      end
+    end
+    for (int c = ACTIVE_CMDS - 1; c >= 0; c--) begin
+      if (upper[c]) begin
+        pick_ctx = CTX_W'(c);
+      end
+    end
+  end
+
+  // The pick waits for an empty holding register, which keeps the fetch
+  // engine's queue update off the read handshake.
+  assign block_pop     = ~next_valid & (|block_ready);
+  assign block_pop_ctx = pick_ctx;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      next_ctx   <= '0;
+      next_tag   <= '0;
+      pick_last  <= '0;
+    end else begin
+      if (block_pop) begin
+        next_valid <= 1'b1;
+        next_ctx   <= pick_ctx;
+        next_tag   <= block_head_tag;
+        pick_last  <= pick_ctx;
+      end else if (cur_load) begin
+        next_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pair read
+  // ---------------------------------------------------------------------------
+  // A block is read in aligned pairs. The macro output holds the last read
+  // until the next one, so it serves as the stage between the read and the
+  // capture register.
+
+  logic                   cur_valid;
+  logic [CTX_W-1:0]       cur_ctx;
+  logic [LOCAL_TAG_W-1:0] cur_tag;
+  logic [2:0]             cur_pair;
+  logic [3:0]             cur_last_index;
+  logic [1:0]             cur_kind;
+  logic                   cur_final;
+  logic                   cur_last_pair;
+  logic                   cur_drop;
+  logic                   cur_end;
+  logic                   fire;
+
+  logic                   mem_valid;
+  logic [CTX_W-1:0]       mem_ctx;
+  logic [1:0]             mem_kind;
+  logic                   mem_upper;
+  logic [1:0]             mem_segment_end;
+
+  logic [1:0]             pair_pending;
+  logic [CTX_W-1:0]       pair_ctx;
+  logic [1:0]             pair_kind;
+  logic [1:0]             pair_segment_end;
+  logic                   pair_valid;
+  logic                   pair_consume;
+  logic                   pair_load;
+
+  assign pair_valid    = |pair_pending;
+  assign cur_last_pair = cur_pair == cur_last_index[3:1];
+  assign cur_drop      = cur_valid & closed[cur_ctx];
+  assign fire          = cur_valid & ~closed[cur_ctx] & (~mem_valid | ~pair_valid);
+  assign cur_end       = cur_drop | (fire & cur_last_pair);
+  assign cur_load      = next_valid & (~cur_valid | cur_end);
+  assign info_tag      = next_tag;
+
+  assign read_enable   = fire;
+  assign read_tag      = cur_tag;
+  assign read_pair     = cur_pair;
+  assign read_upper    = ~cur_last_pair | cur_last_index[0];
+
+  assign tag_free      = cur_end;
+  assign tag_free_tag  = cur_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_valid      <= 1'b0;
+      cur_ctx        <= '0;
+      cur_tag        <= '0;
+      cur_pair       <= '0;
+      cur_last_index <= '0;
+      cur_kind       <= '0;
+      cur_final      <= 1'b0;
+    end else if (cur_load) begin
+      cur_valid      <= 1'b1;
+      cur_ctx        <= next_ctx;
+      cur_tag        <= next_tag;
+      cur_pair       <= '0;
+      cur_last_index <= info_last_index;
+      cur_kind       <= info_kind;
+      cur_final      <= info_final;
+    end else if (cur_end) begin
+      cur_valid      <= 1'b0;
+    end else if (fire) begin
+      cur_pair       <= cur_pair + 3'd1;
+    end
+  end
+
+  assign pair_load    = mem_valid & (~pair_valid | pair_consume);
+  assign read_capture = pair_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_valid       <= 1'b0;
+      mem_ctx         <= '0;
+      mem_kind        <= '0;
+      mem_upper       <= 1'b0;
+      mem_segment_end <= '0;
+    end else if (fire) begin
+      mem_valid          <= 1'b1;
+      mem_ctx            <= cur_ctx;
+      mem_kind           <= cur_kind;
+      mem_upper          <= read_upper;
+      mem_segment_end[0] <= cur_final & cur_last_pair & ~cur_last_index[0];
+      mem_segment_end[1] <= cur_final & cur_last_pair & cur_last_index[0];
+    end else if (pair_load) begin
+      mem_valid          <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Descriptor checks
+  // ---------------------------------------------------------------------------
+
+  localparam logic [1:0] CLASS_SKIP    = 2'd0;
+  localparam logic [1:0] CLASS_POINTER = 2'd1;
+  localparam logic [1:0] CLASS_PIECE   = 2'd2;
+  localparam logic [1:0] CLASS_ERROR   = 2'd3;
+
+  logic [1:0][DESC_W-1:0] lane_desc;
+  logic [1:0][1:0]        lane_class;
+  logic [1:0]             lane_final;
+  logic [1:0]             lane_data;
+  logic [1:0]             lane_bucket;
+  logic [1:0]             lane_zero;
+  logic                   pair_write;
+
+  assign lane_desc[0] = read_data[0 +: DESC_W];
+  assign lane_desc[1] = read_data[DESC_W +: DESC_W];
+  assign pair_write   = write_cmd[pair_ctx];
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic [3:0]  desc_type;
+      logic [3:0]  desc_subtype;
+      logic [31:0] desc_len;
+      logic [3:0]  desc_align;
+      logic        pointer;
+      logic        unknown;
+      logic        pointer_bad;
+      logic        segment_end;
+      logic        error;
+
+      desc_type    = lane_desc[l][DESC_TYPE_LSB +: 4];
+      desc_subtype = lane_desc[l][DESC_SUB_LSB +: 4];
+      desc_len     = lane_desc[l][DESC_LEN_LSB +: DESC_LEN_W];
+      desc_align   = lane_desc[l][DESC_ADDR_LSB +: 4];
+      segment_end  = pair_segment_end[l] | (pair_kind == KIND_INLINE);
+
+      unknown        = (desc_subtype != 4'h0) | (desc_type[3:2] != 2'b00);
+      pointer        = desc_type[1];
+      lane_data[l]   = desc_type == SGL_DATA_BLOCK;
+      lane_bucket[l] = desc_type == SGL_BIT_BUCKET;
+      pointer_bad    = (desc_align != 4'h0) | (desc_len[3:0] != 4'h0) | (desc_len[31:4] == '0);
+      lane_zero[l]   = (desc_len == '0) | (lane_bucket[l] & pair_write);
+      lane_final[l]  = segment_end & (pair_kind != KIND_SEGMENT);
+
+      // A pointer may only end a segment that is not the last one, and such a
+      // segment must end in a pointer.
+      error = unknown
+            | (pointer & (pointer_bad | ~segment_end | (pair_kind == KIND_LAST)))
+            | (~pointer & segment_end & (pair_kind == KIND_SEGMENT));
+
+      if (error) begin
+        lane_class[l] = CLASS_ERROR;
+      end else if (pointer) begin
+        lane_class[l] = CLASS_POINTER;
+      end else if (lane_zero[l] & ~lane_final[l]) begin
+        lane_class[l] = CLASS_SKIP;
+      end else begin
+        lane_class[l] = CLASS_PIECE;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane handling
+  // ---------------------------------------------------------------------------
+  // Up to two descriptors leave the pair register a cycle, of which at most
+  // one goes to the splitter and at most one is a segment pointer.
+
+  logic       split_free;
+  logic [1:0] lane_split;
+  logic [1:0] lane_ends;
+  logic [1:0] lane_can;
+  logic [1:0] lane_take;
+  logic       pair_drop;
+  logic       split_load;
+  logic       split_lane;
+  logic       pointer_lane;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_split[l] = lane_class[l][1];
+      lane_ends[l]  = (lane_class[l] == CLASS_ERROR) | ((lane_class[l] == CLASS_PIECE) & lane_final[l]);
+      lane_can[l]   = lane_split[l] ? split_free
+                    : (lane_class[l] == CLASS_POINTER) ? seg_ready
+                    : 1'b1;
+    end
+
+    pair_drop = closed[pair_ctx];
+    lane_take = '0;
+    if (pair_drop) begin
+      lane_take = pair_pending;
+    end else if (pair_pending[0]) begin
+      lane_take[0] = lane_can[0];
+      if (lane_can[0] & pair_pending[1]) begin
+        if (lane_ends[0]) begin
+          lane_take[1] = 1'b1;
+        end else if (~(lane_split[0] & lane_split[1])) begin
+          lane_take[1] = lane_can[1];
+        end
+      end
+    end else begin
+      lane_take[1] = pair_pending[1] & lane_can[1];
+    end
+
+    pair_consume = (pair_pending & ~lane_take) == 2'b00;
+
+    split_lane   = ~(pair_pending[0] & lane_split[0]);
+    split_load   = ~pair_drop & ((lane_take[0] & lane_split[0])
+                               | (lane_take[1] & lane_split[1] & ~(lane_take[0] & lane_ends[0])));
+    pointer_lane = ~(pair_pending[0] & (lane_class[0] == CLASS_POINTER));
+    seg_valid    = ~pair_drop & pair_pending[pointer_lane]
+                 & (lane_class[pointer_lane] == CLASS_POINTER)
+                 & (~pointer_lane | ~pair_pending[0] | (lane_take[0] & ~lane_ends[0]));
+  end
+
+  assign seg_ctx   = pair_ctx;
+  assign seg_addr  = lane_desc[pointer_lane][DESC_ADDR_LSB + 4 +: 60];
+  assign seg_count = lane_desc[pointer_lane][DESC_LEN_LSB + 4 +: 28];
+  assign seg_last  = lane_desc[pointer_lane][DESC_TYPE_LSB +: 4] == SGL_LAST_SEGMENT;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_pending     <= '0;
+      pair_ctx         <= '0;
+      pair_kind        <= '0;
+      pair_segment_end <= '0;
+    end else if (pair_load) begin
+      pair_pending     <= {mem_upper, 1'b1};
+      pair_ctx         <= mem_ctx;
+      pair_kind        <= mem_kind;
+      pair_segment_end <= mem_segment_end;
+    end else begin
+      pair_pending     <= pair_pending & ~lane_take;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Splitter
+  // ---------------------------------------------------------------------------
+  // A data block is cut at every 4 KiB page boundary, one piece a cycle. The
+  // first piece runs to the end of the page, every later one is a full page.
+
+  logic [63:0]           item_addr;
+  logic [31:0]           item_len_raw;
+  logic [REM_W-1:0]      item_len;
+  logic [11:0]           item_low;
+
+  assign item_addr    = lane_desc[split_lane][DESC_ADDR_LSB +: 64];
+  assign item_len_raw = lane_desc[split_lane][DESC_LEN_LSB +: DESC_LEN_W];
+  assign item_len     = (item_len_raw[31:25] != '0) ? REM_W'(1 << 25) : REM_W'(item_len_raw[24:0]);
+  assign item_low     = item_addr[11:0];
+
+  logic                  split_valid;
+  logic [CTX_W-1:0]      split_ctx;
+  logic [51:0]           split_page;
+  logic [11:0]           split_low;
+  logic [REM_W-1:0]      split_rem;
+  logic [ROOM_W-1:0]     split_room;
+  logic                  split_translate;
+  logic                  split_bucket;
+  logic                  split_error;
+  logic                  split_final;
+  logic                  split_kill;
+  logic                  split_last;
+  logic [REM_W-1:0]      split_len;
+  logic                  split_emit;
+  logic                  piece_free;
+
+  assign split_kill = killed[split_ctx];
+  assign split_last = ~split_translate | (split_rem <= REM_W'(split_room));
+  assign split_len  = split_last ? split_rem : REM_W'(split_room);
+  assign split_emit = split_valid & ~split_kill & piece_free;
+  assign split_free = ~split_valid | split_kill | (split_emit & split_last);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      split_valid     <= 1'b0;
+      split_ctx       <= '0;
+      split_page      <= '0;
+      split_low       <= '0;
+      split_rem       <= '0;
+      split_room      <= '0;
+      split_translate <= 1'b0;
+      split_bucket    <= 1'b0;
+      split_error     <= 1'b0;
+      split_final     <= 1'b0;
+    end else if (split_load) begin
+      split_valid     <= 1'b1;
+      split_ctx       <= pair_ctx;
+      split_page      <= item_addr[63:PAGE_BITS];
+      split_low       <= item_low;
+      split_rem       <= (lane_zero[split_lane] | lane_class[split_lane][0]) ? '0 : item_len;
+      split_room      <= ROOM_W'(4096) - ROOM_W'(item_low);
+      split_translate <= (lane_class[split_lane] == CLASS_PIECE) & lane_data[split_lane] & ~lane_zero[split_lane];
+      split_bucket    <= (lane_class[split_lane] == CLASS_PIECE) & (lane_bucket[split_lane] | lane_zero[split_lane]);
+      split_error     <= lane_class[split_lane] == CLASS_ERROR;
+      split_final     <= lane_ends[split_lane];
+    end else if (split_emit & ~split_last) begin
+      split_page      <= split_page + 52'd1;
+      split_low       <= '0;
+      split_rem       <= split_rem - REM_W'(split_room);
+      split_room      <= ROOM_W'(4096);
+    end else if (split_free) begin
+      split_valid     <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Piece register
+  // ---------------------------------------------------------------------------
+  // The running offset is looked up when a piece is split off. When the piece
+  // ahead in this register belongs to the same command, its end offset is
+  // taken instead, because the table is written in the same cycle.
+
+  logic                  stage_valid;
+  logic [CTX_W-1:0]      stage_ctx;
+  logic [63:0]           stage_addr;
+  logic [REM_W-1:0]      stage_len;
+  logic                  stage_translate;
+  logic                  stage_bucket;
+  logic                  stage_error;
+  logic                  stage_last;
+  logic                  stage_same;
+  logic [RANGE_W-1:0]    stage_table_offset;
+  logic [RANGE_W-1:0]    running_offset;
+  logic                  stage_kill;
+  logic                  stage_go;
+  logic                  out_free;
+
+  logic [RANGE_W-1:0]    stage_base;
+  logic [REM_W:0]        stage_end;
+  logic                  stage_past;
+
+  assign stage_kill = killed[stage_ctx];
+  assign stage_go   = stage_valid & ~stage_kill & out_free;
+  assign piece_free = ~stage_valid | stage_kill | out_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid        <= 1'b0;
+      stage_ctx          <= '0;
+      stage_addr         <= '0;
+      stage_len          <= '0;
+      stage_translate    <= 1'b0;
+      stage_bucket       <= 1'b0;
+      stage_error        <= 1'b0;
+      stage_last         <= 1'b0;
+      stage_same         <= 1'b0;
+      stage_table_offset <= '0;
+    end else if (piece_free) begin
+      stage_valid        <= split_emit;
+      stage_ctx          <= split_ctx;
+      stage_addr         <= split_translate ? {split_page, split_low} : 64'd0;
+      stage_len          <= split_len;
+      stage_translate    <= split_translate;
+      stage_bucket       <= split_bucket;
+      stage_error        <= split_error;
+      stage_last         <= (split_final & split_last) | split_error;
+      stage_same         <= stage_go & (stage_ctx == split_ctx);
+      stage_table_offset <= offset_table[split_ctx];
+    end
+  end
+
+  // Pieces end at or below 2^24
+  assign stage_base = stage_same ? running_offset : stage_table_offset;
+  assign stage_end  = (REM_W + 1)'(stage_base) + (REM_W + 1)'(stage_len);
+  assign stage_past = stage_end > (REM_W + 1)'(1 << OFFSET_W);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running_offset <= '0;
+    end else if (stage_go) begin
+      running_offset <= stage_end[RANGE_W-1:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Piece output
+  // ---------------------------------------------------------------------------
+
+  logic                  out_valid;
+  logic [CTX_W-1:0]      out_ctx;
+
+  assign out_free = ~out_valid | piece_ready;
+  assign func_ctx = stage_ctx;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid       <= 1'b0;
+      out_ctx         <= '0;
+      piece_addr      <= '0;
+      piece_len       <= '0;
+      piece_offset    <= '0;
+      piece_func      <= '0;
+      piece_translate <= 1'b0;
+      piece_bucket    <= 1'b0;
+      piece_last      <= 1'b0;
+      piece_error     <= 1'b0;
+    end else if (out_free) begin
+      out_valid       <= stage_go;
+      out_ctx         <= stage_ctx;
+      piece_offset    <= stage_base[OFFSET_W-1:0];
+      piece_func      <= func;
+      if (stage_past) begin
+        piece_addr      <= '0;
+        piece_len       <= '0;
+        piece_translate <= 1'b0;
+        piece_bucket    <= 1'b0;
+        piece_last      <= 1'b1;
+        piece_error     <= 1'b1;
+      end else begin
+        piece_addr      <= stage_addr;
+        piece_len       <= stage_len[LENGTH_W-1:0];
+        piece_translate <= stage_translate;
+        piece_bucket    <= stage_bucket;
+        piece_last      <= stage_last;
+        piece_error     <= stage_error;
+      end
+    end
+  end
+
+  assign piece_valid = out_valid;
+  assign piece_ctx   = out_ctx;
+
+  // ---------------------------------------------------------------------------
+  // Context updates
+  // ---------------------------------------------------------------------------
+
+  logic [ACTIVE_CMDS-1:0] held;
+  logic [ACTIVE_CMDS-1:0] finished;
+  logic                   finish_any;
+  logic [CTX_W-1:0]       finish_ctx;
+
+  always_comb begin
+    for (int c = 0; c < ACTIVE_CMDS; c++) begin
+      held[c] = (next_valid   & (next_ctx   == CTX_W'(c)))
+              | (cur_valid    & (cur_ctx    == CTX_W'(c)))
+              | (mem_valid    & (mem_ctx    == CTX_W'(c)))
+              | (pair_valid   & (pair_ctx   == CTX_W'(c)))
+              | (split_valid  & (split_ctx  == CTX_W'(c)))
+              | (stage_valid  & (stage_ctx  == CTX_W'(c)))
+              | (out_valid    & (out_ctx    == CTX_W'(c)));
+    end
+    finished   = busy & closed & ~held & ~fetch_active;
+    finish_any = |finished;
+    finish_ctx = '0;
+    for (int c = ACTIVE_CMDS - 1; c >= 0; c--) begin
+      if (finished[c]) begin
+        finish_ctx = CTX_W'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy         <= '0;
+      closed       <= '0;
+      killed       <= '0;
+      write_cmd    <= '0;
+      offset_table <= '0;
+      done_valid   <= 1'b0;
+      done_ctx     <= '0;
+    end else begin
+      done_valid <= finish_any;
+      done_ctx   <= finish_ctx;
+      for (int c = 0; c < ACTIVE_CMDS; c++) begin
+        logic decode_end;
+        logic range_end;
+        logic abort_end;
+
+        decode_end = split_load & ~pair_drop & (pair_ctx == CTX_W'(c)) & lane_ends[split_lane];
+        range_end  = stage_go & stage_past & (stage_ctx == CTX_W'(c));
+        abort_end  = abort_valid & busy[c] & (abort_ctx == CTX_W'(c));
+
+        if (cmd_valid & (cmd_ctx == CTX_W'(c))) begin
+          busy[c]         <= 1'b1;
+          closed[c]       <= 1'b0;
+          killed[c]       <= 1'b0;
+          write_cmd[c]    <= cmd_write;
+          offset_table[c] <= '0;
+        end else begin
+          if (finish_any & (finish_ctx == CTX_W'(c))) begin
+            busy[c]       <= 1'b0;
+          end
+          if (decode_end | range_end | abort_end) begin
+            closed[c]     <= 1'b1;
+          end
+          if (range_end | abort_end) begin
+            killed[c]     <= 1'b1;
+          end
+          if (stage_go & (stage_ctx == CTX_W'(c))) begin
+            offset_table[c] <= stage_end[RANGE_W-1:0];
+          end
+        end
+      end
+    end
+  end
+
+  assign decode_idle = ~(|busy) & ~next_valid & ~cur_valid & ~mem_valid & ~pair_valid
+                     & ~split_valid & ~stage_valid & ~out_valid;
+
+endmodule

@@ -1,0 +1,593 @@
+// =============================================================================
+// sgl_fetch.sv          Fetch engine and completion unpacker
+// =============================================================================
+
+module sgl_fetch
+  import sgl_pkg::*;
+#(
+  localparam int CTX_W          = $clog2(ACTIVE_CMDS),
+  localparam int BLOCKS_PER_CMD = 4,
+  localparam int QUEUE_W        = $clog2(BLOCKS_PER_CMD)
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // New command
+  input  logic                        cmd_valid,
+  input  logic [CTX_W-1:0]            cmd_ctx,
+  input  logic [63:0]                 cmd_addr,
+  input  logic [DESC_LEN_W-1:0]       cmd_len,
+  input  logic [3:0]                  cmd_type,
+  input  logic [3:0]                  cmd_subtype,
+  input  logic [7:0]                  cmd_func,
+
+  // Segment pointer from the decoder
+  input  logic                        seg_valid,
+  output logic                        seg_ready,
+  input  logic [CTX_W-1:0]            seg_ctx,
+  input  logic [59:0]                 seg_addr,
+  input  logic [27:0]                 seg_count,
+  input  logic                        seg_last,
+
+  // Descriptor read out, to the slice output register
+  output logic                        drd_valid,
+  output logic [SLICE_DRD_W-1:0]      drd_data,
+  input  logic                        drd_credit,
+
+  // Completion beat, from the slice input register
+  input  logic                        cpl_valid,
+  input  logic [LOCAL_TAG_W-1:0]      cpl_tag,
+
+  // Store writes
+  output logic                        beat_write,
+  output logic [LOCAL_TAG_W-1:0]      beat_tag,
+  output logic [2:0]                  beat_index,
+  output logic                        inline_write,
+  output logic [LOCAL_TAG_W-1:0]      inline_tag,
+  output logic [DESC_W-1:0]           inline_data,
+
+  // Blocks to the decoder
+  output logic [ACTIVE_CMDS-1:0]      block_ready,
+  input  logic                        block_pop,
+  input  logic [CTX_W-1:0]            block_pop_ctx,
+  output logic [LOCAL_TAG_W-1:0]      block_head_tag,
+  input  logic [LOCAL_TAG_W-1:0]      info_tag,
+  output logic [3:0]                  info_last_index,
+  output logic [1:0]                  info_kind,
+  output logic                        info_final,
+  input  logic                        tag_free,
+  input  logic [LOCAL_TAG_W-1:0]      tag_free_tag,
+
+  // Context state from the decoder
+  input  logic [ACTIVE_CMDS-1:0]      ctx_closed,
+  input  logic                        done_valid,
+  input  logic [CTX_W-1:0]            done_ctx,
+  input  logic [CTX_W-1:0]            func_ctx,
+  output logic [7:0]                  func,
+  output logic [ACTIVE_CMDS-1:0]      fetch_active,
+
+  // Status
+  output logic                        drop_cpl,
+  output logic                        fetch_idle
+);
+
+  // Block kinds, equal to the descriptor types where they overlap
+  localparam logic [1:0] KIND_INLINE  = 2'd0;
+  localparam logic [1:0] KIND_SEGMENT = 2'd2;
+  localparam logic [1:0] KIND_LAST    = 2'd3;
+
+  localparam logic [1:0] CURSOR_IDLE    = 2'd0;
+  localparam logic [1:0] CURSOR_INLINE  = 2'd1;
+  localparam logic [1:0] CURSOR_SEGMENT = 2'd2;
+
+  localparam int AVAIL_W = $clog2(FETCH_TAGS) + 1;
+
+  // ---------------------------------------------------------------------------
+  // State
+  // ---------------------------------------------------------------------------
+
+  // Cursor per context
+  logic [ACTIVE_CMDS-1:0][1:0]              cursor_state;
+  logic [ACTIVE_CMDS-1:0][63:0]             cursor_addr;
+  logic [ACTIVE_CMDS-1:0][31:0]             cursor_len;
+  logic [ACTIVE_CMDS-1:0][3:0]              cursor_type;
+  logic [ACTIVE_CMDS-1:0]                   cursor_subtype;
+  logic [ACTIVE_CMDS-1:0][7:0]              func_table;
+  logic [ACTIVE_CMDS-1:0][2:0]              blocks;
+
+  // Block queue per context, in chain order
+  logic [ACTIVE_CMDS-1:0][BLOCKS_PER_CMD-1:0][LOCAL_TAG_W-1:0] queue_tag;
+  logic [ACTIVE_CMDS-1:0][BLOCKS_PER_CMD-1:0]                  queue_done;
+  logic [ACTIVE_CMDS-1:0][QUEUE_W-1:0]                         queue_wr;
+  logic [ACTIVE_CMDS-1:0][QUEUE_W-1:0]                         queue_rd;
+  logic [ACTIVE_CMDS-1:0][QUEUE_W:0]                           queue_count;
+
+  // Fetch tags
+  logic [FETCH_TAGS-1:0]                    tag_is_free;
+  logic [FETCH_TAGS-1:0][CTX_W-1:0]         tag_ctx;
+  logic [FETCH_TAGS-1:0][QUEUE_W-1:0]       tag_pos;
+  logic [FETCH_TAGS-1:0][3:0]               tag_last_index;
+  logic [FETCH_TAGS-1:0][1:0]               tag_kind;
+  logic [FETCH_TAGS-1:0]                    tag_final;
+  logic [FETCH_TAGS-1:0]                    tag_reading;
+  logic [FETCH_TAGS-1:0][2:0]               tag_beat;
+
+  // Tag and credit accounts
+  logic [AVAIL_W-1:0]                       avail;
+  logic [CTX_W:0]                           waiting;
+  logic [1:0]                               credits;
+
+  // Held segment pointer
+  logic                                     hold_valid;
+  logic [CTX_W-1:0]                         hold_ctx;
+  logic [59:0]                              hold_addr;
+  logic [27:0]                              hold_count;
+  logic                                     hold_last;
+
+  // Pipeline stages B and C
+  logic                                     b_valid;
+  logic [CTX_W-1:0]                         b_ctx;
+  logic                                     c_valid;
+  logic [CTX_W-1:0]                         c_ctx;
+  logic                                     c_inline;
+  logic [63:0]                              c_addr;
+  logic [31:0]                              c_len;
+  logic [3:0]                               c_type;
+  logic                                     c_subtype;
+  logic [4:0]                               c_count;
+
+  // Round-robin pointer
+  logic [CTX_W-1:0]                         pick_last;
+
+  // ---------------------------------------------------------------------------
+  // Stage A: context pick
+  // ---------------------------------------------------------------------------
+  // A segment read needs a drd credit, a block under the per-command limit and
+  // a free tag beyond one for each inline descriptor waiting, so that a new
+  // command gets its first block ahead of further reads of older commands.
+
+  logic [ACTIVE_CMDS-1:0] eligible;
+  logic                   c_fire;
+  logic                   c_load;
+  logic                   b_load;
+  logic                   pick_valid;
+  logic [CTX_W-1:0]       pick_ctx;
+  logic                   pick_inline;
+  logic                   spare_tag;
+
+  assign spare_tag = avail > AVAIL_W'(waiting);
+
+  always_comb begin
+    for (int c = 0; c < ACTIVE_CMDS; c++) begin
+      logic in_flight;
+      logic want_inline;
+      logic want_segment;
+
+      in_flight    = (b_valid & (b_ctx == CTX_W'(c))) | (c_valid & (c_ctx == CTX_W'(c)));
+      want_inline  = (cursor_state[c] == CURSOR_INLINE) & (avail != '0);
+      want_segment = (cursor_state[c] == CURSOR_SEGMENT) & ~ctx_closed[c]
+                   & (blocks[c] < 3'(BLOCKS_PER_CMD)) & spare_tag & (credits != 2'd0);
+      eligible[c]  = ~in_flight & (want_inline | want_segment);
+    end
+  end
+
+  always_comb begin
+    logic [ACTIVE_CMDS-1:0] upper;
+
+    pick_ctx = '0;
+    for (int c = 0; c < ACTIVE_CMDS; c++) begin
+      upper[c] = eligible[c] & (CTX_W'(c) > pick_last);
+    end
+    for (int c = ACTIVE_CMDS - 1; c >= 0; c--) begin
+      if (eligible[c]) begin
+        pick_ctx = CTX_W'(c);
+      end
+    end
+    for (int c = ACTIVE_CMDS - 1; c >= 0; c--) begin
+      if (upper[c]) begin
+        pick_ctx = CTX_W'(c);
+      end
+    end
+    pick_valid  = b_load & (|eligible);
+    pick_inline = cursor_state[pick_ctx] == CURSOR_INLINE;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage B: cursor read and read size
+  // ---------------------------------------------------------------------------
+  // A read is at most 16 descriptors and ends at the 4 KiB page boundary, so
+  // only address bits 11:4 take part.
+
+  logic [63:0] b_addr;
+  logic [31:0] b_len;
+  logic [4:0]  b_room;
+  logic [4:0]  b_left;
+  logic [4:0]  b_count;
+
+  assign b_addr  = cursor_addr[b_ctx];
+  assign b_len   = cursor_len[b_ctx];
+  assign b_room  = (b_addr[11:8] == 4'hF) ? 5'd16 - {1'b0, b_addr[7:4]} : 5'd16;
+  assign b_left  = (b_len[27:4] != '0) ? 5'd16 : {1'b0, b_len[3:0]};
+  assign b_count = (b_left < b_room) ? b_left : b_room;
+
+  // ---------------------------------------------------------------------------
+  // Stage C: tag allocation, read issue and inline write
+  // ---------------------------------------------------------------------------
+  // An inline descriptor takes a tag whose bank pair is not written by the
+  // completion beat of the same cycle, and waits while there is none.
+
+  logic                   even_found;
+  logic                   odd_found;
+  logic [3:0]             even_index;
+  logic [3:0]             odd_index;
+  logic                   tag_found;
+  logic [LOCAL_TAG_W-1:0] new_tag;
+
+  always_comb begin
+    even_found = 1'b0;
+    odd_found  = 1'b0;
+    even_index = '0;
+    odd_index  = '0;
+    for (int i = FETCH_TAGS / 2 - 1; i >= 0; i--) begin
+      if (tag_is_free[2*i]) begin
+        even_found = 1'b1;
+        even_index = 4'(i);
+      end
+      if (tag_is_free[2*i+1]) begin
+        odd_found  = 1'b1;
+        odd_index  = 4'(i);
+      end
+    end
+
+    if (c_inline & cpl_valid) begin
+      tag_found = cpl_tag[0] ? even_found : odd_found;
+      new_tag   = cpl_tag[0] ? {even_index, 1'b0} : {odd_index, 1'b1};
+    end else begin
+      tag_found = even_found | odd_found;
+      new_tag   = even_found ? {even_index, 1'b0} : {odd_index, 1'b1};
+    end
+  end
+
+  assign c_fire = c_valid & ~cmd_valid & ~hold_valid & tag_found;
+  assign c_load = ~c_valid | c_fire;
+  assign b_load = ~b_valid | c_load;
+
+  // Cursor advance
+  logic [8:0]  next_low;
+  logic [51:0] next_page;
+  logic [27:0] next_left;
+  logic        segment_done;
+
+  assign next_low     = {1'b0, c_addr[11:4]} + {4'b0, c_count};
+  assign next_page    = next_low[8] ? c_addr[63:12] + 52'd1 : c_addr[63:12];
+  assign next_left    = c_len[27:0] - {23'b0, c_count};
+  assign segment_done = next_left == '0;
+
+  // Read request
+  assign drd_valid = c_fire & ~c_inline;
+
+  always_comb begin
+    drd_data = '0;
+    drd_data[DRD_ADDR_LSB +: 64]            = {c_addr[63:4], 4'b0};
+    drd_data[DRD_LEN_LSB +: 16]             = {7'b0, c_count, 4'b0};
+    drd_data[DRD_TAG_LSB +: LOCAL_TAG_W]    = new_tag;
+    drd_data[SLICE_DRD_FUNC_LSB +: 8]       = func_table[c_ctx];
+  end
+
+  // Inline write
+  assign inline_write = c_fire & c_inline;
+  assign inline_tag   = new_tag;
+  assign inline_data  = {c_type, {4{c_subtype}}, 24'b0, c_len, c_addr};
+
+  // ---------------------------------------------------------------------------
+  // Completion unpacker
+  // ---------------------------------------------------------------------------
+  // Beats of one tag arrive in order, so a counter per tag gives the beat's
+  // place in the block.
+
+  logic beat_last;
+
+  assign beat_write = cpl_valid & tag_reading[cpl_tag];
+  assign beat_tag   = cpl_tag;
+  assign beat_index = tag_beat[cpl_tag];
+  assign beat_last  = tag_beat[cpl_tag] == tag_last_index[cpl_tag][3:1];
+  assign drop_cpl   = cpl_valid & ~tag_reading[cpl_tag];
+
+  // ---------------------------------------------------------------------------
+  // Cursor table write
+  // ---------------------------------------------------------------------------
+  // One write a cycle: a new command first, then a held segment pointer, then
+  // the cursor advance of stage C, which waits.
+
+  logic             bus_write;
+  logic [CTX_W-1:0] bus_ctx;
+  logic [1:0]       bus_state;
+  logic [63:0]      bus_addr;
+  logic [31:0]      bus_len;
+  logic [3:0]       bus_type;
+  logic             bus_subtype;
+
+  always_comb begin
+    bus_write   = 1'b0;
+    bus_ctx     = c_ctx;
+    bus_state   = CURSOR_IDLE;
+    bus_addr    = {next_page, next_low[7:0], 4'b0};
+    bus_len     = {4'b0, next_left};
+    bus_type    = c_type;
+    bus_subtype = 1'b0;
+    if (cmd_valid) begin
+      bus_write   = 1'b1;
+      bus_ctx     = cmd_ctx;
+      bus_state   = CURSOR_INLINE;
+      bus_addr    = cmd_addr;
+      bus_len     = cmd_len;
+      bus_type    = cmd_type;
+      bus_subtype = cmd_subtype != 4'h0;
+    end else if (hold_valid) begin
+      bus_write   = 1'b1;
+      bus_ctx     = hold_ctx;
+      bus_state   = CURSOR_SEGMENT;
+      bus_addr    = {hold_addr, 4'b0};
+      bus_len     = {4'b0, hold_count};
+      bus_type    = hold_last ? {2'b0, KIND_LAST} : {2'b0, KIND_SEGMENT};
+    end else if (c_fire) begin
+      bus_write   = 1'b1;
+      bus_state   = (c_inline | segment_done) ? CURSOR_IDLE : CURSOR_SEGMENT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cursor_state   <= '0;
+      cursor_addr    <= '0;
+      cursor_len     <= '0;
+      cursor_type    <= '0;
+      cursor_subtype <= '0;
+      func_table     <= '0;
+    end else begin
+      for (int c = 0; c < ACTIVE_CMDS; c++) begin
+        if (bus_write & (bus_ctx == CTX_W'(c))) begin
+          cursor_state[c]   <= bus_state;
+          cursor_addr[c]    <= bus_addr;
+          cursor_len[c]     <= bus_len;
+          cursor_type[c]    <= bus_type;
+          cursor_subtype[c] <= bus_subtype;
+        end else if (done_valid & (done_ctx == CTX_W'(c))) begin
+          cursor_state[c]   <= CURSOR_IDLE;
+        end
+        if (cmd_valid & (cmd_ctx == CTX_W'(c))) begin
+          func_table[c]     <= cmd_func;
+        end
+      end
+    end
+  end
+
+  assign func = func_table[func_ctx];
+
+  // ---------------------------------------------------------------------------
+  // Held segment pointer
+  // ---------------------------------------------------------------------------
+
+  assign seg_ready = ~hold_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_ctx   <= '0;
+      hold_addr  <= '0;
+      hold_count <= '0;
+      hold_last  <= 1'b0;
+    end else if (seg_valid & seg_ready) begin
+      hold_valid <= 1'b1;
+      hold_ctx   <= seg_ctx;
+      hold_addr  <= seg_addr;
+      hold_count <= seg_count;
+      hold_last  <= seg_last;
+    end else if (~cmd_valid) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pipeline registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_last <= '0;
+      b_valid   <= 1'b0;
+      b_ctx     <= '0;
+    end else begin
+      if (pick_valid) begin
+        pick_last <= pick_ctx;
+      end
+      if (b_load) begin
+        b_valid <= pick_valid;
+        b_ctx   <= pick_ctx;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_valid   <= 1'b0;
+      c_ctx     <= '0;
+      c_inline  <= 1'b0;
+      c_addr    <= '0;
+      c_len     <= '0;
+      c_type    <= '0;
+      c_subtype <= 1'b0;
+      c_count   <= '0;
+    end else if (c_load) begin
+      c_valid   <= b_valid;
+      c_ctx     <= b_ctx;
+      c_inline  <= cursor_state[b_ctx] == CURSOR_INLINE;
+      c_addr    <= b_addr;
+      c_len     <= b_len;
+      c_type    <= cursor_type[b_ctx];
+      c_subtype <= cursor_subtype[b_ctx];
+      c_count   <= b_count;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Accounts
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      avail   <= AVAIL_W'(FETCH_TAGS);
+      waiting <= '0;
+      credits <= 2'(DRD_BUFFER);
+    end else begin
+      avail   <= avail - AVAIL_W'(pick_valid) + AVAIL_W'(tag_free);
+      waiting <= waiting - (CTX_W + 1)'(pick_valid & pick_inline) + (CTX_W + 1)'(cmd_valid);
+      credits <= credits - {1'b0, pick_valid & ~pick_inline} + {1'b0, drd_credit};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocks <= '0;
+    end else begin
+      for (int c = 0; c < ACTIVE_CMDS; c++) begin
+        logic up;
+        logic down;
+
+        up   = pick_valid & (pick_ctx == CTX_W'(c));
+        down = tag_free & (tag_ctx[tag_free_tag] == CTX_W'(c));
+        if (up & ~down) begin
+          blocks[c] <= blocks[c] + 3'd1;
+        end else if (down & ~up) begin
+          blocks[c] <= blocks[c] - 3'd1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tag table
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_is_free    <= '1;
+      tag_ctx        <= '0;
+      tag_pos        <= '0;
+      tag_last_index <= '0;
+      tag_kind       <= '0;
+      tag_final      <= '0;
+      tag_reading    <= '0;
+      tag_beat       <= '0;
+    end else begin
+      for (int t = 0; t < FETCH_TAGS; t++) begin
+        if (c_fire & (new_tag == LOCAL_TAG_W'(t))) begin
+          tag_is_free[t]    <= 1'b0;
+          tag_ctx[t]        <= c_ctx;
+          tag_pos[t]        <= queue_wr[c_ctx];
+          tag_last_index[t] <= c_inline ? 4'd0 : c_count[3:0] - 4'd1;
+          tag_kind[t]       <= c_inline ? KIND_INLINE : c_type[1:0];
+          tag_final[t]      <= c_inline | segment_done;
+          tag_reading[t]    <= ~c_inline;
+          tag_beat[t]       <= '0;
+        end else if (tag_free & (tag_free_tag == LOCAL_TAG_W'(t))) begin
+          tag_is_free[t]    <= 1'b1;
+        end
+        if (beat_write & (cpl_tag == LOCAL_TAG_W'(t))) begin
+          tag_beat[t]       <= tag_beat[t] + 3'd1;
+          if (beat_last) begin
+            tag_reading[t]  <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign info_last_index = tag_last_index[info_tag];
+  assign info_kind       = tag_kind[info_tag];
+  assign info_final      = tag_final[info_tag];
+
+  // ---------------------------------------------------------------------------
+  // Block queues
+  // ---------------------------------------------------------------------------
+
+  logic             complete;
+  logic [CTX_W-1:0] complete_ctx;
+  logic [QUEUE_W-1:0] complete_pos;
+
+  assign complete     = beat_write & beat_last;
+  assign complete_ctx = tag_ctx[cpl_tag];
+  assign complete_pos = tag_pos[cpl_tag];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_tag   <= '0;
+      queue_done  <= '0;
+      queue_wr    <= '0;
+      queue_rd    <= '0;
+      queue_count <= '0;
+    end else begin
+      for (int c = 0; c < ACTIVE_CMDS; c++) begin
+        logic push;
+        logic pop;
+
+        push = c_fire & (c_ctx == CTX_W'(c));
+        pop  = block_pop & (block_pop_ctx == CTX_W'(c));
+        if (push) begin
+          queue_tag[c][queue_wr[c]]  <= new_tag;
+          queue_done[c][queue_wr[c]] <= c_inline;
+          queue_wr[c]                <= queue_wr[c] + QUEUE_W'(1);
+        end
+        if (complete & (complete_ctx == CTX_W'(c))) begin
+          queue_done[c][complete_pos] <= 1'b1;
+        end
+        if (pop) begin
+          queue_rd[c] <= queue_rd[c] + QUEUE_W'(1);
+        end
+        if (push & ~pop) begin
+          queue_count[c] <= queue_count[c] + (QUEUE_W + 1)'(1);
+        end else if (pop & ~push) begin
+          queue_count[c] <= queue_count[c] - (QUEUE_W + 1)'(1);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < ACTIVE_CMDS; c++) begin
+      block_ready[c] = (queue_count[c] != '0) & queue_done[c][queue_rd[c]];
+    end
+  end
+
+  assign block_head_tag = queue_tag[block_pop_ctx][queue_rd[block_pop_ctx]];
+
+  // ---------------------------------------------------------------------------
+  // Status
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int c = 0; c < ACTIVE_CMDS; c++) begin
+      fetch_active[c] = (blocks[c] != 3'd0)
+                      | (hold_valid & (hold_ctx == CTX_W'(c)))
+                      | (cursor_state[c] == CURSOR_INLINE);
+    end
+  end
+
+  assign fetch_idle = (&tag_is_free) & ~b_valid & ~c_valid & ~hold_valid;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      assert (avail <= AVAIL_W'(FETCH_TAGS))
+        else $error("sgl_fetch: more tags available than exist");
+      if (c_fire === 1'b1) begin
+        assert (tag_is_free[new_tag] === 1'b1)
+          else $error("sgl_fetch: allocated tag %0d is not free", new_tag);
+      end
+    end
+  end
+
+endmodule
