@@ -27,35 +27,18 @@ module sgl_reset_tree
     .sync_rst_n  (sync_rst_n)
   );
 
-  // One register to every row and to the foot
+  // One register to every row and to the foot. These copy the reset level
+  // itself, so that an unknown level reaches every part in simulation.
   always_ff @(posedge clk) begin
-    if (!sync_rst_n) begin
-      slice_rst_n  <= '0;
-      foot_drive_n <= 1'b0;
-    end else begin
-      slice_rst_n  <= '1;
-      foot_drive_n <= 1'b1;
-    end
+    slice_rst_n  <= {ROWS{sync_rst_n}};
+    foot_drive_n <= sync_rst_n;
   end
 
   // The slice registers its rst_n once more, so the top's logic takes one
   // more register too and every part of the core leaves reset on one edge
   always_ff @(posedge clk) begin
-    for (int r = 0; r < ROWS; r++) begin
-      if (!slice_rst_n[r]) begin
-        row_rst_n[r] <= 1'b0;
-      end else begin
-        row_rst_n[r] <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!foot_drive_n) begin
-      foot_rst_n <= 1'b0;
-    end else begin
-      foot_rst_n <= 1'b1;
-    end
+    row_rst_n  <= slice_rst_n;
+    foot_rst_n <= foot_drive_n;
   end
 
 endmodule

@@ -587,12 +587,18 @@ module sgl_slice
       cmd_credit    <= 1'b0;
     end else begin
       drd_valid     <= drd_next_valid;
-      drd_data      <= drd_next_data;
       xlt_req_valid <= xlt_req_next_valid;
-      xlt_req_data  <= xlt_req_next_data;
       dma_valid     <= dma_next_valid;
-      dma_data      <= dma_next_data;
       cmd_credit    <= credit_pulse;
+      if (drd_next_valid) begin
+        drd_data <= drd_next_data;
+      end
+      if (xlt_req_next_valid) begin
+        xlt_req_data <= xlt_req_next_data;
+      end
+      if (dma_next_valid) begin
+        dma_data <= dma_next_data;
+      end
     end
   end
 
