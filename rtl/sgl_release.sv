@@ -69,7 +69,8 @@ module sgl_release
   // ---------------------------------------------------------------------------
   // older[c][j] is set when context j arrived before context c.
 
-  assign eligible = head_ready & {ACTIVE_CMDS{credit_count != '0}};
+  // A credit in the input register is used in the same cycle
+  assign eligible = head_ready & {ACTIVE_CMDS{(credit_count != '0) | dma_credit}};
 
   always_comb begin
     for (int c = 0; c < ACTIVE_CMDS; c++) begin

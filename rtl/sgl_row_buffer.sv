@@ -72,13 +72,9 @@ module sgl_row_buffer #(
   assign head_valid = (count != '0);
   assign head_data  = entry[read_ptr];
 
-  // One credit back to the slice for each freed entry
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit <= 1'b0;
-    end else begin
-      credit <= pop;
-    end
-  end
+  // One credit back to the slice for each freed entry. The credit leaves in
+  // the cycle of the pop, because every register in the credit loop costs
+  // the slice a quarter of its rate with four entries.
+  assign credit = pop;
 
 endmodule

@@ -73,7 +73,7 @@ module sgl_xlt_tags
   // Request
   // ---------------------------------------------------------------------------
 
-  assign tag_ready     = tag_avail & (credit_count != '0);
+  assign tag_ready     = tag_avail & ((credit_count != '0) | xlt_req_credit);
   assign xlt_req_valid = piece_issue;
 
   always_comb begin
