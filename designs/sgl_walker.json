@@ -1,0 +1,96 @@
+{
+  "top": "sgl_walker",
+  "files": [
+    "rtl/sgl_pkg.sv",
+    "rtl/sgl_clock_gate.sv",
+    "rtl/sgl_store_ram.sv",
+    "rtl/sgl_desc_store.sv",
+    "rtl/sgl_fetch.sv",
+    "rtl/sgl_decode.sv",
+    "rtl/sgl_cmd_ctx.sv",
+    "rtl/sgl_xlt_tags.sv",
+    "rtl/sgl_release.sv",
+    "rtl/sgl_slice.sv",
+    "rtl/sgl_sync.sv",
+    "rtl/sgl_reset_sync.sv",
+    "rtl/sgl_reset_tree.sv",
+    "rtl/sgl_row_buffer.sv",
+    "rtl/sgl_merge_turn.sv",
+    "rtl/sgl_spine_merge.sv",
+    "rtl/sgl_cpl_router.sv",
+    "rtl/sgl_req_arb.sv",
+    "rtl/sgl_dma_merge.sv",
+    "rtl/sgl_ring_node.sv",
+    "rtl/sgl_mbist.sv",
+    "rtl/sgl_walker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sgl_walker_tb",
+    "files": [
+      "model/sgl_ref_pkg.sv",
+      "tb/sgl_tb_pkg.sv",
+      "tb/sgl_walker_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=one_slice",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=directed",
+      "+test=ordering",
+      "+test=reset_core",
+      "+test=ring",
+      "+test=mbist"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sgl_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sgl_walker.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dma_seg_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,2575 @@
+// =============================================================================
+// sgl_walker_tb.sv      Self-checking top-level testbench
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module sgl_walker_tb;
+
+  import sgl_pkg::*;
+  import sgl_ref_pkg::*;
+  import sgl_tb_pkg::*;
+
+  localparam bit [4:0] RING_NODE     = 5'h10;
+  localparam int       RESET_CYCLES  = 20;
+  localparam int       RESET_GRACE   = 8;
+  localparam int       RING_GRACE    = 4;
+  localparam int       RETAIN_CYCLES = 4000;
+
+  // ===========================================================================
+  // Ports
+  // ===========================================================================
+
+  real                  period_ns      = 1.0;
+  logic                 clk            = 1'b0;
+  logic                 ring_clk       = 1'b0;
+  logic                 rst_n          = 1'b0;
+  logic                 ring_rst_n     = 1'b0;
+
+  logic                 cmd_valid      = 1'b0;
+  logic                 cmd_ready;
+  logic [CMD_W-1:0]     cmd_data       = '0;
+  logic                 drd_valid;
+  logic                 drd_ready      = 1'b0;
+  logic [DRD_W-1:0]     drd_data;
+  logic                 cpl_valid      = 1'b0;
+  logic                 cpl_ready;
+  logic [CPL_W-1:0]     cpl_data       = '0;
+  logic [TAG_W-1:0]     cpl_tag        = '0;
+  logic                 xlt_req_valid;
+  logic                 xlt_req_ready  = 1'b0;
+  logic [XLT_REQ_W-1:0] xlt_req_data;
+  logic                 xlt_rsp_valid  = 1'b0;
+  logic                 xlt_rsp_ready;
+  logic [XLT_RSP_W-1:0] xlt_rsp_data   = '0;
+  logic                 dma_valid;
+  logic [DMA_W-1:0]     dma_data;
+  logic                 dma_credit     = 1'b0;
+  logic                 ring_in_valid  = 1'b0;
+  logic [RING_W-1:0]    ring_in_data   = '0;
+  logic                 ring_out_valid;
+  logic [RING_W-1:0]    ring_out_data;
+  logic                 scan_en        = 1'b0;
+  logic                 test_mode      = 1'b0;
+  logic [7:0]           scan_in        = '0;
+  logic [7:0]           scan_out;
+
+  sgl_walker dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .drd_valid      (drd_valid),
+    .drd_ready      (drd_ready),
+    .drd_data       (drd_data),
+    .cpl_valid      (cpl_valid),
+    .cpl_ready      (cpl_ready),
+    .cpl_data       (cpl_data),
+    .cpl_tag        (cpl_tag),
+    .xlt_req_valid  (xlt_req_valid),
+    .xlt_req_ready  (xlt_req_ready),
+    .xlt_req_data   (xlt_req_data),
+    .xlt_rsp_valid  (xlt_rsp_valid),
+    .xlt_rsp_ready  (xlt_rsp_ready),
+    .xlt_rsp_data   (xlt_rsp_data),
+    .dma_valid      (dma_valid),
+    .dma_data       (dma_data),
+    .dma_credit     (dma_credit),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+
+  string           test_name = "workload";
+  int unsigned     seed      = 1;
+  sgl_random       random;
+  sgl_tb_builder   builder;
+  longint          cycle      = 0;
+  longint          ring_cycle = 0;
+  int              errors     = 0;
+  longint          watchdog_cycles = 200000;
+
+  // Core reset
+  int              reset_hold      = RESET_CYCLES;
+  int              reset_age       = 0;
+  int              resets          = 0;
+  bit              core_up         = 1'b0;
+  bit              cpl_ready_up    = 1'b0;
+  bit              rsp_ready_up    = 1'b0;
+  longint          ready_cycle     = 0;
+  longint          release_cycle   = 0;
+  real             reset_fall_time = -1.0;
+  real             reset_rise_time = -1.0;
+
+  // Ring reset
+  int              ring_reset_hold = 10;
+  int              ring_reset_age  = 0;
+  longint          ring_release_cycle = 0;
+
+  // Last tags seen per slice
+  bit [7:0]        last_fetch [SLICES];
+  bit [7:0]        last_xlt   [SLICES];
+
+  // Commands
+  sgl_tb_command   command_queue [$];
+  sgl_tb_command   presented;
+  bit              presenting = 1'b0;
+  sgl_tb_command   live [bit [7:0]];
+  sgl_tb_command   retired [$];
+  bit              tag_busy [256];
+  int              next_tag        = 0;
+  int              live_per_slice [SLICES];
+  int              slice_limit     = 1000;
+  bit              command_enable  = 1'b1;
+  longint          accepted_count  = 0;
+  longint          ended_count     = 0;
+  longint          last_accept_cycle = -1;
+  int              done_count  [SLICES];
+  int              error_count [SLICES];
+  sgl_tb_command   accepted_after_reset [$];
+  sgl_tb_command   power_first;
+  sgl_tb_command   power_second;
+  int              traffic_processes = 0;
+  bit              supply_run        = 1'b0;
+  int              traffic_epoch     = 0;
+  int              slice_pointer     = 0;
+  longint          accept_log [$];
+
+  // Descriptor reads and completions
+  sgl_tb_read      reads [$];
+  bit              fetch_busy [256];
+  sgl_tb_read      cpl_current;
+  bit [7:0]        stale_beats [$];
+  bit [7:0]        stale_fetch_tags [$];
+  int              cpl_latency_min = 4;
+  int              cpl_latency_max = 40;
+  bit              cpl_shuffle     = 1'b1;
+  int              cpl_gap_percent = 10;
+  int              drd_ready_percent = 90;
+  longint          cpl_offered     = 0;
+  longint          cpl_accepted    = 0;
+  longint          read_count      = 0;
+
+  // Translations
+  sgl_tb_translation translations [$];
+  bit              xlt_busy [256];
+  sgl_tb_translation rsp_current;
+  bit [7:0]        stale_responses [$];
+  bit [7:0]        stale_xlt_tags [$];
+  int              xlt_latency_min  = 2;
+  int              xlt_latency_max  = 12;
+  int              xlt_miss_percent = 10;
+  int              xlt_miss_min     = 60;
+  int              xlt_miss_max     = 300;
+  bit              rsp_shuffle      = 1'b1;
+  int              rsp_gap_percent  = 10;
+  int              xlt_ready_percent = 90;
+  longint          rsp_cycle [bit [51:0]];
+  longint          xlt_count        = 0;
+  longint          rsp_count        = 0;
+
+  // DMA
+  int              dma_credits      = DMA_CREDITS;
+  longint          credit_due [$];
+  int              dma_return_min   = 1;
+  int              dma_return_max   = 8;
+  int              dma_credit_percent = 80;
+  bit              dma_credit_stop  = 1'b0;
+  longint          dma_count        = 0;
+  bit              measure_latency  = 1'b0;
+  int              latency_max      = 0;
+  int              latency_samples  = 0;
+
+  // Ring
+  typedef struct {
+    longint     cycle;
+    real        time_ns;
+    bit [55:0]  data;
+  } ring_event_t;
+
+  bit [55:0]       ring_send [$];
+  ring_event_t     ring_sent [$];
+  ring_event_t     ring_seen [$];
+
+  // ===========================================================================
+  // Reporting
+  // ===========================================================================
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR: cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    if (period_ns <= 0.0) begin
+      period_ns = 1.0;
+    end
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #2.5 ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    if ($test$plusargs("trace") && cycle % 500 == 0) begin
+      note($sformatf("trace: reads %0d translations %0d responses %0d requests %0d beats %0d live %0d queue %0d",
+                     read_count, xlt_count, rsp_count, dma_count, cpl_accepted, live.size(), command_queue.size()));
+    end
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR: watchdog at cycle %0d in test %s", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ===========================================================================
+  // Core reset and port checks
+  // ===========================================================================
+  // The bench drops everything outstanding when it releases the reset, as the
+  // neighbours of the block do in the same reset.
+
+  function automatic void drop_everything();
+    foreach (live[t]) begin
+      tag_busy[t] = 1'b0;
+    end
+    live.delete();
+    retired.delete();
+    foreach (reads[i]) begin
+      stale_fetch_tags.push_back(reads[i].tag);
+    end
+    foreach (translations[i]) begin
+      stale_xlt_tags.push_back(translations[i].tag);
+    end
+    reads.delete();
+    translations.delete();
+    cpl_current = null;
+    rsp_current = null;
+    for (int i = 0; i < 256; i++) begin
+      fetch_busy[i] = 1'b0;
+      xlt_busy[i]   = 1'b0;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      live_per_slice[k] = 0;
+      done_count[k]     = 0;
+      error_count[k]    = 0;
+    end
+    dma_credits = DMA_CREDITS;
+    credit_due.delete();
+    accepted_after_reset.delete();
+  endfunction
+
+  always @(posedge clk) begin : core_reset_control
+    if (reset_hold > 0) begin
+      if (rst_n) begin
+        reset_fall_time = $realtime;
+      end
+      rst_n      <= 1'b0;
+      reset_hold <= reset_hold - 1;
+    end else if (!rst_n) begin
+      rst_n           <= 1'b1;
+      reset_rise_time  = $realtime;
+      release_cycle    = cycle + 1;
+      resets++;
+      drop_everything();
+    end
+
+    if (!rst_n) begin
+      reset_age    <= reset_age + 1;
+      core_up      <= 1'b0;
+      cpl_ready_up <= 1'b0;
+      rsp_ready_up <= 1'b0;
+      if (reset_age >= RESET_GRACE) begin
+        if (cmd_ready !== 1'b0 || cpl_ready !== 1'b0 || xlt_rsp_ready !== 1'b0) begin
+          fail($sformatf("ready in core reset: cmd %b cpl %b rsp %b", cmd_ready, cpl_ready, xlt_rsp_ready));
+        end
+        if (drd_valid !== 1'b0 || xlt_req_valid !== 1'b0 || dma_valid !== 1'b0) begin
+          fail($sformatf("valid out in core reset: drd %b xlt %b dma %b", drd_valid, xlt_req_valid, dma_valid));
+        end
+      end
+    end else begin
+      reset_age <= 0;
+      if (!core_up) begin
+        if (drd_valid !== 1'b0 || xlt_req_valid !== 1'b0 || dma_valid !== 1'b0) begin
+          fail($sformatf("valid out before reset done: drd %b xlt %b dma %b", drd_valid, xlt_req_valid, dma_valid));
+        end
+        if (cmd_ready === 1'b1) begin
+          core_up     <= 1'b1;
+          ready_cycle  = cycle;
+          note($sformatf("cmd_ready high %0d cycles after the reset release", cycle - release_cycle + 1));
+        end else if (cmd_ready !== 1'b0) begin
+          fail($sformatf("cmd_ready unknown after reset: %b", cmd_ready));
+        end
+      end else begin
+        if ($isunknown({cmd_ready, drd_valid, xlt_req_valid, dma_valid, cpl_ready, xlt_rsp_ready})) begin
+          fail("control output unknown after reset done");
+        end
+      end
+
+      // Completion and response readies stay high once up
+      if (cpl_ready === 1'b1) begin
+        cpl_ready_up <= 1'b1;
+      end else if (cpl_ready_up) begin
+        fail("cpl_ready fell after reset done");
+      end
+      if (xlt_rsp_ready === 1'b1) begin
+        rsp_ready_up <= 1'b1;
+      end else if (rsp_ready_up) begin
+        fail("xlt_rsp_ready fell after reset done");
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Command port
+  // ===========================================================================
+
+  function automatic bit take_tag(sgl_tb_command command);
+    for (int i = 0; i < 256; i++) begin
+      int candidate;
+      candidate = (next_tag + i) % 256;
+      if (!tag_busy[candidate]) begin
+        tag_busy[candidate] = 1'b1;
+        next_tag = candidate + 1;
+        command.set_tag(8'(candidate));
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin : command_agent
+    if (cmd_valid && cmd_ready === 1'b1 && presented != null) begin
+      presented.accepted     = 1'b1;
+      presented.accept_cycle = cycle;
+      live[presented.tag]    = presented;
+      live_per_slice[presented.slice]++;
+      accepted_count++;
+      last_accept_cycle = cycle;
+      accept_log.push_back(cycle);
+      if (rst_n) begin
+        accepted_after_reset.push_back(presented);
+      end
+      presented = null;
+    end
+
+    if (!rst_n && reset_age < RESET_GRACE && presented != null) begin
+      command_queue.push_front(presented);
+      presented = null;
+    end
+
+    if (presented == null && command_enable && command_queue.size() != 0 &&
+        (rst_n || reset_age >= RESET_GRACE) &&
+        live_per_slice[command_queue[0].slice] < slice_limit) begin
+      if (command_queue[0].has_tag || take_tag(command_queue[0])) begin
+        presented = command_queue.pop_front();
+      end
+    end
+
+    // The flag mirrors the handle for readers in other processes
+    presenting = presented != null;
+    if (presented != null) begin
+      cmd_valid <= 1'b1;
+      cmd_data  <= presented.bits;
+    end else begin
+      cmd_valid <= 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Descriptor reads and completions
+  // ===========================================================================
+
+  function automatic sgl_tb_command read_owner(int slice, bit [63:0] address, longint unsigned bytes);
+    foreach (live[t]) begin
+      if (live[t].slice == slice && live[t].owns_read(address, bytes)) begin
+        return live[t];
+      end
+    end
+    foreach (retired[i]) begin
+      if (retired[i].slice == slice && retired[i].owns_read(address, bytes)) begin
+        return retired[i];
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic void take_read(bit [DRD_W-1:0] data);
+    sgl_tb_read    read;
+    sgl_tb_command owner;
+    bit [63:0]     address;
+    bit [15:0]     length;
+    bit [7:0]      tag;
+    bit [7:0]      function_number;
+
+    address         = data[DRD_ADDR_LSB +: 64];
+    length          = data[DRD_LEN_LSB +: 16];
+    tag             = data[DRD_TAG_LSB +: 8];
+    function_number = data[DRD_FUNC_LSB +: 8];
+    read_count++;
+
+    if (address[3:0] != 4'h0 || length < 16 || length > 256 || length[3:0] != 4'h0) begin
+      fail($sformatf("descriptor read malformed: address %016h length %0d", address, length));
+    end
+    if ({52'h0, address[11:0]} + length > 64'h1000) begin
+      fail($sformatf("descriptor read crosses a 4 KiB page: address %016h length %0d", address, length));
+    end
+    if (fetch_busy[tag]) begin
+      fail($sformatf("fetch tag %02h reused while outstanding", tag));
+    end
+
+    owner = read_owner(int'(tag[7:5]), address, length);
+    if (owner == null) begin
+      fail($sformatf("descriptor read outside the segments of slice %0d's commands: address %016h length %0d tag %02h",
+                     tag[7:5], address, length, tag));
+    end else begin
+      if (owner.function_number != function_number) begin
+        fail($sformatf("descriptor read function %02h, command %0d has %02h", function_number, owner.id, owner.function_number));
+      end
+      for (int i = 0; i < length / 16; i++) begin
+        if (owner.words_read.exists(address[63:4] + i)) begin
+          fail($sformatf("descriptor at %016h read twice for command %0d", address + 16 * i, owner.id));
+        end
+        owner.words_read[address[63:4] + i] = 1'b1;
+      end
+      owner.reads++;
+    end
+
+    read             = new();
+    read.tag         = tag;
+    read.address     = address;
+    read.count       = (length < 16) ? 1 : length / 16;
+    read.beat        = 0;
+    read.owner       = owner;
+    read.ready_cycle = cycle + random.range(cpl_latency_min, cpl_latency_max);
+    read.held        = (owner != null && address >= owner.hold_reads_from);
+    reads.push_back(read);
+    fetch_busy[tag] = 1'b1;
+    if ($test$plusargs("xltlog")) begin
+      note($sformatf("read tag %02h address %016h length %0d owner %0d", tag, address, length,
+                     owner == null ? -1 : owner.id));
+    end
+  endfunction
+
+  function automatic sgl_tb_read pick_read();
+    int candidates [$];
+    int pick;
+    foreach (reads[i]) begin
+      if (!reads[i].held && reads[i].ready_cycle <= cycle) begin
+        candidates.push_back(i);
+        if (!cpl_shuffle) begin
+          break;
+        end
+      end
+    end
+    if (candidates.size() == 0) begin
+      return null;
+    end
+    pick = int'(random.range(0, candidates.size() - 1));
+    pick = candidates[pick];
+    return reads[pick];
+  endfunction
+
+  function automatic void finish_read(sgl_tb_read read);
+    foreach (reads[i]) begin
+      if (reads[i] == read) begin
+        reads.delete(i);
+        break;
+      end
+    end
+    fetch_busy[read.tag] = 1'b0;
+  endfunction
+
+  // A valid waiting for ready holds itself and its data
+  logic                 drd_waiting     = 1'b0;
+  logic [DRD_W-1:0]     drd_waiting_data;
+  logic                 xlt_waiting     = 1'b0;
+  logic [XLT_REQ_W-1:0] xlt_waiting_data;
+
+  always @(posedge clk) begin : hold_checks
+    if (rst_n && drd_waiting && (drd_valid !== 1'b1 || drd_data !== drd_waiting_data)) begin
+      fail($sformatf("descriptor read dropped or changed while waiting for ready: %h then %b %h",
+                     drd_waiting_data, drd_valid, drd_data));
+    end
+    if (rst_n && xlt_waiting && (xlt_req_valid !== 1'b1 || xlt_req_data !== xlt_waiting_data)) begin
+      fail($sformatf("translation request dropped or changed while waiting for ready: %h then %b %h",
+                     xlt_waiting_data, xlt_req_valid, xlt_req_data));
+    end
+    drd_waiting      <= rst_n && drd_valid === 1'b1 && !drd_ready;
+    drd_waiting_data <= drd_data;
+    xlt_waiting      <= rst_n && xlt_req_valid === 1'b1 && !xlt_req_ready;
+    xlt_waiting_data <= xlt_req_data;
+  end
+
+  always @(posedge clk) begin : fetch_agent
+    if (drd_valid === 1'b1 && drd_ready) begin
+      if ($isunknown(drd_data)) begin
+        fail($sformatf("descriptor read data unknown: %h", drd_data));
+      end
+      take_read(drd_data);
+    end
+    drd_ready <= random.chance(drd_ready_percent);
+  end
+
+  always @(posedge clk) begin : last_tags
+    if (drd_valid === 1'b1 && drd_ready) begin
+      last_fetch[drd_data[DRD_TAG_LSB + 5 +: 3]] <= drd_data[DRD_TAG_LSB +: 8];
+    end
+    if (xlt_req_valid === 1'b1 && xlt_req_ready) begin
+      last_xlt[xlt_req_data[XREQ_TAG_LSB + 5 +: 3]] <= xlt_req_data[XREQ_TAG_LSB +: 8];
+    end
+  end
+
+  always @(posedge clk) begin : completion_agent
+    bit [CPL_W-1:0] beat;
+    bit             holding;
+
+    if (cpl_valid) begin
+      cpl_offered++;
+    end
+    if (cpl_valid && cpl_ready === 1'b1) begin
+      cpl_accepted++;
+      if ($test$plusargs("xltlog")) begin
+        note($sformatf("beat tag %02h %s stale queue %0d valid %b", cpl_tag, cpl_current == null ? "stale" : "current", stale_beats.size(), cpl_valid));
+      end
+      if (cpl_current != null) begin
+        cpl_current.beat++;
+        if (2 * cpl_current.beat >= cpl_current.count) begin
+          finish_read(cpl_current);
+        end
+        cpl_current = null;
+      end else if (stale_beats.size() != 0) begin
+        void'(stale_beats.pop_front());
+      end
+    end
+    holding = cpl_valid && cpl_ready !== 1'b1;
+
+    // Only stale beats wait at the port through a reset
+    if (!rst_n && (reset_age < RESET_GRACE || stale_beats.size() == 0)) begin
+      cpl_current  = null;
+      cpl_valid   <= 1'b0;
+    end else if (!rst_n) begin
+      cpl_current  = null;
+      cpl_valid   <= 1'b1;
+      cpl_tag     <= stale_beats[0];
+      cpl_data    <= '0;
+    end else if (!holding) begin
+      cpl_valid <= 1'b0;
+      if (stale_beats.size() != 0) begin
+        cpl_valid <= 1'b1;
+        cpl_tag   <= stale_beats[0];
+        cpl_data  <= {random.next(), random.next(), random.next(), random.next()};
+      end else if (!random.chance(cpl_gap_percent)) begin
+        cpl_current = pick_read();
+        if (cpl_current != null) begin
+          beat[127:0] = builder.host.read(cpl_current.address + 32 * cpl_current.beat);
+          if (2 * cpl_current.beat + 1 < cpl_current.count) begin
+            beat[255:128] = builder.host.read(cpl_current.address + 32 * cpl_current.beat + 16);
+          end else begin
+            beat[255:128] = {random.next(), random.next()};
+          end
+          cpl_valid <= 1'b1;
+          cpl_tag   <= cpl_current.tag;
+          cpl_data  <= beat;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Translation unit
+  // ===========================================================================
+
+  function automatic sgl_tb_command translation_owner(int slice, bit [7:0] function_number, bit [51:0] page);
+    bit [59:0] key;
+    key = {function_number, page};
+    foreach (live[t]) begin
+      if (live[t].slice == slice && live[t].translations_left.exists(key) && live[t].translations_left[key] > 0) begin
+        return live[t];
+      end
+    end
+    foreach (retired[i]) begin
+      if (retired[i].slice == slice && retired[i].translations_left.exists(key) && retired[i].translations_left[key] > 0) begin
+        return retired[i];
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic void take_translation(bit [XLT_REQ_W-1:0] data);
+    sgl_tb_translation translation;
+    sgl_tb_command     owner;
+    bit [51:0]         page;
+    bit [7:0]          function_number;
+    bit [7:0]          tag;
+
+    page            = data[XREQ_PAGE_LSB +: XREQ_PAGE_W];
+    function_number = data[XREQ_FUNC_LSB +: 8];
+    tag             = data[XREQ_TAG_LSB +: 8];
+    xlt_count++;
+
+    if (data[71:68] != 4'h0) begin
+      fail($sformatf("translation request reserved bits %h", data[71:68]));
+    end
+    if (xlt_busy[tag]) begin
+      fail($sformatf("translation tag %02h reused while outstanding", tag));
+    end
+
+    owner = translation_owner(int'(tag[7:5]), function_number, page);
+    if (owner == null) begin
+      fail($sformatf("translation request matches no piece: slice %0d function %02h page %013h tag %02h",
+                     tag[7:5], function_number, page, tag));
+    end else begin
+      owner.translations_left[{function_number, page}]--;
+      owner.translation_requests++;
+      if (owner.first_translation_cycle < 0) begin
+        owner.first_translation_cycle = cycle;
+      end
+    end
+
+    translation                 = new();
+    translation.tag             = tag;
+    translation.function_number = function_number;
+    translation.page            = page;
+    translation.owner           = owner;
+    translation.held            = owner != null && (owner.hold_all_pages || owner.hold_pages.exists(page));
+    if (random.chance(xlt_miss_percent)) begin
+      translation.ready_cycle = cycle + random.range(xlt_miss_min, xlt_miss_max);
+    end else begin
+      translation.ready_cycle = cycle + random.range(xlt_latency_min, xlt_latency_max);
+    end
+    translations.push_back(translation);
+    xlt_busy[tag] = 1'b1;
+    if ($test$plusargs("xltlog")) begin
+      note($sformatf("xlt request tag %02h function %02h page %013h owner %0d ready %0d", tag, function_number, page,
+                     owner == null ? -1 : owner.id, translation.ready_cycle));
+    end
+  endfunction
+
+  function automatic sgl_tb_translation pick_translation();
+    int candidates [$];
+    int pick;
+    foreach (translations[i]) begin
+      if (!translations[i].held && translations[i].ready_cycle <= cycle) begin
+        candidates.push_back(i);
+        if (!rsp_shuffle) begin
+          break;
+        end
+      end
+    end
+    if (candidates.size() == 0) begin
+      return null;
+    end
+    pick = int'(random.range(0, candidates.size() - 1));
+    pick = candidates[pick];
+    return translations[pick];
+  endfunction
+
+  function automatic void finish_translation(sgl_tb_translation translation);
+    foreach (translations[i]) begin
+      if (translations[i] == translation) begin
+        translations.delete(i);
+        break;
+      end
+    end
+    xlt_busy[translation.tag] = 1'b0;
+  endfunction
+
+  always @(posedge clk) begin : translation_agent
+    bit [7:0] status;
+    bit       holding;
+
+    if (xlt_req_valid === 1'b1 && xlt_req_ready) begin
+      if ($isunknown(xlt_req_data)) begin
+        fail($sformatf("translation request data unknown: %h", xlt_req_data));
+      end
+      take_translation(xlt_req_data);
+    end
+    xlt_req_ready <= random.chance(xlt_ready_percent);
+
+    if (xlt_rsp_valid && xlt_rsp_ready === 1'b1) begin
+      rsp_count++;
+      if (rsp_current != null) begin
+        if ($test$plusargs("xltlog")) begin
+          note($sformatf("xlt response tag %02h data %h", rsp_current.tag, xlt_rsp_data));
+        end
+        rsp_cycle[builder.map.page(rsp_current.function_number, rsp_current.page)] = cycle;
+        finish_translation(rsp_current);
+        rsp_current = null;
+      end else if (stale_responses.size() != 0) begin
+        void'(stale_responses.pop_front());
+      end
+    end
+    holding = xlt_rsp_valid && xlt_rsp_ready !== 1'b1;
+
+    if (!rst_n && (reset_age < RESET_GRACE || stale_responses.size() == 0)) begin
+      rsp_current    = null;
+      xlt_rsp_valid <= 1'b0;
+    end else if (!rst_n) begin
+      rsp_current    = null;
+      xlt_rsp_valid <= 1'b1;
+      xlt_rsp_data  <= {12'h0, 8'h00, stale_responses[0], 52'h0};
+    end else if (!holding) begin
+      xlt_rsp_valid <= 1'b0;
+      if (stale_responses.size() != 0) begin
+        xlt_rsp_valid <= 1'b1;
+        xlt_rsp_data  <= {12'hA5C, 8'h00, stale_responses[0], 52'(random.next())};
+      end else if (!random.chance(rsp_gap_percent)) begin
+        rsp_current = pick_translation();
+        if (rsp_current != null) begin
+          status = builder.map.status(rsp_current.function_number, rsp_current.page);
+          xlt_rsp_valid <= 1'b1;
+          xlt_rsp_data  <= {12'(random.next()), status, rsp_current.tag,
+                            status != 8'h00 ? 52'(random.next())
+                                            : builder.map.page(rsp_current.function_number, rsp_current.page)};
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // DMA engine and scoreboard
+  // ===========================================================================
+
+  function automatic void end_command(sgl_tb_command command);
+    command.ended     = 1'b1;
+    command.end_cycle = cycle;
+    live.delete(command.tag);
+    tag_busy[command.tag] = 1'b0;
+    live_per_slice[command.slice]--;
+    retired.push_back(command);
+    done_count[command.slice]++;
+    if (command.prediction.error) begin
+      error_count[command.slice]++;
+    end
+    ended_count++;
+    while (retired.size() != 0 && retired[0].end_cycle + RETAIN_CYCLES < cycle) begin
+      void'(retired.pop_front());
+    end
+  endfunction
+
+  function automatic void take_request(bit [DMA_W-1:0] data);
+    sgl_request_t  request;
+    sgl_request_t  expected;
+    sgl_tb_command command;
+    int            latency;
+
+    request = sgl_unpack_request(data);
+    dma_count++;
+    if (data[129:124] != 6'h0) begin
+      fail($sformatf("DMA request reserved bits %b", data[129:124]));
+    end
+    if (!live.exists(request.tag)) begin
+      fail($sformatf("DMA request for a command not in flight: %s", sgl_request_text(request)));
+      return;
+    end
+    command = live[request.tag];
+    if (command.next >= command.prediction.requests.size()) begin
+      fail($sformatf("DMA request past the command's last (command %0d %s): %s",
+                     command.id, command.name, sgl_request_text(request)));
+      return;
+    end
+    expected = command.prediction.requests[command.next];
+    if (request != expected) begin
+      fail($sformatf("DMA request %0d of command %0d (%s, slice %0d)\n         seen     %s\n         expected %s",
+                     command.next, command.id, command.name, command.slice,
+                     sgl_request_text(request), sgl_request_text(expected)));
+    end
+    command.next++;
+
+    if (measure_latency && !request.bucket && !request.error) begin
+      if (rsp_cycle.exists(request.address[63:12])) begin
+        latency = int'(cycle - rsp_cycle[request.address[63:12]]);
+        latency_samples++;
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+      end else begin
+        fail("latency run: DMA request without a response");
+      end
+    end
+
+    if (request.last) begin
+      if (command.next != command.prediction.requests.size()) begin
+        fail($sformatf("command %0d ended early after %0d of %0d requests",
+                       command.id, command.next, command.prediction.requests.size()));
+      end
+      end_command(command);
+    end
+  endfunction
+
+  always @(posedge clk) begin : dma_agent
+    if (dma_valid === 1'b1) begin
+      if (dma_credits == 0) begin
+        fail("DMA request sent without a credit");
+      end else begin
+        dma_credits--;
+      end
+      credit_due.push_back(cycle + random.range(dma_return_min, dma_return_max));
+      if ($isunknown(dma_data)) begin
+        fail($sformatf("DMA request data unknown: %h", dma_data));
+      end
+      take_request(dma_data);
+    end
+    if (dma_credit) begin
+      dma_credits++;
+    end
+
+    if (rst_n && !dma_credit_stop && credit_due.size() != 0 && credit_due[0] <= cycle &&
+        random.chance(dma_credit_percent)) begin
+      void'(credit_due.pop_front());
+      dma_credit <= 1'b1;
+    end else begin
+      dma_credit <= 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Register ring
+  // ===========================================================================
+
+  always @(posedge ring_clk) begin : ring_agent
+    ring_cycle <= ring_cycle + 1;
+
+    if (ring_reset_hold > 0) begin
+      ring_rst_n      <= 1'b0;
+      ring_reset_hold <= ring_reset_hold - 1;
+    end else begin
+      ring_rst_n <= 1'b1;
+    end
+
+    if (!ring_rst_n) begin
+      ring_reset_age <= ring_reset_age + 1;
+      if (ring_reset_age >= RING_GRACE && ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid in ring reset");
+      end
+    end else begin
+      if (ring_reset_age != 0) begin
+        ring_release_cycle <= ring_cycle;
+      end
+      ring_reset_age <= 0;
+    end
+
+    if (ring_out_valid === 1'b1) begin
+      ring_seen.push_back('{ring_cycle, $realtime, ring_out_data});
+    end else if (ring_out_valid !== 1'b0 && ring_rst_n && ring_reset_age == 0 && ring_cycle > 20) begin
+      fail("ring_out_valid unknown");
+    end
+
+    if (ring_send.size() != 0) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data  <= ring_send[0];
+      ring_sent.push_back('{ring_cycle, $realtime, ring_send[0]});
+      void'(ring_send.pop_front());
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data  <= '0;
+    end
+  end
+
+  function automatic bit [55:0] ring_packet(bit write, bit [15:0] address, bit [31:0] data, bit [4:0] node = RING_NODE);
+    bit [55:0] packet;
+    packet = '0;
+    packet[RING_DATA_LSB +: 32]          = data;
+    packet[RING_ADDR_LSB +: 16]          = address;
+    packet[RING_NODE_LSB +: RING_NODE_W] = node;
+    packet[RING_WRITE_BIT]               = write;
+    return packet;
+  endfunction
+
+  // An access waits for the response with its node and address
+  task automatic ring_access(input  bit        write,
+                             input  bit [15:0] address,
+                             input  bit [31:0] data,
+                             output bit        answered,
+                             output bit        error,
+                             output bit [31:0] read_data,
+                             input  int        timeout = 200);
+    int first;
+    first     = ring_seen.size();
+    answered  = 1'b0;
+    error     = 1'b0;
+    read_data = '0;
+    ring_send.push_back(ring_packet(write, address, data));
+    repeat (timeout) begin
+      @(posedge ring_clk);
+      #0.1;
+      for (int i = first; i < ring_seen.size(); i++) begin
+        if (ring_seen[i].data[RING_RESP_BIT] &&
+            ring_seen[i].data[RING_NODE_LSB +: RING_NODE_W] == RING_NODE &&
+            ring_seen[i].data[RING_ADDR_LSB +: 16] == address) begin
+          answered  = 1'b1;
+          error     = ring_seen[i].data[RING_ERROR_BIT];
+          read_data = ring_seen[i].data[RING_DATA_LSB +: 32];
+          break;
+        end
+      end
+      if (answered) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic ring_read_expect(bit [15:0] address, bit [31:0] expected, string what);
+    bit        answered;
+    bit        error;
+    bit [31:0] data;
+    ring_access(1'b0, address, 32'h0, answered, error, data);
+    if (!answered) begin
+      fail($sformatf("ring read of %s (%04h) not answered", what, address));
+    end else if (error) begin
+      fail($sformatf("ring read of %s (%04h) answered with error", what, address));
+    end else if (data !== expected) begin
+      fail($sformatf("ring read of %s (%04h) gave %08h, expected %08h", what, address, data, expected));
+    end
+  endtask
+
+  task automatic ring_read(bit [15:0] address, output bit [31:0] data, input string what);
+    bit answered;
+    bit error;
+    ring_access(1'b0, address, 32'h0, answered, error, data);
+    if (!answered || error) begin
+      fail($sformatf("ring read of %s (%04h): answered %0d error %0d", what, address, answered, error));
+    end
+  endtask
+
+  task automatic ring_write(bit [15:0] address, bit [31:0] data, string what);
+    bit        answered;
+    bit        error;
+    bit [31:0] read_data;
+    ring_access(1'b1, address, data, answered, error, read_data);
+    if (!answered || error) begin
+      fail($sformatf("ring write of %s (%04h): answered %0d error %0d", what, address, answered, error));
+    end
+  endtask
+
+  function automatic bit [15:0] slice_register(int slice, int offset);
+    return 16'h0100 + 16'(32 * slice) + 16'(offset);
+  endfunction
+
+  // Counters of commands ended since the last reset or clear
+  task automatic check_command_counters();
+    for (int k = 0; k < SLICES; k++) begin
+      ring_read_expect(slice_register(k, 'h0C), 32'(done_count[k] > 'hFFFF ? 'hFFFF : done_count[k]),
+                       $sformatf("slice %0d CMD_DONE", k));
+      ring_read_expect(slice_register(k, 'h10), 32'(error_count[k]), $sformatf("slice %0d CMD_ERROR", k));
+    end
+  endtask
+
+  task automatic clear_command_counters();
+    for (int k = 0; k < SLICES; k++) begin
+      ring_write(slice_register(k, 'h0C), 32'hFFFF_FFFF, $sformatf("slice %0d CMD_DONE", k));
+      ring_write(slice_register(k, 'h10), 32'hFFFF_FFFF, $sformatf("slice %0d CMD_ERROR", k));
+      done_count[k]  = 0;
+      error_count[k] = 0;
+    end
+  endtask
+
+  // ===========================================================================
+  // Sequencing tasks
+  // ===========================================================================
+
+  function automatic void clear_queue();
+    foreach (command_queue[i]) begin
+      if (command_queue[i].has_tag) begin
+        tag_busy[command_queue[i].tag] = 1'b0;
+        command_queue[i].has_tag = 1'b0;
+      end
+    end
+    command_queue.delete();
+  endfunction
+
+  function automatic int next_slice();
+    slice_pointer = (slice_pointer + 1) % SLICES;
+    return slice_pointer;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic bit bench_idle();
+    if (presenting || traffic_processes != 0 || command_queue.size() != 0 || live.size() != 0) begin
+      return 1'b0;
+    end
+    if (reads.size() != 0 || translations.size() != 0 || stale_beats.size() != 0 || stale_responses.size() != 0) begin
+      return 1'b0;
+    end
+    return !cpl_valid && !xlt_rsp_valid;
+  endfunction
+
+  task automatic dump_state();
+    note($sformatf("queue %0d presented %0d live %0d reads %0d translations %0d credits %0d",
+                   command_queue.size(), presented != null, live.size(), reads.size(),
+                   translations.size(), dma_credits));
+    note($sformatf("cmd %b/%b cpl %b/%b rsp %b/%b drd %b/%b xlt %b/%b stale %0d/%0d traffic %0d",
+                   cmd_valid, cmd_ready, cpl_valid, cpl_ready, xlt_rsp_valid, xlt_rsp_ready,
+                   drd_valid, drd_ready, xlt_req_valid, xlt_req_ready, stale_beats.size(),
+                   stale_responses.size(), traffic_processes));
+    note($sformatf("totals: reads %0d translations %0d responses %0d requests %0d beats %0d",
+                   read_count, xlt_count, rsp_count, dma_count, cpl_accepted));
+    foreach (live[t]) begin
+      note($sformatf("  live command %0d (%s) tag %02h slice %0d: %0d of %0d requests, %0d reads, %0d translations",
+                     live[t].id, live[t].name, t, live[t].slice, live[t].next,
+                     live[t].prediction.requests.size(), live[t].reads, live[t].translation_requests));
+    end
+    foreach (reads[i]) begin
+      if (i < 8) begin
+        note($sformatf("  read tag %02h beat %0d of %0d held %0d", reads[i].tag, reads[i].beat,
+                       (reads[i].count + 1) / 2, reads[i].held));
+      end
+    end
+    foreach (translations[i]) begin
+      if (i < 8) begin
+        note($sformatf("  translation tag %02h held %0d", translations[i].tag, translations[i].held));
+      end
+    end
+  endtask
+
+  task automatic wait_idle(int timeout = 30000, string phase = "");
+    int waited;
+    waited = 0;
+    while (!bench_idle() && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!bench_idle()) begin
+      fail($sformatf("no progress at the end of %s after %0d cycles", phase, timeout));
+      dump_state();
+      clear_queue();
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic wait_core_up(int timeout = 500);
+    int waited;
+    waited = 0;
+    while ((reset_hold > 0 || !rst_n || !core_up) && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!core_up) begin
+      fail($sformatf("cmd_ready not high %0d cycles after the reset", timeout));
+    end
+  endtask
+
+  // Commands to slices 3 and 7 wait at the port through the reset
+  function automatic void reset_commands(output sgl_tb_command first, output sgl_tb_command second);
+    builder.start();
+    builder.direct(sgl_descriptor(SGL_DATA_BLOCK, builder.random_data_address(), 32'h1800));
+    first = builder.finish(3, 1'b0, 8'h33, "first after reset, slice 3");
+    builder.start();
+    void'(builder.segment());
+    builder.add(sgl_descriptor(SGL_DATA_BLOCK, builder.random_page_address(), 32'h1000));
+    builder.add(sgl_descriptor(SGL_BIT_BUCKET, 64'h0, 32'h200));
+    second = builder.finish(7, 1'b0, 8'h77, "second after reset, slice 7");
+  endfunction
+
+  task automatic check_first_commands(sgl_tb_command first, sgl_tb_command second);
+    int waited;
+    waited = 0;
+    while (accepted_after_reset.size() < 2 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (accepted_after_reset.size() < 2 || accepted_after_reset[0] != first || accepted_after_reset[1] != second) begin
+      fail("the commands to slices 3 and 7 were not the first accepted after the reset");
+    end else begin
+      if (first.accept_cycle != ready_cycle) begin
+        fail($sformatf("first command after reset accepted at %0d, cmd_ready rose at %0d", first.accept_cycle, ready_cycle));
+      end
+      note($sformatf("slice 3 command accepted at %0d (cmd_ready rose at %0d), slice 7 command at %0d",
+                     first.accept_cycle, ready_cycle, second.accept_cycle));
+    end
+  endtask
+
+  task automatic core_reset(int cycles, string phase, bit stale_first = 1'b0);
+    sgl_tb_command first;
+    sgl_tb_command second;
+    note($sformatf("core reset of %0d cycles: %s", cycles, phase));
+    traffic_epoch++;
+    reset_commands(first, second);
+    @(posedge clk);
+    reset_hold = cycles;
+    while (rst_n || reset_age < 2) begin
+      @(posedge clk);
+    end
+    clear_queue();
+    command_queue.push_back(first);
+    command_queue.push_back(second);
+    if (stale_first) begin
+      stale_beats.push_back({3'd1, 5'd0});
+      stale_responses.push_back({3'd1, 5'd0});
+    end
+    wait_core_up();
+    check_first_commands(first, second);
+  endtask
+
+  task automatic start_up();
+    wait_core_up(1000);
+    check_first_commands(power_first, power_second);
+    while (ring_reset_hold > 0 || !ring_rst_n) begin
+      @(posedge ring_clk);
+    end
+    ring_first_good();
+  endtask
+
+  // The ring side may answer with error while the core-reset level of
+  // power-up clears; the bench polls ID until it reads good and reports how long it took.
+  task automatic ring_first_good();
+    bit        answered;
+    bit        error;
+    bit [31:0] data;
+    longint    released;
+    int        tries;
+    released = ring_cycle;
+    tries    = 0;
+    do begin
+      ring_access(1'b0, 16'h0000, 32'h0, answered, error, data, 40);
+      tries++;
+      note($sformatf("ID read %0d ring cycles after the ring reset release: answered %0d error %0d data %08h",
+                     ring_cycle - released, answered, error, data));
+      if (answered && !error && data !== 32'h5347_4C01) begin
+        fail($sformatf("ID read after reset gave %08h", data));
+      end
+      if (answered && error && data !== 32'h0) begin
+        fail($sformatf("ID read after reset answered error with data %08h", data));
+      end
+    end while ((!answered || error) && tries < 40);
+    if (!answered || error) begin
+      fail("ID never read good after the ring reset");
+    end
+    note($sformatf("first good ring answer %0d ring cycles after the ring reset release, %0d tries",
+                   ring_cycle - released, tries));
+  endtask
+
+  task automatic push(sgl_tb_command command);
+    command_queue.push_back(command);
+  endtask
+
+  // ===========================================================================
+  // Traffic profiles
+  // ===========================================================================
+
+  task automatic profile_fast();
+    cpl_latency_min    = 12;
+    cpl_latency_max    = 12;
+    cpl_shuffle        = 1'b0;
+    cpl_gap_percent    = 0;
+    drd_ready_percent  = 100;
+    xlt_latency_min    = 4;
+    xlt_latency_max    = 4;
+    xlt_miss_percent   = 0;
+    rsp_shuffle        = 1'b0;
+    rsp_gap_percent    = 0;
+    xlt_ready_percent  = 100;
+    dma_return_min     = 2;
+    dma_return_max     = 2;
+    dma_credit_percent = 100;
+  endtask
+
+  task automatic profile_random(int level);
+    cpl_latency_min    = 2;
+    cpl_latency_max    = 20 + 40 * level;
+    cpl_shuffle        = 1'b1;
+    cpl_gap_percent    = 5 * level;
+    drd_ready_percent  = 100 - 15 * level;
+    xlt_latency_min    = 1;
+    xlt_latency_max    = 10 + 10 * level;
+    xlt_miss_percent   = 5 + 10 * level;
+    xlt_miss_min       = 40;
+    xlt_miss_max       = 150 + 150 * level;
+    rsp_shuffle        = 1'b1;
+    rsp_gap_percent    = 5 * level;
+    xlt_ready_percent  = 100 - 15 * level;
+    dma_return_min     = 1;
+    dma_return_max     = 4 + 30 * level;
+    dma_credit_percent = 100 - 20 * level;
+  endtask
+
+  function automatic sgl_tb_shape_t shape_default();
+    sgl_tb_shape_t shape;
+    shape.inline_percent        = 15;
+    shape.max_segments          = 3;
+    shape.max_descriptors       = 24;
+    shape.bucket_percent        = 12;
+    shape.zero_percent          = 5;
+    shape.error_percent         = 15;
+    shape.write_percent         = 40;
+    shape.page_data_percent     = 30;
+    shape.near_page_end_percent = 30;
+    return shape;
+  endfunction
+
+  // Steady window of a streaming run
+  task automatic measure_window(int length, output longint requests, output longint offered, output longint accepted);
+    longint requests_start;
+    longint offered_start;
+    longint accepted_start;
+    requests_start = dma_count;
+    offered_start  = cpl_offered;
+    accepted_start = cpl_accepted;
+    note($sformatf("steady window from cycle %0d to %0d", cycle, cycle + length));
+    wait_cycles(length);
+    requests = dma_count - requests_start;
+    offered  = cpl_offered - offered_start;
+    accepted = cpl_accepted - accepted_start;
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  // All eight slices streaming
+  task automatic run_workload();
+    longint requests;
+    longint offered;
+    longint accepted;
+    int     slice;
+    profile_fast();
+    slice_limit = 4;
+    start_up();
+    supply_run = 1'b1;
+    slice  = 0;
+    fork
+      while (supply_run) begin
+        if (command_queue.size() < 16) begin
+          push(builder.stream(slice, 2, 12, 8'(random.range(0, 255))));
+          slice = (slice + 1) % SLICES;
+        end
+        @(posedge clk);
+      end
+    join_none
+    while (dma_count == 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(500);
+    measure_window(5000, requests, offered, accepted);
+    $display("FIGURE dma_seg_per_kcycle %0d", requests * 1000 / 5000);
+    supply_run = 1'b0;
+    wait_cycles(2);
+    wait_idle(20000, "workload");
+    check_command_counters();
+  endtask
+
+  // All traffic to one slice
+  task automatic run_one_slice();
+    int     blocks;
+    bit     bucket_lists;
+    longint requests;
+    longint offered;
+    longint accepted;
+    profile_fast();
+    cpl_latency_min = 40;
+    cpl_latency_max = 60;
+    slice_limit     = 8;
+    blocks          = 12;
+    if ($value$plusargs("slice_limit=%d", slice_limit)) begin
+    end
+    if ($value$plusargs("cpl_latency=%d", cpl_latency_min)) begin
+      cpl_latency_max = cpl_latency_min;
+    end
+    if ($value$plusargs("blocks=%d", blocks)) begin
+    end
+    bucket_lists = $test$plusargs("buckets");
+    start_up();
+    supply_run = 1'b1;
+    fork
+      while (supply_run) begin
+        if (command_queue.size() < 8) begin
+          if (bucket_lists) begin
+            push(one_segment(5, 0, '{bit_bucket(32'h100), bit_bucket(32'h200), bit_bucket(32'h300), bit_bucket(32'h400),
+                                     bit_bucket(32'h500), bit_bucket(32'h600), bit_bucket(32'h700), bit_bucket(32'h800)},
+                             "buckets only"));
+          end else begin
+            push(builder.stream(5, 2, blocks, 8'(random.range(0, 255))));
+          end
+        end
+        @(posedge clk);
+      end
+    join_none
+    while (dma_count == 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(500);
+    measure_window(5000, requests, offered, accepted);
+    $display("FIGURE slice_seg_per_kcycle %0d", requests * 1000 / 5000);
+    if (offered == 0) begin
+      fail("one-slice run offered no completion beats");
+      offered = 1;
+    end
+    $display("FIGURE cpl_beat_per_kcycle %0d", accepted * 1000 / offered);
+    note($sformatf("completion beats offered %0d accepted %0d in the window", offered, accepted));
+    supply_run = 1'b0;
+    wait_cycles(2);
+    wait_idle(20000, "one slice");
+    check_command_counters();
+  endtask
+
+  // Uncontended translation response to DMA request
+  task automatic run_latency();
+    sgl_tb_command command;
+    bit [63:0]     address;
+    int            waited;
+    profile_fast();
+    start_up();
+    wait_idle(2000, "start");
+    measure_latency = 1'b1;
+    for (int k = 0; k < SLICES; k++) begin
+      builder.start();
+      void'(builder.segment());
+      address = builder.random_page_address();
+      for (int b = 0; b < 6; b++) begin
+        builder.add(sgl_descriptor(SGL_DATA_BLOCK, address + 64'h3000 * b + (b == 0 ? 64'h0 : 64'h10 * b), 32'h200));
+      end
+      command = builder.finish((k + 3) % SLICES, 1'b0, 8'(k * 29), "latency");
+      command.hold_all_pages = 1'b1;
+      push(command);
+      waited = 0;
+      while (command.translation_requests < 6 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(40);
+      for (int b = 0; b < 6; b++) begin
+        foreach (translations[i]) begin
+          if (translations[i].owner == command && translations[i].held) begin
+            translations[i].held        = 1'b0;
+            translations[i].ready_cycle = cycle;
+            break;
+          end
+        end
+        wait_cycles(30);
+      end
+      wait_idle(3000, "latency");
+    end
+    measure_latency = 1'b0;
+    if (latency_samples < 6 * SLICES) begin
+      fail($sformatf("latency run measured %0d pieces", latency_samples));
+    end
+    $display("FIGURE xlt_dma_latency_max %0d", latency_max);
+  endtask
+
+  // Random lists with random returns
+  task automatic run_random(int level, int count);
+    sgl_tb_shape_t shape;
+    int            slice;
+    profile_random(level);
+    shape = shape_default();
+    if (level == 2) begin
+      shape.max_descriptors = 8;
+      shape.error_percent   = 30;
+      shape.max_segments    = 4;
+      shape.bucket_percent  = 25;
+      shape.zero_percent    = 10;
+    end
+    start_up();
+    for (int n = 0; n < count; n++) begin
+      while (command_queue.size() >= 6) begin
+        @(posedge clk);
+      end
+      slice = random.chance(40) ? int'(seed % SLICES) : int'(random.range(0, SLICES - 1));
+      push(builder.random_command(slice, shape, 8'(random.range(0, 255))));
+      if (random.chance(3)) begin
+        wait_cycles(int'(random.range(50, 400)));
+      end
+    end
+    wait_idle(40000, "random");
+    check_command_counters();
+    clear_command_counters();
+    check_command_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed lists
+  // ---------------------------------------------------------------------------
+
+  function automatic sgl_tb_command one_segment(int slice, bit write, bit [DESC_W-1:0] descriptors [$], string name,
+                                                bit near_page_end = 1'b0, int function_number = -1);
+    builder.start();
+    void'(builder.segment(near_page_end));
+    foreach (descriptors[i]) begin
+      builder.add(descriptors[i]);
+    end
+    return builder.finish(slice, write, function_number < 0 ? 8'(random.range(0, 255)) : 8'(function_number), name);
+  endfunction
+
+  function automatic sgl_tb_command inline_only(int slice, bit write, bit [DESC_W-1:0] descriptor, string name,
+                                                int function_number = -1);
+    builder.start();
+    builder.direct(descriptor);
+    return builder.finish(slice, write, function_number < 0 ? 8'(random.range(0, 255)) : 8'(function_number), name);
+  endfunction
+
+  function automatic bit [DESC_W-1:0] data_block(bit [63:0] address, bit [31:0] length);
+    return sgl_descriptor(SGL_DATA_BLOCK, address, length);
+  endfunction
+
+  function automatic bit [DESC_W-1:0] bit_bucket(bit [31:0] length);
+    return sgl_descriptor(SGL_BIT_BUCKET, 64'h0, length);
+  endfunction
+
+  function automatic bit [DESC_W-1:0] some_data();
+    return data_block(builder.random_data_address(), 32'(random.range(1, 5000)));
+  endfunction
+
+  // Every error of the specification's list, each on its own command
+  task automatic directed_errors();
+    bit [7:0]      function_number;
+    bit [63:0]     address;
+
+    // Unknown types and subtypes
+    push(inline_only(next_slice(), 0, sgl_descriptor(4'h4, 64'h1000, 16), "inline type 4"));
+    push(inline_only(next_slice(), 1, sgl_descriptor(4'hF, 64'h1000, 16), "inline type 15"));
+    push(inline_only(next_slice(), 0, sgl_descriptor(SGL_DATA_BLOCK, 64'h1000, 16, 4'h1), "inline subtype 1"));
+    push(one_segment(next_slice(), 0, '{some_data(), sgl_descriptor(4'h9, 64'h0, 64), some_data()}, "type 9 in a last segment"));
+    push(one_segment(next_slice(), 1, '{some_data(), some_data(), sgl_descriptor(SGL_BIT_BUCKET, 64'h0, 64, 4'hF)},
+                     "bit bucket with subtype 15, final"));
+    builder.start();
+    void'(builder.segment());
+    builder.add(some_data());
+    void'(builder.segment());
+    builder.add(some_data());
+    builder.staged[0].pointer_subtype = 4'h2;
+    push(builder.finish(next_slice(), 0, 8'h11, "segment pointer with subtype 2"));
+
+    // Pointers in the wrong place
+    builder.start();
+    void'(builder.segment());
+    builder.add(some_data());
+    builder.add(some_data());
+    builder.add(some_data());
+    void'(builder.segment());
+    builder.add(some_data());
+    builder.staged[0].pointer_position = 1;
+    push(builder.finish(next_slice(), 0, 8'h12, "last segment pointer not final"));
+    builder.start();
+    void'(builder.segment());
+    builder.add(some_data());
+    builder.add(data_block(builder.random_data_address(), 0));
+    builder.add(sgl_descriptor(SGL_LAST_SEGMENT, builder.spare_segment(2), 32));
+    push(builder.finish(next_slice(), 1, 8'h13, "last segment pointer final in a last segment"));
+    builder.start();
+    void'(builder.segment());
+    builder.add(some_data());
+    builder.add(sgl_descriptor(SGL_SEGMENT, builder.spare_segment(3), 48));
+    builder.add(some_data());
+    push(builder.finish(next_slice(), 0, 8'h14, "segment pointer inside a last segment"));
+
+    // Segment ending in a data block or a bit bucket
+    builder.start();
+    void'(builder.segment());
+    builder.add(some_data());
+    void'(builder.segment());
+    builder.add(some_data());
+    builder.staged[0].has_pointer = 1'b0;
+    builder.staged[0].descriptors.push_back(some_data());
+    push(builder.finish(next_slice(), 0, 8'h15, "segment ending in a data block"));
+    builder.start();
+    void'(builder.segment());
+    builder.add(some_data());
+    void'(builder.segment());
+    void'(builder.segment());
+    builder.add(some_data());
+    builder.staged[1].has_pointer = 1'b0;
+    builder.staged[1].descriptors.push_back(bit_bucket(100));
+    push(builder.finish(next_slice(), 0, 8'h16, "second segment ending in a bit bucket"));
+
+    // Malformed pointers
+    builder.start();
+    void'(builder.segment());
+    builder.add(some_data());
+    builder.staged_inline_change = 64'h8;
+    push(builder.finish(next_slice(), 0, 8'h17, "inline pointer not aligned"));
+    builder.start();
+    void'(builder.segment());
+    builder.add(some_data());
+    void'(builder.segment());
+    builder.add(some_data());
+    builder.staged[0].pointer_address_change = 64'h4;
+    push(builder.finish(next_slice(), 1, 8'h18, "pointer not aligned"));
+    builder.start();
+    void'(builder.segment());
+    builder.add(some_data());
+    void'(builder.segment());
+    builder.add(some_data());
+    builder.staged[0].pointer_length_given = 1'b1;
+    builder.staged[0].pointer_length       = 0;
+    push(builder.finish(next_slice(), 0, 8'h19, "pointer of length zero"));
+    builder.start();
+    void'(builder.segment());
+    builder.add(some_data());
+    builder.add(some_data());
+    builder.staged_inline_length_given = 1'b1;
+    builder.staged_inline_length       = 24;
+    push(builder.finish(next_slice(), 0, 8'h1A, "inline pointer length 24"));
+    builder.start();
+    void'(builder.segment());
+    builder.add(some_data());
+    void'(builder.segment());
+    builder.add(some_data());
+    builder.staged_inline_length_given = 1'b1;
+    builder.staged_inline_length       = 0;
+    push(builder.finish(next_slice(), 0, 8'h1B, "inline pointer of length zero"));
+
+    // Translation faults, alone and below a later decode error
+    function_number = 8'h21;
+    push(inline_only(next_slice(), 0, data_block(builder.inject_fault(function_number), 32'h800),
+                     "fault on an inline data block", function_number));
+
+    builder.start();
+    void'(builder.segment());
+    address = builder.random_page_address();
+    builder.add(data_block(address, 32'h3000));
+    builder.add(bit_bucket(32'h40));
+    builder.add(data_block(builder.random_data_address(), 32'h10));
+    builder.add(sgl_descriptor(4'h5, 64'h0, 0));
+    builder.map.fault(8'h22, address[63:12] + 1, 8'h7F);
+    push(builder.finish(next_slice(), 0, 8'h22, "fault on the second page, decode error later"));
+    builder.start();
+    void'(builder.segment());
+    for (int b = 0; b < 12; b++) begin
+      builder.add(data_block(b == 9 ? builder.inject_fault(8'h23) : builder.random_page_address(), 32'h1000));
+    end
+    push(builder.finish(next_slice(), 1, 8'h23, "fault on the tenth of twelve blocks"));
+
+    // Ranges past 16 MiB
+    push(inline_only(next_slice(), 0, bit_bucket(32'h100_0001), "bit bucket of 16 MiB and one byte"));
+    push(one_segment(next_slice(), 0, '{bit_bucket(32'hFF_F000), data_block(64'h1234_5000_0000_0800, 32'h1000)},
+                     "data block crossing 16 MiB by 2 KiB"));
+    push(one_segment(next_slice(), 0, '{data_block(builder.random_page_address(), 32'h800),
+                                           bit_bucket(32'hFF_F000), bit_bucket(32'h801)},
+                     "bit bucket ending one byte past 16 MiB"));
+    wait_idle(20000, "errors");
+  endtask
+
+  function automatic void refresh_translations(sgl_tb_command command);
+    command.translations_left.delete();
+    foreach (command.prediction.translations[i]) begin
+      if (command.translations_left.exists(command.prediction.translations[i])) begin
+        command.translations_left[command.prediction.translations[i]]++;
+      end else begin
+        command.translations_left[command.prediction.translations[i]] = 1;
+      end
+    end
+  endfunction
+
+  // Bit buckets, zero-length blocks, page crossings and 16 MiB
+  task automatic directed_lists();
+    bit [63:0] address;
+
+    // Bit buckets in read and write commands
+    push(inline_only(next_slice(), 0, bit_bucket(32'h1234), "inline bit bucket, read"));
+    push(inline_only(next_slice(), 1, bit_bucket(32'h1234), "inline bit bucket, write"));
+    push(one_segment(next_slice(), 0, '{some_data(), some_data(), bit_bucket(32'h200)}, "read ending in a bit bucket"));
+    push(one_segment(next_slice(), 1, '{some_data(), some_data(), bit_bucket(32'h200)}, "write ending in a bit bucket"));
+    push(one_segment(next_slice(), 0, '{some_data(), bit_bucket(32'h10), some_data(), bit_bucket(32'h1),
+                                           bit_bucket(32'h2000), some_data()}, "read with bit buckets between blocks"));
+    push(one_segment(next_slice(), 1, '{bit_bucket(32'h10), some_data(), bit_bucket(32'h0), some_data()},
+                     "write with bit buckets between blocks"));
+    push(one_segment(next_slice(), 0, '{bit_bucket(32'h10), bit_bucket(32'h20), bit_bucket(32'h30)}, "read of bit buckets only"));
+
+    // Zero-length data blocks
+    push(inline_only(next_slice(), 0, data_block(builder.random_data_address(), 0), "inline zero-length data block"));
+    push(one_segment(next_slice(), 0, '{data_block(64'h0, 0), some_data(), data_block(64'hFFF, 0), some_data(),
+                                           data_block(builder.random_data_address(), 0)},
+                     "zero-length blocks, final one too"));
+    push(one_segment(next_slice(), 1, '{some_data(), data_block(64'h10, 0)}, "write ending in a zero-length block"));
+    push(one_segment(next_slice(), 0, '{data_block(64'h10, 0)}, "last segment of one zero-length block"));
+
+    // Data blocks across pages
+    push(inline_only(next_slice(), 0, data_block(64'hFFFF_FFFF_FFFF_F000 - 64'h7_0000 + 64'hF01, 32'h2100),
+                     "inline block over three pages"));
+    push(one_segment(next_slice(), 1, '{data_block(64'h0000_0000_0000_0FFF, 2), data_block(64'h7FFF_0000_0000_0001, 32'h3FFF),
+                                           data_block(64'h1_0000_0FF0, 32'h20)}, "blocks crossing one and more pages"));
+    push(one_segment(next_slice(), 0, '{data_block(64'h4000_0000_0000_0000, 32'h1_0000)}, "block of sixteen pages"));
+
+    // Segment reads near page ends and long segments
+    for (int n = 2; n <= 40; n += 7) begin
+      bit [DESC_W-1:0] descriptors [$];
+      descriptors.delete();
+      for (int d = 0; d < n; d++) begin
+        descriptors.push_back(data_block(builder.random_data_address(), 32'(random.range(1, 300))));
+      end
+      push(one_segment(next_slice(), n % 2, descriptors, $sformatf("segment of %0d near a page end", n), 1'b1));
+    end
+    builder.start();
+    void'(builder.segment(1'b1));
+    for (int d = 0; d < 20; d++) begin
+      builder.add(some_data());
+    end
+    void'(builder.segment(1'b1));
+    for (int d = 0; d < 17; d++) begin
+      builder.add(some_data());
+    end
+    void'(builder.segment(1'b1));
+    for (int d = 0; d < 70; d++) begin
+      builder.add(data_block(builder.random_data_address(), 32'(random.range(1, 100))));
+    end
+    push(builder.finish(next_slice(), 0, 8'h41, "three segments near page ends"));
+
+    // Exactly 16 MiB
+    push(inline_only(next_slice(), 0, bit_bucket(32'h100_0000), "bit bucket of 16 MiB"));
+    push(one_segment(next_slice(), 0, '{bit_bucket(32'hFF_E000), data_block(64'h0123_4567_89AB_C000, 32'h2000)},
+                     "blocks ending at 16 MiB"));
+    push(one_segment(next_slice(), 0, '{data_block(64'h0123_4567_89AB_CF00, 32'h100), bit_bucket(32'hFF_EF00),
+                                           data_block(64'h0123_4567_89AC_D000, 32'h1000), data_block(64'h55, 0)},
+                     "16 MiB, final zero-length block"));
+
+    // One function's page is not another's
+    address = 64'h0000_0000_0000_1000;
+    for (int f = 1; f <= 2; f++) begin
+      builder.start();
+      builder.direct(data_block(address, 32'h1000));
+      push(builder.finish(f == 1 ? 2 : 6, 0, 8'(f), $sformatf("function %0d, block at 0x1000", f)));
+      builder.start();
+      builder.direct(data_block(address + 64'h80, 32'h100));
+      push(builder.finish(2, 1, 8'(f), $sformatf("function %0d, block at 0x1080", f)));
+    end
+    wait_idle(20000, "lists");
+  endtask
+
+  // Bit buckets decoded while responses arrive back to back
+  task automatic directed_bucket_collisions();
+    sgl_tb_command busy;
+    int            waited;
+    for (int round = 0; round < 3; round++) begin
+      builder.start();
+      void'(builder.segment());
+      for (int b = 0; b < 24; b++) begin
+        builder.add(data_block(builder.random_page_address() + 64'(random.range(0, 15)), 32'h200));
+      end
+      busy = builder.finish(4, 0, 8'h44, "response burst");
+      busy.hold_all_pages = 1'b1;
+      push(busy);
+      waited = 0;
+      wait_translations(busy, 24);
+      release_returns(busy, 2);
+      for (int n = 0; n < 8; n++) begin
+        if (n % 2 == 0) begin
+          push(inline_only(4, 0, bit_bucket(32'(random.range(1, 5000))), "bit bucket during a burst"));
+        end else begin
+          push(one_segment(4, n % 4 == 1, '{bit_bucket(32'h100), some_data(), bit_bucket(32'h80)}, "bit buckets during a burst"));
+        end
+        wait_cycles(int'(round + 1));
+      end
+      wait_idle(5000, "bucket collisions");
+    end
+  endtask
+
+  task automatic run_directed();
+    profile_random(0);
+    xlt_miss_percent = 20;
+    start_up();
+    directed_errors();
+    directed_lists();
+    profile_fast();
+    directed_bucket_collisions();
+    check_command_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Release order, errors with returns outstanding, command credits
+  // ---------------------------------------------------------------------------
+
+  function automatic sgl_tb_translation held_translation(sgl_tb_command command, bit [51:0] page);
+    foreach (translations[i]) begin
+      if (translations[i].owner == command && translations[i].page == page && translations[i].held) begin
+        return translations[i];
+      end
+    end
+    return null;
+  endfunction
+
+  task automatic wait_translations(sgl_tb_command command, int count);
+    int waited;
+    waited = 0;
+    while (command.translation_requests < count && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (command.translation_requests < count) begin
+      fail($sformatf("command %0d (%s) asked for %0d of %0d translations", command.id, command.name,
+                     command.translation_requests, count));
+    end
+  endtask
+
+  // A stored head of an older command and a new head of a younger one
+  task automatic ordering_release_collision();
+    sgl_tb_command     older;
+    sgl_tb_command     younger;
+    sgl_tb_translation translation;
+    bit [63:0]         base_older;
+    bit [63:0]         base_younger;
+    longint            moment;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int shift = -2; shift <= 5; shift++) begin
+        base_older   = builder.random_page_address();
+        base_younger = builder.random_page_address();
+        builder.start();
+        void'(builder.segment());
+        for (int b = 0; b < 3; b++) begin
+          builder.add(data_block(base_older + 64'h1000 * b, 32'h1000));
+        end
+        older = builder.finish(6, 0, 8'h61, $sformatf("older, variant %0d shift %0d", variant, shift));
+        older.hold_all_pages = 1'b1;
+        builder.start();
+        void'(builder.segment());
+        builder.add(data_block(base_younger, 32'h1000));
+        builder.add(data_block(base_younger + 64'h1000, 32'h1000));
+        younger = builder.finish(6, 0, 8'h62, $sformatf("younger, variant %0d shift %0d", variant, shift));
+        younger.hold_all_pages = 1'b1;
+        push(older);
+        push(younger);
+        wait_translations(older, 3);
+        wait_translations(younger, 2);
+
+        // The older command's later pieces are stored first
+        for (int b = 1; b < 3; b++) begin
+          translation = held_translation(older, base_older[63:12] + b);
+          if (translation != null) begin
+            translation.held        = 1'b0;
+            translation.ready_cycle = cycle;
+          end
+        end
+        translation = held_translation(younger, base_younger[63:12] + 1);
+        if (translation != null) begin
+          translation.held        = 1'b0;
+          translation.ready_cycle = cycle;
+        end
+        wait_cycles(20);
+
+        // Credits run dry in the second variant, so both heads wait in the store
+        if (variant == 1) begin
+          dma_credit_stop = 1'b1;
+        end
+        moment = cycle + 4;
+        translation = held_translation(older, base_older[63:12]);
+        if (translation != null) begin
+          translation.held        = 1'b0;
+          translation.ready_cycle = moment;
+        end
+        translation = held_translation(younger, base_younger[63:12]);
+        if (translation != null) begin
+          translation.held        = 1'b0;
+          translation.ready_cycle = moment + shift;
+        end
+        if (variant == 1) begin
+          wait_cycles(30);
+          dma_credit_stop = 1'b0;
+        end
+        wait_idle(3000, "release collision");
+      end
+    end
+  endtask
+
+  // Errors while fetches and translations are outstanding, then context reuse
+  task automatic ordering_error_outstanding();
+    sgl_tb_command decode_failure;
+    sgl_tb_command fault_failure;
+    sgl_tb_command filler;
+    bit [63:0]     base;
+    bit [31:0]     status;
+    int            busy;
+    int            waited;
+
+    // Decode error in the first read of a 40-descriptor segment
+    builder.start();
+    void'(builder.segment());
+    for (int d = 0; d < 40; d++) begin
+      builder.add(d == 5 ? sgl_descriptor(4'hC, 64'h0, 16) : data_block(builder.random_page_address(), 32'h1000));
+    end
+    decode_failure = builder.finish(2, 0, 8'h71, "decode error with reads outstanding");
+    decode_failure.hold_reads_from = decode_failure.regions[0].address + 16 * 16;
+    decode_failure.hold_all_pages  = 1'b1;
+
+    // Fault on the second piece while the rest are slow
+    base = builder.random_page_address();
+    builder.start();
+    builder.direct(data_block(base, 32'h6000));
+    fault_failure = builder.finish(2, 1, 8'h72, "fault with translations outstanding");
+    builder.map.fault(8'h72, base[63:12] + 1, 8'h01);
+    fault_failure.prediction = builder.reference.predict(fault_failure.bits);
+    refresh_translations(fault_failure);
+    for (int p = 2; p < 6; p++) begin
+      fault_failure.hold_pages[base[63:12] + p] = 1'b1;
+    end
+
+    push(decode_failure);
+    push(fault_failure);
+
+    // Pieces below the decode error go out once translated. A decoder that
+    // waits for the whole segment gets its later reads too.
+    waited = 0;
+    while (decode_failure.translation_requests < 5 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (decode_failure.translation_requests < 5) begin
+      note("the decoder waits for the segment's later reads; they are released");
+      release_returns(decode_failure, 3);
+    end else begin
+      release_returns(decode_failure, 3, 1'b0);
+    end
+    waited = 0;
+    while ((!decode_failure.ended || !fault_failure.ended) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!decode_failure.ended || !fault_failure.ended) begin
+      fail("error commands did not end while their returns were held");
+    end
+    note($sformatf("error commands ended with %0d reads and %0d translations held",
+                   count_held_reads(), count_held_translations()));
+
+    // A context stays busy until every return of its command is back
+    wait_cycles(20);
+    busy = holds_returns(decode_failure) + holds_returns(fault_failure);
+    ring_read(slice_register(2, 'h00), status, "slice 2 STATUS");
+    if (status[12:8] !== 5'(busy) || status[0] !== (busy == 0)) begin
+      fail($sformatf("slice 2 STATUS %08h with %0d ended commands waiting for returns", status, busy));
+    end
+
+    // Contexts turn over while the returns are held
+    for (int n = 0; n < 40; n++) begin
+      push(builder.random_command(2, shape_default(), 8'(random.range(0, 255))));
+    end
+    waited = 0;
+    while ((command_queue.size() != 0 || live.size() != 0) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // Late returns are taken and dropped, then the contexts are used again
+    release_returns(decode_failure, 5);
+    release_returns(fault_failure, 5);
+    for (int n = 0; n < 40; n++) begin
+      filler = builder.random_command(2, shape_default(), 8'(random.range(0, 255)));
+      push(filler);
+    end
+    wait_idle(20000, "error with returns outstanding");
+  endtask
+
+  function automatic int holds_returns(sgl_tb_command command);
+    foreach (reads[i]) begin
+      if (reads[i].owner == command) begin
+        return 1;
+      end
+    end
+    foreach (translations[i]) begin
+      if (translations[i].owner == command) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int count_held_reads();
+    int count;
+    count = 0;
+    foreach (reads[i]) begin
+      count += reads[i].held;
+    end
+    return count;
+  endfunction
+
+  function automatic int count_held_translations();
+    int count;
+    count = 0;
+    foreach (translations[i]) begin
+      count += translations[i].held;
+    end
+    return count;
+  endfunction
+
+  // Held returns of one command come back after a delay
+  function automatic void release_returns(sgl_tb_command command, int delay, bit reads_too = 1'b1);
+    command.hold_all_pages = 1'b0;
+    command.hold_pages.delete();
+    foreach (translations[i]) begin
+      if (translations[i].owner == command && translations[i].held) begin
+        translations[i].held        = 1'b0;
+        translations[i].ready_cycle = cycle + delay;
+      end
+    end
+    if (reads_too) begin
+      command.hold_reads_from = '1;
+      foreach (reads[i]) begin
+        if (reads[i].owner == command && reads[i].held) begin
+          reads[i].held        = 1'b0;
+          reads[i].ready_cycle = cycle + delay;
+        end
+      end
+    end
+  endfunction
+
+  // A seventeenth command for a full slice waits, and so does the one behind it
+  task automatic ordering_command_credits();
+    sgl_tb_command held [$];
+    sgl_tb_command extra;
+    sgl_tb_command behind;
+    bit [31:0]     status;
+    longint        first_end;
+    int            waited;
+
+    for (int n = 0; n < ACTIVE_CMDS; n++) begin
+      held.push_back(inline_only(1, 0, data_block(builder.random_data_address(), 32'h100), "holding a context"));
+      held[n].hold_all_pages = 1'b1;
+      push(held[n]);
+    end
+    foreach (held[n]) begin
+      wait_translations(held[n], 1);
+    end
+    wait_cycles(20);
+    ring_read(slice_register(1, 'h00), status, "slice 1 STATUS");
+    if (status[0] !== 1'b0 || status[12:8] !== 5'(ACTIVE_CMDS)) begin
+      fail($sformatf("slice 1 STATUS %08h with %0d contexts busy", status, ACTIVE_CMDS));
+    end
+
+    extra  = inline_only(1, 0, data_block(builder.random_data_address(), 32'h100), "seventeenth for slice 1");
+    behind = inline_only(5, 0, data_block(builder.random_data_address(), 32'h100), "behind the seventeenth");
+    push(extra);
+    push(behind);
+    wait_cycles(300);
+    if (behind.accepted) begin
+      fail("a command behind one for a full slice was accepted");
+    end
+    if (extra.translation_requests != 0) begin
+      fail("a seventeenth command started in a full slice");
+    end
+
+    // One context frees
+    release_returns(held[3], 0);
+    waited = 0;
+    while (!held[3].ended && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    first_end = held[3].end_cycle;
+    waited = 0;
+    while (!behind.accepted && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!behind.accepted) begin
+      fail("the command behind did not go once a context was freed");
+    end else if (behind.accept_cycle <= first_end) begin
+      fail("the command behind went before a context was freed");
+    end
+    if (extra.first_translation_cycle >= 0 && extra.first_translation_cycle <= first_end) begin
+      fail("the seventeenth command started before a context was freed");
+    end
+
+    foreach (held[n]) begin
+      release_returns(held[n], 1);
+    end
+    release_returns(extra, 1);
+    wait_idle(5000, "command credits");
+    ring_read(slice_register(1, 'h00), status, "slice 1 STATUS");
+    if (status[0] !== 1'b1 || status[12:8] !== 5'h0) begin
+      fail($sformatf("slice 1 STATUS %08h when idle", status));
+    end
+  endtask
+
+  task automatic run_ordering();
+    profile_random(0);
+    xlt_miss_percent = 0;
+    rsp_shuffle      = 1'b0;
+    rsp_gap_percent  = 0;
+    start_up();
+    ordering_release_collision();
+    profile_random(1);
+    ordering_error_outstanding();
+    profile_fast();
+    ordering_command_credits();
+    check_command_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic random_traffic(int count, int avoid_slice = -1);
+    int slice;
+    int epoch;
+    epoch = traffic_epoch;
+    traffic_processes++;
+    for (int n = 0; n < count && epoch == traffic_epoch; n++) begin
+      while (command_queue.size() >= 4 && epoch == traffic_epoch) begin
+        @(posedge clk);
+      end
+      if (epoch != traffic_epoch) begin
+        break;
+      end
+      do begin
+        slice = int'(random.range(0, SLICES - 1));
+      end while (slice == avoid_slice);
+      push(builder.random_command(slice, shape_default(), 8'(random.range(0, 255))));
+    end
+    traffic_processes--;
+  endtask
+
+  // A ring read of ID overlapped by a core reset that starts some time after it
+  task automatic reset_during_ring_read(real delay_ns, int length);
+    bit        answered;
+    bit        error;
+    bit [31:0] data;
+    real       answer_time;
+    int        first;
+    first = ring_seen.size();
+    fork
+      ring_access(1'b0, 16'h0000, 32'h0, answered, error, data, 300);
+      begin
+        @(posedge ring_clk);
+        #(delay_ns);
+        core_reset(length, $sformatf("%0.1f ns after a ring read", delay_ns));
+      end
+    join
+    answer_time = 0.0;
+    for (int i = first; i < ring_seen.size(); i++) begin
+      if (ring_seen[i].data[RING_RESP_BIT] && ring_seen[i].data[RING_ADDR_LSB +: 16] == 16'h0000) begin
+        answer_time = ring_seen[i].time_ns;
+        break;
+      end
+    end
+    if (!answered) begin
+      fail($sformatf("ring read overlapping a core reset (delay %0.1f ns) not answered", delay_ns));
+    end else if (error) begin
+      if (data !== 32'h0) begin
+        fail($sformatf("error response with data %08h", data));
+      end
+      if (answer_time < reset_fall_time) begin
+        fail("ring read answered with error before the core reset started");
+      end
+    end else if (data !== 32'h5347_4C01) begin
+      fail($sformatf("ring read overlapping a core reset (delay %0.1f ns) answered good with data %08h",
+                     delay_ns, data));
+    end else if (answer_time > reset_fall_time + 4.0 * 5.0) begin
+      fail($sformatf("ring read answered good %0.1f ns after a core reset started", answer_time - reset_fall_time));
+    end
+    note($sformatf("ring read of ID, core reset %0.1f ns after it: error %0d data %08h, answered %0.1f ns after the reset",
+                   delay_ns, error, data, answer_time - reset_fall_time));
+  endtask
+
+  task automatic stale_returns(int slice, int beats, int responses, ref bit [7:0] fetch_tags [$], ref bit [7:0] xlt_tags [$]);
+    int given_beats;
+    int given_responses;
+    given_beats     = 0;
+    given_responses = 0;
+    foreach (fetch_tags[i]) begin
+      if (fetch_tags[i][7:5] == 3'(slice) && given_beats < beats) begin
+        stale_beats.push_back(fetch_tags[i]);
+        given_beats++;
+      end
+    end
+    foreach (xlt_tags[i]) begin
+      if (xlt_tags[i][7:5] == 3'(slice) && given_responses < responses) begin
+        stale_responses.push_back(xlt_tags[i]);
+        given_responses++;
+      end
+    end
+    while (given_beats < beats) begin
+      stale_beats.push_back({3'(slice), 5'(random.range(0, 31))});
+      given_beats++;
+    end
+    while (given_responses < responses) begin
+      stale_responses.push_back({3'(slice), 5'(random.range(0, 31))});
+      given_responses++;
+    end
+    note($sformatf("stale returns to slice %0d: %0d beats, %0d responses", slice, beats, responses));
+  endtask
+
+  task automatic run_reset_core();
+    bit [31:0] value;
+    bit        answered;
+    bit        error;
+    real       delays [8];
+
+    profile_random(1);
+    start_up();
+    wait_idle(3000, "start");
+
+    // Mid-traffic, with slice 1 kept quiet afterwards
+    fork
+      random_traffic(60);
+    join_none
+    wait_cycles(1200);
+    core_reset(RESET_CYCLES, "mid traffic", 1'b1);
+    note($sformatf("dropped %0d fetch tags and %0d translation tags", stale_fetch_tags.size(), stale_xlt_tags.size()));
+    wait_idle(20000, "first commands after reset");
+
+    // Stale returns for slice 1, which has nothing outstanding now
+    ring_read_expect(slice_register(1, 'h04), 32'h1, "slice 1 DROP_CPL after a stale beat in the first ready cycle");
+    ring_read_expect(slice_register(1, 'h08), 32'h1, "slice 1 DROP_RSP after a stale response in the first ready cycle");
+    stale_returns(1, 3, 2, stale_fetch_tags, stale_xlt_tags);
+    wait_idle(2000, "stale returns");
+    ring_read_expect(slice_register(1, 'h04), 32'h4, "slice 1 DROP_CPL");
+    ring_read_expect(slice_register(1, 'h08), 32'h3, "slice 1 DROP_RSP");
+    ring_write(slice_register(1, 'h04), 32'hFFFF_FFFF, "slice 1 DROP_CPL");
+    ring_write(slice_register(1, 'h08), 32'hFFFF_FFFF, "slice 1 DROP_RSP");
+    ring_read_expect(slice_register(1, 'h04), 32'h0, "slice 1 DROP_CPL after clear");
+    ring_read_expect(slice_register(1, 'h08), 32'h0, "slice 1 DROP_RSP after clear");
+
+    // A beat after the read's last, and a response for a finished translation
+    push(one_segment(1, 0, '{some_data(), some_data(), some_data()}, "quiet slice, one read"));
+    wait_idle(3000, "quiet slice");
+    stale_beats.push_back(last_fetch[1]);
+    stale_responses.push_back(last_xlt[1]);
+    wait_idle(2000, "late returns");
+    ring_read_expect(slice_register(1, 'h04), 32'h1, "slice 1 DROP_CPL after a late beat");
+    ring_read_expect(slice_register(1, 'h08), 32'h1, "slice 1 DROP_RSP after a late response");
+
+    // Short reset during traffic with slow misses
+    fork
+      random_traffic(40);
+    join_none
+    wait_cycles(900);
+    core_reset(RESET_GRACE, "short, mid traffic");
+    wait_idle(20000, "after the short reset");
+
+    // Ring reads overlapping a core reset, over the phases of the access
+    delays = '{0.0, 2.0, 5.0, 9.0, 14.0, 22.0, 35.0, 60.0};
+    for (int i = 0; i < 8; i++) begin
+      reset_during_ring_read(delays[i], i % 2 == 0 ? RESET_GRACE : RESET_CYCLES);
+      wait_idle(3000, "ring read in reset");
+    end
+
+    // Ring reads and forwarding while the core is held in reset
+    @(posedge clk);
+    reset_hold = 300;
+    wait_cycles(20);
+    ring_access(1'b0, slice_register(0, 'h0C), 32'h0, answered, error, value);
+    if (!answered || !error || value !== 32'h0) begin
+      fail($sformatf("ring read of CMD_DONE in core reset: answered %0d error %0d data %08h", answered, error, value));
+    end
+    ring_access(1'b0, 16'h0000, 32'h0, answered, error, value);
+    if (!answered || !error || value !== 32'h0) begin
+      fail($sformatf("ring read of ID in core reset: answered %0d error %0d data %08h", answered, error, value));
+    end
+    expect_forward(ring_packet(1'b0, 16'h0040, 32'h1357_9BDF, 5'h02), "request for node 2 in core reset");
+    while (reset_hold > 0) begin
+      @(posedge clk);
+    end
+    wait_core_up(1000);
+    push(one_segment(3, 0, '{some_data(), bit_bucket(32'h40)}, "after the long reset"));
+    wait_idle(3000, "after the long reset");
+    ring_read_expect(16'h0000, 32'h5347_4C01, "ID after the core reset");
+    check_command_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register ring
+  // ---------------------------------------------------------------------------
+
+  task automatic expect_forward(bit [55:0] packet, string what);
+    int first;
+    int sent;
+    bit seen;
+    first = ring_seen.size();
+    ring_send.push_back(packet);
+    repeat (6) begin
+      @(posedge ring_clk);
+    end
+    #0.1;
+    sent = -1;
+    foreach (ring_sent[i]) begin
+      if (ring_sent[i].data == packet) begin
+        sent = i;
+      end
+    end
+    seen = 1'b0;
+    for (int i = first; i < ring_seen.size(); i++) begin
+      if (ring_seen[i].data == packet) begin
+        seen = 1'b1;
+        if (sent >= 0 && ring_seen[i].cycle != ring_sent[sent].cycle + 2) begin
+          fail($sformatf("%s forwarded %0d ring cycles after it arrived", what,
+                         ring_seen[i].cycle - ring_sent[sent].cycle - 1));
+        end
+      end
+    end
+    if (!seen) begin
+      fail($sformatf("%s not forwarded", what));
+    end
+  endtask
+
+  task automatic ring_read_masked(bit [15:0] address, bit [31:0] mask, bit [31:0] expected, string what);
+    bit [31:0] data;
+    ring_read(address, data, what);
+    if ((data & mask) !== expected) begin
+      fail($sformatf("ring read of %s (%04h) gave %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+    end
+  endtask
+
+  // Response to the node with this address, from an index of the ring log on
+  function automatic int ring_response(int first, bit [15:0] address);
+    for (int i = first; i < ring_seen.size(); i++) begin
+      if (ring_seen[i].data[RING_RESP_BIT] &&
+          ring_seen[i].data[RING_NODE_LSB +: RING_NODE_W] == RING_NODE &&
+          ring_seen[i].data[RING_ADDR_LSB +: 16] == address) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic run_ring();
+    bit        answered;
+    bit        error;
+    bit [31:0] data;
+    bit [15:0] unmapped [7];
+    int        first;
+    int        index;
+
+    profile_random(0);
+    start_up();
+
+    // Identity, unmapped addresses and registers at rest
+    ring_read_expect(16'h0000, 32'h5347_4C01, "ID");
+    unmapped = '{16'h0014, 16'h0020, 16'h00FC, 16'h0114, 16'h0200, 16'h0FFC, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      ring_access(1'b0, unmapped[i], 32'h0, answered, error, data);
+      if (!answered || !error || data !== 32'h0) begin
+        fail($sformatf("unmapped read %04h: answered %0d error %0d data %08h", unmapped[i], answered, error, data));
+      end
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      ring_read_masked(slice_register(k, 'h00), 32'h0000_1F01, 32'h0000_0001, $sformatf("slice %0d STATUS at rest", k));
+      ring_read_expect(slice_register(k, 'h04), 32'h0, $sformatf("slice %0d DROP_CPL at rest", k));
+      ring_read_expect(slice_register(k, 'h08), 32'h0, $sformatf("slice %0d DROP_RSP at rest", k));
+    end
+
+    // Forwarding, one packet and four back to back
+    expect_forward(ring_packet(1'b0, 16'h0000, 32'hDEAD_BEEF, 5'h03), "request for node 3");
+    expect_forward(ring_packet(1'b1, 16'h1234, 32'h0123_4567, 5'h1F), "write for node 31");
+    expect_forward(ring_packet(1'b0, 16'h0000, 32'h5555_AAAA, 5'h10) | (56'h1 << RING_RESP_BIT), "response for node 16");
+    expect_forward(ring_packet(1'b0, 16'h0004, 32'h0, 5'h00) | (56'h1 << RING_RESP_BIT) | (56'h1 << RING_ERROR_BIT),
+                   "error response for node 0");
+    first = ring_seen.size();
+    for (int i = 0; i < 4; i++) begin
+      ring_send.push_back(ring_packet(1'b0, 16'(i * 4), 32'(i), 5'(i + 1)));
+    end
+    repeat (10) begin
+      @(posedge ring_clk);
+    end
+    #0.1;
+    for (int i = 0; i < 4; i++) begin
+      if (first + i >= ring_seen.size() || ring_seen[first + i].data != ring_packet(1'b0, 16'(i * 4), 32'(i), 5'(i + 1))) begin
+        fail($sformatf("back-to-back forwarded packet %0d missing or out of order", i));
+      end else if (i > 0 && ring_seen[first + i].cycle != ring_seen[first + i - 1].cycle + 1) begin
+        fail("back-to-back packets not forwarded back to back");
+      end
+    end
+
+    // A second request while one is open is refused at once
+    first = ring_seen.size();
+    ring_send.push_back(ring_packet(1'b0, slice_register(2, 'h00), 32'h0));
+    ring_send.push_back(ring_packet(1'b0, 16'h0000, 32'h0));
+    repeat (100) begin
+      @(posedge ring_clk);
+    end
+    #0.1;
+    index = ring_response(first, slice_register(2, 'h00));
+    if (index < 0 || ring_seen[index].data[RING_ERROR_BIT] || (ring_seen[index].data[12:0] & 13'h1F01) != 13'h0001) begin
+      fail("first of two back-to-back requests not answered with slice 2 STATUS");
+    end
+    index = ring_response(first, 16'h0000);
+    if (index < 0 || !ring_seen[index].data[RING_ERROR_BIT]) begin
+      fail("second request while one is open not answered with error");
+    end
+    ring_read_expect(16'h0000, 32'h5347_4C01, "ID after the refused request");
+
+    // A response waits for a free slot behind forwarded packets
+    first = ring_seen.size();
+    ring_send.push_back(ring_packet(1'b0, slice_register(4, 'h00), 32'h0));
+    for (int i = 0; i < 30; i++) begin
+      ring_send.push_back(ring_packet(1'b1, 16'(16'h4000 + i), 32'(i * 7), 5'h0A));
+    end
+    repeat (80) begin
+      @(posedge ring_clk);
+    end
+    #0.1;
+    for (int i = 0; i < 30; i++) begin
+      bit [55:0] packet;
+      int        sent_index;
+      packet     = ring_packet(1'b1, 16'(16'h4000 + i), 32'(i * 7), 5'h0A);
+      sent_index = -1;
+      index      = -1;
+      foreach (ring_sent[j]) begin
+        if (ring_sent[j].data == packet) begin
+          sent_index = j;
+        end
+      end
+      for (int j = first; j < ring_seen.size(); j++) begin
+        if (ring_seen[j].data == packet) begin
+          index = j;
+        end
+      end
+      if (index < 0 || sent_index < 0) begin
+        fail($sformatf("forwarded packet %0d of a burst lost", i));
+      end else if (ring_seen[index].cycle != ring_sent[sent_index].cycle + 2) begin
+        fail($sformatf("forwarded packet %0d of a burst delayed to ring cycle %0d", i, ring_seen[index].cycle));
+      end
+    end
+    index = ring_response(first, slice_register(4, 'h00));
+    if (index < 0 || ring_seen[index].data[RING_ERROR_BIT]) begin
+      fail("read behind a burst of forwarded packets not answered");
+    end
+
+    // Counters with traffic and stale returns
+    random_traffic(40, 6);
+    wait_idle(20000, "counted traffic");
+    check_command_counters();
+    stale_beats.push_back({3'd6, 5'd3});
+    stale_beats.push_back({3'd6, 5'd17});
+    stale_beats.push_back({3'd6, 5'd31});
+    stale_responses.push_back({3'd6, 5'd9});
+    wait_idle(2000, "stale returns");
+    ring_read_expect(slice_register(6, 'h04), 32'h3, "slice 6 DROP_CPL");
+    ring_read_expect(slice_register(6, 'h08), 32'h1, "slice 6 DROP_RSP");
+    ring_write(slice_register(6, 'h04), 32'hFFFF_FFFF, "slice 6 DROP_CPL");
+    ring_read_expect(slice_register(6, 'h04), 32'h0, "slice 6 DROP_CPL after clear");
+    ring_read_expect(slice_register(6, 'h08), 32'h1, "slice 6 DROP_RSP after the other cleared");
+    clear_command_counters();
+    check_command_counters();
+
+    // Drop counters stop at 0xFFFF
+    for (int i = 0; i < 'h1_0003; i++) begin
+      stale_beats.push_back({3'd6, 5'(i)});
+    end
+    wait_idle(70000, "saturating DROP_CPL");
+    ring_read_expect(slice_register(6, 'h04), 32'h0000_FFFF, "slice 6 DROP_CPL saturated");
+    ring_write(slice_register(6, 'h04), 32'hFFFF_FFFF, "slice 6 DROP_CPL");
+    ring_read_expect(slice_register(6, 'h04), 32'h0, "slice 6 DROP_CPL after clear");
+
+    // Writes to read-only and unmapped registers change nothing
+    foreach (unmapped[i]) begin
+      ring_access(1'b1, unmapped[i], 32'hFFFF_FFFF, answered, error, data);
+      if (!answered) begin
+        fail($sformatf("write to unmapped %04h not answered", unmapped[i]));
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      bit [15:0] read_only [6];
+      read_only = '{16'h0000, 16'h0008, 16'h000C, 16'h0010, 16'h0100, 16'h01E0};
+      ring_access(1'b1, read_only[i], 32'hFFFF_FFFF, answered, error, data);
+      if (!answered) begin
+        fail($sformatf("write to read-only %04h not answered", read_only[i]));
+      end
+    end
+    ring_read_expect(16'h0000, 32'h5347_4C01, "ID after a write");
+    ring_read_expect(16'h0008, 32'h0, "BIST_FAIL0 after a write");
+    ring_read_expect(16'h000C, 32'h0, "BIST_FAIL1 after a write");
+    ring_read_expect(16'h0010, 32'h0, "BIST_FAIL2 after a write");
+    ring_read_masked(slice_register(0, 'h00), 32'h0000_1F01, 32'h0000_0001, "slice 0 STATUS after a write");
+    ring_read_masked(slice_register(7, 'h00), 32'h0000_1F01, 32'h0000_0001, "slice 7 STATUS after a write");
+    ring_write(16'h0004, 32'h0, "BIST_CTRL without start");
+    wait_cycles(100);
+    ring_read_masked(16'h0004, 32'h0000_0700, 32'h0, "BIST_CTRL after a write without start");
+
+    // Ring reset during a core register access, with core traffic going on
+    fork
+      random_traffic(50);
+    join_none
+    wait_cycles(300);
+    fork
+      ring_access(1'b0, slice_register(5, 'h0C), 32'h0, answered, error, data, 30);
+      begin
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        ring_reset_hold = 12;
+      end
+    join
+    while (ring_reset_hold > 0 || !ring_rst_n) begin
+      @(posedge ring_clk);
+    end
+    first = ring_seen.size();
+
+    // An access in the first ring cycle after the reset
+    ring_access(1'b0, 16'h0000, 32'h0, answered, error, data, 100);
+    note($sformatf("ring read in the first cycle after the ring reset: answered %0d error %0d data %08h",
+                   answered, error, data));
+    if (answered && (error || data !== 32'h5347_4C01)) begin
+      fail($sformatf("first read after the ring reset answered error %0d data %08h", error, data));
+    end
+    if (ring_response(first, slice_register(5, 'h0C)) >= 0) begin
+      fail("an access abandoned in the ring reset was answered after it");
+    end
+    ring_read_expect(16'h0000, 32'h5347_4C01, "ID after the ring reset");
+    wait_idle(20000, "traffic through the ring reset");
+    check_command_counters();
+    ring_read_masked(slice_register(5, 'h00), 32'h0000_1F01, 32'h0000_0001, "slice 5 STATUS after the ring reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Memory BIST
+  // ---------------------------------------------------------------------------
+
+  task automatic run_mbist();
+    bit [31:0] value;
+    longint    requested;
+    longint    busy_sent;
+    longint    sent;
+    longint    start_accept;
+    int        polls;
+    bit        busy_seen;
+
+    profile_random(0);
+    start_up();
+    ring_read_masked(16'h0004, 32'h0000_0700, 32'h0, "BIST_CTRL at rest");
+
+    for (int round = 0; round < 3; round++) begin
+      supply_run = 1'b1;
+      fork
+        while (supply_run) begin
+          if (command_queue.size() < 4) begin
+            push(builder.random_command(random.chance(50) ? 7 : int'(random.range(0, 7)), shape_default(),
+                                        8'(random.range(0, 255))));
+          end
+          @(posedge clk);
+        end
+      join_none
+      wait_cycles(300 + 97 * round);
+
+      // Start in the ring cycle after a command is accepted
+      start_accept = accepted_count;
+      while (accepted_count == start_accept) begin
+        @(posedge clk);
+      end
+      ring_write(16'h0004, 32'h1, "BIST_CTRL start");
+      requested = cycle;
+      supply_run = 1'b0;
+
+      busy_seen = 1'b0;
+      busy_sent = requested;
+      polls     = 0;
+      do begin
+        sent = cycle;
+        ring_read(16'h0004, value, "BIST_CTRL");
+        if (value[8]) begin
+          busy_seen = 1'b1;
+          busy_sent = sent;
+        end
+        polls++;
+      end while (!value[9] && polls < 400);
+      if (!value[9]) begin
+        fail("BIST did not finish");
+      end
+      if (!busy_seen) begin
+        fail("BIST never read busy");
+      end
+      if (value[10]) begin
+        fail($sformatf("BIST failed: BIST_CTRL %08h", value));
+      end
+      foreach (accept_log[i]) begin
+        if (accept_log[i] > requested && accept_log[i] < busy_sent) begin
+          fail($sformatf("a command was accepted at %0d while BIST was busy (requested by %0d, busy at %0d)",
+                         accept_log[i], requested, busy_sent));
+        end
+      end
+      note($sformatf("BIST round %0d: done after %0d polls, BIST_CTRL %08h", round, polls, value));
+      ring_read_expect(16'h0008, 32'h0, "BIST_FAIL0");
+      ring_read_expect(16'h000C, 32'h0, "BIST_FAIL1");
+      ring_read_expect(16'h0010, 32'h0, "BIST_FAIL2");
+      wait_idle(20000, "commands around BIST");
+    end
+    check_command_counters();
+
+    // Traffic after BIST
+    random_traffic(20);
+    wait_idle(20000, "after BIST");
+    check_command_counters();
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    random  = new(64'(seed) * 64'h1_0000_0001 + 64'(test_name.len()));
+    builder = new(random);
+    presented = null;
+    cpl_current = null;
+    rsp_current = null;
+    for (int i = 0; i < 256; i++) begin
+      tag_busy[i]   = 1'b0;
+      fetch_busy[i] = 1'b0;
+      xlt_busy[i]   = 1'b0;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      live_per_slice[k] = 0;
+      done_count[k]     = 0;
+      error_count[k]    = 0;
+    end
+    note($sformatf("test %s seed %0d clock %0.3f ns", test_name, seed, period_ns));
+
+    // Commands to slices 3 and 7 wait at the port through the first reset
+    reset_commands(power_first, power_second);
+    command_queue.push_back(power_first);
+    command_queue.push_back(power_second);
+
+    case (test_name)
+      "workload":   begin watchdog_cycles = 40000;  run_workload();  end
+      "one_slice":  begin watchdog_cycles = 40000;  run_one_slice(); end
+      "latency":    begin watchdog_cycles = 40000;  run_latency();   end
+      "random":     begin watchdog_cycles = 120000; run_random(int'(seed % 3), 400); end
+      "directed":   begin watchdog_cycles = 120000; run_directed();  end
+      "ordering":   begin watchdog_cycles = 120000; run_ordering();  end
+      "reset_core": begin watchdog_cycles = 120000; run_reset_core(); end
+      "ring":       begin watchdog_cycles = 120000; run_ring();      end
+      "mbist":      begin watchdog_cycles = 120000; run_mbist();     end
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle(20000, "end of run");
+    if (resets == 1 && (!power_first.ended || !power_second.ended)) begin
+      fail("the first commands after power-up, to slices 3 and 7, did not complete");
+    end
+    note($sformatf("commands %0d accepted %0d ended, DMA requests %0d, reads %0d, translations %0d, resets %0d",
+                   accepted_count, ended_count, dma_count, read_count, xlt_count, resets));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors: %0d", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
