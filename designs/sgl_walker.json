@@ -71,7 +71,8 @@
       "+test=reset_core",
       "+test=ring",
       "+test=mbist"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/sgl_ref_pkg.sv",
