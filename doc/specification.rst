@@ -256,9 +256,11 @@ The synchronized core reset passes the same number of registers to every slice
 and to the top's own logic, so the whole core leaves reset on one edge. Each
 slice raises its ``rst_done`` level when its tables are clear. The top keeps
 ``cmd_ready``, ``cpl_ready`` and ``xlt_rsp_ready`` low, sends nothing on its
-outputs, and holds its credit counters cleared, until ``rst_done`` has come
-back from all eight slices. Each slice then announces its ``ACTIVE_CMDS`` free
-contexts with one ``cmd_credit`` pulse a cycle. The cycle counts are given in
+outputs, and holds its command credit counters cleared, until ``rst_done`` has
+come back from all eight slices. The DMA credit counter is set to
+``DMA_CREDITS`` by the core reset and is used only once the ports open. Each
+slice then announces its ``ACTIVE_CMDS`` free contexts with one ``cmd_credit``
+pulse a cycle. The cycle counts are given in
 section 5.2.
 
 The core reset is the reset of the controller's whole core clock domain. The
@@ -275,7 +277,9 @@ A reset of one domain leaves the other running:
   answered with error set (6.2).
 * Ring reset alone: the ring node forwards nothing and ``ring_out_valid`` is
   low. Core traffic goes on. An access in flight is abandoned, and the core
-  side finishes its handshake on its own.
+  side finishes its handshake on its own. The ring reset reaches the ring side
+  through its synchronizer, so packets that arrive in the two ``ring_clk``
+  cycles after ``ring_rst_n`` rises are neither forwarded nor answered.
 
 4. Slice operation
 ==================
