@@ -10,7 +10,7 @@ SLICE_DIR := $(BUILD)/sgl_slice
 TOP_DIR   := $(BUILD)/sgl_walker
 
 RTL_FILES ?= rtl/sgl_pkg.sv $(filter-out rtl/sgl_pkg.sv,$(wildcard rtl/*.sv))
-SLICE_RTL ?= $(RTL_FILES)
+SLICE_RTL ?= $(filter-out rtl/sgl_walker.sv $(TOP_UNITS:%=rtl/%.sv),$(RTL_FILES))
 TOP_RTL   ?= $(RTL_FILES)
 
 SLICE_VIEW  := $(SLICE_DIR)/sgl_slice_ss.lib
@@ -19,10 +19,22 @@ SLICE_UNITS := sgl_fetch sgl_decode sgl_desc_store sgl_cmd_ctx sgl_xlt_tags sgl_
 TOP_UNITS   := sgl_cpl_router sgl_req_arb sgl_dma_merge sgl_spine_merge sgl_merge_turn sgl_row_buffer \
                sgl_ring_node sgl_mbist sgl_reset_tree
 
-.PHONY: all synth-slice floorplan-slice pdn-slice place-slice ci-place-slice \
-        check-floorplan-slice abstract-slice early-slice synth-top floorplan-top pdn-top place-top early-top clean-slice clean-top
+.PHONY: all synth-slice floorplan-slice pdn-slice place-slice ci-place-slice cts-slice grt-slice route-slice final-slice gds-slice views-slice \
+        check-floorplan-slice abstract-slice early-slice synth-top floorplan-top pdn-top place-top cts-top grt-top route-top gds-top check-scan-top early-top clean-slice clean-top
 
 all: place-slice
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A slice stage reruns when the content of one of its inputs, or a setting
+# that it read, differs from the stamp beside its output. Dates are never
+# compared, so every stamped rule runs its recipe and the stamp decides.
+
+STAMP := tclsh scripts/stamp.tcl
+
+.PHONY: FORCE
+FORCE:
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -30,25 +42,63 @@ all: place-slice
 
 synth-slice: $(SLICE_DIR)/synth.v
 
-$(SLICE_DIR)/synth.v: $(SLICE_RTL) constraints/sgl_slice.sdc $(SYNTH_SCRIPT) tools/tools.mk
+SLICE_SYNTH_ENV = DESIGN=sgl_slice OUT_DIR=$(SLICE_DIR) SDC_FILE=constraints/sgl_slice.sdc \
+                  RTL_FILES="$(SLICE_RTL)" LIB_FILES="$(SS_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
+                  DONT_USE="$(SYNTH_DONT_USE) $(EXTRA_DONT_USE)" KEEP_MODULES="$(SLICE_UNITS)"
+SLICE_SYNTH_ITEMS = $(filter-out FORCE,$^) 'setting:environment=$(SLICE_SYNTH_ENV)' \
+                    'setting:threads=$(THREADS)' 'setting:synthesis=$(SYNTH_VERSION)'
+
+$(SLICE_DIR)/synth.v: $(SLICE_RTL) constraints/sgl_slice.sdc $(SYNTH_SCRIPT) FORCE
 	@mkdir -p $(SLICE_DIR)/logs
-	@echo "sgl_slice: synthesis"
-	@DESIGN=sgl_slice OUT_DIR=$(SLICE_DIR) SDC_FILE=constraints/sgl_slice.sdc \
-	RTL_FILES="$(SLICE_RTL)" LIB_FILES="$(SS_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
-	DONT_USE="$(SYNTH_DONT_USE) $(EXTRA_DONT_USE)" KEEP_MODULES="$(SLICE_UNITS)" \
-	$(SYNTH_RUN) > $(SLICE_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(SLICE_DIR)/logs/1_synth.log; exit 1)
-	@grep -h "FLOW-040" $(SLICE_DIR)/logs/1_synth.log
+	@if $(STAMP) fresh $@ $(SLICE_SYNTH_ITEMS); then \
+	  echo "sgl_slice: synthesis is up to date"; \
+	else \
+	  echo "sgl_slice: synthesis"; \
+	  $(SLICE_SYNTH_ENV) $(SYNTH_RUN) > $(SLICE_DIR)/logs/1_synth.log 2>&1 \
+	    || { tail -20 $(SLICE_DIR)/logs/1_synth.log; exit 1; }; \
+	  grep -h "FLOW-040" $(SLICE_DIR)/logs/1_synth.log; \
+	  $(STAMP) write $@ $(SLICE_SYNTH_ITEMS); \
+	fi
 
 synth-top: $(TOP_DIR)/synth.v
 
-$(TOP_DIR)/synth.v: $(TOP_RTL) constraints/sgl_walker.sdc $(SYNTH_SCRIPT) tools/tools.mk $(SLICE_DIR)/sgl_slice.lef
+# The top is built against the slice's view held to its port budgets
+TOP_SLICE_VIEW := $(TOP_DIR)/sgl_slice_budget.lib
+
+$(TOP_SLICE_VIEW): $(SLICE_VIEW) flow/sgl_walker/budget_view.tcl flow/sgl_walker/setup.tcl FORCE
 	@mkdir -p $(TOP_DIR)/logs
-	@echo "sgl_walker: synthesis"
-	@DESIGN=sgl_walker OUT_DIR=$(TOP_DIR) SDC_FILE=constraints/sgl_walker.sdc \
-	RTL_FILES="$(TOP_RTL)" LIB_FILES="$(SS_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(SLICE_VIEW)" \
-	DONT_USE="$(SYNTH_DONT_USE) $(EXTRA_DONT_USE)" KEEP_MODULES="$(TOP_UNITS)" \
-	$(SYNTH_RUN) > $(TOP_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(TOP_DIR)/logs/1_synth.log; exit 1)
-	@grep -h "FLOW-040" $(TOP_DIR)/logs/1_synth.log
+	$(call stamped,sgl_walker: slice budget view,$(filter-out FORCE,$^),\
+	  tclsh flow/sgl_walker/budget_view.tcl $(SLICE_VIEW) $@ > $(TOP_DIR)/logs/0_budget_view.log 2>&1)
+
+# Stages from the clock tree on time the fast corner beside the slow one. The
+# slice's fast view stands in for it where it exists, else its slow one.
+SLICE_FAST_VIEW ?= $(SLICE_DIR)/sgl_slice_ff.lib
+TOP_FAST_SOURCE  = $(if $(wildcard $(SLICE_FAST_VIEW)),$(SLICE_FAST_VIEW),$(SLICE_VIEW))
+TOP_FAST_VIEW   := $(TOP_DIR)/sgl_slice_budget_ff.lib
+TOP_FAST_ENV     = FAST_LIB_FILES="$(FF_LIB_FILES) $(MACRO_LIB_FILES) $(TOP_FAST_VIEW)"
+
+$(TOP_FAST_VIEW): $(TOP_FAST_SOURCE) flow/sgl_walker/budget_view.tcl flow/sgl_walker/setup.tcl FORCE
+	@mkdir -p $(TOP_DIR)/logs
+	$(call stamped,sgl_walker: slice budget view for the fast corner,$(filter-out FORCE,$^),\
+	  tclsh flow/sgl_walker/budget_view.tcl $(TOP_FAST_SOURCE) $@ > $(TOP_DIR)/logs/0_budget_view_ff.log 2>&1)
+
+TOP_SYNTH_ENV = DESIGN=sgl_walker OUT_DIR=$(TOP_DIR) SDC_FILE=constraints/sgl_walker.sdc \
+                RTL_FILES="$(TOP_RTL)" LIB_FILES="$(SS_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(TOP_SLICE_VIEW)" \
+                DONT_USE="$(SYNTH_DONT_USE) $(EXTRA_DONT_USE)" KEEP_MODULES="$(TOP_UNITS)"
+TOP_SYNTH_ITEMS = $(filter-out FORCE,$^) 'setting:environment=$(TOP_SYNTH_ENV)' \
+                  'setting:threads=$(THREADS)' 'setting:synthesis=$(SYNTH_VERSION)'
+
+$(TOP_DIR)/synth.v: $(TOP_RTL) constraints/sgl_walker.sdc $(SYNTH_SCRIPT) $(TOP_SLICE_VIEW) FORCE
+	@mkdir -p $(TOP_DIR)/logs
+	@if $(STAMP) fresh $@ $(TOP_SYNTH_ITEMS); then \
+	  echo "sgl_walker: synthesis is up to date"; \
+	else \
+	  echo "sgl_walker: synthesis"; \
+	  $(TOP_SYNTH_ENV) $(SYNTH_RUN) > $(TOP_DIR)/logs/1_synth.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/1_synth.log; exit 1; }; \
+	  grep -h "FLOW-040" $(TOP_DIR)/logs/1_synth.log; \
+	  $(STAMP) write $@ $(TOP_SYNTH_ITEMS); \
+	fi
 
 # -----------------------------------------------------------------------------
 # Slice layout
@@ -59,36 +109,118 @@ SLICE_ENV = DESIGN=sgl_slice BUILD_DIR=$(SLICE_DIR) FLOW_DIR=flow SDC_FILE=const
             LIB_FILES="$(SS_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
             PNR_DONT_USE="$(PNR_DONT_USE) $(EXTRA_DONT_USE)"
 
+# Every stage reads these, and its stamp also holds the settings of setup.tcl
+# that the run listed in OUTPUT.settings
+SLICE_FLOW        := flow/common/read.tcl constraints/sgl_slice.sdc
+SLICE_STAGE_ITEMS  = $(filter-out FORCE,$^) 'setting:environment=$(SLICE_ENV)' \
+                     'setting:router=$(PNR_VERSION)' settings:flow/sgl_slice/setup.tcl:$@.settings
+
 # $(1) stage script, $(2) input, $(3) log name
 define slice_stage
 	@mkdir -p $(SLICE_DIR)/logs
-	@echo "sgl_slice: $(1)"
-	@$(SLICE_ENV) STAGE_IN=$(2) $(PNR_RUN) flow/sgl_slice/$(1).tcl > $(SLICE_DIR)/logs/$(3).log 2>&1 \
-	  || (tail -30 $(SLICE_DIR)/logs/$(3).log; exit 1)
+	@if $(STAMP) fresh $@ $(SLICE_STAGE_ITEMS); then \
+	  echo "sgl_slice: $(1) is up to date"; \
+	else \
+	  echo "sgl_slice: $(1)"; \
+	  $(SLICE_ENV) STAGE_IN=$(2) STAGE_SETTINGS=$@.settings $(PNR_RUN) flow/sgl_slice/$(1).tcl \
+	    > $(SLICE_DIR)/logs/$(3).log 2>&1 || { tail -30 $(SLICE_DIR)/logs/$(3).log; exit 1; }; \
+	  $(STAMP) write $@ $(SLICE_STAGE_ITEMS); \
+	fi
+endef
+
+# $(1) message, $(2) stamp items, $(3) command
+define stamped
+	@if $(STAMP) fresh $@ $(2); then \
+	  echo "$(1) is up to date"; \
+	else \
+	  echo "$(1)"; \
+	  $(3) && $(STAMP) write $@ $(2); \
+	fi
 endef
 
 floorplan-slice: $(SLICE_DIR)/2_floorplan.odb
 pdn-slice:       $(SLICE_DIR)/3_pdn.odb
 place-slice:     $(SLICE_DIR)/4_place.odb $(SLICE_DIR)/4_place.png
 
-$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/synth.v flow/sgl_slice/floorplan.tcl flow/sgl_slice/setup.tcl \
-                              flow/common/read.tcl flow/common/util.tcl
+$(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/synth.v flow/sgl_slice/floorplan.tcl flow/common/util.tcl \
+                              $(SLICE_FLOW) FORCE
 	$(call slice_stage,floorplan,$<,2_floorplan)
 
-$(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/2_floorplan.odb flow/sgl_slice/pdn.tcl
+$(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/2_floorplan.odb flow/sgl_slice/pdn.tcl flow/common/checks.tcl $(SLICE_FLOW) FORCE
 	$(call slice_stage,pdn,$<,3_pdn)
 
-$(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/3_pdn.odb flow/sgl_slice/place.tcl flow/common/checks.tcl
+$(SLICE_DIR)/4_place.odb: $(SLICE_DIR)/3_pdn.odb flow/sgl_slice/place.tcl flow/common/util.tcl \
+                          flow/common/checks.tcl $(SLICE_FLOW) FORCE
 	$(call slice_stage,place,$<,4_place)
 
-$(SLICE_DIR)/4_place.png: $(SLICE_DIR)/4_place.odb flow/common/picture.tcl
-	@DEF=$(SLICE_DIR)/4_place.def IMAGE=$@ TECH_LEF="$(TECH_LEF)" \
-	LEFS="$(CELL_LEFS) $(MACRO_LEFS)" $(PICTURE_RUN) flow/common/picture.tcl > $(SLICE_DIR)/logs/4_picture.log 2>&1
+SLICE_PICTURE = TECH_LEF="$(TECH_LEF)" LEFS="$(CELL_LEFS) $(MACRO_LEFS)" $(PICTURE_RUN) flow/common/picture.tcl
+
+$(SLICE_DIR)/4_place.png: $(SLICE_DIR)/4_place.odb flow/common/picture.tcl FORCE
+	$(call stamped,sgl_slice: placement picture,$(filter-out FORCE,$^) 'setting:picture=$(SLICE_PICTURE)',\
+	  DEF=$(SLICE_DIR)/4_place.def IMAGE=$@ $(SLICE_PICTURE) > $(SLICE_DIR)/logs/4_picture.log 2>&1)
 
 abstract-slice: $(SLICE_DIR)/sgl_slice.lef
 
-$(SLICE_DIR)/sgl_slice.lef: $(SLICE_DIR)/4_place.odb flow/sgl_slice/abstract.tcl
+$(SLICE_DIR)/sgl_slice.lef: $(SLICE_DIR)/4_place.odb flow/sgl_slice/abstract.tcl $(SLICE_FLOW) FORCE
 	$(call slice_stage,abstract,$<,5_abstract)
+
+# The abstract stage writes the slow timing view beside the LEF
+$(SLICE_VIEW): $(SLICE_DIR)/sgl_slice.lef ;
+
+# -----------------------------------------------------------------------------
+# Slice back end
+# -----------------------------------------------------------------------------
+
+# Stages from the clock tree on time the fast corner beside the slow one
+SLICE_FAST_ENV = FAST_LIB_FILES="$(FF_LIB_FILES) $(MACRO_LIB_FILES)"
+
+cts-slice: $(SLICE_DIR)/5_cts.odb
+
+$(SLICE_DIR)/5_cts.odb: private SLICE_ENV += $(SLICE_FAST_ENV)
+$(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/4_place.odb flow/sgl_slice/cts.tcl flow/common/util.tcl \
+                        flow/common/checks.tcl $(SLICE_FLOW) FORCE
+	$(call slice_stage,cts,$<,5_cts)
+
+grt-slice:   $(SLICE_DIR)/6_grt.odb
+route-slice: $(SLICE_DIR)/7_route.odb
+final-slice: $(SLICE_DIR)/final.odb
+
+$(SLICE_DIR)/6_grt.odb: private SLICE_ENV += $(SLICE_FAST_ENV)
+$(SLICE_DIR)/6_grt.odb: $(SLICE_DIR)/5_cts.odb flow/sgl_slice/grt.tcl flow/common/util.tcl \
+                        flow/common/checks.tcl $(SLICE_FLOW) FORCE
+	$(call slice_stage,grt,$<,6_grt)
+
+$(SLICE_DIR)/7_route.odb: private SLICE_ENV += $(SLICE_FAST_ENV)
+$(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/6_grt.odb flow/sgl_slice/route.tcl flow/common/checks.tcl $(SLICE_FLOW) FORCE
+	$(call slice_stage,route,$<,7_route)
+
+$(SLICE_DIR)/final.odb: private SLICE_ENV += $(SLICE_FAST_ENV)
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/7_route.odb flow/sgl_slice/finish.tcl flow/common/util.tcl \
+                          flow/common/checks.tcl $(SLICE_FLOW) FORCE
+	$(call slice_stage,finish,$<,8_final)
+
+# The register files have no layout and stay black boxes in the GDS
+gds-slice: $(SLICE_DIR)/final.gds
+
+SLICE_STREAM = $(STREAM_RUN) flow/sgl_slice/stream.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+               -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+               -rd empty="fakeregfile_128x64" -rd top=sgl_slice
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb flow/sgl_slice/stream.py FORCE
+	$(call stamped,sgl_slice: GDS,$(filter-out FORCE,$^) 'setting:stream=$(SLICE_STREAM)',\
+	  $(SLICE_STREAM) -rd design_def=$(SLICE_DIR)/final.def -rd out=$@ > $(SLICE_DIR)/logs/9_gds.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/logs/9_gds.log; exit 1; })
+
+# Hand-off views: LEF and a timing model for each corner
+views-slice: $(SLICE_DIR)/views/sgl_slice_ss.lib $(SLICE_DIR)/views/sgl_slice_tt.lib \
+             $(SLICE_DIR)/views/sgl_slice_ff.lib
+
+$(SLICE_DIR)/views/sgl_slice_ss.lib: private SLICE_ENV += VIEW_CORNER=ss
+$(SLICE_DIR)/views/sgl_slice_tt.lib: private SLICE_ENV += VIEW_CORNER=tt LIB_FILES="$(TT_LIB_FILES)"
+$(SLICE_DIR)/views/sgl_slice_ff.lib: private SLICE_ENV += VIEW_CORNER=ff LIB_FILES="$(FF_LIB_FILES)"
+$(SLICE_DIR)/views/sgl_slice_%.lib: $(SLICE_DIR)/final.odb flow/sgl_slice/views.tcl $(SLICE_FLOW) FORCE
+	@mkdir -p $(SLICE_DIR)/views
+	$(call slice_stage,views,$<,10_views_$*)
 
 # -----------------------------------------------------------------------------
 # Top layout, with the slice's abstract
@@ -96,41 +228,85 @@ $(SLICE_DIR)/sgl_slice.lef: $(SLICE_DIR)/4_place.odb flow/sgl_slice/abstract.tcl
 
 TOP_ENV = DESIGN=sgl_walker BUILD_DIR=$(TOP_DIR) FLOW_DIR=flow SDC_FILE=constraints/sgl_walker.sdc \
           TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(SLICE_DIR)/sgl_slice.lef" \
-          LIB_FILES="$(SS_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(SLICE_VIEW)" \
+          LIB_FILES="$(SS_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(TOP_SLICE_VIEW)" \
           PNR_DONT_USE="$(PNR_DONT_USE) $(EXTRA_DONT_USE)"
 
+TOP_FLOW       := flow/common/read.tcl constraints/sgl_walker.sdc $(SLICE_DIR)/sgl_slice.lef $(TOP_SLICE_VIEW)
+TOP_STAGE_ITEMS = $(filter-out FORCE,$^) 'setting:environment=$(TOP_ENV)' \
+                  'setting:router=$(PNR_VERSION)' settings:flow/sgl_walker/setup.tcl:$@.settings
+
+# $(1) stage script, $(2) input, $(3) log name
 define top_stage
 	@mkdir -p $(TOP_DIR)/logs
-	@echo "sgl_walker: $(1)"
-	@$(TOP_ENV) STAGE_IN=$(2) $(PNR_RUN) flow/sgl_walker/$(1).tcl > $(TOP_DIR)/logs/$(3).log 2>&1 \
-	  || (tail -30 $(TOP_DIR)/logs/$(3).log; exit 1)
+	@if $(STAMP) fresh $@ $(TOP_STAGE_ITEMS); then \
+	  echo "sgl_walker: $(1) is up to date"; \
+	else \
+	  echo "sgl_walker: $(1)"; \
+	  $(TOP_ENV) STAGE_IN=$(2) STAGE_SETTINGS=$@.settings $(PNR_RUN) flow/sgl_walker/$(1).tcl \
+	    > $(TOP_DIR)/logs/$(3).log 2>&1 || { tail -30 $(TOP_DIR)/logs/$(3).log; exit 1; }; \
+	  $(STAMP) write $@ $(TOP_STAGE_ITEMS); \
+	fi
 endef
 
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 pdn-top:       $(TOP_DIR)/3_pdn.odb
 place-top:     $(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.png
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v flow/sgl_walker/floorplan.tcl flow/sgl_walker/setup.tcl \
-                            flow/sgl_walker/pin_order.tcl flow/common/read.tcl flow/common/util.tcl
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v flow/sgl_walker/floorplan.tcl flow/sgl_walker/pin_order.tcl \
+                            flow/common/util.tcl $(TOP_FLOW) FORCE
 	$(call top_stage,floorplan,$<,2_floorplan)
 
-$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/sgl_walker/pdn.tcl
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/sgl_walker/pdn.tcl flow/common/checks.tcl $(TOP_FLOW) FORCE
 	$(call top_stage,pdn,$<,3_pdn)
 
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb flow/sgl_walker/place.tcl flow/common/checks.tcl
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb flow/sgl_walker/place.tcl flow/sgl_walker/scan.tcl \
+                        flow/sgl_walker/budgets.tcl flow/common/util.tcl flow/common/checks.tcl $(TOP_FLOW) FORCE
 	$(call top_stage,place,$<,4_place)
 
-$(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb flow/common/picture.tcl
-	@DEF=$(TOP_DIR)/4_place.def IMAGE=$@ TECH_LEF="$(TECH_LEF)" \
-	LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(SLICE_DIR)/sgl_slice.lef" $(PICTURE_RUN) flow/common/picture.tcl \
-	  > $(TOP_DIR)/logs/4_picture.log 2>&1
+cts-top: $(TOP_DIR)/5_cts.odb
+
+$(TOP_DIR)/5_cts.odb: private TOP_ENV += $(TOP_FAST_ENV)
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_FAST_VIEW) flow/sgl_walker/cts.tcl flow/sgl_walker/budgets.tcl \
+                      flow/common/util.tcl flow/common/checks.tcl $(TOP_FLOW) FORCE
+	$(call top_stage,cts,$<,5_cts)
+
+grt-top: $(TOP_DIR)/6_grt.odb
+
+$(TOP_DIR)/6_grt.odb: private TOP_ENV += $(TOP_FAST_ENV)
+$(TOP_DIR)/6_grt.odb: $(TOP_DIR)/5_cts.odb $(TOP_FAST_VIEW) flow/sgl_walker/grt.tcl flow/sgl_walker/budgets.tcl \
+                      flow/common/util.tcl $(TOP_FLOW) FORCE
+	$(call top_stage,grt,$<,6_grt)
+
+route-top: $(TOP_DIR)/7_route.odb
+
+$(TOP_DIR)/7_route.odb: private TOP_ENV += $(TOP_FAST_ENV)
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb $(TOP_FAST_VIEW) flow/sgl_walker/route.tcl flow/sgl_walker/budgets.tcl \
+                        flow/common/util.tcl $(TOP_FLOW) FORCE
+	$(call top_stage,route,$<,7_route)
+
+gds-top: $(TOP_DIR)/8_final.gds
+
+$(TOP_DIR)/8_final.gds: $(TOP_DIR)/7_route.odb flow/sgl_walker/final.tcl $(TOP_FLOW) FORCE
+	$(call top_stage,final,$<,8_final)
+
+TOP_PICTURE = TECH_LEF="$(TECH_LEF)" LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(SLICE_DIR)/sgl_slice.lef" \
+              $(PICTURE_RUN) flow/common/picture.tcl
+
+$(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb flow/common/picture.tcl FORCE
+	$(call stamped,sgl_walker: placement picture,$(filter-out FORCE,$^) 'setting:picture=$(TOP_PICTURE)',\
+	  DEF=$(TOP_DIR)/4_place.def IMAGE=$@ $(TOP_PICTURE) > $(TOP_DIR)/logs/4_picture.log 2>&1)
 
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
 check-floorplan-slice: $(SLICE_DIR)/4_place.odb
-	@$(SLICE_ENV) STAGE_IN=$< $(PNR_RUN) scripts/check_floorplan.tcl | grep -v "^read \|ODB-0227\|^generated-by"
+	@$(SLICE_ENV) STAGE_IN=$< $(PNR_RUN) scripts/check_floorplan.tcl > $(SLICE_DIR)/logs/check_floorplan.log 2>&1; \
+	status=$$?; grep -v "^read \|ODB-0227\|^generated-by" $(SLICE_DIR)/logs/check_floorplan.log; exit $$status
+
+# Scan chain order of the placed top, through its routed database as well
+check-scan-top: $(TOP_DIR)/4_place.odb
+	@STAGE_IN=$< $(PNR_RUN) scripts/check_scan_top.tcl
 
 # The slice flow through placement with its checks, as CI runs it
 ci-place-slice: place-slice check-floorplan-slice
@@ -146,3 +322,7 @@ clean-slice:
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# CI, after the targets that it names
+include mk/ci.mk
+include mk/checks.mk

@@ -68,7 +68,7 @@ set budgets {
   {drd_ready}                                {drd_valid drd_data*}              500
   {xlt_req_ready xlt_rsp_valid xlt_rsp_data*} {xlt_req_valid xlt_req_data* xlt_rsp_ready} 400
   {dma_credit}                               {dma_valid dma_data*}              550
-  {scan_in*}                                 {scan_out*}                        500
+  {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]} {scan_out*} 500
 }
 foreach {inputs outputs budget} $budgets {
   set_input_delay  {*}$core -max $budget [get_ports $inputs]
@@ -81,6 +81,12 @@ if {$mode eq "func"} {
   # The tester reads scan_out only while shifting, so in func mode the chain's
   # last flop in slice 7, 450 um up the spine, owes the port nothing.
   set_false_path -to [get_ports scan_out*]
+
+  # The links between slices carry data only while shifting, since scan_en
+  # keeps every scan input closed in func mode. Two cycles bound them here; a
+  # false path would leave the slices' scan inputs without a constraint.
+  set_multicycle_path -setup 2 -through [get_pins u_slice_*/scan_out*] -to [get_pins u_slice_*/scan_in*]
+  set_multicycle_path -hold 1  -through [get_pins u_slice_*/scan_out*] -to [get_pins u_slice_*/scan_in*]
 }
 
 # -----------------------------------------------------------------------------
@@ -94,6 +100,10 @@ set_input_delay  {*}$ring -min 0    [get_ports {ring_in_valid ring_in_data*}]
 set_output_delay {*}$ring -max 2000 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring -min 0    [get_ports {ring_out_valid ring_out_data*}]
 
+# Chain 0 begins with the ring_clk flops, so its input counts from ring_clk
+set_input_delay  {*}$ring -max 500  [get_ports {scan_in[0]}]
+set_input_delay  {*}$ring -min 0    [get_ports {scan_in[0]}]
+
 # -----------------------------------------------------------------------------
 # Resets
 # -----------------------------------------------------------------------------
@@ -103,8 +113,10 @@ if {$mode eq "func"} {
   # The bypass for shift merges into the reset logic of every register, so
   # each path from the pin is bounded from the pin itself and has no hold
   # requirement.
-  set_input_delay {*}$core 0 [get_ports rst_n]
-  set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+  # The bound counts from the pin itself, so these delays take no reference
+  # pin, whose clock latency would otherwise come off the bound.
+  set_input_delay -clock clk      0 [get_ports rst_n]
+  set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 } else {

@@ -7,7 +7,24 @@ set build_dir  $::env(BUILD_DIR)
 set flow_dir   $::env(FLOW_DIR)
 set stage_in   $::env(STAGE_IN)
 
+set globals_before_setup [info globals]
 source $flow_dir/$block_name/setup.tcl
+
+# Settings that the stage reads, listed for its content stamp
+proc record_setting {name args} {
+  set channel [open $::env(STAGE_SETTINGS) a]
+  puts $channel $name
+  close $channel
+  trace remove variable ::$name read [list record_setting $name]
+}
+if {[info exists ::env(STAGE_SETTINGS)]} {
+  close [open $::env(STAGE_SETTINGS) w]
+  foreach name [info globals] {
+    if {$name ni $globals_before_setup && $name ne "globals_before_setup"} {
+      trace add variable ::$name read [list record_setting $name]
+    }
+  }
+}
 
 set_thread_count $::env(THREADS)
 
@@ -24,8 +41,21 @@ if {[file extension $stage_in] eq ".odb"} {
   }
 }
 
+# Stages that repair hold time the fast corner beside the slow one
+set slow_corner {}
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  set slow_corner {-corner slow}
+}
+
 foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+  read_liberty {*}$slow_corner $lib
+}
+
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
 }
 
 if {[file extension $stage_in] ne ".odb"} {

@@ -45,10 +45,12 @@ foreach slice $slices {
   }
   set row [expr {$index / 2}]
   set y [snap [expr {$slice_channel + $row * ($slice_height + $slice_channel)}] $row_height]
+  # place_macro moves each slice by up to half a track so that its pins
+  # meet the top's M4 and M6 tracks, which the router needs to reach them
   if {$index % 2} {
-    place_macro -macro_name $name -location [list [snap $spine_east $site_width] $y] -orientation MY -exact
+    place_macro -macro_name $name -location [list [snap $spine_east $site_width] $y] -orientation MY
   } else {
-    place_macro -macro_name $name -location [list [snap $slice_channel $site_width] $y] -orientation R0 -exact
+    place_macro -macro_name $name -location [list [snap $slice_channel $site_width] $y] -orientation R0
   }
   $slice setPlacementStatus FIRM
 }

@@ -5,6 +5,8 @@
 source $::env(FLOW_DIR)/common/read.tcl
 source $::env(FLOW_DIR)/common/util.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/sgl_walker/scan.tcl
+source $::env(FLOW_DIR)/sgl_walker/budgets.tcl
 
 check_macros
 check_supplies
@@ -14,6 +16,18 @@ check_supplies
 # -----------------------------------------------------------------------------
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# The northbound buses and the returns to the foot cross four slice rows.
+# Repeaters inserted on these nets later keep the same layers.
+set spine_nets {}
+foreach pattern $spine_pins {
+  foreach net [get_nets -quiet -of_objects [get_pins -quiet u_slice_*/$pattern]] {
+    dict set spine_nets [get_full_name $net] 1
+  }
+}
+set_net_routing -layers $spine_layers [get_nets [dict keys $spine_nets]]
+puts "Spine nets on $spine_layers: [dict size $spine_nets]"
 
 # -----------------------------------------------------------------------------
 # Global placement
@@ -25,7 +39,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 # -----------------------------------------------------------------------------
 
-stitch_scan_chains $scan_chains $scan_strip_height splice
+stitch_top_scan_chains $scan_chains $scan_strip_height $scan_lockup_cell $scan_lead_clock
 check_endpoints
 
 write_db  $build_dir/4_global_place.odb
@@ -34,8 +48,13 @@ write_db  $build_dir/4_global_place.odb
 # Repair and legal placement
 # -----------------------------------------------------------------------------
 
+# The slice's view in this flow holds its pins to their budgets, so setup
+# repair also keeps every slice port within its share of the cycle
 estimate_parasitics -placement
 repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 
@@ -50,6 +69,7 @@ report_checks -path_delay max -group_path_count 30 -fields {slew cap fanout} -di
 report_checks -path_delay max -group_path_count 400 -format end -digits 1 > $report_dir/4_place_endpoints.rpt
 report_design_area > $report_dir/4_place_area.rpt
 report_vt_mix $report_dir/4_place_vt_mix.rpt
+report_slice_budgets $report_dir/4_place_budgets.rpt
 report_wns -digits 1
 report_tns -digits 1
 report_design_area

@@ -7,6 +7,24 @@
 # -----------------------------------------------------------------------------
 
 set flow_mode             func
+set clock_period          1000
+set clock_uncertainty     30
+
+# Slice port budgets in ps, counted from the clock at the slice's registers.
+# An input must arrive within its budget; an output leaves the top that much
+# of the cycle from the slice's pin to the capturing register.
+set slice_port_budgets {
+  {drd_credit xlt_req_credit dma_credit}                     400 input
+  {drd_valid drd_data xlt_req_valid xlt_req_data dma_valid dma_data} 400 output
+  {cmd_* cpl_* xlt_rsp_* cfg_* bist_* rst_n scan_*}         600 input
+  {cmd_credit cfg_r* bist_fail rst_done idle scan_out}       600 output
+}
+
+# Until the slice has its clock tree, its clock pin is taken to load the top
+# like a tree's first buffer and to reach its registers after the insertion
+# delay that the slice aims at
+set slice_insertion_estimate  250
+set slice_clock_load_estimate 5.0
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -27,9 +45,11 @@ set slice_channel         7.02
 set slice_halo            1.0
 
 # Wide pins on the south edge at the foot of the spine, in the order of
-# pin_order.tcl, on the vertical layers
-set pin_layers            {M5 M7}
-set pin_band_width        150.0
+# pin_order.tcl, on the vertical layers. They stand within the spine's width:
+# a band that reaches under the slices sends its wires sideways through the
+# 7 um channel below them, which the first global route overflowed.
+set pin_layers            {M3 M5 M7}
+set pin_band_width        46.0
 
 # -----------------------------------------------------------------------------
 # Power grid
@@ -59,6 +79,11 @@ set signal_layers         M2-M7
 set clock_layers          M4-M7
 set top_routing_layer     M7
 
+# Global routing keeps a quarter of every layer's tracks free for what the
+# detailed router needs around pins and vias. Without it the first global
+# route closed while detailed routing met 156,000 violations in the spine.
+set routing_adjustment    0.25
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
@@ -67,6 +92,62 @@ set place_density         0.55
 set tap_distance          25
 set tap_cell              TAPCELL_ASAP7_75t_R
 
-# Scan: the top's own segment of each chain comes ahead of the slices' chains
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Trunk and taps of strong buffers on the spine's centre line, no more than
+# trunk_step apart; the trees below the taps from the list. Clock wires are
+# estimated on M5, where the trunk runs, not at the platform's default.
+set trunk_cell            BUFx12f_ASAP7_75t_R
+set trunk_step            100.0
+set clock_buffers         {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_estimate_layer  M5
+set clock_max_skew        30
+set clock_useful_skew     60
+set clock_gate_cell       ICG*
+
+# Cells that a row tap may take when the taps are evened out, in order of
+# strength, and the spread of the slices' clock pins to aim at
+set tap_cells             {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
+                           BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+                           BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set tap_pad_cells         {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set tap_balance_aim       6.0
+set tap_balance_rounds    8
+set hold_margin           5
+
+# -----------------------------------------------------------------------------
+# Scan and spine nets
+# -----------------------------------------------------------------------------
+
+# Scan: the top's own segment of each chain comes ahead of the slices' chains,
+# and the ring_clk flops lead chain 0 behind a lockup latch
 set scan_chains           8
 set scan_strip_height     4.32
+set scan_lead_clock       ring_clk
+set scan_lockup_cell      DLLx1_ASAP7_75t_R
+
+# Nets on these slice pins run the length of the spine, so they are routed
+# and estimated on the thick vertical layers M5 and M7, with M4 and M6 for
+# the taps into the slices' pins
+set spine_pins            {cmd_* cpl_* xlt_rsp_* cfg_* bist_* rst_n scan_* cmd_credit rst_done idle}
+set spine_layers          M4-M7
+
+# -----------------------------------------------------------------------------
+# Routing and fill
+# -----------------------------------------------------------------------------
+
+set route_time_limit      2400
+set routed_repair_rounds  2
+set routed_hold_margin    2
+set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+# The register files and, until it is drawn, the slice have no layout here
+set slice_gds             build/sgl_slice/sgl_slice.gds
+set gds_allow_empty       {^(sgl_slice|fakeregfile_.*)$}
