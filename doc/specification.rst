@@ -289,28 +289,28 @@ A reset of one domain leaves the other running:
 
 The slice has five units.
 
-=============================  ===============  ================================
-Unit                           Module           Function
-=============================  ===============  ================================
-Fetch engine and completion    ``sgl_fetch``    splits each segment into reads
-unpacker                                        within a 4 KiB page, each under
-                                                its own fetch tag and block;
-                                                writes each completion beat
-                                                into two banks
-Descriptor decoder             ``sgl_decode``   decodes each command's blocks
-                                                in chain order; splits data
-                                                blocks into pieces; keeps the
-                                                running offset
-Command context and offset     ``sgl_cmd_ctx``  ``ACTIVE_CMDS`` contexts, their
-scoreboard                                      age order, and a queue of
-                                                segment slots per command in
-                                                offset order
-Translation tag queue          ``sgl_xlt_tags`` 32 tags, each with its slot and
-                                                page offset
-In-order release               ``sgl_release``  picks the oldest command whose
-                                                queue head is ready and sends
-                                                the DMA request
-=============================  ===============  ================================
+=============================  ================  ===============================
+Unit                           Module            Function
+=============================  ================  ===============================
+Fetch engine and completion    ``sgl_fetch``     splits each segment into reads
+unpacker                                         within a 4 KiB page, each under
+                                                 its own fetch tag and block;
+                                                 writes each completion beat
+                                                 into two banks
+Descriptor decoder             ``sgl_decode``    decodes each command's blocks
+                                                 in chain order; splits data
+                                                 blocks into pieces; keeps the
+                                                 running offset
+Command context and offset     ``sgl_cmd_ctx``   ``ACTIVE_CMDS`` contexts, their
+scoreboard                                       age order, and a queue of
+                                                 segment slots per command in
+                                                 offset order
+Translation tag queue          ``sgl_xlt_tags``  32 tags, each with its slot and
+                                                 page offset
+In-order release               ``sgl_release``   picks the oldest command whose
+                                                 queue head is ready and sends
+                                                 the DMA request
+=============================  ================  ===============================
 
 4.2 Commands and chains
 -----------------------
@@ -444,10 +444,25 @@ slice's row: 2 entries for ``drd_``, 4 for ``xlt_req_`` and 4 for ``dma_``.
 5.2 Reset sequence
 ------------------
 
-The cycle counts of the core reset are given below, counted in ``clk`` cycles
-from the first rising edge at which ``rst_n`` is seen high.
+The cycle counts of the core reset are given below. Edge 0 is the first rising
+edge of ``clk`` at which the synchronizer samples ``rst_n`` high, and an event
+at edge n is seen just after that edge. The counts were measured in simulation
+of the RTL.
 
-(The counts are entered from the RTL at its first release.)
+=====  =======================================================================
+Edge   Event
+=====  =======================================================================
+2      the reset at the slices' pins goes high
+3      the slices' logic and the top's logic leave reset together
+5      every slice raises ``rst_done``
+6      ``cmd_ready``, ``cpl_ready`` and ``xlt_rsp_ready`` rise, so the first
+       transfer is taken at edge 7
+9      the slices send their first ``cmd_credit``, one a cycle for each of
+       the 16 contexts, until edge 24
+=====  =======================================================================
+
+A command taken at edge 7 waits in the port register until its slice's first
+credit has reached the top's counter, and then goes on.
 
 6. Registers and test
 =====================
@@ -470,8 +485,9 @@ answered by a response packet with the same node and address, sent in the
 first free slot after the access ends. Every other packet is forwarded
 unchanged one ``ring_clk`` cycle later. The node handles one access at a time,
 and a second request for it while one is open is answered at once with error
-set. A read of an unmapped address, or any access that overlaps a core reset,
-is answered with error set and data zero.
+set. An access to an unmapped address, or any access that overlaps a core
+reset, is answered with error set and data zero. A write to a read-only
+register of the top is ignored and answered without error.
 
 The crossing into ``clk`` is a four-phase request and acknowledge handshake
 with held data. A core reset sets a level that the ring side sees through a
@@ -495,11 +511,11 @@ Address                    Access  Register
 0x0010                     RO      ``BIST_FAIL2``: macros 64 to 79
 0x0100 + 0x20 k            RO      slice k ``STATUS``: bit 0 idle, bits 12:8
                                    active contexts
-0x0104 + 0x20 k            RW1C    slice k ``DROP_CPL``: dropped completion
-                                   beats; a write clears it
-0x0108 + 0x20 k            RW1C    slice k ``DROP_RSP``: dropped responses
-0x010C + 0x20 k            RW1C    slice k ``CMD_DONE``: commands ended
-0x0110 + 0x20 k            RW1C    slice k ``CMD_ERROR``: commands ended with
+0x0104 + 0x20 k            WC      slice k ``DROP_CPL``: dropped completion
+                                   beats; any write clears it
+0x0108 + 0x20 k            WC      slice k ``DROP_RSP``: dropped responses
+0x010C + 0x20 k            WC      slice k ``CMD_DONE``: commands ended
+0x0110 + 0x20 k            WC      slice k ``CMD_ERROR``: commands ended with
                                    an error
 =========================  ======  ============================================
 
@@ -513,3 +529,726 @@ Every flop is a scan flop. Each slice has 8 chains. Chain i of the top starts
 at ``scan_in[i]``, passes the top's own segment i and then chain i of slices 0
 to 7 in turn, and ends at ``scan_out[i]``. The ``ring_clk`` flops lead chain 0
 behind a lockup latch. No chain ends on a synchronizer's first stage.
+
+7. Floorplan
+============
+
+7.1 Slice outline
+-----------------
+
+The slice outline is computed from the synthesized netlist. The core area is
+the standard cell area, with every flop counted at the area of its scan twin,
+plus the area of the register files, divided by the utilization of 53%. The
+core width is the square root of 1.3 times that area. The outline is then
+raised where needed to hold the register file stack of 7.2 with strips of logic
+of at least 10 um above and below it and at least 40 um of logic between the
+stack and the spine edge. Width and height are rounded up to whole groups of 10
+sites (0.54 um) and to an even number of rows (0.27 um each).
+
+The derivation for the current netlist is given below. It was made by the
+slice floorplan stage (``make floorplan-slice``) on the complete slice RTL.
+
+======================================  ====================  ========================
+Figure                                  Value                 Source
+======================================  ====================  ========================
+standard cells after scan               6,315 um2             measured
+register files                          2,809 um2             10 of 8.36 x 33.6 um
+core area at 53%                        17,215 um2            derived
+width and height at 1.3:1               149.6 x 115.1 um      derived
+least width (stack 79.2 + logic 40)     119.2 um              derived (7.2)
+least height (stack 69.2 + 2 x 10)      89.2 um               derived (7.2)
+core                                    150.12 x 115.56 um    278 groups of sites,
+                                                              428 rows
+die (core plus 0.54 um each side)       151.20 x 116.64 um    derived
+aspect ratio                            1.30                  derived
+utilization                             52.6%, routed 56%     measured
+======================================  ====================  ========================
+
+The area sets both sides of this outline, and the stack fits with room to
+spare. On the slice's front units alone (3,481 um2 of cells and eight register
+files) the stack had set the width, at 119.34 x 91.26 um.
+
+7.2 Register file stack
+-----------------------
+
+The slice holds ten ``fakeregfile_128x64`` macros of 8.36 x 33.6 um: four
+descriptor banks of two macros each and the segment store of two. ASAP7 is a
+FinFET process, so a macro keeps the direction of its fins and may be placed
+only as R0, R180, MX or MY. A column of three macros needs 100.8 um of height
+before any halo or gap, and 120.8 um with the strips of logic above and below,
+more than the slice's 115.6 um (the design review, items R12 and S6). The
+macros therefore stand in five columns of two, 2 x 33.6 + 2.0 = 69.2 um high.
+
+The columns are ordered by the data flow. A completion beat writes descriptor
+2j into lane 0 and descriptor 2j + 1 into lane 1, and lane 0 lies in banks 0
+and 2, lane 1 in banks 1 and 3. The banks of one lane face each other across a
+logic channel, banks 0 and 2 across the first and banks 1 and 3 across the
+second, so each channel holds one lane's write data and read select, and only
+that lane's data crosses the macros. Paired as 0 with 1 and 2 with 3, both
+lanes crossed to the first channel and the detailed route left its faults at
+those pins. The segment store stands next to bank 3 and faces the release
+logic. A channel is 16.2 um wide, which leaves 14.2 um of rows between the
+1 um halos, because rows shorter than 14 um beside a macro get no tap cells in
+this kit. Columns that stand back to back are 2.0 um apart. The stack is
+therefore 5 x 8.36 + 2 x 16.2 + 2 x 2.0 = 78.2 um wide, and 79.2 um with the
+halo on its east side.
+
+The columns are listed below from the west edge, with x measured from the die
+origin. A macro's pins lie on its west edge as drawn, so a column that faces
+east is mirrored about y. The upper macro of each column is also flipped about
+x, so that the clock pins of both macros of a column meet at the middle of the
+stack.
+
+======  ================  =====  =====  ============  =========
+Column  Store             Lower  Upper  Pins face     x (um)
+======  ================  =====  =====  ============  =========
+1       bank 0            MY     R180   east          0.568
+2       bank 2            R0     MX     west          25.128
+3       bank 1            MY     R180   east          35.464
+4       bank 3            R0     MX     west          60.024
+5       segment store     MY     R180   east          70.408
+======  ================  =====  =====  ============  =========
+
+The stack is centred in the height of the core and snapped to pairs of rows.
+Each macro is then moved by a few nm so that its M4 pins lie on the M4 tracks
+and midway between two M5 tracks, because vias dropped on pins crossed by an M5
+track met the macro's own M4 supply bars 24 nm away. In the current outline
+the lower macros stand at y = 23.76 um and the upper ones at y = 59.35 um.
+Every macro has a halo of 1 um on each side in which no cell is placed, and is
+FIRM. The write masks of every macro are tied high at its pins.
+
+7.3 Routing over the register files
+-----------------------------------
+
+A register file blocks M1 to M4, so wires cross it on M5 (vertical) and M6
+(horizontal). Wires over a macro may use at most 60% of its M6 tracks. The
+limit is set as a global routing capacity cut of 40% on M6 over each macro.
+With the M6 pitch of 0.064 um a macro's 33.6 um height holds 525 tracks, of
+which 315 are open to signals. The rest holds the M6 supply straps (a pair of
+0.288 um straps 0.096 um apart every 5.4 um, 12% of the height) and leaves room
+for the detailed router. The share is checked as a setting of the flow and has
+not yet been measured on routed wires.
+
+7.4 Slice pins
+--------------
+
+Every signal pin lies on the east edge, which faces the spine, on M4 and M6 on
+every second track. Each interface takes a band of the edge in proportion to
+its pins. The bands run from north to south in the order below, which is kept
+in the slice's floorplan settings (``flow/sgl_slice/setup.tcl``).
+
+=====  ===============================================================
+Band   Pins
+=====  ===============================================================
+1      register bus (``cfg_``)
+2      BIST bus (``bist_``), ``rst_done``, ``idle``
+3      command (``cmd_``)
+4      completion (``cpl_``)
+5      descriptor read (``drd_``)
+6      ``rst_n``, ``scan_en``, ``test_mode``
+7      translation request (``xlt_req_``)
+8      translation response (``xlt_rsp_``)
+9      DMA request (``dma_``)
+10     scan chains (``scan_in``, ``scan_out``)
+=====  ===============================================================
+
+``clk`` lies at the middle of the east edge on M4. The slice has 892 signal
+pins including ``clk``. The 116.64 um edge holds 2,430 M4 tracks and 1,822 M6
+tracks, so every second track gives 2,126 places, of which the pins take 42%.
+The supply pins are the M6 straps of the slice's grid (8.2).
+
+7.5 Top outline
+---------------
+
+The top holds two columns of four slices either side of a north-south spine.
+Slice k stands in row k/2 + 1, counted from the south edge, in the west column
+for even k and in the east column for odd k. The east column uses the slice
+mirrored about y (MY), so that every slice has its pins on the spine. Channels
+between slices, and between slices and the die edge, are 7.02 um wide, within
+the limit of 10 um.
+
+The die follows from the slice outline, the spine and the channels. The top's
+layout has so far been made with the outline of the slice's front units
+(120.42 x 92.34 um). The die for the complete slice is derived beside it.
+
+===========  ==================================  ==========  ==========
+Dimension    Sum                                 Complete    Current
+                                                 slice       layout
+===========  ==================================  ==========  ==========
+width        2 x slice + 48.06 + 2 x 7.02        364.50 um   302.94 um
+height       4 x slice + 5 x 7.02                501.66 um   404.46 um
+===========  ==================================  ==========  ==========
+
+With the complete slice the slices stand at the positions below (lower left
+corner of the placed outline).
+
+=====  ======  ============  ==============  ==========
+Row    Slices  Orientation   x (um)          y (um)
+=====  ======  ============  ==============  ==========
+1      0, 1    R0, MY        7.02, 206.28    7.02
+2      2, 3    R0, MY        7.02, 206.28    130.68
+3      4, 5    R0, MY        7.02, 206.28    254.34
+4      6, 7    R0, MY        7.02, 206.28    378.00
+=====  ======  ============  ==============  ==========
+
+The spine then spans x = 158.22 to 206.28 um. The figures for the top in 7.6,
+7.7, 9.2 and 11 come from the current layout, in which the rows stand 24.30 um
+closer together.
+
+The foot of the spine, at the south edge, holds the port registers, the
+completion router, the spare entries of the merges, the ring node and the BIST
+controller. Each slice's southbound buffers stand in the spine at its row, and
+the north stage register of each merge stands at row 3. Top signal routing
+uses M2 to M7, and M8 and M9 carry supply only.
+
+7.6 Spine
+---------
+
+The spine width is set so that the wires at its busiest section take about a
+third of the vertical tracks. M3, M5 and M7 together give 64.2 tracks per um
+(pitches 0.036, 0.048 and 0.064 um). For the 950 wires first counted at
+any section (the design review, item R8) this is 950 / 21.4 = 44.4 um, which is
+rounded up to 48 um and becomes 48.06 um on the site grid.
+
+The wires that cross the spine just above the foot, counted from the RTL, are
+listed below.
+
+=================================================  =======
+Group                                              Wires
+=================================================  =======
+commands, completions and translation responses    510
+(shared data, one valid per slice)
+register bus and BIST bus out                      56
+core resets to the rows                            8
+register read data and valid, one set per slice    264
+BIST fail bits, ten per slice                      80
+command credits, ``rst_done`` and ``idle``         24
+scan chain return from slice 7                     8
+southbound merge buses (96 + 68 + 124, valids,     294
+stops)
+total                                              1,244
+=================================================  =======
+
+The total takes 40% of the 3,087 vertical tracks of the 48.06 um spine. The
+register read data and the BIST fail bits return to the foot separately for
+each slice (344 wires), which the first count did not include. The count falls
+towards row 4, where it is about 940.
+
+The global route counts more nets than these buses, because every top cell
+stands in the spine, with the row buffers, the merge logic and the repeaters
+of the long nets. The nets that cross a horizontal cut of the spine in the
+top's global route (``make grt-top``, with the routing capacity of M2 to M7
+reduced by 25%) are listed below as nets against the tracks between
+x = 128.5 and 174.4 um.
+
+==========  ===========  =========  =========  =======
+Cut y (um)  M3           M5         M7         All
+==========  ===========  =========  =========  =======
+3           430 / 1,274  286 / 956  181 / 717  897
+30          772 / 1,274  537 / 956  343 / 717  1,652
+60          860 / 1,274  615 / 956  414 / 717  1,889
+150         452 / 1,274  456 / 956  313 / 717  1,221
+250         784 / 1,274  539 / 956  388 / 717  1,711
+350         51 / 1,274   301 / 956  205 / 717  557
+==========  ===========  =========  =========  =======
+
+At the busiest cuts, level with the pins of rows 1 and 3, the vertical layers
+are 58 to 68% full against the 75% that the reduced capacity leaves. The
+busiest cells of the route grid lie just inside the west slices' pin edge at
+the height of row 1's pin bands, where the northbound buses' taps into slices 0
+and 2 meet the port registers. With this capacity the top's detailed route
+ends without violations.
+
+7.7 Top pins
+------------
+
+Every top port lies on the south edge, at the foot of the spine, in one run of
+46 um on M3, M5 and M7 by turns. A wider run, of 150 um, reached under slice 0
+and sent about 470 wires sideways through the 7 um channel below it, which
+overflowed the first global route. The order, from west to east, is kept in
+``flow/sgl_walker/pin_order.tcl``, and the floorplan stops if that list does
+not hold every port. The transaction layer lies west of the foot and the DMA
+engine east of it.
+
+=====  ===================================================================
+Group  Pins, west to east
+=====  ===================================================================
+1      ``cmd_valid``, ``cmd_ready``, ``cmd_data[0]`` to ``[159]``
+2      ``drd_valid``, ``drd_ready``, ``drd_data[0]`` to ``[95]``
+3      ``cpl_valid``, ``cpl_ready``, ``cpl_tag[0]`` to ``[7]``,
+       ``cpl_data[0]`` to ``[255]``
+4      ``xlt_req_valid``, ``xlt_req_ready``, ``xlt_req_data[0]`` to ``[71]``
+5      ``xlt_rsp_valid``, ``xlt_rsp_ready``, ``xlt_rsp_data[0]`` to ``[79]``
+6      ``clk``, at the middle of the spine
+7      ``dma_valid``, ``dma_credit``, ``dma_data[0]`` to ``[129]``
+8      ``rst_n``, ``ring_clk``, ``ring_rst_n``
+9      ``ring_in_valid``, ``ring_in_data[0]`` to ``[55]``, ``ring_out_valid``,
+       ``ring_out_data[0]`` to ``[55]``
+10     ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[7]``,
+       ``scan_out[0]`` to ``[7]``
+=====  ===================================================================
+
+The top has 950 signal pins, so the pin step is 0.048 um and pins of one layer
+are 0.145 um apart. ``clk`` has 682 pins west of it and 267 east, so the run
+starts 33.0 um west of the spine's middle and ends 12.9 um east of it. In the
+current layout it spans x = 118.45 to 164.41 um, while the spine spans
+x = 127.44 to 175.50 um, so its west 9 um lie south of slice 0. The supply pins
+are on M9 (8.1).
+
+8. Power grid
+=============
+
+8.1 Bumps and top grid
+----------------------
+
+Package bumps lie on a 50 um array over the whole die. Bump (i, j) has its
+centre at ((i + 0.5) x 50, (j + 0.5) x 50) um and carries VDD where i + j is
+even and VSS elsewhere. The die for the complete slice (364.50 x 501.66 um)
+holds 7 columns by 10 rows, 35 bumps of each net. The current layout's die
+holds 6 by 8, 24 of each. The bump positions are given to sign-off as the
+top's supply sources in ``build/sgl_walker/bumps.tsv``, written by
+``make pdn-top``. Each point lies on its own net's M9 strap, 1.8 um beside the
+column centre.
+
+The top grid has the layers below.
+
+=====  ==========  ======================================================
+Layer  Width       Use
+=====  ==========  ======================================================
+M9     1.6 um      a VDD and a VSS strap under every bump column, 2.0 um
+                   apart, with the supply pins at the bumps
+M8     1.6 um      a VDD and a VSS strap under every bump row, 2.0 um
+                   apart, with vias to M9 at a cut pitch of 0.114 um
+M7     0.544 um    straps in pairs every 10.8 um, down to every slice's M6
+                   supply pins (cut pitch 0.078 um) and to the spine's rails
+M1,    0.018 um    rails of the top's own rows (spine and channels)
+M2
+=====  ==========  ======================================================
+
+The completion bus and the DMA merge pass the foot on M2 to M7 under the M8 and
+M9 straps, and the grid is not thinned for them.
+
+8.2 Slice grid
+--------------
+
+The slice grid has the layers below. The rails stop 0.54 um short of the die
+edge, so only the M6 straps become supply pins.
+
+=====  ==========  ======================================================
+Layer  Width       Use
+=====  ==========  ======================================================
+M6     0.288 um    VDD and VSS straps every 5.4 um, 0.096 um apart,
+                   which are the supply pins of the slice
+M5     0.12 um     VDD and VSS straps every 5.4 um over the logic, and
+                   every 2.16 um over each register file, joined to the
+                   macro's M4 supply bars
+M2     0.018 um    followpins over the M1 rails
+M1     0.018 um    rails at every row boundary, 0.54 um pitch per net
+=====  ==========  ======================================================
+
+8.3 Power and IR drop
+---------------------
+
+Static IR drop must stay within 3% per rail at 1.25 times the power of the
+sustained full-load workload, with all eight slices streaming. Because the
+drops of the two levels add, the limit is shared between them. Sign-off reads
+the drop at 1.0 times the power, and drop scales with current, so each share
+is divided by 1.25.
+
+=======  ====================  ====================  ==================
+Level    Share at 1.25 x       Sign-off at 1.0 x     At 0.7 V, 1.0 x
+=======  ====================  ====================  ==================
+slice    1.0%                  0.8%                  5.6 mV
+top      2.0%                  1.6%                  11.2 mV
+total    3.0%                  2.4%                  16.8 mV
+=======  ====================  ====================  ==================
+
+The power figures below are the first estimates at TT, since no power has
+yet been measured on a netlist with the workload's activity. Each register
+file counts 2.5 mW, as the specification requires.
+
+===================================  ==========  ==========
+Item                                 1.0 x       1.25 x
+===================================  ==========  ==========
+slice, of which 25 mW macros         45 mW       56 mW
+eight slices                         360 mW      450 mW
+top                                  20 mW       25 mW
+total                                380 mW      475 mW
+current at 0.7 V                     0.54 A      0.68 A
+current per VDD bump (35)            16 mA       19 mA
+density over the complete die        2.1 W/mm2   2.6 W/mm2
+===================================  ==========  ==========
+
+The top's 20 mW was estimated for about 18,000 cells, while the routed top
+holds about 60,000 (11.1), so this figure is low. The workload run's activity
+will replace both estimates.
+
+9. Clock trees
+==============
+
+9.1 Slice
+---------
+
+``clk`` enters the slice at the middle of its east edge. The tree of the
+slice's registers is built with a target insertion delay of 250 ps and a target
+skew of 30 ps. Each store (the two macros of a bank, or the segment store)
+takes its read and write clocks from two clock gates of its own
+(``sgl_clock_gate``), enabled by the read and write enables. Each gate stands
+beside its macros' clock pins and drives them through a buffer of its own. The
+gates are left out of the tree while it is built, and are then fed by one tap
+buffer in their midst, hung on the inner net of the register tree that brings
+the register files nearest the registers' mean arrival at the slow corner. The
+addresses and data that the slice's registers launch, and the read data that
+they capture, then see about the same edge as the macros.
+
+The slice's tree was measured after its clock tree stage (``make cts-slice``)
+on the complete slice, as below. The registers' mean insertion delay is about
+50 ps below the 250 ps that the top assumes for the slice, and the top's tree
+is balanced again once it reads the slice's routed view.
+
+=====================================  ==================================
+Figure                                 Value
+=====================================  ==================================
+sinks                                  8,957 (8,947 flops and the ten
+                                       clock gates of the register files)
+tree buffers                           265 (263 BUFx12f, 2 BUFx24)
+insertion delay at SS, by the tree     204 to 211 ps, skew 6.8 ps
+builder
+registers' mean arrival at SS, by      200.9 ps
+timing analysis
+register files against that mean       -11.5 ps
+=====================================  ==================================
+
+9.2 Top
+-------
+
+``clk`` enters at the foot and runs as a trunk of strong buffers up the spine's
+centre line, no more than 100 um apart, to the middle of the four rows. There
+it splits into a branch for rows 1 and 2 and one for rows 3 and 4, so that
+every row tap lies the same wire length from the split. Each row has one tap,
+level with its slices' clock pins, which drives both slices' clock pins and the
+tree of that row's registers. The registers of the foot hang on the tap of
+row 1. The branch and tap cells are then sized to narrow the spread of the
+slices' clock pins.
+
+The slices' clock pins are balanced to within 10 ps. The top's registers are
+delayed by the slice's insertion delay, so that registers on both sides of a
+slice boundary see the same edge. Until the slice's own view carries its
+tree, the top counts each slice clock pin as 5 fF and 250 ps of insertion
+delay. Port budgets at both levels count from the mean clock arrival at the
+registers. The top's row buffers, spare entries and port data registers are
+written through 91 clock gates, each with a tree of its own behind it.
+
+``ring_clk`` has a small tree of its own at the foot for the ring side of the
+ring node and the lockup latch of scan chain 0.
+
+The clock targets are listed below.
+
+============  ===========================  ================  ==========
+Tree          Sinks                        Insertion         Skew
+============  ===========================  ================  ==========
+slice clk     registers, then the macro    250 ps            30 ps
+              clock gates
+top clk       slice clock pins             trunk and taps    10 ps
+                                                             between
+                                                             slices
+top clk       top registers                slice pin plus    30 ps
+                                           250 ps
+ring_clk      ring node, lockup latch      not set           30 ps
+============  ===========================  ================  ==========
+
+The tree builder runs twice at the top, first behind each of the 91 clock
+gates and then below the four taps and for ``ring_clk``, so that the taps'
+trees count the time behind each gate. It may clock the foot's port registers
+up to 60 ps early where the northbound buses need it, because after routing
+they had come out about 100 ps after the slices' registers.
+
+The top's tree was measured after its clock tree stage (``make cts-top``)
+with the slice's placed view of its front units, as below. These figures rest
+on the 250 ps estimate of the slice's insertion delay.
+
+=====================================  ==================================
+Figure                                 Value
+=====================================  ==================================
+slice clock pins                       300.4 to 306.5 ps, spread 6.2 ps
+top registers, mean arrival            528.1 ps
+slice pins plus 250 ps                 550.4 to 556.5 ps
+``ring_clk`` registers, earlier run    190.6 to 192.3 ps, skew 1.8 ps
+largest slew at a register             40 ps
+=====================================  ==================================
+
+10. Test
+========
+
+10.1 Modes
+----------
+
+The two modes are set by ``scan_en`` and ``test_mode`` as below. Memory BIST
+runs in ``func``.
+
+==============================  ===================  ===================
+Item                            ``func``             ``shift``
+==============================  ===================  ===================
+``scan_en``, ``test_mode``      0                    1
+``clk`` period                  1.000 ns             10.000 ns
+``ring_clk`` period             5.000 ns             10.000 ns
+clock gates                     by their enables     open
+reset synchronizers             in use               reset pins pass
+                                                     straight through
+port budgets                    11.3 and 11.4        11.3 and 11.4
+==============================  ===================  ===================
+
+``test_mode`` drives the test enable of every clock gate and the bypass of
+both reset synchronizers. In ``shift`` both clocks come from their own pins.
+
+10.2 Scan
+---------
+
+Every flop is a scan flop. Flops are replaced by their scan twins after the
+floorplan and stitched by placement after global placement. Each slice has 8
+chains from ``scan_in[i]`` to ``scan_out[i]``, of equal length within one flop.
+The routed slice (``make final-slice``) has 8,947 scan flops, in chains of
+1,118 and 1,119.
+
+Chain i of the top starts at ``scan_in[i]``, passes the top's own segment i and
+then chain i of slices 0 to 7, and ends at ``scan_out[i]``. Chain 0 starts with
+every ``ring_clk`` flop (153), followed by a lockup latch on ``ring_clk`` that
+is open while ``ring_clk`` is low, and then its ``clk`` flops. Chain 0 takes
+that many fewer ``clk`` flops, so that the top's segments are about equal, and
+the top's 10,202 flops give segments of about 1,275. Each synchronizer's second
+stage follows its own first stage in the chain, so no first stage drives
+anything but its second stage and no segment ends on one.
+
+A full chain of the top holds its segment and eight slice chains, about
+1,275 + 8 x 1,119 = 10,227 flops with the current netlists, so one load takes
+about 102 us at 100 MHz. Traced through the netlists of the slice and the top
+of one run earlier, the chains held 10,102 to 10,111 flops. The chains invert
+the data once per flop, since every link runs from a flop's inverted output to
+the next scan input, so the tester reads each chain's parity from the netlist.
+A shift simulation through every chain passes on the routed slice and on the
+top's layout netlist with the routed slices in it.
+
+10.3 Memory BIST
+----------------
+
+Memory BIST runs March C- on all 80 register files at once. The controller at
+the foot drives one BIST bus to every slice, and each slice compares its own
+read data and keeps a fail bit for each of its ten macros (6.1, 6.3). A run
+takes the cycles below, counted from the controller's state machine.
+
+==================================  =====================================
+Step                                Cycles
+==================================  =====================================
+start pulse seen by the controller  1
+drain, with commands refused        at least 8, until every slice has
+                                    been idle for 8 consecutive cycles
+clear of the fail bits              1
+March C- (6 elements on 128         128 + 4 x 256 + 128 = 1,280
+addresses)
+flush of the last compares          12
+total, start pulse to done          at least 1,302
+==================================  =====================================
+
+The top's unit test measured 1,302 cycles from the start pulse to done with
+the slices idle. Memory BIST passes in simulation on the routed slice netlists,
+with the top as RTL and as its layout netlist, in three runs without a fail
+bit, and reports a fail when one register file holds a stuck bit.
+
+11. Sizes and budgets
+=====================
+
+11.1 Cell counts
+----------------
+
+The cell counts measured so far are listed below. Each figure comes from the
+run named beside it. Synthesis figures count the synthesized netlist before
+scan, and routed figures include repeaters and scan flops but not tap cells.
+Timing figures of the slice rest on the register file's typical-only view and
+are estimates.
+
+===================================  =========  =========  ============================
+Item                                 Cells      Registers  Run
+===================================  =========  =========  ============================
+slice                                41,309     8,947      ``make synth-slice``
+``sgl_fetch``                        14,328     3,245      same
+``sgl_decode``                       4,195      916        same
+``sgl_desc_store`` (8 macros)        1,773      273        same
+``sgl_cmd_ctx``                      10,112     1,635      same
+``sgl_xlt_tags``                     7,498      1,994      same
+``sgl_release`` (2 macros)           607        18         same
+slice ports and registers            2,796      866        same
+top                                  24,753     10,202     ``make synth-top``
+``sgl_dma_merge`` with its row       10,543                previous top RTL, 24,935
+buffers                                                    cells in all
+``sgl_req_arb``, ``xlt_req_``        5,727                 same
+``sgl_req_arb``, ``drd_``            4,841                 same
+``sgl_cpl_router``                   1,799                 same
+``sgl_ring_node``                    1,085                 same
+``sgl_mbist``                        436                   same
+top, routed                          58,831                ``make route-top``, without
+                                                           tap cells and fill
+===================================  =========  =========  ============================
+
+The first estimates and the limits are 26,000 cells a slice with a ceiling of
+52,000, and 18,000 at the top with a ceiling of 28,000. The slice is 59% over
+its first estimate, mostly in the fetch engine's 16 cursors and the
+translation tag table, and within its ceiling. Synthesis estimated the slice's
+clock met by 1 ps, and the routed slice meets setup by 24.1 ps after
+extraction (``make final-slice``).
+
+The top's row buffers write their entries through clock gates. Without them
+every entry flop took a hold mux and an inverter, and an earlier top of the
+same function came to 39,207 cells.
+Placement, clock trees and repair add about 34,000 cells to the top, most of
+them repeaters, clock buffers and hold buffers on the 1,011 long spine nets.
+
+The Vt mix measured in layout is given below. The limit for SLVT is 35% of
+cells.
+
+=======  =======  =======  =======  ===========================================
+Level    RVT      LVT      SLVT     Run
+=======  =======  =======  =======  ===========================================
+slice    90.8%    7.8%     1.4%     ``make grt-slice``
+top      76.2%    9.2%     14.6%    ``make grt-top``
+=======  =======  =======  =======  ===========================================
+
+11.2 Storage
+------------
+
+The storage that sets the slice's size is listed below.
+
+============================  ===========================  =================
+Item                          Size                         Held in
+============================  ===========================  =================
+active commands               16 (``ACTIVE_CMDS``)         flops
+descriptor store              512 x 128 bits, 4 banks      8 register files
+segment store                 128 x 128 bits               2 register files
+fetch tags, translation tags  32 each                      flops
+blocks per command            at most 4                    flops
+============================  ===========================  =================
+
+11.3 Top port budgets
+---------------------
+
+A port budget is the part of the period that lies outside the block, counted
+from the mean clock arrival at the block's registers. An input must arrive
+within its budget, and an output leaves its budget to the neighbour. Every port
+is driven by a BUFx2 of the RVT library and loaded with 10 fF, a neighbour's
+input pin and about 50 um of wire (the design review, item R13). The budgets of
+the top are listed below.
+
+=================================================  ==========  ===========
+Ports                                              ``func``    ``shift``
+=================================================  ==========  ===========
+``cmd_valid``, ``cmd_data``, ``cmd_ready``         450 ps      450 ps
+``cpl_valid``, ``cpl_data``, ``cpl_tag``,          450 ps      450 ps
+``cpl_ready``
+``drd_valid``, ``drd_data``, ``drd_ready``         500 ps      500 ps
+``xlt_req_``, ``xlt_rsp_``, both ways              400 ps      400 ps
+``dma_valid``, ``dma_data``, ``dma_credit``        550 ps      550 ps
+``ring_in_``, ``ring_out_``, on ``ring_clk``       2.0 ns      2.0 ns
+``scan_in``                                        500 ps      500 ps
+``scan_out``                                       not timed   500 ps
+``rst_n``, ``ring_rst_n``                          1.0 ns      500 ps
+                                                   from the
+                                                   pin
+=================================================  ==========  ===========
+
+``scan_in[0]`` counts from ``ring_clk``, because chain 0 starts with the ring
+node's flops. ``scan_out`` is read only while shifting, so it has no budget in
+``func``. The
+resets are asynchronous in ``func``, and each path from a reset pin is bounded
+to 1.0 ns from the pin, without a hold check. In ``shift`` the resets pass
+straight to the registers and are timed as inputs.
+
+11.4 Slice port budgets
+-----------------------
+
+Every slice port is registered inside the slice, and its budget is the part of
+the 1.0 ns period that lies outside the slice, counted from the mean clock
+arrival at the registers. The budgets follow from the wire that each group of
+ports drives along the spine.
+
+Northbound inputs (``cmd_``, ``cpl_``, ``xlt_rsp_``, ``cfg_``, ``bist_``,
+``rst_n``, ``scan_in``) come straight from the top's port registers at the foot.
+To row 4 that is about 470 um, made of four slice rows of about 92 to 105 um,
+the channels, and up to 25 um across the spine. Repeated wire on M5 and M7 at SS was
+taken at about 0.45 ps/um, so the leg costs about 220 ps, plus about 60 ps of
+clock-to-output and the 5% derate, about 295 ps in all. The leg is given
+600 ps, which leaves 1,000 - 600 - 30 = 370 ps inside the slice for the input
+buffer and the register's setup. Outputs that return to the foot
+(``cmd_credit``, ``cfg_rvalid``, ``cfg_rdata``, ``bist_fail``, ``rst_done``,
+``idle``, ``scan_out``) get the same 600 ps.
+
+Southbound buses (``drd_``, ``xlt_req_``, ``dma_``) and their credit inputs meet
+the row buffers beside the slice, within about 50 um, so they get 400 ps
+outside. That leaves 570 ps for the slice's clock-to-output and its wire to the
+pin. Every port is driven by a BUFx2 of the RVT library and loaded with 10 fF,
+as at the top. The budgets are the same absolute times in both modes.
+
+The margins measured at the top are listed below, after placement with ideal
+clocks inside the slice (``make place-top``) and after routing with extracted
+wires and the top's clock tree (``make route-top``). Both runs use the slice's
+placed view of its front units.
+
+==========================  ======  =========================  ==========================
+Ports                       Budget  Placed                     Routed
+==========================  ======  =========================  ==========================
+northbound inputs           600 ps  +33 ps (``scan_in``),      met
+                                    +68 ps (``cmd_data``)
+returns to the foot         600 ps  +52 ps                     met
+southbound outputs          400 ps  +113 ps                    met
+southbound credit inputs    400 ps  +180 ps                    met
+==========================  ======  =========================  ==========================
+
+The worst northbound path after placement, from the foot to ``cmd_data[45]``
+of slice 6, is 497 um long with 12 repeaters and arrives at 532 ps. That is
+0.98 ps/um including the taps to the lower rows, about twice the figure assumed
+above. The routed and extracted top meets every budget at SS and FF, with a
+worst setup slack of +22.8 ps and a worst hold slack of +3.7 ps, after its tree
+clocks the port registers early (9.2). The scan links between slices are timed
+in ``func`` with a multicycle exception, since they carry data only while
+shifting.
+
+With the complete slice the rows stand 123.66 um apart instead of 99.36 um,
+and the pin bands grow with the slice's height, so the leg to row 4's command
+pins grows by about 91 um. At the measured 0.98 ps/um that costs about 89 ps,
+more than the 68 ps of margin, so the northbound leg to row 4 must be closed
+again on the complete slice.
+
+11.5 Register file read
+-----------------------
+
+A register file read spends 218 ps from its read clock to its data in the
+macro's view. The view is typical only, so the flow derates it by 10%, which
+gives 240 ps. Of the period less the 30 ps of setup uncertainty, that leaves
+1,000 - 30 - 240 = 730 ps for the logic and wire after the macro and the
+setup of the capturing register. The read address and enable must be at the
+macro 50 ps before the read clock.
+
+The descriptor store's read data passes a 2:1 lane mux, chosen by the block's
+parity, and is registered in ``sgl_desc_store`` before any decoding, so the
+decoder starts each cycle from a flop. The segment store's read data goes to
+the slice's DMA output register with only the command tag added from a flop
+(4.7, cycle 4), and the segment store stands in the column nearest the
+release logic (7.2).
+
+11.6 Hold at the macro inputs
+-----------------------------
+
+The macro's view asks 50 ps of hold on every input at every corner. Against a
+flop's clock-to-output, 30 ps of skew and 8 ps of uncertainty, each net from a
+flop to a macro input needs about 54 ps of added delay at FF, about two delay
+cells (the design review, item R15). A slice has five stores of 144 macro input
+nets each (128 write data, 7 write address, 7 read address, and the two
+enables), 720 nets in all, and about 900 cells are budgeted for their padding.
+Padding is kept off the path from the release pick to the segment store's read
+address, the slice's one-cycle loop (4.4), which must meet hold by its own logic.
+
+On the complete slice, hold repair added 253 buffers at the clock tree stage
+and 293 at global routing, 546 in all against the budget of about 900, and
+left a worst hold slack of +10.7 ps at FF after extraction
+(``make final-slice``). The register files see the clock 11.5 ps before the
+registers' mean (9.1), which costs hold margin at their inputs and gives it to
+the read path. The register file figures rest on its typical-only view
+and are estimates.
