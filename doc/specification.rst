@@ -335,6 +335,12 @@ descriptor store. The decoder takes a command's blocks in the order of their
 addresses, whatever order their completions came in, and never starts a block
 before its last beat has been written.
 
+The fetch engine takes a well-formed segment pointer straight from the command,
+or from the completion beat that completes a segment's final block, and starts
+the next segment's reads at once, before the decoder has reached the pointer.
+If the command ends with an error before the pointer, those reads still return
+and their data is dropped.
+
 4.3 Pieces
 ----------
 

@@ -19,11 +19,13 @@ module sgl_decode
   input  logic [ACTIVE_CMDS-1:0] block_ready,
   output logic                   block_pop,
   output logic [CTX_W-1:0]       block_pop_ctx,
+  output logic [CTX_W-1:0]       block_head_ctx,
   input  logic [LOCAL_TAG_W-1:0] block_head_tag,
   output logic [LOCAL_TAG_W-1:0] info_tag,
   input  logic [3:0]             info_last_index,
   input  logic [1:0]             info_kind,
   input  logic                   info_final,
+  input  logic                   info_empty,
   output logic                   tag_free,
   output logic [LOCAL_TAG_W-1:0] tag_free_tag,
 
@@ -101,7 +103,6 @@ module sgl_decode
 
   logic                   next_valid;
   logic [CTX_W-1:0]       next_ctx;
-  logic [LOCAL_TAG_W-1:0] next_tag;
   logic [CTX_W-1:0]       pick_last;
   logic [CTX_W-1:0]       pick_ctx;
   logic                   cur_load;
@@ -125,22 +126,21 @@ module sgl_decode
     end
   end
 
-  // The pick waits for an empty holding register, which keeps the fetch
-  // engine's queue update off the read handshake.
-  assign block_pop     = ~next_valid & (|block_ready);
+  // The pick refills the holding register in the cycle it moves on. Both
+  // depend on flops only, which keeps the fetch engine's queue update off the
+  // piece handshake.
+  assign block_pop     = (~next_valid | cur_load) & (|block_ready);
   assign block_pop_ctx = pick_ctx;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
       next_ctx   <= '0;
-      next_tag   <= '0;
       pick_last  <= '0;
     end else begin
       if (block_pop) begin
         next_valid <= 1'b1;
         next_ctx   <= pick_ctx;
-        next_tag   <= block_head_tag;
         pick_last  <= pick_ctx;
       end else if (cur_load) begin
         next_valid <= 1'b0;
@@ -162,6 +162,7 @@ module sgl_decode
   logic [3:0]             cur_last_index;
   logic [1:0]             cur_kind;
   logic                   cur_final;
+  logic                   cur_empty;
   logic                   cur_last_pair;
   logic                   cur_drop;
   logic                   cur_end;
@@ -183,11 +184,12 @@ module sgl_decode
 
   assign pair_valid    = |pair_pending;
   assign cur_last_pair = cur_pair == cur_last_index[3:1];
-  assign cur_drop      = cur_valid & closed[cur_ctx];
-  assign fire          = cur_valid & ~closed[cur_ctx] & (~mem_valid | ~pair_valid);
+  assign cur_drop      = cur_valid & (closed[cur_ctx] | cur_empty);
+  assign fire          = cur_valid & ~closed[cur_ctx] & ~cur_empty & (~mem_valid | ~pair_valid);
   assign cur_end       = cur_drop | (fire & cur_last_pair);
   assign cur_load      = next_valid & (~cur_valid | cur_end);
-  assign info_tag      = next_tag;
+  assign block_head_ctx = next_ctx;
+  assign info_tag       = block_head_tag;
 
   assign read_enable   = fire;
   assign read_tag      = cur_tag;
@@ -206,14 +208,16 @@ module sgl_decode
       cur_last_index <= '0;
       cur_kind       <= '0;
       cur_final      <= 1'b0;
+      cur_empty      <= 1'b0;
     end else if (cur_load) begin
       cur_valid      <= 1'b1;
       cur_ctx        <= next_ctx;
-      cur_tag        <= next_tag;
+      cur_tag        <= block_head_tag;
       cur_pair       <= '0;
       cur_last_index <= info_last_index;
       cur_kind       <= info_kind;
       cur_final      <= info_final;
+      cur_empty      <= info_empty;
     end else if (cur_end) begin
       cur_valid      <= 1'b0;
     end else if (fire) begin

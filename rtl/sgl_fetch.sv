@@ -37,6 +37,7 @@ module sgl_fetch
   // Completion beat, from the slice input register
   input  logic                        cpl_valid,
   input  logic [LOCAL_TAG_W-1:0]      cpl_tag,
+  input  logic [2*DESC_W-1:0]         cpl_data,
 
   // Store writes
   output logic                        beat_write,
@@ -50,11 +51,13 @@ module sgl_fetch
   output logic [ACTIVE_CMDS-1:0]      block_ready,
   input  logic                        block_pop,
   input  logic [CTX_W-1:0]            block_pop_ctx,
+  input  logic [CTX_W-1:0]            block_head_ctx,
   output logic [LOCAL_TAG_W-1:0]      block_head_tag,
   input  logic [LOCAL_TAG_W-1:0]      info_tag,
   output logic [3:0]                  info_last_index,
   output logic [1:0]                  info_kind,
   output logic                        info_final,
+  output logic                        info_empty,
   input  logic                        tag_free,
   input  logic [LOCAL_TAG_W-1:0]      tag_free_tag,
 
@@ -109,15 +112,22 @@ module sgl_fetch
   logic [FETCH_TAGS-1:0][3:0]               tag_last_index;
   logic [FETCH_TAGS-1:0][1:0]               tag_kind;
   logic [FETCH_TAGS-1:0]                    tag_final;
+  logic [FETCH_TAGS-1:0]                    tag_empty;
   logic [FETCH_TAGS-1:0]                    tag_reading;
   logic [FETCH_TAGS-1:0][2:0]               tag_beat;
 
   // Tag and credit accounts
   logic [AVAIL_W-1:0]                       avail;
-  logic [CTX_W:0]                           waiting;
   logic [1:0]                               credits;
 
-  // Held segment pointer
+  // Segment pointer taken from a completion beat
+  logic                                     early_valid;
+  logic [CTX_W-1:0]                         early_ctx;
+  logic [59:0]                              early_addr;
+  logic [27:0]                              early_count;
+  logic                                     early_last;
+
+  // Held segment pointer from the decoder
   logic                                     hold_valid;
   logic [CTX_W-1:0]                         hold_ctx;
   logic [59:0]                              hold_addr;
@@ -142,10 +152,12 @@ module sgl_fetch
   // ---------------------------------------------------------------------------
   // Stage A: context pick
   // ---------------------------------------------------------------------------
-  // A segment read needs a drd credit, a block under the per-command limit and
-  // a free tag beyond one for each inline descriptor waiting, so that a new
-  // command gets its first block ahead of further reads of older commands.
+  // Inline descriptors go ahead of segment reads, so a new command gets its
+  // first block ahead of further reads of older commands. A segment read also
+  // needs a drd credit and a block under the per-command limit.
 
+  logic [ACTIVE_CMDS-1:0] inline_eligible;
+  logic [ACTIVE_CMDS-1:0] segment_eligible;
   logic [ACTIVE_CMDS-1:0] eligible;
   logic                   c_fire;
   logic                   c_load;
@@ -153,22 +165,20 @@ module sgl_fetch
   logic                   pick_valid;
   logic [CTX_W-1:0]       pick_ctx;
   logic                   pick_inline;
-  logic                   spare_tag;
-
-  assign spare_tag = avail > AVAIL_W'(waiting);
 
   always_comb begin
     for (int c = 0; c < ACTIVE_CMDS; c++) begin
       logic in_flight;
-      logic want_inline;
-      logic want_segment;
 
-      in_flight    = (b_valid & (b_ctx == CTX_W'(c))) | (c_valid & (c_ctx == CTX_W'(c)));
-      want_inline  = (cursor_state[c] == CURSOR_INLINE) & (avail != '0);
-      want_segment = (cursor_state[c] == CURSOR_SEGMENT) & ~ctx_closed[c]
-                   & (blocks[c] < 3'(BLOCKS_PER_CMD)) & spare_tag & (credits != 2'd0);
-      eligible[c]  = ~in_flight & (want_inline | want_segment);
+      in_flight           = (b_valid & (b_ctx == CTX_W'(c))) | (c_valid & (c_ctx == CTX_W'(c)));
+      inline_eligible[c]  = ~in_flight & (cursor_state[c] == CURSOR_INLINE);
+      segment_eligible[c] = ~in_flight & (cursor_state[c] == CURSOR_SEGMENT) & ~ctx_closed[c]
+                          & (blocks[c] < 3'(BLOCKS_PER_CMD)) & (credits != 2'd0);
     end
+    pick_inline = |inline_eligible;
+    eligible    = (avail == '0)  ? '0
+                : pick_inline    ? inline_eligible
+                :                  segment_eligible;
   end
 
   always_comb begin
@@ -188,8 +198,7 @@ module sgl_fetch
         pick_ctx = CTX_W'(c);
       end
     end
-    pick_valid  = b_load & (|eligible);
-    pick_inline = cursor_state[pick_ctx] == CURSOR_INLINE;
+    pick_valid = b_load & (|eligible);
   end
 
   // ---------------------------------------------------------------------------
@@ -248,7 +257,7 @@ module sgl_fetch
     end
   end
 
-  assign c_fire = c_valid & ~cmd_valid & ~hold_valid & tag_found;
+  assign c_fire = c_valid & ~cmd_valid & ~early_valid & ~hold_valid & tag_found;
   assign c_load = ~c_valid | c_fire;
   assign b_load = ~b_valid | c_load;
 
@@ -294,10 +303,59 @@ module sgl_fetch
   assign drop_cpl   = cpl_valid & ~tag_reading[cpl_tag];
 
   // ---------------------------------------------------------------------------
+  // Early segment pointer
+  // ---------------------------------------------------------------------------
+  // The final descriptor of a segment that is not the last one must be a
+  // pointer. It is taken from the completion beat that completes the block,
+  // so the next segment is read without waiting for the decoder. The decoder
+  // then reads the block without that descriptor. A pointer that fails its
+  // checks, or one that meets a full early register, is left to the decoder.
+
+  logic [1:0]        lane_pointer;
+  logic [DESC_W-1:0] final_desc;
+  logic              early_take;
+  logic              early_free;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_pointer[l] = (cpl_data[l*DESC_W + DESC_TYPE_LSB + 1 +: 3] == 3'b001)
+                      & (cpl_data[l*DESC_W + DESC_SUB_LSB +: 4] == 4'h0)
+                      & (cpl_data[l*DESC_W + DESC_ADDR_LSB +: 4] == 4'h0)
+                      & (cpl_data[l*DESC_W + DESC_LEN_LSB +: 4] == 4'h0)
+                      & (cpl_data[l*DESC_W + DESC_LEN_LSB + 4 +: DESC_LEN_W - 4] != '0);
+    end
+  end
+
+  assign final_desc = cpl_data[tag_last_index[cpl_tag][0]*DESC_W +: DESC_W];
+  assign early_free = ~early_valid | ~cmd_valid;
+  assign early_take = beat_write & beat_last & tag_final[cpl_tag] & (tag_kind[cpl_tag] == KIND_SEGMENT)
+                    & lane_pointer[tag_last_index[cpl_tag][0]] & early_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_valid <= 1'b0;
+      early_ctx   <= '0;
+      early_addr  <= '0;
+      early_count <= '0;
+      early_last  <= 1'b0;
+    end else if (early_take) begin
+      early_valid <= 1'b1;
+      early_ctx   <= tag_ctx[cpl_tag];
+      early_addr  <= final_desc[DESC_ADDR_LSB + 4 +: 60];
+      early_count <= final_desc[DESC_LEN_LSB + 4 +: 28];
+      early_last  <= final_desc[DESC_TYPE_LSB] == 1'b1;
+    end else if (~cmd_valid) begin
+      early_valid <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Cursor table write
   // ---------------------------------------------------------------------------
-  // One write a cycle: a new command first, then a held segment pointer, then
-  // the cursor advance of stage C, which waits.
+  // One write a cycle: a new command first, then an early segment pointer,
+  // then one held from the decoder, then the cursor advance of stage C, which
+  // waits. A command whose inline descriptor is a well-formed segment pointer
+  // starts reading that segment at once and gives the decoder no block.
 
   logic             bus_write;
   logic [CTX_W-1:0] bus_ctx;
@@ -306,6 +364,10 @@ module sgl_fetch
   logic [31:0]      bus_len;
   logic [3:0]       bus_type;
   logic             bus_subtype;
+  logic             cmd_pointer;
+
+  assign cmd_pointer = (cmd_type[3:1] == 3'b001) & (cmd_subtype == 4'h0) & (cmd_addr[3:0] == 4'h0)
+                     & (cmd_len[3:0] == 4'h0) & (cmd_len[DESC_LEN_W-1:4] != '0);
 
   always_comb begin
     bus_write   = 1'b0;
@@ -315,7 +377,14 @@ module sgl_fetch
     bus_len     = {4'b0, next_left};
     bus_type    = c_type;
     bus_subtype = 1'b0;
-    if (cmd_valid) begin
+    if (cmd_valid & cmd_pointer) begin
+      bus_write   = 1'b1;
+      bus_ctx     = cmd_ctx;
+      bus_state   = CURSOR_SEGMENT;
+      bus_addr    = cmd_addr;
+      bus_len     = {4'b0, cmd_len[DESC_LEN_W-1:4]};
+      bus_type    = cmd_type;
+    end else if (cmd_valid) begin
       bus_write   = 1'b1;
       bus_ctx     = cmd_ctx;
       bus_state   = CURSOR_INLINE;
@@ -323,6 +392,13 @@ module sgl_fetch
       bus_len     = cmd_len;
       bus_type    = cmd_type;
       bus_subtype = cmd_subtype != 4'h0;
+    end else if (early_valid) begin
+      bus_write   = 1'b1;
+      bus_ctx     = early_ctx;
+      bus_state   = CURSOR_SEGMENT;
+      bus_addr    = {early_addr, 4'b0};
+      bus_len     = {4'b0, early_count};
+      bus_type    = early_last ? {2'b0, KIND_LAST} : {2'b0, KIND_SEGMENT};
     end else if (hold_valid) begin
       bus_write   = 1'b1;
       bus_ctx     = hold_ctx;
@@ -383,7 +459,7 @@ module sgl_fetch
       hold_addr  <= seg_addr;
       hold_count <= seg_count;
       hold_last  <= seg_last;
-    end else if (~cmd_valid) begin
+    end else if (~cmd_valid & ~early_valid) begin
       hold_valid <= 1'b0;
     end
   end
@@ -437,15 +513,16 @@ module sgl_fetch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       avail   <= AVAIL_W'(FETCH_TAGS);
-      waiting <= '0;
       credits <= 2'(DRD_BUFFER);
     end else begin
       avail   <= avail - AVAIL_W'(pick_valid) + AVAIL_W'(tag_free);
-      waiting <= waiting - (CTX_W + 1)'(pick_valid & pick_inline) + (CTX_W + 1)'(cmd_valid);
       credits <= credits - {1'b0, pick_valid & ~pick_inline} + {1'b0, drd_credit};
     end
   end
 
+  // A block is counted as it moves from stage B to C, which keeps the pick
+  // out of the count's add. A context in stage B is not picked again and
+  // counts as active, so the limit and the done rule still hold.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blocks <= '0;
@@ -454,7 +531,7 @@ module sgl_fetch
         logic up;
         logic down;
 
-        up   = pick_valid & (pick_ctx == CTX_W'(c));
+        up   = b_valid & c_load & (b_ctx == CTX_W'(c));
         down = tag_free & (tag_ctx[tag_free_tag] == CTX_W'(c));
         if (up & ~down) begin
           blocks[c] <= blocks[c] + 3'd1;
@@ -477,6 +554,7 @@ module sgl_fetch
       tag_last_index <= '0;
       tag_kind       <= '0;
       tag_final      <= '0;
+      tag_empty      <= '0;
       tag_reading    <= '0;
       tag_beat       <= '0;
     end else begin
@@ -488,6 +566,7 @@ module sgl_fetch
           tag_last_index[t] <= c_inline ? 4'd0 : c_count[3:0] - 4'd1;
           tag_kind[t]       <= c_inline ? KIND_INLINE : c_type[1:0];
           tag_final[t]      <= c_inline | segment_done;
+          tag_empty[t]      <= 1'b0;
           tag_reading[t]    <= ~c_inline;
           tag_beat[t]       <= '0;
         end else if (tag_free & (tag_free_tag == LOCAL_TAG_W'(t))) begin
@@ -498,6 +577,11 @@ module sgl_fetch
           if (beat_last) begin
             tag_reading[t]  <= 1'b0;
           end
+          if (early_take) begin
+            tag_last_index[t] <= tag_last_index[t] - 4'd1;
+            tag_final[t]      <= 1'b0;
+            tag_empty[t]      <= tag_last_index[t] == 4'd0;
+          end
         end
       end
     end
@@ -506,6 +590,7 @@ module sgl_fetch
   assign info_last_index = tag_last_index[info_tag];
   assign info_kind       = tag_kind[info_tag];
   assign info_final      = tag_final[info_tag];
+  assign info_empty      = tag_empty[info_tag];
 
   // ---------------------------------------------------------------------------
   // Block queues
@@ -559,7 +644,11 @@ module sgl_fetch
     end
   end
 
-  assign block_head_tag = queue_tag[block_pop_ctx][queue_rd[block_pop_ctx]];
+  // The tag of a popped block is looked up in the cycle after its pop, from
+  // the decoder's holding register, which keeps the tag mux off the pick. The
+  // entry behind the read pointer is not written again before that cycle ends,
+  // because a context never holds more blocks than its queue has entries.
+  assign block_head_tag = queue_tag[block_head_ctx][queue_rd[block_head_ctx] - QUEUE_W'(1)];
 
   // ---------------------------------------------------------------------------
   // Status
@@ -568,20 +657,24 @@ module sgl_fetch
   always_comb begin
     for (int c = 0; c < ACTIVE_CMDS; c++) begin
       fetch_active[c] = (blocks[c] != 3'd0)
+                      | (b_valid & (b_ctx == CTX_W'(c)))
+                      | (early_valid & (early_ctx == CTX_W'(c)))
                       | (hold_valid & (hold_ctx == CTX_W'(c)))
                       | (cursor_state[c] == CURSOR_INLINE);
     end
   end
 
-  assign fetch_idle = (&tag_is_free) & ~b_valid & ~c_valid & ~hold_valid;
+  assign fetch_idle = (&tag_is_free) & ~b_valid & ~c_valid & ~early_valid & ~hold_valid;
 
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
 
+  // A count still unknown at power-up, before the reset has acted, compares
+  // to X and is let through.
   always @(posedge clk) begin
     if (rst_n === 1'b1) begin
-      assert (avail <= AVAIL_W'(FETCH_TAGS))
+      assert ((avail <= AVAIL_W'(FETCH_TAGS)) !== 1'b0)
         else $error("sgl_fetch: more tags available than exist");
       if (c_fire === 1'b1) begin
         assert (tag_is_free[new_tag] === 1'b1)

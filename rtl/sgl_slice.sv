@@ -207,11 +207,13 @@ module sgl_slice
   logic [ACTIVE_CMDS-1:0] block_ready;
   logic                   block_pop;
   logic [CTX_W-1:0]       block_pop_ctx;
+  logic [CTX_W-1:0]       block_head_ctx;
   logic [LOCAL_TAG_W-1:0] block_head_tag;
   logic [LOCAL_TAG_W-1:0] info_tag;
   logic [3:0]             info_last_index;
   logic [1:0]             info_kind;
   logic                   info_final;
+  logic                   info_empty;
   logic                   tag_free;
   logic [LOCAL_TAG_W-1:0] tag_free_tag;
   logic [ACTIVE_CMDS-1:0] ctx_closed;
@@ -269,6 +271,7 @@ module sgl_slice
     .drd_credit      (drd_credit_in),
     .cpl_valid       (cpl_in_valid),
     .cpl_tag         (cpl_in_tag),
+    .cpl_data        (cpl_in_data),
     .beat_write      (beat_write),
     .beat_tag        (beat_tag),
     .beat_index      (beat_index),
@@ -278,11 +281,13 @@ module sgl_slice
     .block_ready     (block_ready),
     .block_pop       (block_pop),
     .block_pop_ctx   (block_pop_ctx),
+    .block_head_ctx  (block_head_ctx),
     .block_head_tag  (block_head_tag),
     .info_tag        (info_tag),
     .info_last_index (info_last_index),
     .info_kind       (info_kind),
     .info_final      (info_final),
+    .info_empty      (info_empty),
     .tag_free        (tag_free),
     .tag_free_tag    (tag_free_tag),
     .ctx_closed      (ctx_closed),
@@ -330,11 +335,13 @@ module sgl_slice
     .block_ready     (block_ready),
     .block_pop       (block_pop),
     .block_pop_ctx   (block_pop_ctx),
+    .block_head_ctx  (block_head_ctx),
     .block_head_tag  (block_head_tag),
     .info_tag        (info_tag),
     .info_last_index (info_last_index),
     .info_kind       (info_kind),
     .info_final      (info_final),
+    .info_empty      (info_empty),
     .tag_free        (tag_free),
     .tag_free_tag    (tag_free_tag),
     .read_enable     (read_enable),
