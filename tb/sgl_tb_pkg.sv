@@ -10,8 +10,8 @@ package sgl_tb_pkg;
   // ---------------------------------------------------------------------------
   // Random numbers
   // ---------------------------------------------------------------------------
-  // The bench draws from its own generator, so that every simulator sees the
-  // same stimulus for a seed.
+  // The bench draws from its own generator rather than $urandom, so that a run
+  // repeats exactly for a seed.
 
   class sgl_random;
 
@@ -351,7 +351,7 @@ package sgl_tb_pkg;
     endfunction
 
     // -------------------------------------------------------------------------
-    // Streaming list: segments of whole, aligned 4 KiB data blocks
+    // Streaming list of whole, aligned 4 KiB data blocks
     // -------------------------------------------------------------------------
 
     function sgl_tb_command stream(int slice, int segments, int blocks, bit [7:0] function_number);
@@ -435,7 +435,7 @@ package sgl_tb_pkg;
           end
         end
 
-        // One error of the specification's list
+        // At most one injected error
         if (kind >= 0) begin
           if (staged_direct) begin
             case (kind)

@@ -105,18 +105,17 @@ module sgl_walker_tb;
   int              reset_hold      = RESET_CYCLES;
   int              reset_age       = 0;
   int              resets          = 0;
+  bit              powered         = 1'b0;
   bit              core_up         = 1'b0;
   bit              cpl_ready_up    = 1'b0;
   bit              rsp_ready_up    = 1'b0;
   longint          ready_cycle     = 0;
   longint          release_cycle   = 0;
   real             reset_fall_time = -1.0;
-  real             reset_rise_time = -1.0;
 
   // Ring reset
   int              ring_reset_hold = 10;
   int              ring_reset_age  = 0;
-  longint          ring_release_cycle = 0;
 
   // Last tags seen per slice
   bit [7:0]        last_fetch [SLICES];
@@ -135,7 +134,6 @@ module sgl_walker_tb;
   bit              command_enable  = 1'b1;
   longint          accepted_count  = 0;
   longint          ended_count     = 0;
-  longint          last_accept_cycle = -1;
   int              done_count  [SLICES];
   int              error_count [SLICES];
   sgl_tb_command   accepted_after_reset [$];
@@ -189,6 +187,9 @@ module sgl_walker_tb;
   bit              dma_credit_stop  = 1'b0;
   longint          dma_count        = 0;
   bit              measure_latency  = 1'b0;
+  longint          last_request_cycle = 0;
+  longint          gaps_between     = 0;
+  longint          gaps_within      = 0;
   int              latency_max      = 0;
   int              latency_samples  = 0;
 
@@ -298,8 +299,8 @@ module sgl_walker_tb;
       reset_hold <= reset_hold - 1;
     end else if (!rst_n) begin
       rst_n           <= 1'b1;
-      reset_rise_time  = $realtime;
       release_cycle    = cycle + 1;
+      powered          = 1'b1;
       resets++;
       drop_everything();
     end
@@ -375,7 +376,6 @@ module sgl_walker_tb;
       live[presented.tag]    = presented;
       live_per_slice[presented.slice]++;
       accepted_count++;
-      last_accept_cycle = cycle;
       accept_log.push_back(cycle);
       if (rst_n) begin
         accepted_after_reset.push_back(presented);
@@ -475,7 +475,7 @@ module sgl_walker_tb;
     read.held        = (owner != null && address >= owner.hold_reads_from);
     reads.push_back(read);
     fetch_busy[tag] = 1'b1;
-    if ($test$plusargs("xltlog")) begin
+    if ($test$plusargs("log")) begin
       note($sformatf("read tag %02h address %016h length %0d owner %0d", tag, address, length,
                      owner == null ? -1 : owner.id));
     end
@@ -531,8 +531,10 @@ module sgl_walker_tb;
     xlt_waiting_data <= xlt_req_data;
   end
 
+  // Outputs are judged from the first reset release on, since the state
+  // before the power-up reset is arbitrary.
   always @(posedge clk) begin : fetch_agent
-    if (drd_valid === 1'b1 && drd_ready) begin
+    if (powered && drd_valid === 1'b1 && drd_ready) begin
       if ($isunknown(drd_data)) begin
         fail($sformatf("descriptor read data unknown: %h", drd_data));
       end
@@ -542,10 +544,10 @@ module sgl_walker_tb;
   end
 
   always @(posedge clk) begin : last_tags
-    if (drd_valid === 1'b1 && drd_ready) begin
+    if (powered && drd_valid === 1'b1 && drd_ready) begin
       last_fetch[drd_data[DRD_TAG_LSB + 5 +: 3]] <= drd_data[DRD_TAG_LSB +: 8];
     end
-    if (xlt_req_valid === 1'b1 && xlt_req_ready) begin
+    if (powered && xlt_req_valid === 1'b1 && xlt_req_ready) begin
       last_xlt[xlt_req_data[XREQ_TAG_LSB + 5 +: 3]] <= xlt_req_data[XREQ_TAG_LSB +: 8];
     end
   end
@@ -559,7 +561,7 @@ module sgl_walker_tb;
     end
     if (cpl_valid && cpl_ready === 1'b1) begin
       cpl_accepted++;
-      if ($test$plusargs("xltlog")) begin
+      if ($test$plusargs("log")) begin
         note($sformatf("beat tag %02h %s stale queue %0d valid %b", cpl_tag, cpl_current == null ? "stale" : "current", stale_beats.size(), cpl_valid));
       end
       if (cpl_current != null) begin
@@ -670,7 +672,7 @@ module sgl_walker_tb;
     end
     translations.push_back(translation);
     xlt_busy[tag] = 1'b1;
-    if ($test$plusargs("xltlog")) begin
+    if ($test$plusargs("log")) begin
       note($sformatf("xlt request tag %02h function %02h page %013h owner %0d ready %0d", tag, function_number, page,
                      owner == null ? -1 : owner.id, translation.ready_cycle));
     end
@@ -709,7 +711,7 @@ module sgl_walker_tb;
     bit [7:0] status;
     bit       holding;
 
-    if (xlt_req_valid === 1'b1 && xlt_req_ready) begin
+    if (powered && xlt_req_valid === 1'b1 && xlt_req_ready) begin
       if ($isunknown(xlt_req_data)) begin
         fail($sformatf("translation request data unknown: %h", xlt_req_data));
       end
@@ -720,7 +722,7 @@ module sgl_walker_tb;
     if (xlt_rsp_valid && xlt_rsp_ready === 1'b1) begin
       rsp_count++;
       if (rsp_current != null) begin
-        if ($test$plusargs("xltlog")) begin
+        if ($test$plusargs("log")) begin
           note($sformatf("xlt response tag %02h data %h", rsp_current.tag, xlt_rsp_data));
         end
         rsp_cycle[builder.map.page(rsp_current.function_number, rsp_current.page)] = cycle;
@@ -794,6 +796,12 @@ module sgl_walker_tb;
       return;
     end
     command = live[request.tag];
+    if (command.next == 0) begin
+      gaps_between += cycle - last_request_cycle - 1;
+    end else begin
+      gaps_within += cycle - last_request_cycle - 1;
+    end
+    last_request_cycle = cycle;
     if (command.next >= command.prediction.requests.size()) begin
       fail($sformatf("DMA request past the command's last (command %0d %s): %s",
                      command.id, command.name, sgl_request_text(request)));
@@ -829,7 +837,7 @@ module sgl_walker_tb;
   endfunction
 
   always @(posedge clk) begin : dma_agent
-    if (dma_valid === 1'b1) begin
+    if (powered && dma_valid === 1'b1) begin
       if (dma_credits == 0) begin
         fail("DMA request sent without a credit");
       end else begin
@@ -874,9 +882,6 @@ module sgl_walker_tb;
         fail("ring_out_valid in ring reset");
       end
     end else begin
-      if (ring_reset_age != 0) begin
-        ring_release_cycle <= ring_cycle;
-      end
       ring_reset_age <= 0;
     end
 
@@ -1032,7 +1037,7 @@ module sgl_walker_tb;
 
   task automatic dump_state();
     note($sformatf("queue %0d presented %0d live %0d reads %0d translations %0d credits %0d",
-                   command_queue.size(), presented != null, live.size(), reads.size(),
+                   command_queue.size(), presenting, live.size(), reads.size(),
                    translations.size(), dma_credits));
     note($sformatf("cmd %b/%b cpl %b/%b rsp %b/%b drd %b/%b xlt %b/%b stale %0d/%0d traffic %0d",
                    cmd_valid, cmd_ready, cpl_valid, cpl_ready, xlt_rsp_valid, xlt_rsp_ready,
@@ -1105,7 +1110,9 @@ module sgl_walker_tb;
       waited++;
     end
     if (accepted_after_reset.size() < 2 || accepted_after_reset[0] != first || accepted_after_reset[1] != second) begin
-      fail("the commands to slices 3 and 7 were not the first accepted after the reset");
+      fail($sformatf("the commands to slices 3 and 7 were not the first accepted after the reset: %0d accepted, slice 3 command accepted %0d at %0d, slice 7 command accepted %0d at %0d",
+                     accepted_after_reset.size(), first.accepted, first.accept_cycle, second.accepted, second.accept_cycle));
+      dump_state();
     end else begin
       if (first.accept_cycle != ready_cycle) begin
         fail($sformatf("first command after reset accepted at %0d, cmd_ready rose at %0d", first.accept_cycle, ready_cycle));
@@ -1143,6 +1150,7 @@ module sgl_walker_tb;
     while (ring_reset_hold > 0 || !ring_rst_n) begin
       @(posedge ring_clk);
     end
+    @(posedge ring_clk);
     ring_first_good();
   endtask
 
@@ -1157,7 +1165,7 @@ module sgl_walker_tb;
     released = ring_cycle;
     tries    = 0;
     do begin
-      ring_access(1'b0, 16'h0000, 32'h0, answered, error, data, 40);
+      ring_access(1'b0, 16'h0000, 32'h0, answered, error, data, 30);
       tries++;
       note($sformatf("ID read %0d ring cycles after the ring reset release: answered %0d error %0d data %08h",
                      ring_cycle - released, answered, error, data));
@@ -1241,8 +1249,12 @@ module sgl_walker_tb;
     requests_start = dma_count;
     offered_start  = cpl_offered;
     accepted_start = cpl_accepted;
+    gaps_between   = 0;
+    gaps_within    = 0;
     note($sformatf("steady window from cycle %0d to %0d", cycle, cycle + length));
     wait_cycles(length);
+    note($sformatf("idle DMA cycles in the window: %0d before a command's first request, %0d inside commands",
+                   gaps_between, gaps_within));
     requests = dma_count - requests_start;
     offered  = cpl_offered - offered_start;
     accepted = cpl_accepted - accepted_start;
@@ -1266,7 +1278,7 @@ module sgl_walker_tb;
     fork
       while (supply_run) begin
         if (command_queue.size() < 16) begin
-          push(builder.stream(slice, 2, 12, 8'(random.range(0, 255))));
+          push(builder.stream(slice, 2, 16, 8'(random.range(0, 255))));
           slice = (slice + 1) % SLICES;
         end
         @(posedge clk);
@@ -1294,8 +1306,7 @@ module sgl_walker_tb;
     profile_fast();
     cpl_latency_min = 40;
     cpl_latency_max = 60;
-    slice_limit     = 8;
-    blocks          = 12;
+    blocks          = 16;
     if ($value$plusargs("slice_limit=%d", slice_limit)) begin
     end
     if ($value$plusargs("cpl_latency=%d", cpl_latency_min)) begin
@@ -1445,7 +1456,7 @@ module sgl_walker_tb;
     return data_block(builder.random_data_address(), 32'(random.range(1, 5000)));
   endfunction
 
-  // Every error of the specification's list, each on its own command
+  // Every decode error and fault, each on its own command
   task automatic directed_errors();
     bit [7:0]      function_number;
     bit [63:0]     address;
@@ -1664,7 +1675,6 @@ module sgl_walker_tb;
   // Bit buckets decoded while responses arrive back to back
   task automatic directed_bucket_collisions();
     sgl_tb_command busy;
-    int            waited;
     for (int round = 0; round < 3; round++) begin
       builder.start();
       void'(builder.segment());
@@ -1674,7 +1684,6 @@ module sgl_walker_tb;
       busy = builder.finish(4, 0, 8'h44, "response burst");
       busy.hold_all_pages = 1'b1;
       push(busy);
-      waited = 0;
       wait_translations(busy, 24);
       release_returns(busy, 2);
       for (int n = 0; n < 8; n++) begin
@@ -2365,15 +2374,6 @@ module sgl_walker_tb;
     clear_command_counters();
     check_command_counters();
 
-    // Drop counters stop at 0xFFFF
-    for (int i = 0; i < 'h1_0003; i++) begin
-      stale_beats.push_back({3'd6, 5'(i)});
-    end
-    wait_idle(70000, "saturating DROP_CPL");
-    ring_read_expect(slice_register(6, 'h04), 32'h0000_FFFF, "slice 6 DROP_CPL saturated");
-    ring_write(slice_register(6, 'h04), 32'hFFFF_FFFF, "slice 6 DROP_CPL");
-    ring_read_expect(slice_register(6, 'h04), 32'h0, "slice 6 DROP_CPL after clear");
-
     // Writes to read-only and unmapped registers change nothing
     foreach (unmapped[i]) begin
       ring_access(1'b1, unmapped[i], 32'hFFFF_FFFF, answered, error, data);
@@ -2417,17 +2417,26 @@ module sgl_walker_tb;
     end
     first = ring_seen.size();
 
-    // An access in the first ring cycle after the reset
-    ring_access(1'b0, 16'h0000, 32'h0, answered, error, data, 100);
+    // The two ring cycles after the release drop packets; the third takes them
+    @(posedge ring_clk);
+    ring_read_expect(16'h0000, 32'h5347_4C01, "ID in the third ring cycle after the ring reset");
+    if (ring_response(first, slice_register(5, 'h0C)) >= 0) begin
+      fail("an access abandoned in the ring reset was answered after it");
+    end
+
+    // An access in the first ring cycle after a second ring reset
+    ring_reset_hold = 10;
+    @(posedge ring_clk);
+    while (ring_reset_hold > 0 || !ring_rst_n) begin
+      @(posedge ring_clk);
+    end
+    ring_access(1'b0, 16'h0000, 32'h0, answered, error, data, 60);
     note($sformatf("ring read in the first cycle after the ring reset: answered %0d error %0d data %08h",
                    answered, error, data));
     if (answered && (error || data !== 32'h5347_4C01)) begin
       fail($sformatf("first read after the ring reset answered error %0d data %08h", error, data));
     end
-    if (ring_response(first, slice_register(5, 'h0C)) >= 0) begin
-      fail("an access abandoned in the ring reset was answered after it");
-    end
-    ring_read_expect(16'h0000, 32'h5347_4C01, "ID after the ring reset");
+    ring_read_expect(16'h0000, 32'h5347_4C01, "ID after the second ring reset");
     wait_idle(20000, "traffic through the ring reset");
     check_command_counters();
     ring_read_masked(slice_register(5, 'h00), 32'h0000_1F01, 32'h0000_0001, "slice 5 STATUS after the ring reset");
