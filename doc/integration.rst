@@ -221,7 +221,7 @@ firmware must respect.
   command that has described exactly 16 MiB carries offset 0 (section 4.5).
 * Command tags must be unique among the commands in flight in the whole walker.
   This is not checked.
-* Each slice holds 16 active commands. A command for a slice whose contexts are
+* Each slice holds 12 active commands. A command for a slice whose contexts are
   all busy waits at the top and holds back the commands behind it, for every
   slice.
 * A command has at most 4 descriptor reads (64 descriptors) in flight at a

@@ -109,7 +109,7 @@ credits, one for each free context. A command waits in the top's port register
 until its slice has a credit. ``cmd_ready`` is high only for a cycle in which
 the port register is empty or sends its command, which the credit counters tell
 a cycle ahead, so a command that is taken always finds the register free.
-Commands with credits are taken one a cycle. A command for a slice whose 16
+Commands with credits are taken one a cycle. A command for a slice whose 12
 contexts are all busy holds the port register, and ``cmd_ready`` stays low
 behind it, also for commands to other slices.
 
@@ -266,7 +266,7 @@ Edge   Event
 6      ``cmd_ready``, ``cpl_ready`` and ``xlt_rsp_ready`` rise, so the first
        transfer is taken at edge 7
 9      the first command credits leave the slices, one a cycle for each of the
-       16 contexts, until edge 24
+       12 contexts, until edge 20
 11     the first credit is in the top's counters, and a command waiting in the
        port register is sent to its slice
 =====  ==========================================================================
@@ -387,7 +387,7 @@ until the next run ends or the core is reset. Macro m of slice k is fail bit
 
 ``STATUS``. Bit 0 is high while the slice holds no context, no outstanding
 tag, and nothing in its stores or port registers. Bits 12:8 count the active
-contexts, 0 to 16. Both reset to zero, and bit 0 rises in the first cycles after
+contexts, 0 to 12. Both reset to zero, and bit 0 rises in the first cycles after
 reset.
 
 Counters. Each counter counts events of its slice, holds 16 bits, and stops at
@@ -484,7 +484,7 @@ below.
 =============  ==================  ===================  ==========================
 Interface      Credit holder       Credits after reset  Credit returned
 =============  ==================  ===================  ==========================
-command        top, per slice      0, then 16 from the  ``cmd_credit``, one per
+command        top, per slice      0, then 12 from the  ``cmd_credit``, one per
                                    slice                freed context
 ``drd_``       slice               2 (``DRD_BUFFER``)   ``drd_credit``, one per
                                                         freed row buffer entry
@@ -492,7 +492,7 @@ command        top, per slice      0, then 16 from the  ``cmd_credit``, one per
 ``dma_``       slice               4 (``DMA_BUFFER``)   ``dma_credit``
 =============  ==================  ===================  ==========================
 
-After its reset the slice sends 16 ``cmd_credit`` pulses on consecutive cycles,
+After its reset the slice sends 12 ``cmd_credit`` pulses on consecutive cycles,
 one for each context, starting four cycles after ``rst_done`` so that the top
 has seen ``rst_done`` from every slice first. After that it sends one pulse for
 each context that it frees, at most one a cycle. A context is freed only when

@@ -24,7 +24,7 @@ latency from a translation response at the top's port to the DMA request at the
 top's port is 8 cycles without contention (the specification's limit is 9).
 
 The sizing parameter is ``ACTIVE_CMDS``, the active commands per slice, set to
-16. Sizes are given in section 11.
+12 after the first synthesis (section 11). Sizes are given in section 11.
 
 2. Interfaces
 =============
@@ -464,7 +464,7 @@ Edge   Event
 6      ``cmd_ready``, ``cpl_ready`` and ``xlt_rsp_ready`` rise, so the first
        transfer is taken at edge 7
 9      the slices send their first ``cmd_credit``, one a cycle for each of
-       the 16 contexts, until edge 24
+       the 12 contexts, until edge 20
 =====  =======================================================================
 
 A command taken at edge 7 waits in the port register until its slice's first
@@ -1095,6 +1095,18 @@ top, routed                          58,831                ``make route-top``, w
                                                            tap cells and fill
 ===================================  =========  =========  ============================
 
+``ACTIVE_CMDS`` was set from the first synthesis of the complete slice at the
+slow corner (``make synth-slice``, same RTL and settings for both rows). Of the
+accepted range of 12 to 24, 12 comes nearest the estimate of 26,000 cells, and
+the one-slice run still gives 974 DMA requests per 1,000 cycles with it.
+
+===============  ======  =========  =============  ===============  ==============
+``ACTIVE_CMDS``  Slice   Registers  ``sgl_fetch``  ``sgl_cmd_ctx``  ``sgl_decode``
+===============  ======  =========  =============  ===============  ==============
+16               41,226  8,934      14,280         10,095           4,236
+12               36,163  7,968      11,981         8,052            3,654
+===============  ======  =========  =============  ===============  ==============
+
 The first estimates and the limits are 26,000 cells a slice with a ceiling of
 52,000, and 18,000 at the top with a ceiling of 28,000. The slice is 59% over
 its first estimate, mostly in the fetch engine's 16 cursors and the
@@ -1126,7 +1138,7 @@ The storage that sets the slice's size is listed below.
 ============================  ===========================  =================
 Item                          Size                         Held in
 ============================  ===========================  =================
-active commands               16 (``ACTIVE_CMDS``)         flops
+active commands               12 (``ACTIVE_CMDS``)         flops
 descriptor store              512 x 128 bits, 4 banks      8 register files
 segment store                 128 x 128 bits               2 register files
 fetch tags, translation tags  32 each                      flops

@@ -10,7 +10,7 @@ package sgl_pkg;
 
   localparam int SLICES        = 8;
   localparam int SLICE_W       = 3;
-  localparam int ACTIVE_CMDS   = 16;
+  localparam int ACTIVE_CMDS   = 12;
   localparam int FETCH_TAGS    = 32;
   localparam int XLT_TAGS      = 32;
   localparam int LOCAL_TAG_W   = 5;
