@@ -62,18 +62,23 @@ $(SLICE_DIR)/synth.v: $(SLICE_RTL) constraints/sgl_slice.sdc $(SYNTH_SCRIPT) FOR
 
 synth-top: $(TOP_DIR)/synth.v
 
+# The top reads the routed slice's hand-off views: its LEF and a timing view
+# for each corner
+TOP_SLICE_LEF    := $(SLICE_DIR)/views/sgl_slice.lef
+TOP_SLICE_SOURCE := $(SLICE_DIR)/views/sgl_slice_ss.lib
+
 # The top is built against the slice's view held to its port budgets
 TOP_SLICE_VIEW := $(TOP_DIR)/sgl_slice_budget.lib
 
-$(TOP_SLICE_VIEW): $(SLICE_VIEW) flow/sgl_walker/budget_view.tcl flow/sgl_walker/setup.tcl FORCE
+$(TOP_SLICE_VIEW): $(TOP_SLICE_SOURCE) flow/sgl_walker/budget_view.tcl flow/sgl_walker/setup.tcl FORCE
 	@mkdir -p $(TOP_DIR)/logs
 	$(call stamped,sgl_walker: slice budget view,$(filter-out FORCE,$^),\
-	  tclsh flow/sgl_walker/budget_view.tcl $(SLICE_VIEW) $@ > $(TOP_DIR)/logs/0_budget_view.log 2>&1)
+	  tclsh flow/sgl_walker/budget_view.tcl $(TOP_SLICE_SOURCE) $@ > $(TOP_DIR)/logs/0_budget_view.log 2>&1)
 
-# Stages from the clock tree on time the fast corner beside the slow one. The
-# slice's fast view stands in for it where it exists, else its slow one.
-SLICE_FAST_VIEW ?= $(SLICE_DIR)/sgl_slice_ff.lib
-TOP_FAST_SOURCE  = $(if $(wildcard $(SLICE_FAST_VIEW)),$(SLICE_FAST_VIEW),$(SLICE_VIEW))
+# Stages from the clock tree on time the fast corner beside the slow one, on
+# the slice's fast view
+SLICE_FAST_VIEW ?= $(SLICE_DIR)/views/sgl_slice_ff.lib
+TOP_FAST_SOURCE  = $(SLICE_FAST_VIEW)
 TOP_FAST_VIEW   := $(TOP_DIR)/sgl_slice_budget_ff.lib
 TOP_FAST_ENV     = FAST_LIB_FILES="$(FF_LIB_FILES) $(MACRO_LIB_FILES) $(TOP_FAST_VIEW)"
 
@@ -222,16 +227,19 @@ $(SLICE_DIR)/views/sgl_slice_%.lib: $(SLICE_DIR)/final.odb flow/sgl_slice/views.
 	@mkdir -p $(SLICE_DIR)/views
 	$(call slice_stage,views,$<,10_views_$*)
 
+# The slow corner's session writes the LEF beside its model
+$(SLICE_DIR)/views/sgl_slice.lef: $(SLICE_DIR)/views/sgl_slice_ss.lib ;
+
 # -----------------------------------------------------------------------------
-# Top layout, with the slice's abstract
+# Top layout, with the slice's routed views
 # -----------------------------------------------------------------------------
 
 TOP_ENV = DESIGN=sgl_walker BUILD_DIR=$(TOP_DIR) FLOW_DIR=flow SDC_FILE=constraints/sgl_walker.sdc \
-          TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(SLICE_DIR)/sgl_slice.lef" \
+          TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(TOP_SLICE_LEF)" \
           LIB_FILES="$(SS_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(TOP_SLICE_VIEW)" \
           PNR_DONT_USE="$(PNR_DONT_USE) $(EXTRA_DONT_USE)"
 
-TOP_FLOW       := flow/common/read.tcl constraints/sgl_walker.sdc $(SLICE_DIR)/sgl_slice.lef $(TOP_SLICE_VIEW)
+TOP_FLOW       := flow/common/read.tcl constraints/sgl_walker.sdc $(TOP_SLICE_LEF) $(TOP_SLICE_VIEW)
 TOP_STAGE_ITEMS = $(filter-out FORCE,$^) 'setting:environment=$(TOP_ENV)' \
                   'setting:router=$(PNR_VERSION)' settings:flow/sgl_walker/setup.tcl:$@.settings
 
@@ -286,10 +294,10 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb $(TOP_FAST_VIEW) flow/sgl_walker/ro
 
 gds-top: $(TOP_DIR)/8_final.gds
 
-$(TOP_DIR)/8_final.gds: $(TOP_DIR)/7_route.odb flow/sgl_walker/final.tcl $(TOP_FLOW) FORCE
+$(TOP_DIR)/8_final.gds: $(TOP_DIR)/7_route.odb $(SLICE_DIR)/final.gds flow/sgl_walker/final.tcl $(TOP_FLOW) FORCE
 	$(call top_stage,final,$<,8_final)
 
-TOP_PICTURE = TECH_LEF="$(TECH_LEF)" LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(SLICE_DIR)/sgl_slice.lef" \
+TOP_PICTURE = TECH_LEF="$(TECH_LEF)" LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEF)" \
               $(PICTURE_RUN) flow/common/picture.tcl
 
 $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb flow/common/picture.tcl FORCE
