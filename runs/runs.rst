@@ -1,0 +1,69 @@
+============
+Layout runs
+============
+
+1. Slice
+========
+
+The slice runs are listed below. Setup is at SS and hold at FF, with 5% OCV,
+30 and 8 ps of uncertainty and a 10% derate on the register files. Slack is the
+flow's own (global-route estimates, or extracted RC at the final stage), not
+sign-off's, and rests on the register file's typical-only view. The
+global-route column counts gcell edges over the capacity left by the 60% cut on
+M6 over the macros; the router found free tracks on all of them. "Front" is the
+RTL with the back-end units still empty.
+
+===  =====  ======  =========  =====  ========  ==========  ======  ================
+Run  RTL    Stage   Setup WNS  TNS    Hold WNS  GR edges    Router  Area, notes
+                    (ps)              (ps)                  DRC
+===  =====  ======  =========  =====  ========  ==========  ======  ================
+1    front  CTS                       -346                          hold repair
+                                                                    stopped
+2    front  CTS     +3.8       0      +10.0                         1,745 hold bufs
+3    front  CTS     +32.6      0      +10.0                         687 hold bufs
+4    front  route   +33.5      0      +10.1     101         stop    pins off track
+5    front  final   +44.9      0      +7.1      531         1,096   55%
+6    full   final   +39.0      0      +9.7      228         2,026   9,413 um2
+7    full   route   +38.9      0      +10.5     257         44
+8    full   final   +49.9      0      +9.1      202         36      port buffers
+9    full   route   +32.6      0      +10.8     189         0       lanes paired
+10   18:15  final   +24.1      0      +10.7     815         34      9,648 um2
+11   18:15  route   +24.9      0      +11.3     154         3       M5 off pins
+12   18:15  final   +38.2      0      +9.3      263         3       9,575 um2
+===  =====  ======  =========  =====  ========  ==========  ======  ================
+
+2. Top
+======
+
+The top runs are listed below. WNS and TNS are timed against a view of the
+slice held to its port budgets, built from the slice's placed abstract.
+
+========  =====  =================  =========  =======  ========  ========  =======
+Run       RTL    Stage              WNS (ps)   TNS      Hold      Overflow  DRC
+                                               (ps)     (ps)
+========  =====  =================  =========  =======  ========  ========  =======
+first     16:32  placement          -144.7     -3,089
+place-1   16:32  placement          0          0
+grt-1     16:32  global route       stopped                       50
+grt-2     16:32  global route       -19.7      -75      +10.5     0
+route-1   16:32  detailed route     stopped                       0         156,670
+grt-3     16:32  global route       -131.7     -19,675  +5.2      138
+route-2   17:12  detailed route     -23.9      -852     +1.3                0
+route-3   17:33  GDS                -28.3      -1,597   -3.3      131       0
+route-5   17:33  GDS                -68.0      -998     -2.8                0
+route-6   17:33  GDS                -37.4      -167     +2.1                0
+route-7   18:14  GDS                +22.8      0        +3.7      161       0
+========  =====  =================  =========  =======  ========  ========  =======
+
+3. Records
+==========
+
+The runs that decided something have a record of their own:
+
+* ``sizing_active_cmds.rst``: the number of active commands per slice.
+* ``slice_throughput.rst``: one slice alone, from 661 to 977 DMA requests per
+  1,000 cycles.
+* ``top_spine_timing.rst``: the top's first placement at -144.7 ps.
+* ``top_routing.rst``: the top's first detailed route with 156,670 violations.
+* ``slice_macro_pins.rst``: the slice's router faults at the register file pins.
+* ``slice_signoff_1.rst``: the first whole sign-off run of the slice.
