@@ -47,6 +47,15 @@ module sgl_store_ram
   assign ram_raddr = bist_mode ? bist_addr  : rd_addr;
   assign ram_wdata = bist_mode ? {128{bist_data}} : wr_data;
 
+  // One word is never read and written in one cycle: the macro's read data
+  // is then undefined
+  always @(posedge clk) begin
+    if (rst_n && ram_wen && ram_ren) begin
+      assert (ram_waddr != ram_raddr)
+        else $error("sgl_store_ram: read and write of word %0d in one cycle", ram_raddr);
+    end
+  end
+
   // Clock gates
   sgl_clock_gate u_wclk_gate (
     .clk       (clk),

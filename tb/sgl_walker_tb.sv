@@ -1945,7 +1945,7 @@ module sgl_walker_tb;
     end
   endfunction
 
-  // A seventeenth command for a full slice waits, and so does the one behind it
+  // One command more than a full slice holds waits, and so does the one behind it
   task automatic ordering_command_credits();
     sgl_tb_command held [$];
     sgl_tb_command extra;
@@ -1968,8 +1968,8 @@ module sgl_walker_tb;
       fail($sformatf("slice 1 STATUS %08h with %0d contexts busy", status, ACTIVE_CMDS));
     end
 
-    extra  = inline_only(1, 0, data_block(builder.random_data_address(), 32'h100), "seventeenth for slice 1");
-    behind = inline_only(5, 0, data_block(builder.random_data_address(), 32'h100), "behind the seventeenth");
+    extra  = inline_only(1, 0, data_block(builder.random_data_address(), 32'h100), "one more for slice 1");
+    behind = inline_only(5, 0, data_block(builder.random_data_address(), 32'h100), "behind the extra one");
     push(extra);
     push(behind);
     wait_cycles(300);
@@ -1977,7 +1977,7 @@ module sgl_walker_tb;
       fail("a command behind one for a full slice was accepted");
     end
     if (extra.translation_requests != 0) begin
-      fail("a seventeenth command started in a full slice");
+      fail("a command started in a full slice");
     end
 
     // One context frees
@@ -1999,7 +1999,7 @@ module sgl_walker_tb;
       fail("the command behind went before a context was freed");
     end
     if (extra.first_translation_cycle >= 0 && extra.first_translation_cycle <= first_end) begin
-      fail("the seventeenth command started before a context was freed");
+      fail("the extra command started before a context was freed");
     end
 
     foreach (held[n]) begin

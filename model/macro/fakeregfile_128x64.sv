@@ -33,11 +33,4 @@ module fakeregfile_128x64 (
     end
   end
 
-  always @(posedge rclk) begin
-    if (ren_in === 1'b1 && wen_in === 1'b1) begin
-      assert (raddr_in !== waddr_in)
-        else $error("fakeregfile_128x64: read and write of word %0d in one cycle", raddr_in);
-    end
-  end
-
 endmodule
