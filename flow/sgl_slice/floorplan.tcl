@@ -69,17 +69,18 @@ puts [format "Outline %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilizati
 # Register file stack
 # -----------------------------------------------------------------------------
 
-# Columns from the west edge: bank 0 and bank 1 face each other across the
-# first channel, bank 2 and bank 3 across the second, and the segment store
-# faces the release logic. A macro's pins lie on its west edge as drawn, so
-# the columns that face east are mirrored about y (MY). The upper macro of
-# each column is also flipped about x, so both clock pins meet in the middle.
+# Columns from the west edge: two banks face each other across the first
+# channel, the other two across the second, and the segment store faces the
+# release logic. A macro's pins lie on its west edge as drawn, so the columns
+# that face east are mirrored about y (MY). The upper macro of each column is
+# also flipped about x, so both clock pins meet in the middle.
 set stores [group_macros $macros]
 set segment_store [lsearch -inline -glob [dict keys $stores] $segment_store_match]
 set banks [lsort -dictionary [lsearch -all -inline -not -exact [dict keys $stores] $segment_store]]
 if {[llength $banks] != 4} {
   error "expected four descriptor banks, found: $banks"
 }
+set banks [lmap index $bank_columns {lindex $banks $index}]
 if {$segment_store eq ""} {
   puts "Warning: no segment store matches $segment_store_match; its column stays empty"
 }
@@ -111,6 +112,35 @@ foreach column $columns {
   set upper [dict get $upper_orientation $orientation]
   place_macro -macro_name $low  -location [list $x $y_low]  -orientation $orientation -exact
   place_macro -macro_name $high -location [list $x $y_high] -orientation $upper -exact
+}
+
+# The router reaches a macro pin only on a track of its layer. An upright
+# macro's pins lie on the track grid when its origin does, a flipped one's
+# half a pitch off, so each macro moves by the few nm that put its pins
+# there. Across, each moves east until its pins sit midway between two
+# tracks of the layer above: where such a track crossed the pins, the router
+# dropped vias onto them whose enclosures met the macro's own supply bars
+# 24 nm away, with about 880 spacing faults at each such macro and almost
+# none at the others.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer $macro_pin_layer]] getGridPatternY 0] \
+  track_origin track_count track_step
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer $macro_via_layer]] getGridPatternX 0] \
+  via_origin via_count via_step
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      break
+    }
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set off_y [expr {($pin_y - $track_origin) % $track_step}]
+  if {$off_y > $track_step / 2} {
+    set off_y [expr {$off_y - $track_step}]
+  }
+  set east  [expr {($via_origin + $via_step / 2 - $pin_x) % $via_step}]
+  lassign [$macro getLocation] x y
+  $macro setPlacementStatus PLACED
+  $macro setLocation [expr {$x + $east}] [expr {$y - $off_y}]
 }
 
 foreach macro $macros {

@@ -32,6 +32,14 @@ check_endpoints
 write_db  $build_dir/4_global_place.odb
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Sign-off wants a cell of its own at every port that switches; the scan
+# ports get theirs after the chains reach them
+buffer_ports -inputs -outputs
+
+# -----------------------------------------------------------------------------
 # Repair and legal placement
 # -----------------------------------------------------------------------------
 
@@ -57,3 +65,4 @@ report_design_area
 
 write_db  $build_dir/4_place.odb
 write_def $build_dir/4_place.def
+write_verilog $build_dir/4_place.v

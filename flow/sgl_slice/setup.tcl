@@ -25,14 +25,20 @@ set site_width            0.054
 set core_margin           0.54
 
 # Register file stack: five columns of two, never turned by 90 degrees.
-# Banks 0 and 1 face a logic channel from either side, as do banks 2 and 3,
-# since one decoder read and one completion beat use exactly one such pair.
+# The banks that share a write lane (0 and 2 take descriptor lane 0, 1 and 3
+# lane 1) face one logic channel from either side, so each channel holds one
+# lane's write data and read select and only those cross the macros. Paired
+# as 0 with 1 and 2 with 3, both lanes crossed to the first channel and the
+# router left 36 faults at its pins; paired by lane it routed clean.
 # The segment store faces the release logic.
 set register_file         fakeregfile_128x64
 set segment_store_match   "*u_release*"
+set bank_columns          {0 2 1 3}
 set macro_halo            1.0
 set logic_channel         16.2
 set macro_pair_gap        2.0
+set macro_pin_layer       M4
+set macro_via_layer       M5
 set least_logic_width     40.0
 set least_strip_height    10.0
 
@@ -63,6 +69,7 @@ set strap_pitch           5.4
 set m5_strap_width        0.12
 set m5_strap_spacing      0.072
 set m5_strap_offset       0.300
+set m5_offset_step        0.048
 set m6_strap_width        0.288
 set m6_strap_spacing      0.096
 set m6_strap_offset       0.513
@@ -92,3 +99,48 @@ set scan_chains           8
 set scan_strip_height     4.32
 set tap_distance          25
 set tap_cell              TAPCELL_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Tree wires are estimated on M5, where its upper levels run; the platform's
+# default is several times the resistance
+set clock_wire_layer      M5
+set clock_buffers         {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer     BUFx24_ASAP7_75t_L
+set clock_max_skew        30
+set macro_clock_pin_names {wclk rclk}
+set macro_clock_gate      ICGx2_ASAP7_75t_R
+set macro_clock_buffer    BUFx16f_ASAP7_75t_L
+set macro_tap_buffer      BUFx12f_ASAP7_75t_L
+set macro_clock_offset    0
+
+# -----------------------------------------------------------------------------
+# Timing repair (ps)
+# -----------------------------------------------------------------------------
+
+# Hold inside the slice reads a few ps worse in flat timing with the top
+set setup_margin          10
+set hold_margin           10
+set hold_buffer_percent   20
+
+# Percent of each slew limit kept in hand, since extraction read 13 pins of
+# repair buffers 10 ps over the slow corner's 320 ps that the estimates met
+set slew_margin           10
+
+
+# -----------------------------------------------------------------------------
+# Detailed route and fill
+# -----------------------------------------------------------------------------
+
+set route_iterations      64
+set fill_cells            {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+set extraction_rules      rcx_patterns.rules
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The session of this corner also writes the LEF
+set lef_corner            ss

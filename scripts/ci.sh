@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh                 Runs the CI steps in order and sums them up
+# =============================================================================
+#
+#   ci.sh LOG_DIR NAME COMMAND [NAME COMMAND]...
+#
+# Every step runs, whatever the ones before it gave, so the summary shows all
+# of them. The exit status is 1 if any step failed.
+
+set -uo pipefail
+
+log_dir=$1
+shift
+mkdir -p "$log_dir"
+
+passed=0
+failed=0
+rows=()
+start_all=$SECONDS
+
+while [ $# -ge 2 ]; do
+  name=$1
+  command=$2
+  shift 2
+  log=$log_dir/$name.log
+  echo "CI: $name"
+  start=$SECONDS
+  if bash -c "$command" > "$log" 2>&1; then
+    result=pass
+    passed=$((passed + 1))
+  else
+    result=FAIL
+    failed=$((failed + 1))
+    sed 's/^/    /' "$log" | tail -25
+  fi
+  rows+=("$(printf '%-18s %-5s %6d s   %s' "$name" "$result" $((SECONDS - start)) "$log")")
+done
+
+# Summary
+echo
+echo "CI summary ($((SECONDS - start_all)) s)"
+printf '%-18s %-5s %8s   %s\n' step result time log
+for row in "${rows[@]}"; do
+  echo "$row"
+done
+echo "CI: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
