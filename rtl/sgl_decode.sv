@@ -17,6 +17,7 @@ module sgl_decode
 
   // Blocks from the fetch engine
   input  logic [ACTIVE_CMDS-1:0] block_ready,
+  input  logic [ACTIVE_CMDS-1:0][ACTIVE_CMDS-1:0] older,
   output logic                   block_pop,
   output logic [CTX_W-1:0]       block_pop_ctx,
   output logic [CTX_W-1:0]       block_head_ctx,
@@ -35,6 +36,7 @@ module sgl_decode
   output logic [2:0]             read_pair,
   output logic                   read_upper,
   output logic                   read_capture,
+  output logic                   read_shift,
   input  logic [2*DESC_W-1:0]    read_data,
 
   // Segment pointer to the fetch engine
@@ -103,25 +105,18 @@ module sgl_decode
 
   logic                   next_valid;
   logic [CTX_W-1:0]       next_ctx;
-  logic [CTX_W-1:0]       pick_last;
   logic [CTX_W-1:0]       pick_ctx;
   logic                   cur_load;
 
+  // The oldest command with a ready block goes first, so commands finish in
+  // about the order they came. A round robin over contexts finishes them all
+  // together, and the slice then waits a whole fetch round trip for the next
+  // ones. older[c][j] is set when context j arrived before context c.
   always_comb begin
-    logic [ACTIVE_CMDS-1:0] upper;
-
     pick_ctx = '0;
     for (int c = 0; c < ACTIVE_CMDS; c++) begin
-      upper[c] = block_ready[c] & (CTX_W'(c) > pick_last);
-    end
-    for (int c = ACTIVE_CMDS - 1; c >= 0; c--) begin
-      if (block_ready[c]) begin
-        pick_ctx = CTX_W'(c);
-      end
-    end
-    for (int c = ACTIVE_CMDS - 1; c >= 0; c--) begin
-      if (upper[c]) begin
-        pick_ctx = CTX_W'(c);
+      if (block_ready[c] & ((block_ready & older[c]) == '0)) begin
+        pick_ctx = pick_ctx | CTX_W'(c);
       end
     end
   end
@@ -136,12 +131,10 @@ module sgl_decode
     if (!rst_n) begin
       next_valid <= 1'b0;
       next_ctx   <= '0;
-      pick_last  <= '0;
     end else begin
       if (block_pop) begin
         next_valid <= 1'b1;
         next_ctx   <= pick_ctx;
-        pick_last  <= pick_ctx;
       end else if (cur_load) begin
         next_valid <= 1'b0;
       end
@@ -154,6 +147,12 @@ module sgl_decode
   // A block is read in aligned pairs. The macro output holds the last read
   // until the next one, so it serves as the stage between the read and the
   // capture register.
+  //
+  // A half pair (the odd last descriptor of a block) gives at most one piece,
+  // so the read behind it is made one cycle early, while the pair register
+  // still holds its own upper descriptor. The half pair is then taken in that
+  // cycle whatever the handshake does, either by a normal load or by a shift
+  // behind the held descriptor, so the read enable stays a function of flops.
 
   logic                   cur_valid;
   logic [CTX_W-1:0]       cur_ctx;
@@ -181,11 +180,14 @@ module sgl_decode
   logic                   pair_valid;
   logic                   pair_consume;
   logic                   pair_load;
+  logic                   pair_merge;
+  logic                   pair_shift;
 
   assign pair_valid    = |pair_pending;
   assign cur_last_pair = cur_pair == cur_last_index[3:1];
   assign cur_drop      = cur_valid & (closed[cur_ctx] | cur_empty);
-  assign fire          = cur_valid & ~closed[cur_ctx] & ~cur_empty & (~mem_valid | ~pair_valid);
+  assign pair_merge    = (pair_pending == 2'b10) & ~mem_upper & (mem_ctx == pair_ctx) & (mem_kind == pair_kind);
+  assign fire          = cur_valid & ~closed[cur_ctx] & ~cur_empty & (~mem_valid | ~pair_valid | pair_merge);
   assign cur_end       = cur_drop | (fire & cur_last_pair);
   assign cur_load      = next_valid & (~cur_valid | cur_end);
   assign block_head_ctx = next_ctx;
@@ -226,7 +228,9 @@ module sgl_decode
   end
 
   assign pair_load    = mem_valid & (~pair_valid | pair_consume);
+  assign pair_shift   = mem_valid & pair_merge & ~pair_consume;
   assign read_capture = pair_load;
+  assign read_shift   = pair_shift;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -242,7 +246,7 @@ module sgl_decode
       mem_upper          <= read_upper;
       mem_segment_end[0] <= cur_final & cur_last_pair & ~cur_last_index[0];
       mem_segment_end[1] <= cur_final & cur_last_pair & cur_last_index[0];
-    end else if (pair_load) begin
+    end else if (pair_load | pair_shift) begin
       mem_valid          <= 1'b0;
     end
   end
@@ -381,6 +385,9 @@ module sgl_decode
       pair_ctx         <= mem_ctx;
       pair_kind        <= mem_kind;
       pair_segment_end <= mem_segment_end;
+    end else if (pair_shift) begin
+      pair_pending     <= 2'b11;
+      pair_segment_end <= {mem_segment_end[0], pair_segment_end[1]};
     end else begin
       pair_pending     <= pair_pending & ~lane_take;
     end
@@ -650,5 +657,20 @@ module sgl_decode
 
   assign decode_idle = ~(|busy) & ~next_valid & ~cur_valid & ~mem_valid & ~pair_valid
                      & ~split_valid & ~stage_valid & ~out_valid;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && block_pop === 1'b1) begin
+      assert (block_ready[pick_ctx] === 1'b1)
+        else $error("sgl_decode: block pick of context %0d without a ready block", pick_ctx);
+    end
+    if (rst_n === 1'b1 && fire === 1'b1 && mem_valid === 1'b1) begin
+      assert ((pair_load | pair_shift) === 1'b1)
+        else $error("sgl_decode: pair read over an uncaptured read");
+    end
+  end
 
 endmodule

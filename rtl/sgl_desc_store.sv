@@ -26,6 +26,7 @@ module sgl_desc_store
   input  logic [2:0]             read_pair,
   input  logic                   read_upper,
   input  logic                   read_capture,
+  input  logic                   read_shift,
   output logic [2*DESC_W-1:0]    read_data,
 
   // Memory BIST, registered by the slice
@@ -111,6 +112,8 @@ module sgl_desc_store
   // Reads are pair aligned, so lane 0 always comes from the even bank of the
   // pair and the mux only selects by block parity. The macro output holds
   // between reads, so the capture may come any cycle before the next read.
+  // A shift moves the held upper descriptor down and appends the lower lane
+  // of a half pair behind it.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,6 +129,8 @@ module sgl_desc_store
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_data <= '0;
+    end else if (read_shift) begin
+      read_data <= {lane_0, read_data[DESC_W +: DESC_W]};
     end else if (read_capture) begin
       read_data <= {lane_1, lane_0};
     end

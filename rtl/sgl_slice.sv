@@ -224,12 +224,16 @@ module sgl_slice
   logic                   fetch_idle;
   logic                   decode_idle;
 
+  // Command age order, from the context table
+  logic [ACTIVE_CMDS-1:0][ACTIVE_CMDS-1:0] older;
+
   // Store read nets
   logic                   read_enable;
   logic [LOCAL_TAG_W-1:0] read_tag;
   logic [2:0]             read_pair;
   logic                   read_upper;
   logic                   read_capture;
+  logic                   read_shift;
   logic [2*DESC_W-1:0]    read_data;
   logic [7:0]             store_bist_fail;
 
@@ -316,6 +320,7 @@ module sgl_slice
     .read_pair    (read_pair),
     .read_upper   (read_upper),
     .read_capture (read_capture),
+    .read_shift   (read_shift),
     .read_data    (read_data),
     .bist_mode    (bist_in_mode),
     .bist_write   (bist_in_write),
@@ -333,6 +338,7 @@ module sgl_slice
     .cmd_ctx         (alloc_ctx),
     .cmd_write       (cmd_in_data[CMD_WRITE_BIT]),
     .block_ready     (block_ready),
+    .older           (older),
     .block_pop       (block_pop),
     .block_pop_ctx   (block_pop_ctx),
     .block_head_ctx  (block_head_ctx),
@@ -349,6 +355,7 @@ module sgl_slice
     .read_pair       (read_pair),
     .read_upper      (read_upper),
     .read_capture    (read_capture),
+    .read_shift      (read_shift),
     .read_data       (read_data),
     .seg_valid       (seg_valid),
     .seg_ready       (seg_ready),
@@ -409,7 +416,6 @@ module sgl_slice
   logic [SLICE_DMA_W-1:0]                  rsp_segment;
   logic [ACTIVE_CMDS-1:0]                  head_ready;
   logic [ACTIVE_CMDS-1:0][SLOT_W-1:0]      head_slot;
-  logic [ACTIVE_CMDS-1:0][ACTIVE_CMDS-1:0] older;
   logic [ACTIVE_CMDS-1:0]                  release_grant;
   logic [TAG_W-1:0]                        release_tag;
 
