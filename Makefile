@@ -334,3 +334,4 @@ clean-top:
 # CI, after the targets that it names
 include mk/ci.mk
 include mk/checks.mk
+include mk/unit.mk

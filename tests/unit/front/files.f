@@ -1,0 +1,9 @@
+rtl/sgl_pkg.sv
+rtl/sgl_clock_gate.sv
+rtl/sgl_store_ram.sv
+model/cells/ICGx1_ASAP7_75t_R.sv
+model/macro/fakeregfile_128x64.sv
+rtl/sgl_desc_store.sv
+rtl/sgl_fetch.sv
+rtl/sgl_decode.sv
+tests/unit/front/front_tb.sv

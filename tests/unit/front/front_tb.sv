@@ -1,0 +1,821 @@
+// =============================================================================
+// front_tb.sv           Unit testbench of the slice front end
+// =============================================================================
+
+module tb;
+  import sgl_pkg::*;
+
+  localparam int CTX_W = 4;
+
+  // ---------------------------------------------------------------------------
+  // Run settings
+  // ---------------------------------------------------------------------------
+
+  int unsigned seed;
+  int          random_commands;
+  int          stream_commands;
+  int          error_rate;
+  int          abort_rate;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("commands=%d", random_commands)) random_commands = 1200;
+    if (!$value$plusargs("stream=%d", stream_commands)) stream_commands = 48;
+    if (!$value$plusargs("errors=%d", error_rate)) error_rate = 12;
+    if (!$value$plusargs("aborts=%d", abort_rate)) abort_rate = 5;
+    void'($urandom(seed));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Clock and reset
+  // ---------------------------------------------------------------------------
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  // ---------------------------------------------------------------------------
+  // Front end, wired as in the slice
+  // ---------------------------------------------------------------------------
+
+  logic                   cmd_in_valid;
+  logic [CTX_W-1:0]       cmd_in_ctx;
+  logic [DESC_W-1:0]      cmd_in_desc;
+  logic [7:0]             cmd_in_func;
+  logic                   cmd_in_write;
+  logic                   cpl_in_valid;
+  logic [LOCAL_TAG_W-1:0] cpl_in_tag;
+  logic [CPL_W-1:0]       cpl_in_data;
+  logic                   drd_credit_in;
+  logic                   piece_ready;
+  logic                   abort_valid;
+  logic [CTX_W-1:0]       abort_ctx;
+
+  logic                   seg_valid;
+  logic                   seg_ready;
+  logic [CTX_W-1:0]       seg_ctx;
+  logic [59:0]            seg_addr;
+  logic [27:0]            seg_count;
+  logic                   seg_last;
+  logic                   drd_next_valid;
+  logic [SLICE_DRD_W-1:0] drd_next_data;
+  logic                   drd_out_valid;
+  logic [SLICE_DRD_W-1:0] drd_out_data;
+  logic                   beat_write;
+  logic [LOCAL_TAG_W-1:0] beat_tag;
+  logic [2:0]             beat_index;
+  logic                   inline_write;
+  logic [LOCAL_TAG_W-1:0] inline_tag;
+  logic [DESC_W-1:0]      inline_data;
+  logic [ACTIVE_CMDS-1:0] block_ready;
+  logic                   block_pop;
+  logic [CTX_W-1:0]       block_pop_ctx;
+  logic [CTX_W-1:0]       block_head_ctx;
+  logic [LOCAL_TAG_W-1:0] block_head_tag;
+  logic [LOCAL_TAG_W-1:0] info_tag;
+  logic [3:0]             info_last_index;
+  logic [1:0]             info_kind;
+  logic                   info_final;
+  logic                   info_empty;
+  logic                   tag_free;
+  logic [LOCAL_TAG_W-1:0] tag_free_tag;
+  logic [ACTIVE_CMDS-1:0] ctx_closed;
+  logic [ACTIVE_CMDS-1:0] fetch_active;
+  logic [CTX_W-1:0]       func_ctx;
+  logic [7:0]             func;
+  logic                   drop_cpl;
+  logic                   fetch_idle;
+  logic                   decode_idle;
+  logic                   read_enable;
+  logic [LOCAL_TAG_W-1:0] read_tag;
+  logic [2:0]             read_pair;
+  logic                   read_upper;
+  logic                   read_capture;
+  logic                   read_shift;
+  logic [2*DESC_W-1:0]    read_data;
+  logic [7:0]             bist_fail;
+  logic [ACTIVE_CMDS-1:0][ACTIVE_CMDS-1:0] older;
+  logic                   piece_valid;
+  logic [CTX_W-1:0]       piece_ctx;
+  logic [63:0]            piece_addr;
+  logic [LENGTH_W-1:0]    piece_len;
+  logic [OFFSET_W-1:0]    piece_offset;
+  logic [7:0]             piece_func;
+  logic                   piece_translate;
+  logic                   piece_bucket;
+  logic                   piece_last;
+  logic                   piece_error;
+  logic                   done_valid;
+  logic [CTX_W-1:0]       done_ctx;
+
+  sgl_fetch u_fetch (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cmd_valid       (cmd_in_valid),
+    .cmd_ctx         (cmd_in_ctx),
+    .cmd_addr        (cmd_in_desc[63:0]),
+    .cmd_len         (cmd_in_desc[95:64]),
+    .cmd_type        (cmd_in_desc[127:124]),
+    .cmd_subtype     (cmd_in_desc[123:120]),
+    .cmd_func        (cmd_in_func),
+    .seg_valid       (seg_valid),
+    .seg_ready       (seg_ready),
+    .seg_ctx         (seg_ctx),
+    .seg_addr        (seg_addr),
+    .seg_count       (seg_count),
+    .seg_last        (seg_last),
+    .drd_valid       (drd_next_valid),
+    .drd_data        (drd_next_data),
+    .drd_credit      (drd_credit_in),
+    .cpl_valid       (cpl_in_valid),
+    .cpl_tag         (cpl_in_tag),
+    .cpl_data        (cpl_in_data),
+    .beat_write      (beat_write),
+    .beat_tag        (beat_tag),
+    .beat_index      (beat_index),
+    .inline_write    (inline_write),
+    .inline_tag      (inline_tag),
+    .inline_data     (inline_data),
+    .block_ready     (block_ready),
+    .block_pop       (block_pop),
+    .block_pop_ctx   (block_pop_ctx),
+    .block_head_ctx  (block_head_ctx),
+    .block_head_tag  (block_head_tag),
+    .info_tag        (info_tag),
+    .info_last_index (info_last_index),
+    .info_kind       (info_kind),
+    .info_final      (info_final),
+    .info_empty      (info_empty),
+    .tag_free        (tag_free),
+    .tag_free_tag    (tag_free_tag),
+    .ctx_closed      (ctx_closed),
+    .done_valid      (done_valid),
+    .done_ctx        (done_ctx),
+    .func_ctx        (func_ctx),
+    .func            (func),
+    .fetch_active    (fetch_active),
+    .drop_cpl        (drop_cpl),
+    .fetch_idle      (fetch_idle)
+  );
+
+  sgl_desc_store u_desc_store (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (1'b0),
+    .beat_write   (beat_write),
+    .beat_tag     (beat_tag),
+    .beat_index   (beat_index),
+    .beat_data    (cpl_in_data),
+    .inline_write (inline_write),
+    .inline_tag   (inline_tag),
+    .inline_data  (inline_data),
+    .read_enable  (read_enable),
+    .read_tag     (read_tag),
+    .read_pair    (read_pair),
+    .read_upper   (read_upper),
+    .read_capture (read_capture),
+    .read_shift   (read_shift),
+    .read_data    (read_data),
+    .bist_mode    (1'b0),
+    .bist_write   (1'b0),
+    .bist_read    (1'b0),
+    .bist_addr    ('0),
+    .bist_data    (1'b0),
+    .bist_clear   (1'b0),
+    .bist_fail    (bist_fail)
+  );
+
+  sgl_decode u_decode (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cmd_valid       (cmd_in_valid),
+    .cmd_ctx         (cmd_in_ctx),
+    .cmd_write       (cmd_in_write),
+    .block_ready     (block_ready),
+    .older           (older),
+    .block_pop       (block_pop),
+    .block_pop_ctx   (block_pop_ctx),
+    .block_head_ctx  (block_head_ctx),
+    .block_head_tag  (block_head_tag),
+    .info_tag        (info_tag),
+    .info_last_index (info_last_index),
+    .info_kind       (info_kind),
+    .info_final      (info_final),
+    .info_empty      (info_empty),
+    .tag_free        (tag_free),
+    .tag_free_tag    (tag_free_tag),
+    .read_enable     (read_enable),
+    .read_tag        (read_tag),
+    .read_pair       (read_pair),
+    .read_upper      (read_upper),
+    .read_capture    (read_capture),
+    .read_shift      (read_shift),
+    .read_data       (read_data),
+    .seg_valid       (seg_valid),
+    .seg_ready       (seg_ready),
+    .seg_ctx         (seg_ctx),
+    .seg_addr        (seg_addr),
+    .seg_count       (seg_count),
+    .seg_last        (seg_last),
+    .ctx_closed      (ctx_closed),
+    .fetch_active    (fetch_active),
+    .func_ctx        (func_ctx),
+    .func            (func),
+    .piece_valid     (piece_valid),
+    .piece_ready     (piece_ready),
+    .piece_ctx       (piece_ctx),
+    .piece_addr      (piece_addr),
+    .piece_len       (piece_len),
+    .piece_offset    (piece_offset),
+    .piece_func      (piece_func),
+    .piece_translate (piece_translate),
+    .piece_bucket    (piece_bucket),
+    .piece_last      (piece_last),
+    .piece_error     (piece_error),
+    .abort_valid     (abort_valid),
+    .abort_ctx       (abort_ctx),
+    .done_valid      (done_valid),
+    .done_ctx        (done_ctx),
+    .decode_idle     (decode_idle)
+  );
+
+  // Age order of the contexts, as the context table keeps it: a new command
+  // is younger than every other context
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < ACTIVE_CMDS; c++) begin
+        for (int j = 0; j < ACTIVE_CMDS; j++) begin
+          older[c][j] <= j > c;
+        end
+      end
+    end else if (cmd_in_valid) begin
+      for (int c = 0; c < ACTIVE_CMDS; c++) begin
+        for (int j = 0; j < ACTIVE_CMDS; j++) begin
+          if (c == int'(cmd_in_ctx)) begin
+            older[c][j] <= j != c;
+          end else if (j == int'(cmd_in_ctx)) begin
+            older[c][j] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Slice output register of the descriptor read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drd_out_valid <= 1'b0;
+      drd_out_data  <= '0;
+    end else begin
+      drd_out_valid <= drd_next_valid;
+      drd_out_data  <= drd_next_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Host memory and reference walk
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [63:0] addr;
+    logic [24:0] len;
+    logic [23:0] offset;
+    logic [7:0]  func;
+    logic        translate;
+    logic        bucket;
+    logic        last;
+    logic        error;
+  } piece_t;
+
+  logic [127:0] memory [logic [59:0]];
+  longint unsigned place_next = 64'h0000_0001_0000_0000;
+
+  function automatic logic [127:0] make_desc(logic [3:0] kind, logic [31:0] len, logic [63:0] addr);
+    return {kind, 4'h0, 24'h0, len, addr};
+  endfunction
+
+  function automatic logic [63:0] random_data_addr();
+    logic [63:0] a;
+    a = {$urandom(), $urandom()};
+    case ($urandom_range(0, 3))
+      0: a[11:0] = 12'h000;
+      1: a[11:0] = 12'hFFF - 12'($urandom_range(0, 40));
+      default: ;
+    endcase
+    return a;
+  endfunction
+
+  function automatic logic [31:0] random_data_len();
+    case ($urandom_range(0, 9))
+      0:       return 32'd0;
+      1:       return 32'($urandom_range(1, 16));
+      2:       return 32'($urandom_range(4096, 14000));
+      3:       return 32'd4096;
+      default: return 32'($urandom_range(1, 4096));
+    endcase
+  endfunction
+
+  // A segment of count descriptors, placed so that it may cross a page
+  function automatic logic [63:0] place_segment(int count);
+    logic [63:0] base;
+    base       = place_next + 64'($urandom_range(0, 255)) * 16;
+    place_next = (base + 64'(count) * 16 + 64'h1000) & ~64'hF;
+    return base;
+  endfunction
+
+  function automatic logic [127:0] random_leaf(bit allow_bucket);
+    if (allow_bucket && $urandom_range(0, 7) == 0) begin
+      return make_desc(SGL_BIT_BUCKET, 32'($urandom_range(0, 3000)), 64'h0);
+    end
+    return make_desc(SGL_DATA_BLOCK, random_data_len(), random_data_addr());
+  endfunction
+
+  // Builds a chain in memory and returns its inline descriptor
+  function automatic logic [127:0] build_command(bit stream_mode);
+    int          segments;
+    int          count;
+    logic [63:0] base;
+    logic [127:0] pointer;
+    logic [127:0] inline_desc;
+    int          error_kind;
+    int          error_seg;
+
+    if (!stream_mode && $urandom_range(0, 3) == 0) begin
+      inline_desc = random_leaf(1);
+    end else begin
+      segments = stream_mode ? 3 : $urandom_range(1, 3);
+      error_kind = ($urandom_range(0, 99) < error_rate && !stream_mode) ? $urandom_range(1, 12) : 0;
+      error_seg  = $urandom_range(0, segments - 1);
+      pointer    = '0;
+      // Segments are built from the last one back to the first
+      for (int s = segments - 1; s >= 0; s--) begin
+        bit last_seg;
+        last_seg = (s == segments - 1);
+        count = stream_mode ? 40 : $urandom_range(1, 40);
+        if (!last_seg && count < 2 && $urandom_range(0, 1) == 0) count = 2;
+        base = place_segment(count);
+        for (int i = 0; i < count; i++) begin
+          logic [127:0] d;
+          if (!last_seg && i == count - 1) begin
+            d = pointer;
+          end else if (stream_mode) begin
+            d = make_desc(SGL_DATA_BLOCK, 32'($urandom_range(64, 2048)),
+                          {32'($urandom()), 20'($urandom()), 12'h000});
+          end else begin
+            d = random_leaf(1);
+          end
+          // Pointer closing the last segment; ranges ending exactly at 2^24
+          if (error_kind == 10 && last_seg && i == count - 1) begin
+            logic [63:0] extra;
+            extra = place_segment(2);
+            memory[60'(extra >> 4)]       = make_desc(SGL_DATA_BLOCK, 32'h100, 64'h3000);
+            memory[60'((extra >> 4) + 1)] = make_desc(SGL_DATA_BLOCK, 32'h100, 64'h4000);
+            d = make_desc(SGL_LAST_SEGMENT, 32'h20, extra);
+          end
+          if (error_kind == 11 && s == 0 && i == 0 && (last_seg || count > 1)) begin
+            d = make_desc(SGL_BIT_BUCKET, 32'h0100_0000, 64'h0);
+          end
+          if (error_kind == 12 && s == 0 && i == 0 && (last_seg || count > 1)) begin
+            d = make_desc(SGL_DATA_BLOCK, 32'h0100_0000, {40'h7, 24'h0});
+          end
+          if (error_kind != 0 && error_kind < 10 && s == error_seg && i == (count - 1) / 2) begin
+            case (error_kind)
+              1: d[127:124] = 4'($urandom_range(4, 15));
+              2: d[123:120] = 4'($urandom_range(1, 15));
+              3: d = make_desc(SGL_SEGMENT, 32'h40, 64'h1000);
+              4: d = make_desc(SGL_LAST_SEGMENT, 32'h40, 64'h1000);
+              5: d = make_desc(SGL_BIT_BUCKET, 32'h0100_0000 + 32'($urandom_range(1, 100)), 64'h0);
+              6: d = make_desc(SGL_BIT_BUCKET, 32'hFFFF_FFF0, 64'h0);
+              7: d = make_desc(SGL_DATA_BLOCK, 32'h0100_0000 + 32'($urandom_range(0, 8000)), {40'h5, 24'h0});
+              default: d[127:124] = 4'hF;
+            endcase
+          end
+          memory[60'((base >> 4) + 64'(i))] = d;
+        end
+        pointer = make_desc(last_seg ? SGL_LAST_SEGMENT : SGL_SEGMENT, 32'(count * 16), base);
+        if (error_kind == 8 && s == 0) pointer[3:0] = 4'h8;
+        if (error_kind == 9 && s == 0) pointer[95:64] = 32'h0;
+      end
+      inline_desc = pointer;
+    end
+    return inline_desc;
+  endfunction
+
+  // Reference walk of one command, in offset order
+  function automatic void walk(logic [127:0] inline_desc, bit write, logic [7:0] fn, ref piece_t list[$]);
+    logic [127:0] current[$];
+    logic [127:0] following[$];
+    int           kind;
+    int           next_kind;
+    longint       offset;
+    bit           stop;
+    piece_t       p;
+
+    list.delete();
+    current.push_back(inline_desc);
+    kind   = 0;
+    offset = 0;
+    stop   = 0;
+    while (!stop) begin
+      following.delete();
+      next_kind = -1;
+      for (int i = 0; i < current.size() && !stop; i++) begin
+        logic [127:0] d;
+        logic [3:0]   typ;
+        logic [3:0]   sub;
+        logic [31:0]  len;
+        logic [63:0]  addr;
+        bit           segment_end;
+        bit           final_desc;
+        bit           pointer;
+        bit           bad;
+        bit           error;
+        bit           zero;
+
+        d           = current[i];
+        typ         = d[127:124];
+        sub         = d[123:120];
+        len         = d[95:64];
+        addr        = d[63:0];
+        segment_end = (i == current.size() - 1) || kind == 0;
+        final_desc  = segment_end && kind != 2;
+        pointer     = typ == 2 || typ == 3;
+        bad         = addr[3:0] != 0 || len[3:0] != 0 || len == 0;
+        error       = sub != 0 || typ > 3
+                   || (pointer && (bad || !segment_end || kind == 3))
+                   || (!pointer && segment_end && kind == 2);
+        p = '0;
+        p.func = fn;
+        if (error) begin
+          p.offset = offset[23:0];
+          p.last   = 1;
+          p.error  = 1;
+          list.push_back(p);
+          stop = 1;
+        end else if (pointer) begin
+          for (int j = 0; j < int'(len / 16); j++) begin
+            following.push_back(memory[60'((addr >> 4) + 64'(j))]);
+          end
+          next_kind = typ;
+        end else begin
+          zero = len == 0 || (typ == 1 && write);
+          if (zero) begin
+            if (final_desc) begin
+              p.offset = offset[23:0];
+              p.bucket = 1;
+              p.last   = 1;
+              list.push_back(p);
+            end
+          end else if (typ == 1) begin
+            if (offset + longint'(len) > 64'h100_0000) begin
+              p.offset = offset[23:0];
+              p.last   = 1;
+              p.error  = 1;
+              list.push_back(p);
+              stop = 1;
+            end else begin
+              p.offset = offset[23:0];
+              p.len    = 25'(len);
+              p.bucket = 1;
+              p.last   = final_desc;
+              list.push_back(p);
+              offset += longint'(len);
+            end
+          end else begin
+            longint rem;
+            logic [63:0] a;
+            rem = longint'(len);
+            a   = addr;
+            while (rem > 0 && !stop) begin
+              longint room;
+              longint piece_bytes;
+              room        = 4096 - longint'(a[11:0]);
+              piece_bytes = rem < room ? rem : room;
+              p           = '0;
+              p.func      = fn;
+              p.offset    = offset[23:0];
+              if (offset + piece_bytes > 64'h100_0000) begin
+                p.last  = 1;
+                p.error = 1;
+                list.push_back(p);
+                stop = 1;
+              end else begin
+                p.addr      = a;
+                p.len       = 25'(piece_bytes);
+                p.translate = 1;
+                p.last      = final_desc && rem == piece_bytes;
+                list.push_back(p);
+                offset += piece_bytes;
+                a      += 64'(piece_bytes);
+                rem    -= piece_bytes;
+              end
+            end
+          end
+          if (final_desc) stop = 1;
+        end
+      end
+      current   = following;
+      kind      = next_kind;
+      if (next_kind < 0) stop = 1;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard state
+  // ---------------------------------------------------------------------------
+
+  piece_t      expected [ACTIVE_CMDS][$];
+  int          received [ACTIVE_CMDS];
+  bit          ctx_used [ACTIVE_CMDS];
+  bit          ctx_aborted [ACTIVE_CMDS];
+  int          abort_after [ACTIVE_CMDS];
+  int          after_abort [ACTIVE_CMDS];
+  bit          abort_sent [ACTIVE_CMDS];
+  int          ctx_release [ACTIVE_CMDS];
+  int          command_id [ACTIVE_CMDS];
+
+  bit          read_busy [FETCH_TAGS];
+  int          read_ctx [FETCH_TAGS];
+  longint      read_addr [FETCH_TAGS];
+  int          read_descs [FETCH_TAGS];
+  int          read_beat [FETCH_TAGS];
+  longint      read_time [FETCH_TAGS];
+
+  longint      cycle;
+  int          issued;
+  int          finished;
+  int          errors;
+  int          strays;
+  int          drops;
+  int          pieces_total;
+  int          seen_error;
+  int          seen_carrier;
+  int          seen_bucket;
+  int          seen_abort;
+  int          credit_due[$];
+  int          abort_due;
+  int          abort_due_ctx;
+  bit          stream_phase;
+  bit          stream_armed;
+  longint      stream_start;
+  int          stream_pieces;
+  longint      last_progress;
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stimulus and checks, one pass a cycle
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_in_valid  <= 1'b0;
+      cmd_in_ctx    <= '0;
+      cmd_in_desc   <= '0;
+      cmd_in_func   <= '0;
+      cmd_in_write  <= 1'b0;
+      cpl_in_valid  <= 1'b0;
+      cpl_in_tag    <= '0;
+      cpl_in_data   <= '0;
+      drd_credit_in <= 1'b0;
+      piece_ready   <= 1'b0;
+      abort_valid   <= 1'b0;
+      abort_ctx     <= '0;
+    end else begin
+      cycle++;
+
+      // Pieces
+      if (piece_valid && piece_ready) begin
+        piece_t got;
+        int c;
+        c = int'(piece_ctx);
+        got = '{piece_addr, piece_len, piece_offset, piece_func, piece_translate,
+                piece_bucket, piece_last, piece_error};
+        last_progress = cycle;
+        pieces_total++;
+        if (piece_error) seen_error++;
+        if (piece_bucket && piece_len == 0) seen_carrier++;
+        if (piece_bucket && piece_len != 0) seen_bucket++;
+        if (stream_armed) stream_pieces++;
+        // The output register and the piece register may still hold pieces
+        if (ctx_used[c] && abort_sent[c]) begin
+          after_abort[c]++;
+          if (after_abort[c] > 2) fail($sformatf("context %0d: piece %0d after the abort", c, after_abort[c]));
+        end
+        if (!ctx_used[c]) begin
+          fail($sformatf("piece for idle context %0d", c));
+        end else if (received[c] >= expected[c].size()) begin
+          if (!ctx_aborted[c]) fail($sformatf("context %0d command %0d: extra piece", c, command_id[c]));
+        end else if (got !== expected[c][received[c]]) begin
+          fail($sformatf("context %0d command %0d piece %0d: got %h expected %h", c, command_id[c],
+                         received[c], got, expected[c][received[c]]));
+          received[c]++;
+        end else begin
+          received[c]++;
+        end
+        if (ctx_used[c] && !ctx_aborted[c] && abort_after[c] >= 0 && received[c] > abort_after[c]
+            && abort_due < 0) begin
+          abort_due     = 2;
+          seen_abort++;
+          abort_due_ctx = c;
+          ctx_aborted[c] = 1;
+        end
+      end
+
+      // Abort, two cycles after the triggering piece
+      abort_valid <= 1'b0;
+      if (abort_due == 0) begin
+        abort_valid <= 1'b1;
+        abort_ctx   <= CTX_W'(abort_due_ctx);
+        abort_sent[abort_due_ctx] = 1;
+        abort_due   = -1;
+      end else if (abort_due > 0) begin
+        abort_due--;
+      end
+
+      // Done
+      if (done_valid) begin
+        int c;
+        c = int'(done_ctx);
+        last_progress = cycle;
+        if (!ctx_used[c]) begin
+          fail($sformatf("done for idle context %0d", c));
+        end else begin
+          if (!ctx_aborted[c] && received[c] != expected[c].size()) begin
+            fail($sformatf("context %0d command %0d: done after %0d of %0d pieces", c, command_id[c],
+                           received[c], expected[c].size()));
+          end
+          for (int t = 0; t < FETCH_TAGS; t++) begin
+            if (read_busy[t] && read_ctx[t] == c) begin
+              fail($sformatf("context %0d done with tag %0d still reading", c, t));
+            end
+          end
+          ctx_used[c]    = 0;
+          ctx_release[c] = int'(cycle) + $urandom_range(1, 6);
+          if (abort_due >= 0 && abort_due_ctx == c) abort_due = -1;
+          finished++;
+        end
+      end
+
+      // Descriptor reads leave through the slice output register
+      if (drd_out_valid) begin
+        int t;
+        t = int'(drd_out_data[DRD_TAG_LSB +: LOCAL_TAG_W]);
+        if (read_busy[t]) fail($sformatf("read on busy tag %0d", t));
+        read_busy[t]  = 1;
+        read_addr[t]  = longint'(drd_out_data[63:0]);
+        read_descs[t] = int'(drd_out_data[DRD_LEN_LSB +: 16]) / 16;
+        read_beat[t]  = 0;
+        read_time[t]  = cycle + (stream_phase ? 4 : $urandom_range(3, 40));
+        read_ctx[t]   = int'(u_fetch.tag_ctx[t]);
+        if (drd_out_data[DRD_LEN_LSB +: 16] == 0 || drd_out_data[DRD_LEN_LSB +: 16] > 256
+            || drd_out_data[3:0] != 0
+            || (drd_out_data[11:0] + drd_out_data[DRD_LEN_LSB +: 16]) > 4096) begin
+          fail($sformatf("bad read %h", drd_out_data));
+        end
+        if (drd_out_data[SLICE_DRD_FUNC_LSB +: 8] !== 8'(read_ctx[t] * 17 + command_id[read_ctx[t]])) begin
+          fail($sformatf("read function %h on tag %0d", drd_out_data[SLICE_DRD_FUNC_LSB +: 8], t));
+        end
+        credit_due.push_back(int'(cycle) + (stream_phase ? 2 : $urandom_range(1, 4)));
+      end
+
+      // Row buffer credits, one a cycle
+      drd_credit_in <= 1'b0;
+      if (credit_due.size() > 0 && credit_due[0] <= int'(cycle)) begin
+        drd_credit_in <= 1'b1;
+        void'(credit_due.pop_front());
+      end
+
+      // Completion beats, interleaved between tags
+      cpl_in_valid <= 1'b0;
+      begin
+        int candidates[$];
+        candidates.delete();
+        for (int t = 0; t < FETCH_TAGS; t++) begin
+          if (read_busy[t] && read_time[t] <= cycle) candidates.push_back(t);
+        end
+        if (!stream_phase && $urandom_range(0, 60) == 0) begin
+          int t;
+          t = $urandom_range(0, FETCH_TAGS - 1);
+          if (!read_busy[t] && !u_fetch.tag_reading[t] && !u_fetch.tag_is_free[t]) begin
+            cpl_in_valid <= 1'b1;
+            cpl_in_tag   <= LOCAL_TAG_W'(t);
+            cpl_in_data  <= {$urandom(), $urandom(), $urandom(), $urandom(),
+                             $urandom(), $urandom(), $urandom(), $urandom()};
+            strays++;
+          end
+        end else if (candidates.size() > 0 && (stream_phase || $urandom_range(0, 9) < 8)) begin
+          int t;
+          int d;
+          t = candidates[$urandom_range(0, candidates.size() - 1)];
+          d = 2 * read_beat[t];
+          cpl_in_valid <= 1'b1;
+          cpl_in_tag   <= LOCAL_TAG_W'(t);
+          cpl_in_data[127:0]   <= memory.exists(60'((read_addr[t] >> 4) + d))
+                                  ? memory[60'((read_addr[t] >> 4) + d)] : 128'h0;
+          cpl_in_data[255:128] <= (d + 1 < read_descs[t] && memory.exists(60'((read_addr[t] >> 4) + d + 1)))
+                                  ? memory[60'((read_addr[t] >> 4) + d + 1)]
+                                  : {$urandom(), $urandom(), $urandom(), $urandom()};
+          read_beat[t]++;
+          if (2 * read_beat[t] >= read_descs[t]) read_busy[t] = 0;
+        end
+      end
+      if (drop_cpl) drops++;
+
+      // Piece back-pressure
+      piece_ready <= stream_phase ? 1'b1 : ($urandom_range(0, 99) < 75);
+
+      // New commands, on the lowest free context
+      cmd_in_valid <= 1'b0;
+      begin
+        int limit;
+        limit = stream_phase ? random_commands + stream_commands : random_commands;
+        if (issued < limit && (stream_phase || $urandom_range(0, 3) == 0)) begin
+          int c;
+          c = -1;
+          for (int i = ACTIVE_CMDS - 1; i >= 0; i--) begin
+            if (!ctx_used[i] && ctx_release[i] <= int'(cycle)) c = i;
+          end
+          if (c >= 0) begin
+            logic [127:0] d;
+            bit w;
+            piece_t walked[$];
+            d = build_command(stream_phase);
+            w = stream_phase ? 1'b0 : 1'($urandom_range(0, 1));
+            issued++;
+            command_id[c]  = issued;
+            ctx_used[c]    = 1;
+            ctx_aborted[c] = 0;
+            abort_sent[c]  = 0;
+            after_abort[c] = 0;
+            received[c]    = 0;
+            abort_after[c] = (!stream_phase && $urandom_range(0, 99) < abort_rate)
+                             ? $urandom_range(0, 3) : -1;
+            walk(d, w, 8'(c * 17 + issued), walked);
+            expected[c] = walked;
+            cmd_in_valid <= 1'b1;
+            cmd_in_ctx   <= CTX_W'(c);
+            cmd_in_desc  <= d;
+            cmd_in_desc[96] <= w;
+            cmd_in_func  <= 8'(c * 17 + issued);
+            cmd_in_write <= w;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    abort_due     = -1;
+    cycle         = 0;
+    last_progress = 0;
+    for (int c = 0; c < ACTIVE_CMDS; c++) begin
+      ctx_used[c]    = 0;
+      ctx_release[c] = 0;
+      abort_after[c] = -1;
+    end
+    for (int t = 0; t < FETCH_TAGS; t++) read_busy[t] = 0;
+
+    repeat (8) @(posedge clk);
+    rst_n = 1'b1;
+
+    // Random traffic with errors, aborts and stray beats
+    while (finished < random_commands && cycle - last_progress < 20000) @(posedge clk);
+    if (finished < random_commands) fail($sformatf("stalled after %0d of %0d commands", finished, random_commands));
+    $display("random phase: %0d commands, %0d pieces, %0d stray beats, %0d dropped, cycle %0d",
+             finished, pieces_total, strays, drops, cycle);
+    $display("random phase: %0d error carriers, %0d zero-length carriers, %0d bucket pieces, %0d aborts",
+             seen_error, seen_carrier, seen_bucket, seen_abort);
+
+    // Streaming traffic without back-pressure, for throughput
+    stream_phase = 1;
+    repeat (200) @(posedge clk);
+    stream_armed = 1;
+    stream_start = cycle;
+    while (finished < random_commands + stream_commands - 16 && cycle - last_progress < 20000) @(posedge clk);
+    stream_armed = 0;
+    $display("FIGURE front_piece_per_kcycle %0d", 1000 * stream_pieces / int'(cycle - stream_start));
+    while (finished < random_commands + stream_commands && cycle - last_progress < 20000) @(posedge clk);
+    if (finished < random_commands + stream_commands) fail("stream phase stalled");
+
+    repeat (50) @(posedge clk);
+    if (strays != drops) fail($sformatf("%0d stray beats but %0d drops", strays, drops));
+    if (!fetch_idle || !decode_idle) fail("front not idle at the end");
+    if (errors == 0) begin
+      $display("PASS %0d commands, %0d pieces", finished, pieces_total);
+    end else begin
+      $display("FAIL %0d errors", errors);
+      $fatal(1, "front unit test failed");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,13 @@
+rtl/sgl_pkg.sv
+rtl/sgl_clock_gate.sv
+rtl/sgl_store_ram.sv
+model/cells/ICGx1_ASAP7_75t_R.sv
+model/macro/fakeregfile_128x64.sv
+rtl/sgl_desc_store.sv
+rtl/sgl_fetch.sv
+rtl/sgl_decode.sv
+rtl/sgl_cmd_ctx.sv
+rtl/sgl_xlt_tags.sv
+rtl/sgl_release.sv
+rtl/sgl_slice.sv
+tests/unit/front/slice_tb.sv
