@@ -19,41 +19,44 @@ The first review gave the findings below.
 =====  =========================================  ========  ===========================================  ===================================
 Item   Failing case                               Severity  Fix                                          Covered by
 =====  =========================================  ========  ===========================================  ===================================
-R1     A stored head of an older command and a    serious   Every piece is written into the segment      release collision case of the
-       bypassed head of a younger one load the              store and read from it; a slot is read       testbench; release pipeline model
-       slice output register in one cycle                   no sooner than the cycle after its write
-R2     One slice alone reaches only one DMA       serious   Row buffers of 4 entries for ``dma_`` and    ``test=one_slice``, figure
-       request every two cycles                             ``xlt_req_``, enough for the credit loop     ``slice_seg_per_kcycle``
-R3     A bit bucket has no encoding, and a        serious   Bucket flag and 25-bit length; a bucket is   bit bucket and error cases of the
-       command ending in one has no carrier for             released in order with no address; errors    testbench
+R1     A stored head of an older command and a    serious   Every piece is written into the segment      test=ordering (R1 sweep); release
+       bypassed head of a younger one load the              store and read from it; a slot is read no    pipeline model
+       slice output register in one cycle                   sooner than the cycle after its write
+R2     One slice alone reaches only one DMA       serious   Row buffers of 4 entries for the DMA and     test=one_slice;
+       request every two cycles                             translation requests, and a credit loop of   runs/slice_throughput.rst
+                                                            four cycles
+R3     A bit bucket has no encoding, and a        serious   Bucket flag and 25-bit length; a bucket is   test=directed, bit bucket and error
+       command ending in one has no carrier for             released in order with no address; errors    cases
        the last flag                                        end with a zero-length last and error
                                                             request; the translation response is the
                                                             store's only writer in its cycle
-R4     Completions and responses of an earlier    serious   The core reset is the whole core domain's,   core reset in mid-traffic with
-       life hit reused tags after a core reset              and the neighbours drop their requests in    stale completion and response
+R4     Completions and responses of an earlier    serious   The core reset is the whole core domain's,   test=reset_core, stale completions
+       life hit reused tags after a core reset              and the neighbours drop their requests in    and responses
                                                             it; a tag that is not outstanding is
                                                             dropped and counted
-R5     The top's ports open while rows 3 and 4    serious   One reset depth to every slice and the       first command after each reset, to
-       are still in reset                                   top; readies wait for reset done from all    slices 3 and 7
+R5     The top's ports open while rows 3 and 4    serious   One reset depth to every slice and the top;  every run sends its first commands
+       are still in reset                                   readies wait for reset done from all         after each reset to slices 3 and 7
                                                             slices; credits announced afterwards
-R6     BIST starts on an out-of-date idle with a  serious   ``cmd_ready`` dropped first, then 8 cycles   ``test=mbist``
-       command in flight                                    of full idle from every slice
-R7     A ring read that overlaps a core reset     serious   A core-reset level crosses to the ring side  ring read across a core reset; ring
-       returns reset data as good data                      and clears only after its acknowledge;       reset during an access
+R6     BIST starts on an out-of-date idle with a  serious   cmd_ready dropped first, then 8 cycles of    test=mbist
+       command in flight                                    full idle from every slice
+R7     A ring read that overlaps a core reset     serious   A core-reset level crosses to the ring side  test=reset_core and test=ring
+       returns reset data as good data                      and clears only after its acknowledge;
                                                             overlapping accesses answer with error
-R8     The spine carries three times the          serious   One southbound bus at any section: row       first global route of the top
-       southbound wires counted                             buffers and a merge chain with one north
+R8     The spine carries three times the          serious   One southbound bus at any section: row       top global route;
+       southbound wires counted                             buffers and a merge chain with one north     runs/top_routing.rst
                                                             stage register
-R9     Byte offsets wrap at 2^24                  minor     A 25th offset bit; a range past 16 MiB ends  offset case across 2^24
+R9     Byte offsets wrap at 2^24                  minor     A 25th offset bit; a range past 16 MiB ends  test=directed, cases at 2^24
                                                             the command with an error
-R10    Translation requests carry no function     minor     Function number in every request             function check on every request
-R11    The latency table missed a register        minor     Port register drives the slice input         ``test=latency``, figure
-                                                            register; 8 cycles counted                   ``xlt_dma_latency_max``
-R12    Three macros in a 104 um column leave no   minor     Macro stack derived with 1 um halos and at   slice floorplan and global route
-       room for halos                                       most 60% of M6 over macros
+R10    Translation requests carry no function     minor     Function number in every request             every run checks each request's
+       number                                                                                            function
+R11    The latency table missed a register        minor     Port register drives the slice input         test=latency
+                                                            register; 8 cycles counted
+R12    Three macros in a 104 um column leave no   minor     Five columns of two macros with 1 um halos;  slice floorplan and global route
+       room for halos                                       at most 60% of M6 over macros
 R13    A 4 fF port load understates the wire      minor     10 fF                                        port load in the constraints
-R14    The top needs more than 14,000 cells       minor     18,000 planned and measured                  first synthesis of the top
-R15    Macro inputs need hold padding that no     minor     Budgeted, and kept off the release pick's    first hold report at FF
+R14    The top needs more than 14,000 cells       minor     Planned size corrected to the measured       first synthesis of the top
+                                                            count
+R15    Macro inputs need hold padding that no     minor     Budgeted, and kept off the release pick's    hold repair at FF in the slice flow
        budget covered                                       address path
 =====  =========================================  ========  ===========================================  ===================================
 
@@ -65,24 +68,51 @@ The second reading gave the cases below. Each held for the plan.
 =====  =========================================  ========  ===========================================  ===================================
 Item   Failing case                               Severity  Fix                                          Covered by
 =====  =========================================  ========  ===========================================  ===================================
-S1     A data block that crosses a 4 KiB page     serious   The decoder splits every data block at 4     page-crossing data block cases
-       gets one translation, so DMA writes the              KiB boundaries; each piece has its own
+S1     A data block that crosses a 4 KiB page     serious   The decoder splits every data block at 4     test=directed, page-crossing data
+       gets one translation, so DMA writes the              KiB boundaries; each piece has its own       blocks
        tail into the wrong page                             translation, slot and request
-S2     A bit bucket in a write command shifts     serious   The write bit (bit 96 of the command)        bit bucket cases in read and write
-       later offsets                                        makes a bucket count zero bytes              commands
-S3     A final zero-length data block leaves the  serious   A zero-length final descriptor gives a       zero-length final descriptor case
-       command without a last flag                          zero-length request with bucket and last
-S4     A descriptor read crosses a 4 KiB          serious   Reads end at the page boundary. Segments     page-crossing segment read case;
-       boundary, which PCIe forbids                         not aligned to 16 bytes end the command      reads checked on every run
-                                                            with an error (open, 6.)
-S5     An error ends a command while its fetches  serious   The context, its tags, blocks and slots are  error with outstanding fetches and
-       and translations are outstanding                     reused only after every return; later        translations, then context reuse
+S2     A bit bucket in a write command shifts     serious   The write bit (bit 96 of the command) makes  test=directed, buckets in read and
+       later offsets                                        a bucket count zero bytes                    write commands
+S3     A final zero-length data block leaves the  serious   A zero-length final descriptor gives a       test=directed, zero-length final
+       command without a last flag                          zero-length request with bucket and last     descriptor
+S4     A descriptor read crosses a 4 KiB          serious   Reads end at the page boundary. Segments     every run checks each read;
+       boundary, which PCIe forbids                         not aligned to 16 bytes end the command      test=directed
+                                                            with an error (open, section 5)
+S5     An error ends a command while its fetches  serious   The context, its tags, blocks and slots are  test=ordering, errors with returns
+       and translations are outstanding                     reused only after every return; later        held, then context reuse
                                                             returns are dropped
-S6     Register files turned 90 degrees cannot    serious   Only R0, R180, MX and MY; the floorplan      orientation check of the floorplan
-       be built in a FinFET process                         check rejects every other orientation        script
+S6     Register files turned 90 degrees cannot    serious   Only R0, R180, MX and MY; the floorplan      floorplan check, seen to fail on a
+       be built in a FinFET process                         check rejects every other orientation        turned macro
 =====  =========================================  ========  ===========================================  ===================================
 
-4. Open points
+4. Protocol model findings
+==========================
+
+The two Murphi models of the release protocol (``make model``) found the cases
+below while the back end was designed. Each is now a rule of the design, held
+by the models' invariants and their liveness property.
+
+=====  ===========================================  =============================================  ===============================
+Item   Case                                         Rule                                           Covered by
+=====  ===========================================  =============================================  ===============================
+C1     With as many slot groups as contexts, a      Slot groups (32) outnumber contexts (12)       message model (a copy with
+       piece waits for a free group forever                                                        fewer groups fails liveness)
+C2     A stale response arrives in the cycle its    The lookup uses the busy bits from before the  pipeline model; ``test=reset_core``
+       tag is given to a new piece                  cycle's allocation, so the response is         delivers stale responses, not in
+                                                    dropped                                        that exact cycle
+C3     The groups of a faulted command are freed    Groups are freed only after every response     message model; ``test=ordering``
+       while a response is still outstanding        of the command has returned                    (fault with translations held)
+C4     A head is picked in the cycle of its store   A head is ready from the cycle after its       pipeline model; ``test=ordering``
+       write                                        write (review R1)                              (R1 sweep)
+C5     A head leaves its group while the next       The head waits while its next group is         pipeline model at groups of one
+       group is still being looked up               refilled                                       slot; not reached with four
+C6     A command's next piece opens a group in the  The new group becomes the next group at once   pipeline model at groups of one
+       cycle its head enters the tail group                                                        slot
+C7     A piece is presented in its command's own    The first piece comes one cycle after the      back-end unit testbench
+       cycle                                        command at the earliest
+=====  ===========================================  =============================================  ===============================
+
+5. Open points
 ==============
 
 A segment whose address is 8-byte but not 16-byte aligned is legal in NVMe. Its
