@@ -662,12 +662,22 @@ module sgl_decode
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks start at the first reset, since a gate-level run may start
+  // from any state. The flag feeds no logic.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n === 1'b1 && block_pop === 1'b1) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n === 1'b1 && block_pop === 1'b1) begin
       assert (block_ready[pick_ctx] === 1'b1)
         else $error("sgl_decode: block pick of context %0d without a ready block", pick_ctx);
     end
-    if (rst_n === 1'b1 && fire === 1'b1 && mem_valid === 1'b1) begin
+    if (checks_armed && rst_n === 1'b1 && fire === 1'b1 && mem_valid === 1'b1) begin
       assert ((pair_load | pair_shift) === 1'b1)
         else $error("sgl_decode: pair read over an uncaptured read");
     end

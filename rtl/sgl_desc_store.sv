@@ -140,8 +140,18 @@ module sgl_desc_store
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks start at the first reset, since a gate-level run may start
+  // from any state. The flag feeds no logic.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n === 1'b1 && beat_write === 1'b1 && inline_write === 1'b1) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n === 1'b1 && beat_write === 1'b1 && inline_write === 1'b1) begin
       assert (beat_tag[0] !== inline_tag[0])
         else $error("sgl_desc_store: inline write into the bank pair of a beat");
     end

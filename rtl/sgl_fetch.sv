@@ -670,10 +670,20 @@ module sgl_fetch
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks start at the first reset, since a gate-level run may start
+  // from any state. The flag feeds no logic.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A count still unknown at power-up, before the reset has acted, compares
   // to X and is let through.
   always @(posedge clk) begin
-    if (rst_n === 1'b1) begin
+    if (checks_armed && rst_n === 1'b1) begin
       assert ((avail <= AVAIL_W'(FETCH_TAGS)) !== 1'b0)
         else $error("sgl_fetch: more tags available than exist");
       if (c_fire === 1'b1) begin

@@ -47,10 +47,20 @@ module sgl_store_ram
   assign ram_raddr = bist_mode ? bist_addr  : rd_addr;
   assign ram_wdata = bist_mode ? {128{bist_data}} : wr_data;
 
+  // The checks start at the first reset, since a gate-level run may start
+  // from any state. The flag feeds no logic.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // One word is never read and written in one cycle: the macro's read data
   // is then undefined
   always @(posedge clk) begin
-    if (rst_n && ram_wen && ram_ren) begin
+    if (checks_armed && rst_n && ram_wen && ram_ren) begin
       assert (ram_waddr != ram_raddr)
         else $error("sgl_store_ram: read and write of word %0d in one cycle", ram_raddr);
     end
