@@ -82,9 +82,13 @@ if {$mode eq "func"} {
   # last flop in slice 7, 450 um up the spine, owes the port nothing.
   set_false_path -to [get_ports scan_out*]
 
-  # The links between slices carry data only while shifting, since scan_en
-  # keeps every scan input closed in func mode. Two cycles bound them here; a
-  # false path would leave the slices' scan inputs without a constraint.
+  # Scan links from scan_out of slice k to scan_in of slice k + 1 carry no
+  # data in func mode. The case analysis above holds scan_en at 0, so every
+  # SDFH flop that a slice's scan_in reaches selects its D input. The
+  # equivalence check proves the layout netlist, with scan_en at 0, equal to
+  # the RTL, which ties the slices' scan outputs low and has no scan path.
+  # Two cycles keep the links timed, where a false path would leave the
+  # slices' scan inputs unconstrained; shift mode times them in one cycle.
   set_multicycle_path -setup 2 -through [get_pins u_slice_*/scan_out*] -to [get_pins u_slice_*/scan_in*]
   set_multicycle_path -hold 1  -through [get_pins u_slice_*/scan_out*] -to [get_pins u_slice_*/scan_in*]
 }

@@ -77,7 +77,8 @@
   "spec": "doc/specification.rst",
   "model": "model/sgl_ref_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "sgl_slice"
   ],
   "platform": "asap7",
   "flow": {

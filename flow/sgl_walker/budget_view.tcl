@@ -60,15 +60,40 @@ proc shift_numbers {line amount} {
 # Insertion delay of the slice's clock tree
 # -----------------------------------------------------------------------------
 
-set pin       ""
-set type      ""
-set insertion ""
+# The tree's table runs over the slew at the slice's clock pin. Its value
+# at the slew that the top's tree gives, the worse of rise and fall, is the
+# insertion delay; the last entries of the table, at slews that no tree
+# gives, lie some 60 ps higher.
+proc table_value {index values slew} {
+  for {set at 1} {$at < [llength $index] - 1 && [lindex $index $at] < $slew} {incr at} {}
+  set low_slew  [lindex $index [expr {$at - 1}]]
+  set high_slew [lindex $index $at]
+  set low  [lindex $values [expr {$at - 1}]]
+  set high [lindex $values $at]
+  expr {$low + ($high - $low) * ($slew - $low_slew) / ($high_slew - $low_slew)}
+}
+
+set pin        ""
+set type       ""
+set table      ""
+set insertion  ""
 set clock_load ""
+set templates  {}
 foreach line $lines {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+  } elseif {[regexp {^\s*index_1\("([^"]+)"\)} $line -> index] && $pin eq ""} {
+    dict set templates $template [split $index ,]
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
   } elseif {$pin eq "clk" && [regexp {^\s*capacitance : ([0-9.]+);} $line -> clock_load]} {
   } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
-  } elseif {$pin eq "clk" && $type eq "max_clock_tree_path" && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
+  } elseif {[regexp {^\s*(cell_rise|cell_fall)\((\w+)\)} $line -> arc table]} {
+  } elseif {$pin eq "clk" && $type eq "max_clock_tree_path" && [regexp {values\("([0-9.,]+)"\)} $line -> values]} {
+    set values [split $values ,]
+    if {[dict exists $templates $table] && [llength $values] > 1} {
+      set value [table_value [dict get $templates $table] $values $slice_clock_slew]
+    } else {
+      set value [lindex $values 0]
+    }
     set insertion [expr {$insertion eq "" ? $value : max($insertion, $value)}]
   }
 }
@@ -135,7 +160,11 @@ foreach line $lines {
       regsub {: [0-9.]+;} $line ": $slice_clock_load_estimate;" line
     }
   }
-  regsub {^library \((\w+)\)} $line "library ([file rootname [file tail $budget_view]])" line
+  if {[regsub {^library \((\w+)\)} $line "library ([file rootname [file tail $budget_view]])" line]} {
+    puts $output $line
+    puts $output "  /* insertion [format %.2f $insertion] */"
+    continue
+  }
   puts $output $line
 }
 close $output

@@ -78,3 +78,18 @@ proc register_clock_arrival {} {
   }
   return [mean_clock_arrival clk]
 }
+
+# Insertion delay of the slice's tree that the budget view counts with
+proc slice_view_insertion {} {
+  foreach lib $::env(MACRO_LIB_FILES) {
+    if {[string match *_budget.lib $lib]} {
+      set channel [open $lib]
+      set text [read $channel]
+      close $channel
+      if {[regexp {/\* insertion ([0-9.]+) \*/} $text -> insertion]} {
+        return $insertion
+      }
+    }
+  }
+  error "no budget view with its insertion delay among the libraries"
+}

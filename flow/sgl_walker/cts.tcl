@@ -75,6 +75,7 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
 }
 set low  [clock_buffer clk_branch_low  $trunk_cell $spine_x $low_split  $drive]
 set high [clock_buffer clk_branch_high $trunk_cell $spine_x $high_split $drive]
+set_net_routing -layers $trunk_layer [get_nets {clk_root_net clk_trunk_*_net clk_branch_*_net}]
 set taps {}
 foreach row $rows {
   set branch [expr {$row < 2 ? $low : $high}]

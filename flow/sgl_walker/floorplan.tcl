@@ -69,11 +69,12 @@ tapcell -distance $tap_distance \
 # Pins at the foot of the spine
 # -----------------------------------------------------------------------------
 
-# Pins stand in one run along the south edge, on M5 and M7 by turns, with the
-# clock at the middle of the spine
+# Pins stand in one run along the south edge, on M3, M5 and M7 by turns,
+# centred on the spine. The clock falls where the order puts it, east of the
+# middle, since the transaction layer's pins outnumber the rest.
 set pin_step [expr {$pin_band_width / [llength $pin_order]}]
 set spine_middle [expr {($spine_west + $spine_east) / 2}]
-set first_x [expr {$spine_middle - [lsearch -exact $pin_order clk] * $pin_step}]
+set first_x [expr {$spine_middle - ([llength $pin_order] - 1) * $pin_step / 2}]
 set index 0
 foreach pin $pin_order {
   set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
@@ -84,6 +85,11 @@ foreach pin $pin_order {
 if {$index != [llength [$block getBTerms]]} {
   error "pin order holds $index of [llength [$block getBTerms]] ports"
 }
+set last_x [expr {$first_x + ($index - 1) * $pin_step}]
+if {$first_x < $spine_west || $last_x > $spine_east} {
+  error [format "pin run %.2f to %.2f um leaves the spine, %.2f to %.2f um" $first_x $last_x $spine_west $spine_east]
+}
+puts [format "Pins from %.2f to %.2f um, spine %.2f to %.2f um" $first_x $last_x $spine_west $spine_east]
 
 # -----------------------------------------------------------------------------
 # Scan flops

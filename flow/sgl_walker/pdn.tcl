@@ -24,9 +24,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump (i, j) sits at the middle of its 50 um cell and carries VDD where
 # i + j is even, VSS elsewhere. Each bump column gets a VDD and a VSS strap
-# on M9 beside its centre line, each bump row the same on M8.
-set columns [expr {int([$die dx] / ($bump_pitch * $dbu))}]
-set rows    [expr {int([$die dy] / ($bump_pitch * $dbu))}]
+# on M9 beside its centre line, each bump row the same on M8. A bump counts
+# where its pad lies wholly on the die, also in a last cell cut short.
+proc bump_count {length} {
+  global bump_pitch bump_size
+  expr {int(floor(($length - $bump_size / 2) / $bump_pitch - 0.5)) + 1}
+}
+set columns [bump_count [expr {[$die dx] / double($dbu)}]]
+set rows    [bump_count [expr {[$die dy] / double($dbu)}]]
 set pair_half [expr {($bump_strap_spacing + $m9_strap_width) / 2}]
 set first_column [expr {$bump_pitch / 2 - [$core xMin] / double($dbu) - $pair_half - $m9_strap_width / 2}]
 set first_row    [expr {$bump_pitch / 2 - [$core yMin] / double($dbu) - $pair_half - $m8_strap_width / 2}]

@@ -38,5 +38,5 @@ set control_pins [concat \
   ring_in_valid [bus ring_in_data 0 55] ring_out_valid [bus ring_out_data 0 55] \
   scan_en test_mode [bus scan_in 0 7] [bus scan_out 0 7]]
 
-# The core clock enters at the middle of the spine's foot
+# The core clock enters between the transaction layer and the DMA engine
 set pin_order [concat $transaction_layer_pins clk $dma_engine_pins $control_pins]

@@ -29,6 +29,14 @@ foreach pattern $spine_pins {
 set_net_routing -layers $spine_layers [get_nets [dict keys $spine_nets]]
 puts "Spine nets on $spine_layers: [dict size $spine_nets]"
 
+# With ideal clocks the top's registers launch at the edge, while after the
+# tree they launch about the slice's insertion delay later. Until the tree
+# is built the slices' clock pins take that delay back, so that placement
+# repairs the northbound buses against their budgets. The timer also counts
+# the view's early clock tree path at the pins here, about 140 ps, so
+# placement aims that much under the budgets and the tree stage gives it back.
+set_clock_latency -[slice_view_insertion] [get_pins u_slice_*/clk]
+
 # -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------

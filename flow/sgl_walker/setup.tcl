@@ -26,6 +26,10 @@ set slice_port_budgets {
 set slice_insertion_estimate  250
 set slice_clock_load_estimate 5.0
 
+# The slice's view gives its insertion delay against the slew at its clock
+# pin, and the top's tree reaches the pins at about this slew
+set slice_clock_slew          40
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
@@ -101,6 +105,12 @@ set tap_cell              TAPCELL_ASAP7_75t_R
 # estimated on M5, where the trunk runs, not at the platform's default.
 set trunk_cell            BUFx12f_ASAP7_75t_R
 set trunk_step            100.0
+
+# The trunk and branch nets run straight up the spine on M7 alone. Given M4
+# to M7, the router stepped the lower half of the split across layers some
+# fifteen times, and after routing rows 1 and 2 saw the clock 45 ps after
+# rows 3 and 4, against 15 ps on the global route.
+set trunk_layer           M7
 set clock_buffers         {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_estimate_layer  M5
 set clock_max_skew        30
@@ -149,5 +159,5 @@ set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7
 # -----------------------------------------------------------------------------
 
 # The register files and, until it is drawn, the slice have no layout here
-set slice_gds             build/sgl_slice/sgl_slice.gds
+set slice_gds             build/sgl_slice/final.gds
 set gds_allow_empty       {^(sgl_slice|fakeregfile_.*)$}
