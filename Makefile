@@ -335,3 +335,4 @@ clean-top:
 include mk/ci.mk
 include mk/checks.mk
 include mk/unit.mk
+include mk/own.mk
