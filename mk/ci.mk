@@ -41,6 +41,6 @@ ci:
 	  equiv-slice     "$(CI_MAKE) equiv-slice" \
 	  early-slice     "$(CI_MAKE) place-slice && \
 	                   $(SIGNOFF) run signoff/sgl_slice.toml --early $(SLICE_DIR)/4_place.def --out $(CI_DIR)/early_slice" \
-	  early-top       "$(CI_MAKE) $(CI_TOP_EARLY_TARGET) && \
+	  early-top       "$(CI_MAKE) views-slice $(CI_TOP_EARLY_TARGET) && \
 	                   $(SIGNOFF) run signoff/sgl_walker.toml --early $(CI_TOP_EARLY) --out $(CI_DIR)/early_top" \
 	  floorplan-slice "$(CI_MAKE) check-floorplan-slice"
