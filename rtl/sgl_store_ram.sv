@@ -39,10 +39,9 @@ module sgl_store_ram
   logic [127:0]          expected;
   logic [1:0]            mismatch;
 
-  // Access select. Reset holds both ports idle, because the enables come
-  // from registers whose state is unknown until the reset has acted.
-  assign ram_wen   = rst_n & (bist_mode ? bist_write : wr_en);
-  assign ram_ren   = rst_n & (bist_mode ? bist_read  : rd_en);
+  // Access select
+  assign ram_wen   = bist_mode ? bist_write : wr_en;
+  assign ram_ren   = bist_mode ? bist_read  : rd_en;
   assign ram_waddr = bist_mode ? bist_addr  : wr_addr;
   assign ram_raddr = bist_mode ? bist_addr  : rd_addr;
   assign ram_wdata = bist_mode ? {128{bist_data}} : wr_data;

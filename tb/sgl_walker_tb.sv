@@ -176,6 +176,9 @@ module sgl_walker_tb;
   int              xlt_ready_percent = 90;
   longint          rsp_cycle [bit [51:0]];
   longint          xlt_count        = 0;
+  longint          xlt_per_slice [SLICES];
+  bit              log_releases     = 1'b0;
+  sgl_tb_command   release_log [SLICES][$];
   longint          rsp_count        = 0;
 
   // DMA
@@ -282,6 +285,7 @@ module sgl_walker_tb;
     end
     for (int k = 0; k < SLICES; k++) begin
       live_per_slice[k] = 0;
+      xlt_per_slice[k]  = 0;
       done_count[k]     = 0;
       error_count[k]    = 0;
     end
@@ -639,6 +643,7 @@ module sgl_walker_tb;
     function_number = data[XREQ_FUNC_LSB +: 8];
     tag             = data[XREQ_TAG_LSB +: 8];
     xlt_count++;
+    xlt_per_slice[tag[7:5]]++;
 
     if (data[71:68] != 4'h0) begin
       fail($sformatf("translation request reserved bits %h", data[71:68]));
@@ -814,6 +819,9 @@ module sgl_walker_tb;
                      sgl_request_text(request), sgl_request_text(expected)));
     end
     command.next++;
+    if (log_releases && command.name != "credit filler") begin
+      release_log[command.slice].push_back(command);
+    end
 
     if (measure_latency && !request.bucket && !request.error) begin
       if (rsp_cycle.exists(request.address[63:12])) begin
@@ -1698,6 +1706,63 @@ module sgl_walker_tb;
     end
   endtask
 
+  // Bit buckets of a read command leave one a cycle, so the head leaves the
+  // last slot of its group as the next piece opens a new group
+  task automatic directed_bucket_streams();
+    bit [DESC_W-1:0] buckets [$];
+    for (int k = 0; k < SLICES; k++) begin
+      buckets.delete();
+      for (int i = 0; i < 17; i++) begin
+        buckets.push_back(bit_bucket(32'(random.range(1, 700))));
+      end
+      push(one_segment(k, 0, buckets, "bucket stream"));
+      buckets.delete();
+      for (int i = 0; i < 12; i++) begin
+        buckets.push_back(i % 5 == 4 ? some_data() : bit_bucket(32'(random.range(1, 700))));
+      end
+      push(one_segment(k, 0, buckets, "buckets and data"));
+    end
+    wait_idle(8000, "bucket streams");
+  endtask
+
+  // Segment pointers complete their blocks in consecutive cycles while
+  // commands reach the same slice, so the early pointer register is full and
+  // the decoder hands the next pointer to the fetch engine
+  task automatic directed_pointer_handover(int slice);
+    sgl_tb_command chained [$];
+    sgl_tb_command inline_commands [$];
+    for (int delay = 0; delay < 8; delay++) begin
+      chained.delete();
+      inline_commands.delete();
+      for (int n = 0; n < ACTIVE_CMDS / 2; n++) begin
+        builder.start();
+        void'(builder.segment());
+        if (n % 2 == 1) begin
+          builder.add(some_data());
+        end
+        void'(builder.segment());
+        builder.add(data_block(builder.random_data_address(), 32'h200));
+        chained.push_back(builder.finish(slice, 0, 8'(random.range(0, 255)), "pointer handover"));
+        chained[n].hold_reads_from = '0;
+        push(chained[n]);
+      end
+      foreach (chained[n]) begin
+        while (chained[n].reads == 0) begin
+          @(posedge clk);
+        end
+      end
+      wait_cycles(10);
+      foreach (chained[n]) begin
+        release_returns(chained[n], delay);
+      end
+      for (int n = 0; n < ACTIVE_CMDS / 2; n++) begin
+        inline_commands.push_back(inline_only(slice, 0, some_data(), "inline beside the handover"));
+        push(inline_commands[n]);
+      end
+      wait_idle(4000, "pointer handover");
+    end
+  endtask
+
   task automatic run_directed();
     profile_random(0);
     xlt_miss_percent = 20;
@@ -1706,6 +1771,9 @@ module sgl_walker_tb;
     directed_lists();
     profile_fast();
     directed_bucket_collisions();
+    directed_bucket_streams();
+    directed_pointer_handover(6);
+    directed_pointer_handover(1);
     check_command_counters();
   endtask
 
@@ -2013,6 +2081,145 @@ module sgl_walker_tb;
     end
   endtask
 
+  // Every context of every slice busy. The responses come back youngest
+  // first while the DMA credits are held, so each slice then holds ready
+  // heads of all its commands and must release the oldest first.
+  task automatic ordering_full_slices();
+    sgl_tb_command   commands [SLICES][ACTIVE_CMDS];
+    bit [DESC_W-1:0] list [$];
+    bit [31:0]     status;
+    int            waited;
+
+    dma_credit_stop = 1'b1;
+    for (int n = 0; n < 32; n++) begin
+      push(inline_only(n % SLICES, 0, data_block(builder.random_page_address(), 32'h80), "credit filler"));
+    end
+    waited = 0;
+    while (!(command_queue.size() == 0 && !presenting && live.size() == 0) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (dma_credits != 0) begin
+      fail($sformatf("%0d DMA credits left after 32 requests without returns", dma_credits));
+    end
+
+    for (int k = 0; k < SLICES; k++) begin
+      release_log[k].delete();
+    end
+    log_releases = 1'b1;
+    for (int n = 0; n < ACTIVE_CMDS; n++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        list.delete();
+        list.push_back(data_block(builder.random_page_address(), 32'h1000));
+        for (int i = 0; i < 7; i++) begin
+          list.push_back(bit_bucket(32'h40));
+        end
+        commands[k][n] = one_segment(k, 0, list, $sformatf("context %0d of slice %0d", n, k));
+        commands[k][n].hold_all_pages = 1'b1;
+        push(commands[k][n]);
+      end
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      foreach (commands[k][n]) begin
+        wait_translations(commands[k][n], 1);
+      end
+    end
+    wait_cycles(20);
+    for (int k = 0; k < SLICES; k++) begin
+      ring_read(slice_register(k, 'h00), status, $sformatf("slice %0d STATUS", k));
+      if (status[0] !== 1'b0 || status[12:8] !== 5'(ACTIVE_CMDS)) begin
+        fail($sformatf("slice %0d STATUS %08h with every context busy", k, status));
+      end
+    end
+
+    for (int k = 0; k < SLICES; k++) begin
+      foreach (commands[k][n]) begin
+        release_returns(commands[k][n], 2 + (ACTIVE_CMDS - 1 - n) * 6);
+      end
+    end
+    wait_cycles(ACTIVE_CMDS * 6 + 200);
+    dma_credit_stop = 1'b0;
+    wait_idle(5000, "every context busy");
+
+    // Picks made before every head was ready fill the row buffer and the
+    // merge's entries at the foot with pieces of the youngest commands. Every
+    // later pick sees the heads of all the slice's commands ready, so each
+    // command's pieces follow those of the commands older than it.
+    for (int k = 0; k < SLICES; k++) begin
+      int first;
+      first = release_log[k].size() - 1;
+      while (first > 0 && release_log[k][first - 1].accept_cycle <= release_log[k][first].accept_cycle) begin
+        first--;
+      end
+      if (first > 2 * DMA_BUFFER) begin
+        fail($sformatf("slice %0d released %s before the older %s, %0d pieces from the start", k,
+                       release_log[k][first - 1].name, release_log[k][first].name, first));
+      end
+      if (release_log[k].size() != 8 * ACTIVE_CMDS) begin
+        fail($sformatf("slice %0d released %0d pieces of %0d", k, release_log[k].size(), 8 * ACTIVE_CMDS));
+      end
+      note($sformatf("slice %0d: %0d pieces before the heads were all ready, then oldest first", k, first));
+    end
+    log_releases = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      ring_read(slice_register(k, 'h00), status, $sformatf("slice %0d STATUS", k));
+      if (status[0] !== 1'b1 || status[12:8] !== 5'h0) begin
+        fail($sformatf("slice %0d STATUS %08h after every context ended", k, status));
+      end
+    end
+  endtask
+
+  // Translation requests of the slices in a set, each with one long data
+  // block, share the port in equal turns
+  task automatic ordering_fair_share(bit [SLICES-1:0] active);
+    sgl_tb_command commands [$];
+    longint        start_count [SLICES];
+    longint        share [SLICES];
+    longint        total;
+    int            sources;
+    int            waited;
+    bit            started;
+
+    sources = $countones(active);
+    for (int k = 0; k < SLICES; k++) begin
+      if (active[k]) begin
+        commands.push_back(inline_only(k, 0, data_block(builder.random_page_address(), 32'h80000),
+                                       $sformatf("long block in slice %0d", k)));
+        push(commands[$]);
+      end
+    end
+    waited  = 0;
+    started = 1'b0;
+    while (!started && waited < 2000) begin
+      started = 1'b1;
+      foreach (commands[i]) begin
+        started &= commands[i].translation_requests >= 8;
+      end
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    for (int k = 0; k < SLICES; k++) begin
+      start_count[k] = xlt_per_slice[k];
+    end
+    wait_cycles(40 * sources);
+    total = 0;
+    for (int k = 0; k < SLICES; k++) begin
+      share[k] = xlt_per_slice[k] - start_count[k];
+      total += share[k];
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      if (active[k] && (share[k] * sources * 10 < total * 8 || share[k] * sources * 10 > total * 12)) begin
+        fail($sformatf("slices %b: slice %0d had %0d of %0d translation requests", active, k, share[k], total));
+      end else if (!active[k] && share[k] != 0) begin
+        fail($sformatf("slices %b: idle slice %0d had %0d translation requests", active, k, share[k]));
+      end
+    end
+    note($sformatf("slices %b share %0d translation requests: %0d %0d %0d %0d %0d %0d %0d %0d", active, total,
+                   share[0], share[1], share[2], share[3], share[4], share[5], share[6], share[7]));
+    wait_idle(8000, "fair share");
+  endtask
+
   task automatic run_ordering();
     profile_random(0);
     xlt_miss_percent = 0;
@@ -2024,6 +2231,13 @@ module sgl_walker_tb;
     ordering_error_outstanding();
     profile_fast();
     ordering_command_credits();
+    ordering_full_slices();
+    ordering_fair_share(8'b1111_1111);
+    ordering_fair_share(8'b1011_1111);
+    ordering_fair_share(8'b0111_1111);
+    ordering_fair_share(8'b0000_1111);
+    ordering_fair_share(8'b1111_0000);
+    ordering_fair_share(8'b1111_1011);
     check_command_counters();
   endtask
 
@@ -2437,14 +2651,96 @@ module sgl_walker_tb;
       fail($sformatf("first read after the ring reset answered error %0d data %08h", error, data));
     end
     ring_read_expect(16'h0000, 32'h5347_4C01, "ID after the second ring reset");
+
+    // Requests in each ring cycle after a ring reset, while the ring side
+    // still waits for the acknowledge to settle
+    for (int delay = 0; delay < 5; delay++) begin
+      ring_reset_hold = 10;
+      @(posedge ring_clk);
+      while (ring_reset_hold > 0 || !ring_rst_n) begin
+        @(posedge ring_clk);
+      end
+      repeat (delay) begin
+        @(posedge ring_clk);
+      end
+      ring_access(1'b0, 16'h0000, 32'h0, answered, error, data, 60);
+      note($sformatf("ring read %0d cycles after the ring reset: answered %0d error %0d data %08h",
+                     delay, answered, error, data));
+      if (answered && (error || data !== 32'h5347_4C01)) begin
+        fail($sformatf("read %0d cycles after the ring reset answered error %0d data %08h", delay, error, data));
+      end
+      if (!answered && delay >= 2) begin
+        fail($sformatf("read %0d cycles after the ring reset was not answered", delay));
+      end
+    end
     wait_idle(20000, "traffic through the ring reset");
     check_command_counters();
     ring_read_masked(slice_register(5, 'h00), 32'h0000_1F01, 32'h0000_0001, "slice 5 STATUS after the ring reset");
+    ring_stale_every_tag();
+  endtask
+
+  // A beat and a response for every tag of every slice while none is
+  // outstanding, each dropped and counted by its own slice
+  task automatic ring_stale_every_tag();
+    wait_idle(20000, "before the stale returns");
+    for (int k = 0; k < SLICES; k++) begin
+      ring_write(slice_register(k, 'h04), 32'hFFFF_FFFF, "DROP_CPL clear");
+      ring_write(slice_register(k, 'h08), 32'hFFFF_FFFF, "DROP_RSP clear");
+    end
+    for (int t = 0; t < 256; t++) begin
+      stale_beats.push_back(8'(t));
+      stale_responses.push_back(8'(255 - t));
+    end
+    wait_idle(2000, "stale returns to every tag");
+    for (int k = 0; k < SLICES; k++) begin
+      ring_read_expect(slice_register(k, 'h04), 32'd32, $sformatf("slice %0d DROP_CPL after a beat to every tag", k));
+      ring_read_expect(slice_register(k, 'h08), 32'd32, $sformatf("slice %0d DROP_RSP after a response to every tag", k));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
   // Memory BIST
   // ---------------------------------------------------------------------------
+
+  // Every register file reads one bit stuck at 1 at one address. The two
+  // rounds put the fault one address apart, so that the last failing compare
+  // comes one cycle earlier or later before the fail bits are loaded.
+  task automatic mbist_planted_faults();
+    bit [31:0] value;
+    int        polls;
+    int        fault_bits [2] = '{5, 62};
+
+    random_traffic(16);
+    wait_idle(20000, "traffic before the planted faults");
+    for (int round = 0; round < 2; round++) begin
+      fakeregfile_fault_pkg::address   = 7'(1 + round);
+      fakeregfile_fault_pkg::bit_index = fault_bits[round];
+      fakeregfile_fault_pkg::value     = 1'b1;
+      fakeregfile_fault_pkg::armed     = 1'b1;
+      ring_write(16'h0004, 32'h1, "BIST_CTRL start with a planted fault");
+      polls = 0;
+      do begin
+        ring_read(16'h0004, value, "BIST_CTRL");
+        polls++;
+      end while (!value[9] && polls < 400);
+      fakeregfile_fault_pkg::armed = 1'b0;
+      if (!value[9]) begin
+        fail("BIST with a planted fault did not finish");
+      end
+      if (value[10] !== 1'b1) begin
+        fail($sformatf("BIST passed with a stuck bit in every register file: BIST_CTRL %08h", value));
+      end
+      ring_read_expect(16'h0008, 32'hFFFF_FFFF, "BIST_FAIL0 with a stuck bit everywhere");
+      ring_read_expect(16'h000C, 32'hFFFF_FFFF, "BIST_FAIL1 with a stuck bit everywhere");
+      ring_read_expect(16'h0010, 32'h0000_FFFF, "BIST_FAIL2 with a stuck bit everywhere");
+      note($sformatf("BIST with a stuck bit at address %0d: done after %0d polls, BIST_CTRL %08h",
+                     1 + round, polls, value));
+    end
+
+    // Traffic after the disarmed faults
+    random_traffic(16);
+    wait_idle(20000, "traffic after the planted faults");
+  endtask
 
   task automatic run_mbist();
     bit [31:0] value;
@@ -2458,6 +2754,7 @@ module sgl_walker_tb;
     profile_random(0);
     start_up();
     ring_read_masked(16'h0004, 32'h0000_0700, 32'h0, "BIST_CTRL at rest");
+    mbist_planted_faults();
 
     for (int round = 0; round < 3; round++) begin
       supply_run = 1'b1;
@@ -2543,6 +2840,7 @@ module sgl_walker_tb;
     end
     for (int k = 0; k < SLICES; k++) begin
       live_per_slice[k] = 0;
+      xlt_per_slice[k]  = 0;
       done_count[k]     = 0;
       error_count[k]    = 0;
     end

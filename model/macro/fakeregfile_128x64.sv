@@ -2,6 +2,15 @@
 // fakeregfile_128x64.sv Behavioural model of the 128x64 register file
 // =============================================================================
 
+// Read fault that a testbench plants in every register file, so that memory
+// BIST can be seen to fail. It stays off unless the bench arms it.
+package fakeregfile_fault_pkg;
+  bit       armed     = 1'b0;
+  bit [6:0] address   = '0;
+  int       bit_index = 0;
+  bit       value     = 1'b1;
+endpackage
+
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -30,6 +39,9 @@ module fakeregfile_128x64 (
       rdata_out <= 'x;
     end else if (ren_in) begin
       rdata_out <= mem[raddr_in];
+      if (fakeregfile_fault_pkg::armed && raddr_in == fakeregfile_fault_pkg::address) begin
+        rdata_out[fakeregfile_fault_pkg::bit_index] <= fakeregfile_fault_pkg::value;
+      end
     end
   end
 
