@@ -30,7 +30,12 @@ Run  RTL    Stage   Setup WNS  TNS    Hold WNS  GR edges    Router  Area, notes
 10   18:15  final   +24.1      0      +10.7     815         34      9,648 um2
 11   18:15  route   +24.9      0      +11.3     154         3       M5 off pins
 12   18:15  final   +38.2      0      +9.3      263         3       9,575 um2
+13   19:34  final   +30.8      0      -4.0                  0       12 contexts
 ===  =====  ======  =========  =====  ========  ==========  ======  ================
+
+Run 13 is the current slice, with ``ACTIVE_CMDS`` at 12. Its one hold miss is
+the input path from ``scan_in[2]`` into the descriptor store's read register
+at FF.
 
 2. Top
 ======
@@ -53,7 +58,16 @@ route-3   17:33  GDS                -28.3      -1,597   -3.3      131       0
 route-5   17:33  GDS                -68.0      -998     -2.8                0
 route-6   17:33  GDS                -37.4      -167     +2.1                0
 route-7   18:14  GDS                +22.8      0        +3.7      161       0
+route-8   19:03  detailed route     0          0        +6.7      73        0
+route-9   19:34  detailed route     0          0        +6.3      44        0
 ========  =====  =================  =========  =======  ========  ========  =======
+
+Runs 8 and 9 read the slice's routed views instead of its placed abstract.
+Route-9 is the current top: die 351.54 x 482.22 um, 45,014 placed cells
+without taps and fill, row 4's northbound leg at 589.4 ps against the slice's
+600 ps budget. Timed by the project's own sessions on sign-off's parasitics it
+meets setup in func mode at SS (+51.9 ps) and misses hold in shift mode at SS
+by 79.4 ps on the reset inputs, which the flow repairs in func mode only.
 
 3. Records
 ==========
