@@ -551,8 +551,10 @@ of at least 10 um above and below it and at least 40 um of logic between the
 stack and the spine edge. Width and height are rounded up to whole groups of 10
 sites (0.54 um) and to an even number of rows (0.27 um each).
 
-The derivation for the current netlist is given below. It was made by the
-slice floorplan stage (``make floorplan-slice``) on the complete slice RTL.
+The derivation below was made by the slice floorplan stage
+(``make floorplan-slice``) on the complete slice RTL with 16 contexts. The
+same rule on the netlist with 12 contexts (slice run 13) gives a core of
+144.72 x 111.78 um.
 
 ======================================  ====================  ========================
 Figure                                  Value                 Source
@@ -673,9 +675,10 @@ mirrored about y (MY), so that every slice has its pins on the spine. Channels
 between slices, and between slices and the die edge, are 7.02 um wide, within
 the limit of 10 um.
 
-The die follows from the slice outline, the spine and the channels. The top's
-layout has so far been made with the outline of the slice's front units
-(120.42 x 92.34 um). The die for the complete slice is derived beside it.
+The die follows from the slice outline, the spine and the channels. The
+table derives it for the 16-context slice of 7.1 and gives an earlier layout
+made on the slice's front units alone. The current layout (route-9), on the
+slice with 12 contexts, measures 351.54 x 482.22 um.
 
 ===========  ==================================  ==========  ==========
 Dimension    Sum                                 Complete    Current
@@ -809,9 +812,9 @@ are on M9 (8.1).
 
 Package bumps lie on a 50 um array over the whole die. Bump (i, j) has its
 centre at ((i + 0.5) x 50, (j + 0.5) x 50) um and carries VDD where i + j is
-even and VSS elsewhere. The die for the complete slice (364.50 x 501.66 um)
-holds 7 columns by 10 rows, 35 bumps of each net. The current layout's die
-holds 6 by 8, 24 of each. The bump positions are given to sign-off as the
+even and VSS elsewhere. A bump counts where its pad lies wholly on the die.
+The current die (351.54 x 482.22 um, route-9) holds 7 columns by 9 rows, 32
+VDD and 31 VSS bumps. The bump positions are given to sign-off as the
 top's supply sources in ``build/sgl_walker/bumps.tsv``, written by
 ``make pdn-top``. Each point lies on its own net's M9 strap, 1.8 um beside the
 column centre.
@@ -1067,7 +1070,9 @@ bit, and reports a fail when one register file holds a stuck bit.
 ----------------
 
 The cell counts measured so far are listed below. Each figure comes from the
-run named beside it. Synthesis figures count the synthesized netlist before
+run named beside it. The slice rows were measured with 16 contexts; with 12
+the slice synthesizes to 36,341 cells (``make synth-slice`` on commit
+28c3b5f), and the top to 24,738. Synthesis figures count the synthesized netlist before
 scan, and routed figures include repeaters and scan flops but not tap cells.
 Timing figures of the slice rest on the register file's typical-only view and
 are estimates.
