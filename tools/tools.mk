@@ -68,6 +68,10 @@ PNR_VERSION    := $(shell $(PNR) -version)
 PNR_DONT_USE   := $(CELL_DONT_USE)
 PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# The router's own commands, in procedures that replace the plain OpenROAD
+# forms of flow/common/steps.tcl
+ROUTER_HOOKS   := tools/hooks/router.tcl
+
 # GDS merge of the final DEF with the cell layouts, by KLayout
 STREAM_RUN      = klayout -zz -r
 
@@ -85,4 +89,4 @@ export EQUIV_WALL_S
 
 SIGNOFF        := signoff
 
-export PLATFORM_DIR SIGNOFF_DIR THREADS
+export PLATFORM_DIR SIGNOFF_DIR THREADS ROUTER_HOOKS
