@@ -20,7 +20,7 @@ TOP_UNITS   := sgl_cpl_router sgl_req_arb sgl_dma_merge sgl_spine_merge sgl_merg
                sgl_ring_node sgl_mbist sgl_reset_tree
 
 .PHONY: all synth-slice floorplan-slice pdn-slice place-slice ci-place-slice cts-slice grt-slice route-slice final-slice gds-slice views-slice \
-        check-floorplan-slice abstract-slice early-slice synth-top floorplan-top pdn-top place-top cts-top grt-top route-top gds-top check-scan-top early-top clean-slice clean-top
+        check-floorplan-slice abstract-slice early-slice synth-top floorplan-top pdn-top place-top cts-top grt-top route-top gds-top check-scan-top early-top views-top handoff bump-sources clean-slice clean-top
 
 all: place-slice
 
@@ -116,7 +116,7 @@ SLICE_ENV = DESIGN=sgl_slice BUILD_DIR=$(SLICE_DIR) FLOW_DIR=flow SDC_FILE=const
 
 # Every stage reads these, and its stamp also holds the settings of setup.tcl
 # that the run listed in OUTPUT.settings
-SLICE_FLOW        := flow/common/read.tcl constraints/sgl_slice.sdc
+SLICE_FLOW        := flow/common/read.tcl flow/common/steps.tcl $(ROUTER_HOOKS) constraints/sgl_slice.sdc
 SLICE_STAGE_ITEMS  = $(filter-out FORCE,$^) 'setting:environment=$(SLICE_ENV)' \
                      'setting:router=$(PNR_VERSION)' settings:flow/sgl_slice/setup.tcl:$@.settings
 
@@ -195,9 +195,15 @@ $(SLICE_DIR)/6_grt.odb: $(SLICE_DIR)/5_cts.odb flow/sgl_slice/grt.tcl flow/commo
                         flow/common/checks.tcl $(SLICE_FLOW) FORCE
 	$(call slice_stage,grt,$<,6_grt)
 
-$(SLICE_DIR)/7_route.odb: private SLICE_ENV += $(SLICE_FAST_ENV)
-$(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/6_grt.odb flow/sgl_slice/route.tcl flow/common/checks.tcl $(SLICE_FLOW) FORCE
+$(SLICE_DIR)/7_droute.odb: private SLICE_ENV += $(SLICE_FAST_ENV)
+$(SLICE_DIR)/7_droute.odb: $(SLICE_DIR)/6_grt.odb flow/sgl_slice/route.tcl flow/common/checks.tcl $(SLICE_FLOW) FORCE
 	$(call slice_stage,route,$<,7_route)
+
+# Timing ECO on the routed database
+$(SLICE_DIR)/7_route.odb: private SLICE_ENV += $(SLICE_FAST_ENV)
+$(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/7_droute.odb flow/sgl_slice/eco.tcl flow/common/util.tcl flow/common/checks.tcl \
+                          $(SLICE_FLOW) FORCE
+	$(call slice_stage,eco,$<,7_eco)
 
 $(SLICE_DIR)/final.odb: private SLICE_ENV += $(SLICE_FAST_ENV)
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/7_route.odb flow/sgl_slice/finish.tcl flow/common/util.tcl \
@@ -239,7 +245,7 @@ TOP_ENV = DESIGN=sgl_walker BUILD_DIR=$(TOP_DIR) FLOW_DIR=flow SDC_FILE=constrai
           LIB_FILES="$(SS_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(TOP_SLICE_VIEW)" \
           PNR_DONT_USE="$(PNR_DONT_USE) $(EXTRA_DONT_USE)"
 
-TOP_FLOW       := flow/common/read.tcl constraints/sgl_walker.sdc $(TOP_SLICE_LEF) $(TOP_SLICE_VIEW)
+TOP_FLOW       := flow/common/read.tcl flow/common/steps.tcl $(ROUTER_HOOKS) constraints/sgl_walker.sdc $(TOP_SLICE_LEF) $(TOP_SLICE_VIEW)
 TOP_STAGE_ITEMS = $(filter-out FORCE,$^) 'setting:environment=$(TOP_ENV)' \
                   'setting:router=$(PNR_VERSION)' settings:flow/sgl_walker/setup.tcl:$@.settings
 
@@ -287,15 +293,51 @@ $(TOP_DIR)/6_grt.odb: $(TOP_DIR)/5_cts.odb $(TOP_FAST_VIEW) flow/sgl_walker/grt.
 
 route-top: $(TOP_DIR)/7_route.odb
 
-$(TOP_DIR)/7_route.odb: private TOP_ENV += $(TOP_FAST_ENV)
-$(TOP_DIR)/7_route.odb: $(TOP_DIR)/6_grt.odb $(TOP_FAST_VIEW) flow/sgl_walker/route.tcl flow/sgl_walker/budgets.tcl \
-                        flow/common/util.tcl $(TOP_FLOW) FORCE
+$(TOP_DIR)/7_droute.odb: private TOP_ENV += $(TOP_FAST_ENV)
+$(TOP_DIR)/7_droute.odb: $(TOP_DIR)/6_grt.odb $(TOP_FAST_VIEW) flow/sgl_walker/route.tcl $(TOP_FLOW) FORCE
 	$(call top_stage,route,$<,7_route)
+
+# Timing ECO on the routed database, and fill
+$(TOP_DIR)/7_route.odb: private TOP_ENV += $(TOP_FAST_ENV)
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_droute.odb $(TOP_FAST_VIEW) flow/sgl_walker/eco.tcl flow/sgl_walker/budgets.tcl \
+                        flow/common/util.tcl $(TOP_FLOW) FORCE
+	$(call top_stage,eco,$<,7_eco)
 
 gds-top: $(TOP_DIR)/8_final.gds
 
 $(TOP_DIR)/8_final.gds: $(TOP_DIR)/7_route.odb $(SLICE_DIR)/final.gds flow/sgl_walker/final.tcl $(TOP_FLOW) FORCE
 	$(call top_stage,final,$<,8_final)
+
+# Hand-off views: LEF, netlist, parasitics and a timing model for each corner,
+# timed with the slices' own views of that corner
+views-top: $(TOP_DIR)/views/sgl_walker_ss.lib $(TOP_DIR)/views/sgl_walker_tt.lib \
+           $(TOP_DIR)/views/sgl_walker_ff.lib
+
+$(TOP_DIR)/views/sgl_walker_ss.lib: private TOP_ENV += VIEW_CORNER=ss \
+  MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(SLICE_DIR)/views/sgl_slice_ss.lib"
+$(TOP_DIR)/views/sgl_walker_tt.lib: private TOP_ENV += VIEW_CORNER=tt LIB_FILES="$(TT_LIB_FILES)" \
+  MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(SLICE_DIR)/views/sgl_slice_tt.lib"
+$(TOP_DIR)/views/sgl_walker_ff.lib: private TOP_ENV += VIEW_CORNER=ff LIB_FILES="$(FF_LIB_FILES)" \
+  MACRO_LIB_FILES="$(MACRO_LIB_FILES) $(SLICE_DIR)/views/sgl_slice_ff.lib"
+$(TOP_DIR)/views/sgl_walker_%.lib: $(TOP_DIR)/7_route.odb $(SLICE_DIR)/views/sgl_slice_%.lib flow/sgl_walker/views.tcl \
+                                   $(TOP_FLOW) FORCE
+	@mkdir -p $(TOP_DIR)/views
+	$(call top_stage,views,$<,10_views_$*)
+
+# Every level's hand-off set in one folder: GDS, LEF, Liberty for SS, TT and
+# FF, netlist, parasitics and the constraints
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: gds-slice views-slice gds-top views-top
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/sgl_slice $(HANDOFF_DIR)/sgl_walker
+	cp $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_DIR)/views/sgl_slice.lef \
+	   $(SLICE_DIR)/views/sgl_slice_ss.lib $(SLICE_DIR)/views/sgl_slice_tt.lib $(SLICE_DIR)/views/sgl_slice_ff.lib \
+	   constraints/sgl_slice.sdc $(HANDOFF_DIR)/sgl_slice/
+	cp $(TOP_DIR)/8_final.gds $(TOP_DIR)/views/sgl_walker.v $(TOP_DIR)/views/sgl_walker.spef \
+	   $(TOP_DIR)/views/sgl_walker.lef $(TOP_DIR)/views/sgl_walker_ss.lib $(TOP_DIR)/views/sgl_walker_tt.lib \
+	   $(TOP_DIR)/views/sgl_walker_ff.lib constraints/sgl_walker.sdc $(HANDOFF_DIR)/sgl_walker/
+	@ls -l $(HANDOFF_DIR)/*
 
 TOP_PICTURE = TECH_LEF="$(TECH_LEF)" LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEF)" \
               $(PICTURE_RUN) flow/common/picture.tcl
@@ -303,6 +345,13 @@ TOP_PICTURE = TECH_LEF="$(TECH_LEF)" LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLIC
 $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb flow/common/picture.tcl FORCE
 	$(call stamped,sgl_walker: placement picture,$(filter-out FORCE,$^) 'setting:picture=$(TOP_PICTURE)',\
 	  DEF=$(TOP_DIR)/4_place.def IMAGE=$@ $(TOP_PICTURE) > $(TOP_DIR)/logs/4_picture.log 2>&1)
+
+# The sign-off configuration reads the bumps' feed points from a committed
+# file, written here from the power grid stage's list
+BUMP_SOURCES := signoff/sgl_walker_sources.toml
+
+bump-sources: $(TOP_DIR)/3_pdn.odb scripts/bump_sources.tcl
+	tclsh scripts/bump_sources.tcl $(TOP_DIR)/bumps.tsv $(BUMP_SOURCES)
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -1,55 +1,81 @@
 #!/usr/bin/env bash
 # =============================================================================
-# ci.sh                 Runs the CI steps in order and sums them up
+# ci.sh                 Runs the CI steps in lanes and sums them up
 # =============================================================================
 #
-#   ci.sh LOG_DIR NAME COMMAND [NAME COMMAND]...
+#   ci.sh LOG_DIR NAME COMMAND [NAME COMMAND]... [:: NAME COMMAND ...]...
 #
-# Every step runs, whatever the ones before it gave, so the summary shows all
-# of them. A failing step whose name stands as a key in signoff/pending is a
-# listed miss: it is printed as open and does not fail the run. The exit
-# status is 1 if any other step failed.
+# Each '::' starts a lane of its own. The lanes run side by side and the
+# steps of a lane one after another. Every step runs, whatever the ones
+# before it gave, so the summary shows all of them. A failing step whose name
+# stands as a key in signoff/pending is a listed miss: it is printed as open
+# and does not fail the run. The exit status is 1 if any other step failed.
 
 set -uo pipefail
 
 log_dir=$1
 shift
 mkdir -p "$log_dir"
+rm -f "$log_dir"/lane_*.rows
 
-passed=0
-failed=0
-open=0
-rows=()
+run_lane() {
+  local rows=$1
+  shift
+  : > "$rows"
+  while [ $# -ge 2 ]; do
+    local name=$1
+    local command=$2
+    shift 2
+    local log=$log_dir/$name.log
+    local start=$SECONDS
+    local result
+    echo "CI: $name started"
+    if bash -c "$command" > "$log" 2>&1; then
+      result=pass
+    elif grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+      result=open
+    else
+      result=FAIL
+    fi
+    echo "CI: $name $result after $((SECONDS - start)) s"
+    if [ "$result" != pass ]; then
+      sed "s/^/    $name: /" "$log" | tail -25
+    fi
+    printf '%-18s %-5s %6d s   %s\n' "$name" "$result" $((SECONDS - start)) "$log" >> "$rows"
+  done
+}
+
+# Lanes
 start_all=$SECONDS
-
-while [ $# -ge 2 ]; do
-  name=$1
-  command=$2
-  shift 2
-  log=$log_dir/$name.log
-  echo "CI: $name"
-  start=$SECONDS
-  if bash -c "$command" > "$log" 2>&1; then
-    result=pass
-    passed=$((passed + 1))
-  elif grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
-    result=open
-    open=$((open + 1))
-    sed 's/^/    /' "$log" | tail -25
+lane=0
+expected=0
+steps=()
+for argument in "$@" ::; do
+  if [ "$argument" = "::" ]; then
+    if [ ${#steps[@]} -gt 0 ]; then
+      run_lane "$log_dir/lane_$lane.rows" "${steps[@]}" &
+      lane=$((lane + 1))
+      expected=$((expected + ${#steps[@]} / 2))
+    fi
+    steps=()
   else
-    result=FAIL
-    failed=$((failed + 1))
-    sed 's/^/    /' "$log" | tail -25
+    steps+=("$argument")
   fi
-  rows+=("$(printf '%-18s %-5s %6d s   %s' "$name" "$result" $((SECONDS - start)) "$log")")
 done
+wait
 
 # Summary
 echo
-echo "CI summary ($((SECONDS - start_all)) s)"
+echo "CI summary ($((SECONDS - start_all)) s, $lane lanes)"
 printf '%-18s %-5s %8s   %s\n' step result time log
-for row in "${rows[@]}"; do
-  echo "$row"
-done
+cat "$log_dir"/lane_*.rows
+passed=$(cat "$log_dir"/lane_*.rows | awk '$2 == "pass"' | wc -l)
+open=$(cat "$log_dir"/lane_*.rows | awk '$2 == "open"' | wc -l)
+failed=$(cat "$log_dir"/lane_*.rows | awk '$2 == "FAIL"' | wc -l)
+counted=$(cat "$log_dir"/lane_*.rows | wc -l)
 echo "CI: $passed passed, $open open (listed in signoff/pending), $failed failed"
+if [ "$counted" -ne "$expected" ]; then
+  echo "CI: FAIL, $counted of $expected steps reported a result"
+  exit 1
+fi
 [ "$failed" -eq 0 ]

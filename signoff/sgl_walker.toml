@@ -2,7 +2,8 @@
 # sgl_walker.toml       Sign-off configuration of the top level
 # ==============================================================================
 
-include = "signoff/sgl_walker.limits.toml"
+# The bumps' feed points come from the power grid stage (make bump-sources)
+include = ["signoff/sgl_walker.limits.toml", "signoff/sgl_walker_sources.toml"]
 design  = "designs/sgl_walker.json"
 
 [files]
@@ -28,40 +29,6 @@ gds  = "build/sgl_slice/final.gds"
 slow    = "build/sgl_slice/views/sgl_slice_ss.lib"
 typical = "build/sgl_slice/views/sgl_slice_tt.lib"
 fast    = "build/sgl_slice/views/sgl_slice_ff.lib"
-
-# ------------------------------------------------------------------------------
-# Supply sources
-# ------------------------------------------------------------------------------
-# One feed point a bump, on its own net's M9 strap beside the bump column, as
-# the power grid stage lists them in build/sgl_walker/bumps.tsv
-
-[power.sources]
-VDD = [
-  ["M9", 26.800, 25.000], ["M9", 26.800, 125.000], ["M9", 26.800, 225.000],
-  ["M9", 26.800, 325.000], ["M9", 26.800, 425.000], ["M9", 76.800, 75.000],
-  ["M9", 76.800, 175.000], ["M9", 76.800, 275.000], ["M9", 76.800, 375.000],
-  ["M9", 126.800, 25.000], ["M9", 126.800, 125.000], ["M9", 126.800, 225.000],
-  ["M9", 126.800, 325.000], ["M9", 126.800, 425.000], ["M9", 176.800, 75.000],
-  ["M9", 176.800, 175.000], ["M9", 176.800, 275.000], ["M9", 176.800, 375.000],
-  ["M9", 226.800, 25.000], ["M9", 226.800, 125.000], ["M9", 226.800, 225.000],
-  ["M9", 226.800, 325.000], ["M9", 226.800, 425.000], ["M9", 276.800, 75.000],
-  ["M9", 276.800, 175.000], ["M9", 276.800, 275.000], ["M9", 276.800, 375.000],
-  ["M9", 326.800, 25.000], ["M9", 326.800, 125.000], ["M9", 326.800, 225.000],
-  ["M9", 326.800, 325.000], ["M9", 326.800, 425.000],
-]
-VSS = [
-  ["M9", 23.200, 75.000], ["M9", 23.200, 175.000], ["M9", 23.200, 275.000],
-  ["M9", 23.200, 375.000], ["M9", 73.200, 25.000], ["M9", 73.200, 125.000],
-  ["M9", 73.200, 225.000], ["M9", 73.200, 325.000], ["M9", 73.200, 425.000],
-  ["M9", 123.200, 75.000], ["M9", 123.200, 175.000], ["M9", 123.200, 275.000],
-  ["M9", 123.200, 375.000], ["M9", 173.200, 25.000], ["M9", 173.200, 125.000],
-  ["M9", 173.200, 225.000], ["M9", 173.200, 325.000], ["M9", 173.200, 425.000],
-  ["M9", 223.200, 75.000], ["M9", 223.200, 175.000], ["M9", 223.200, 275.000],
-  ["M9", 223.200, 375.000], ["M9", 273.200, 25.000], ["M9", 273.200, 125.000],
-  ["M9", 273.200, 225.000], ["M9", 273.200, 325.000], ["M9", 273.200, 425.000],
-  ["M9", 323.200, 75.000], ["M9", 323.200, 175.000], ["M9", 323.200, 275.000],
-  ["M9", 323.200, 375.000],
-]
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -215,3 +182,22 @@ reason = "held by the ring side from the request until the acknowledge returns"
 scheme = "qualified"
 from   = ["u_ring_node.ack_data", "u_ring_node.ack_error"]
 reason = "held by the core side from the acknowledge until the request falls"
+
+# ------------------------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "sgl_mbist"
+text   = ["default: begin"]
+reason = "state holds five codes in three bits, is reset to IDLE and is only ever loaded with named codes, so the default arm never runs"
+
+[[coverage.exclude]]
+module = "sgl_ring_node"
+text   = ["default: begin"]
+reason = "ring_state (six codes in three bits) and core_state (three codes in two bits) are reset to their idle codes and only ever loaded with named codes, so neither default arm runs"
+
+[[coverage.exclude]]
+module = "sgl_slice"
+text   = ["default:       read_value = '0;"]
+reason = "the ring node loads cfg_addr only from addresses whose register index is below 5, so a slice never sees indexes 5 to 7"

@@ -26,6 +26,8 @@ if {[info exists ::env(STAGE_SETTINGS)]} {
   }
 }
 
+source $flow_dir/common/steps.tcl
+
 set_thread_count $::env(THREADS)
 
 # -----------------------------------------------------------------------------
@@ -69,25 +71,62 @@ if {[file extension $stage_in] ne ".odb"} {
 
 # A query that matches nothing stops the stage, so no constraint is lost to a
 # renamed port or register.
-set strict_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
-foreach query $strict_queries {
-  rename $query ::strict_$query
-  proc $query {args} [string map [list QUERY $query] {
-    set found [::strict_QUERY {*}$args]
-    if {![llength $found] && "-quiet" ni $args} {
-      error "constraint query 'QUERY $args' matches nothing"
+proc strict_queries {on} {
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    if {!$on} {
+      rename $query {}
+      rename ::strict_$query $query
+      continue
     }
-    return $found
-  }]
+    rename $query ::strict_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [::strict_QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "constraint query 'QUERY $args' matches nothing"
+      }
+      return $found
+    }]
+  }
 }
 
-set ::env(SIGNOFF_MODE) $flow_mode
-read_sdc $::env(SDC_FILE)
-
-foreach query $strict_queries {
-  rename $query {}
-  rename ::strict_$query $query
+# Stages that repair hold time every mode of hold_modes beside the flow's
+# own, since shift mode has scan and reset paths of its own to repair
+set timing_modes [list $flow_mode]
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  foreach mode $hold_modes {
+    if {$mode ni $timing_modes} {
+      lappend timing_modes $mode
+    }
+  }
 }
+
+proc read_constraints {} {
+  strict_queries 1
+  foreach mode $::timing_modes {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::env(SDC_FILE)
+  }
+  strict_queries 0
+  set_mode $::flow_mode
+}
+
+proc propagate_clocks {} {
+  foreach mode $::timing_modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode $::flow_mode
+}
+
+read_constraints
+
+# Each further mode is timed at both corners
+foreach mode [lrange $timing_modes 1 end] {
+  define_scene ${mode}_slow -mode $mode -liberty [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)]
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+}
+set_mode $flow_mode
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PNR_DONT_USE)
+router_settings

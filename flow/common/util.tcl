@@ -194,3 +194,22 @@ proc report_vt_mix {file} {
   }
   close $channel
 }
+
+# Timing on extracted wires. The constraints find the mean clock arrival
+# again on them, and the port loads that they set count once the wires are
+# read again.
+proc time_extracted_wires {} {
+  extract_for_timing
+  read_constraints
+  propagate_clocks
+  extract_for_timing
+}
+
+# Worst hold ends of every mode and corner
+proc report_hold_by_scene {label} {
+  foreach scene [get_scenes *] {
+    set name [get_full_name $scene]
+    puts "$label, scene $name"
+    report_checks -path_delay min -scenes $name -format end -group_path_count 3 -digits 1
+  }
+}

@@ -104,8 +104,8 @@ global_connect
 
 # Port delays now count from the tree's mean arrival at the registers
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints
+propagate_clocks
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/read.tcl
 source $::env(FLOW_DIR)/common/util.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
-set_propagated_clock [all_clocks]
+propagate_clocks
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -39,13 +39,9 @@ puts "Router rule markers: $markers"
 # Extracted timing at both corners
 # -----------------------------------------------------------------------------
 
-# Shorts that the router left stop the extraction. They are counted above
-# and judged at sign-off, so the timing here goes on past them.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$extraction_rules -allow_connection_faults
+extract_for_spef $::env(PLATFORM_DIR)/$extraction_rules
 write_spef $build_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
-}
+read_spef $build_dir/final.spef
 
 report_checks -path_delay max -corner slow -group_path_count 30 -fields {slew cap fanout} -digits 1 \
   > $report_dir/8_final_setup.rpt

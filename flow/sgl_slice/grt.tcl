@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/read.tcl
 source $::env(FLOW_DIR)/common/util.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
-set_propagated_clock [all_clocks]
+propagate_clocks
 
 set report_dir $build_dir/reports
 file mkdir $report_dir

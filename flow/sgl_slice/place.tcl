@@ -36,7 +36,10 @@ write_db  $build_dir/4_global_place.odb
 # -----------------------------------------------------------------------------
 
 # Sign-off wants a cell of its own at every port that switches; the scan
-# ports get theirs after the chains reach them
+# ports get theirs after the chains reach them. The test ports are held
+# constant in every mode, so the timer gives their nets ideal slews; they are
+# buffered and repaired as switching nets until the constraints come back.
+unset_case_analysis [get_ports $test_ports]
 buffer_ports -inputs -outputs
 
 # -----------------------------------------------------------------------------
@@ -44,7 +47,8 @@ buffer_ports -inputs -outputs
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
+read_constraints
 detailed_placement
 check_placement
 

@@ -5,7 +5,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/read.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
-set_propagated_clock [all_clocks]
+propagate_clocks
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -24,5 +24,5 @@ detailed_route -output_drc $report_dir/7_route_drc.rpt \
 
 check_supplies
 
-write_db  $build_dir/7_route.odb
-write_def $build_dir/7_route.def
+write_db  $build_dir/7_droute.odb
+write_def $build_dir/7_droute.def

@@ -8,6 +8,9 @@
 
 set flow_mode             func
 
+# Modes whose hold the repair stages fix, at both corners
+set hold_modes            {func shift}
+
 # Corner of the timing view that the top reads
 set view_corner           ss
 
@@ -94,6 +97,9 @@ set macro_m6_share        0.60
 
 set place_density         0.62
 
+# Ports held constant in every mode, repaired at placement as switching nets
+set test_ports            {scan_en test_mode}
+
 # Scan chains, stitched by place after global placement
 set scan_chains           8
 set scan_strip_height     4.32
@@ -135,6 +141,11 @@ set slew_margin           10
 # -----------------------------------------------------------------------------
 
 set route_iterations      64
+
+# Timing ECO on the routed database: rounds of repair on extracted wires
+set routed_repair_rounds  2
+set routed_setup_margin   5
+set routed_hold_margin    5
 set fill_cells            {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 set extraction_rules      rcx_patterns.rules
 

@@ -9,7 +9,7 @@
 set ::clock_tree_built 1
 set ::env(SDC_NO_CLOCK_DRIVER) 1
 source $::env(FLOW_DIR)/common/read.tcl
-set_propagated_clock [all_clocks]
+propagate_clocks
 
 set corner   $::env(VIEW_CORNER)
 set view_dir $build_dir/views

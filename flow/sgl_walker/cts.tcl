@@ -75,7 +75,7 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
 }
 set low  [clock_buffer clk_branch_low  $trunk_cell $spine_x $low_split  $drive]
 set high [clock_buffer clk_branch_high $trunk_cell $spine_x $high_split $drive]
-set_net_routing -layers $trunk_layer [get_nets {clk_root_net clk_trunk_*_net clk_branch_*_net}]
+route_nets_on_layers [get_nets {clk_root_net clk_trunk_*_net clk_branch_*_net}] $trunk_layer
 set taps {}
 foreach row $rows {
   set branch [expr {$row < 2 ? $low : $high}]
@@ -130,7 +130,7 @@ set tree_nets [concat [lmap row $rows {[dict get $taps $row] getName}] ring_clk]
 # Useful skew lets the builder clock them early where those paths need it.
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -max_skew $clock_max_skew \
                      -useful_skew $clock_useful_skew
-set_propagated_clock [all_clocks]
+propagate_clocks
 
 # -----------------------------------------------------------------------------
 # Taps balanced
@@ -199,10 +199,10 @@ set balance_cells [concat clk_branch_low clk_branch_high [lmap row $rows {format
 for {set round 0} {$round < $tap_balance_rounds && [arrival_spread $arrivals] > $tap_balance_aim} {incr round} {
   set best {}
   foreach move [balance_moves $balance_cells $tap_pad_cells] {
-    begin_trial
+    trial_begin
     apply_move $move clk_pad_trial
     set spread [arrival_spread [slice_clock_arrivals]]
-    end_trial -undo
+    trial_undo
     if {$spread < [arrival_spread $arrivals] && (![llength $best] || $spread < [lindex $best 1])} {
       set best [list $move $spread]
     }
@@ -221,8 +221,8 @@ detailed_placement
 # the constraints find from the tree with its wires
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints
+propagate_clocks
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -10,5 +10,4 @@ set cell_layouts [glob $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds]
 if {[file exists $slice_gds]} {
   lappend cell_layouts $slice_gds
 }
-write_gds -tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt -cells $cell_layouts \
-          -allow_empty $gds_allow_empty $build_dir/8_final.gds
+write_layout_gds $build_dir/8_final.gds $cell_layouts $gds_allow_empty

@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/read.tcl
 source $::env(FLOW_DIR)/common/util.tcl
 source $::env(FLOW_DIR)/sgl_walker/budgets.tcl
-set_propagated_clock [all_clocks]
+propagate_clocks
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -24,8 +24,8 @@ global_route -congestion_report_file $report_dir/6_grt_congestion.rpt \
 estimate_parasitics -global_routing
 
 # The constraints find the mean clock arrival again, now on routed wires
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints
+propagate_clocks
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -33,7 +33,7 @@ report_worst_slack -min -digits 1
 # The trees below the taps were built on estimated wires; their routes move
 # the foot's port registers, which launch the northbound buses, later than
 # the rest, so the trees are evened out on the routes first
-repair_clock_tree
+even_clock_trees
 estimate_parasitics -global_routing
 
 # -----------------------------------------------------------------------------

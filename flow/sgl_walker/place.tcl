@@ -26,7 +26,7 @@ foreach pattern $spine_pins {
     dict set spine_nets [get_full_name $net] 1
   }
 }
-set_net_routing -layers $spine_layers [get_nets [dict keys $spine_nets]]
+route_nets_on_layers [get_nets [dict keys $spine_nets]] $spine_layers
 puts "Spine nets on $spine_layers: [dict size $spine_nets]"
 
 # With ideal clocks the top's registers launch at the edge, while after the
@@ -53,14 +53,28 @@ check_endpoints
 write_db  $build_dir/4_global_place.odb
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Sign-off wants a cell of its own at every port that switches. The test
+# ports are held constant in every mode, so the timer gives their nets ideal
+# slews; they are buffered and repaired as switching nets until the
+# constraints come back.
+unset_case_analysis [get_ports $test_ports]
+buffer_ports -inputs -outputs
+
+# -----------------------------------------------------------------------------
 # Repair and legal placement
 # -----------------------------------------------------------------------------
 
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+read_constraints
+set_clock_latency -[slice_view_insertion] [get_pins u_slice_*/clk]
+detailed_placement
+
 # The slice's view in this flow holds its pins to their budgets, so setup
 # repair also keeps every slice port within its share of the cycle
-estimate_parasitics -placement
-repair_design
-detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

@@ -7,6 +7,10 @@
 # -----------------------------------------------------------------------------
 
 set flow_mode             func
+
+# Modes whose hold the repair stages fix, at both corners
+set hold_modes            {func shift}
+
 set clock_period          1000
 set clock_uncertainty     30
 
@@ -59,9 +63,11 @@ set pin_band_width        46.0
 # Power grid
 # -----------------------------------------------------------------------------
 
-# Bumps at 50 um in a VDD and VSS checkerboard. M9 straps run under every
-# bump column and M8 straps under every row, one of each net, and M7 straps
-# reach down to the slices' M6 pins and to the spine's rails.
+# Bumps at 50 um in a VDD and VSS checkerboard. M8 and M9 carry the grid
+# alone, as a mesh of VDD and VSS straps in turn, 5.4 um a pair, and M7
+# straps reach down to the slices' M6 pins and to the spine's rails. With one
+# strap of each net under every bump row and column, the top dropped 7.4% on
+# VDD and 10.7% on VSS at the stated load, against its share of 2.0%.
 set bump_pitch            50.0
 set bump_size             16.0
 set rail_width            0.018
@@ -69,11 +75,15 @@ set rail_pitch            0.540
 set m7_strap_width        0.544
 set m7_strap_spacing      0.544
 set m7_strap_pitch        10.8
-set m8_strap_width        1.6
-set m9_strap_width        1.6
-set bump_strap_spacing    2.0
+set mesh_strap_width      1.6
+set mesh_strap_spacing    1.1
+set mesh_pitch            5.4
 set m6_m7_cut_pitch       {0.078 0.078}
 set m8_m9_cut_pitch       {0.114 0.114}
+
+# Each bump feeds the grid at points on the M9 straps of its net under its
+# pad, this far apart along each strap
+set bump_point_step       5.4
 
 # -----------------------------------------------------------------------------
 # Routing layers
@@ -95,6 +105,12 @@ set routing_adjustment    0.25
 set place_density         0.55
 set tap_distance          25
 set tap_cell              TAPCELL_ASAP7_75t_R
+
+# Ports held constant in every mode, repaired at placement as switching nets,
+# with part of each slew limit kept in hand for the routes. The scan enable's
+# tree read 377 ps against 320 at sign-off while the flow saw ideal slews.
+set test_ports            {scan_en test_mode}
+set slew_margin           15
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -150,6 +166,7 @@ set spine_layers          M4-M7
 
 set route_time_limit      2400
 set routed_repair_rounds  2
+set routed_setup_margin   0
 set routed_hold_margin    2
 set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -161,3 +178,10 @@ set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7
 # The register files and, until it is drawn, the slice have no layout here
 set slice_gds             build/sgl_slice/final.gds
 set gds_allow_empty       {^(sgl_slice|fakeregfile_.*)$}
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The session of this corner also writes the LEF, netlist and parasitics
+set lef_corner            ss

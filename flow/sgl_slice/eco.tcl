@@ -1,0 +1,48 @@
+# =============================================================================
+# eco.tcl               Slice timing ECO on the routed database
+# =============================================================================
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/read.tcl
+source $::env(FLOW_DIR)/common/util.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+propagate_clocks
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# -----------------------------------------------------------------------------
+# Extracted timing before the ECO
+# -----------------------------------------------------------------------------
+
+set_extraction_rules_file $::env(PLATFORM_DIR)/$extraction_rules
+time_extracted_wires
+
+report_hold_by_scene "Before the ECO"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Setup and hold in every mode and corner, with the slew limits, on wires that
+# are extracted, rerouted and extracted again each round
+repair_on_routes $routed_repair_rounds $routed_setup_margin $routed_hold_margin $slew_margin \
+                 [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+                       -top_routing_layer $top_routing_layer \
+                       -droute_end_iter $route_iterations]
+
+check_supplies
+
+report_hold_by_scene "After the ECO"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+write_db  $build_dir/7_route.odb
+write_def $build_dir/7_route.def
