@@ -385,3 +385,4 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/unit.mk
 include mk/own.mk
+include mk/ir.mk
