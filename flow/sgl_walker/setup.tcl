@@ -64,10 +64,12 @@ set pin_band_width        46.0
 # -----------------------------------------------------------------------------
 
 # Bumps at 50 um in a VDD and VSS checkerboard. M8 and M9 carry the grid
-# alone, as a mesh of VDD and VSS straps in turn, 5.4 um a pair, and M7
+# alone, as a mesh of VDD and VSS straps in turn, 6.2 um a pair, and M7
 # straps reach down to the slices' M6 pins and to the spine's rails. With one
 # strap of each net under every bump row and column, the top dropped 7.4% on
-# VDD and 10.7% on VSS at the stated load, against its share of 2.0%.
+# VDD and 10.7% on VSS at the stated load, against its share of 2.0%; with
+# straps of 1.6 um, 5.4 um a pair, VSS still dropped 1.86% in the north strip
+# beyond the last bump row.
 set bump_pitch            50.0
 set bump_size             16.0
 set rail_width            0.018
@@ -75,9 +77,9 @@ set rail_pitch            0.540
 set m7_strap_width        0.544
 set m7_strap_spacing      0.544
 set m7_strap_pitch        10.8
-set mesh_strap_width      1.6
+set mesh_strap_width      2.0
 set mesh_strap_spacing    1.1
-set mesh_pitch            5.4
+set mesh_pitch            6.2
 set m6_m7_cut_pitch       {0.078 0.078}
 set m8_m9_cut_pitch       {0.114 0.114}
 
