@@ -29,4 +29,4 @@ unit-back:
 	$(call unit_bench,back,tests/unit/back/files.f,tb_back)
 
 unit-top:
-	$(call unit_bench,top,tests/unit/top/files.f,tb_top)
+	$(call unit_bench,top,tests/unit/top/files.f,tb)

@@ -87,3 +87,12 @@ names  = ["cfg_wdata",
           "cmd_data[145]", "cmd_data[146]", "cmd_data[147]", "cmd_data[148]",
           "cmd_data[149]", "cmd_data[150]", "cmd_data[151]"]
 reason = "register writes carry no data; reserved descriptor bits and the queue identifier are not used in the slice"
+
+# ------------------------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "sgl_slice"
+text   = ["default:       read_value = '0;"]
+reason = "the ring node at the top loads cfg_addr only from addresses whose register index is below 5, so the slice never sees indexes 5 to 7"

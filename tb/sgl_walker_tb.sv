@@ -373,8 +373,11 @@ module sgl_walker_tb;
     return 1'b0;
   endfunction
 
+  // The flag, not the handle, says whether a command is on the port. With line
+  // coverage on, the simulator dropped a null test of the handle from the
+  // condition below and presented a second command over the first.
   always @(posedge clk) begin : command_agent
-    if (cmd_valid && cmd_ready === 1'b1 && presented != null) begin
+    if (presenting && cmd_valid && cmd_ready === 1'b1) begin
       presented.accepted     = 1'b1;
       presented.accept_cycle = cycle;
       live[presented.tag]    = presented;
@@ -384,25 +387,26 @@ module sgl_walker_tb;
       if (rst_n) begin
         accepted_after_reset.push_back(presented);
       end
-      presented = null;
+      presented  = null;
+      presenting = 1'b0;
     end
 
-    if (!rst_n && reset_age < RESET_GRACE && presented != null) begin
+    if (presenting && !rst_n && reset_age < RESET_GRACE) begin
       command_queue.push_front(presented);
-      presented = null;
+      presented  = null;
+      presenting = 1'b0;
     end
 
-    if (presented == null && command_enable && command_queue.size() != 0 &&
+    if (!presenting && command_enable && command_queue.size() != 0 &&
         (rst_n || reset_age >= RESET_GRACE) &&
         live_per_slice[command_queue[0].slice] < slice_limit) begin
       if (command_queue[0].has_tag || take_tag(command_queue[0])) begin
-        presented = command_queue.pop_front();
+        presented  = command_queue.pop_front();
+        presenting = 1'b1;
       end
     end
 
-    // The flag mirrors the handle for readers in other processes
-    presenting = presented != null;
-    if (presented != null) begin
+    if (presenting) begin
       cmd_valid <= 1'b1;
       cmd_data  <= presented.bits;
     end else begin
@@ -1117,7 +1121,8 @@ module sgl_walker_tb;
       @(posedge clk);
       waited++;
     end
-    if (accepted_after_reset.size() < 2 || accepted_after_reset[0] != first || accepted_after_reset[1] != second) begin
+    if (accepted_after_reset.size() < 2 || accepted_after_reset[0].id != first.id ||
+        accepted_after_reset[1].id != second.id) begin
       fail($sformatf("the commands to slices 3 and 7 were not the first accepted after the reset: %0d accepted, slice 3 command accepted %0d at %0d, slice 7 command accepted %0d at %0d",
                      accepted_after_reset.size(), first.accepted, first.accept_cycle, second.accepted, second.accept_cycle));
       dump_state();
@@ -1591,6 +1596,14 @@ module sgl_walker_tb;
     push(one_segment(next_slice(), 0, '{data_block(builder.random_page_address(), 32'h800),
                                            bit_bucket(32'hFF_F000), bit_bucket(32'h801)},
                      "bit bucket ending one byte past 16 MiB"));
+
+    // Length fields of 32 MiB and more, beyond the decoder's 25-bit count
+    push(one_segment(next_slice(), 0, '{bit_bucket(32'hFF_F000),
+                                           data_block(builder.random_page_address(), 32'hFFFF_FFFF)},
+                     "data block of 4 GiB less one byte, 4 KiB before 16 MiB"));
+    push(one_segment(next_slice(), 0, '{data_block(builder.random_page_address(), 32'h1000),
+                                           bit_bucket(32'h0200_0000)},
+                     "bit bucket of 32 MiB after a page"));
     wait_idle(20000, "errors");
   endtask
 
@@ -1738,6 +1751,12 @@ module sgl_walker_tb;
         builder.start();
         void'(builder.segment());
         if (n % 2 == 1) begin
+          builder.add(some_data());
+        end
+
+        // Every third list has a middle segment, so its first pointer is a plain segment
+        if (n % 3 == 2) begin
+          void'(builder.segment());
           builder.add(some_data());
         end
         void'(builder.segment());
@@ -2830,7 +2849,8 @@ module sgl_walker_tb;
     end
     random  = new(64'(seed) * 64'h1_0000_0001 + 64'(test_name.len()));
     builder = new(random);
-    presented = null;
+    presented   = null;
+    presenting  = 1'b0;
     cpl_current = null;
     rsp_current = null;
     for (int i = 0; i < 256; i++) begin

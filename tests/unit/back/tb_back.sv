@@ -119,7 +119,14 @@ module tb_back;
     bit                  last;
   } piece_t;
 
-  piece_t     pending [ACTIVE_CMDS][$];
+  // A queue method on an array element picked by a variable index runs, in
+  // the Verilator build, against an empty copy that then replaces the
+  // element. Each context's queue therefore sits in an object reached by handle.
+  class piece_list;
+    piece_t items [$];
+  endclass
+
+  piece_list  pending [ACTIVE_CMDS];
   bit         aborted [ACTIVE_CMDS];
   bit         finished[ACTIVE_CMDS];
   bit         done_sent[ACTIVE_CMDS];
@@ -129,7 +136,9 @@ module tb_back;
 
   task automatic make_command(input logic [7:0] tag, input int pieces, input int ctx);
     logic [OFFSET_W-1:0] offset = 0;
-    pending[ctx].delete();
+    piece_list           list;
+    list = pending[ctx];
+    list.items.delete();
     for (int k = 0; k < pieces; k++) begin
       piece_t p;
       p.bucket    = ($urandom_range(99) < bucket_rate);
@@ -142,7 +151,7 @@ module tb_back;
       end
       p.last      = (k == pieces - 1);
       offset      = offset + OFFSET_W'(p.len);
-      pending[ctx].push_back(p);
+      list.items.push_back(p);
     end
     aborted[ctx]   = 1'b0;
     finished[ctx]  = 1'b0;
@@ -321,26 +330,28 @@ module tb_back;
   end
 
   always @(negedge clk) begin
+    piece_list taken_list;
     if (rst_n) begin
       // hold the presented piece until it is taken
       if (piece_taken) begin
         if (piece_last) finished[piece_ctx] = 1'b1;
-        void'(pending[piece_ctx].pop_front());
+        taken_list = pending[piece_ctx];
+        void'(taken_list.items.pop_front());
         piece_valid = 1'b0;
       end
       if (!piece_valid) begin
         for (int n = 0; n < ACTIVE_CMDS; n++) begin
           int c;
           c = (next_ctx + n) % ACTIVE_CMDS;
-          if (pending[c].size() > 0 && !aborted[c] && !finished[c]) begin
+          if (pending[c].items.size() > 0 && !aborted[c] && !finished[c]) begin
             piece_valid     = 1'b1;
             piece_ctx       = CTX_W'(c);
-            piece_addr      = pending[c][0].addr;
-            piece_len       = pending[c][0].len;
-            piece_offset    = pending[c][0].offset;
-            piece_translate = pending[c][0].translate;
-            piece_bucket    = pending[c][0].bucket;
-            piece_last      = pending[c][0].last;
+            piece_addr      = pending[c].items[0].addr;
+            piece_len       = pending[c].items[0].len;
+            piece_offset    = pending[c].items[0].offset;
+            piece_translate = pending[c].items[0].translate;
+            piece_bucket    = pending[c].items[0].bucket;
+            piece_last      = pending[c].items[0].last;
             piece_error     = 1'b0;
             next_ctx        = ($urandom_range(3) == 0) ? c + 1 : c;
             break;
@@ -365,7 +376,16 @@ module tb_back;
 
   task automatic send_command(input logic [7:0] tag, input int pieces);
     int ctx;
-    while (credits == 0) @(posedge clk);
+    int waited = 0;
+    while (credits == 0 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (credits == 0) begin
+      $display("ERROR no command credit for tag %0d after %0d cycles", tag, waited);
+      $display("FAIL %0d errors", errors + 1);
+      $fatal(1, "back unit test stalled");
+    end
     @(negedge clk);
     ctx          = int'(alloc_ctx);
     cmd_in_valid = 1'b1;
@@ -408,7 +428,10 @@ module tb_back;
     xlt_rsp_valid = 1'b0;
     xlt_rsp_data = '0;
     dma_credit = 1'b0;
-    for (int c = 0; c < ACTIVE_CMDS; c++) ctx_tag[c] = 8'hff;
+    for (int c = 0; c < ACTIVE_CMDS; c++) begin
+      ctx_tag[c] = 8'hff;
+      pending[c] = new();
+    end
     repeat (10) @(posedge clk);
     rst_n = 1'b1;
     repeat (30) @(posedge clk);
@@ -478,8 +501,18 @@ module tb_back;
       $display("PASS");
     end else begin
       $display("FAIL %0d errors", errors);
+      $fatal(1, "back unit test failed");
     end
     $finish;
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > 400000) begin
+      $display("ERROR watchdog at cycle %0d", cycle);
+      $display("FAIL %0d errors", errors + 1);
+      $fatal(1, "back unit test did not end");
+    end
   end
 
 endmodule
