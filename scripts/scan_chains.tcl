@@ -271,7 +271,7 @@ proc trace_back {module port} {
       {^(BUF|HB)\w*_ASAP7_75t_} {
         set net [pin_bit $module $name A 0]
       }
-      {^INV\w*_ASAP7_75t_} {
+      {^(CK)?INV\w*_ASAP7_75t_} {
         set invert [expr {!$invert}]
         set net [pin_bit $module $name A 0]
       }
