@@ -813,26 +813,32 @@ are on M9 (8.1).
 Package bumps lie on a 50 um array over the whole die. Bump (i, j) has its
 centre at ((i + 0.5) x 50, (j + 0.5) x 50) um and carries VDD where i + j is
 even and VSS elsewhere. A bump counts where its pad lies wholly on the die.
-The current die (351.54 x 482.22 um, route-9) holds 7 columns by 9 rows, 32
-VDD and 31 VSS bumps. The bump positions are given to sign-off as the
-top's supply sources in ``build/sgl_walker/bumps.tsv``, written by
-``make pdn-top``. Each point lies on its own net's M9 strap, 1.8 um beside the
-column centre.
+The current die (352.62 x 482.22 um) holds 7 columns by 9 rows, 32 VDD and
+31 VSS bumps. Each bump feeds every M9 strap of its net that lies wholly
+under its 16 um pad, at points 5.4 um apart along the strap. The power grid
+stage lists these points in ``build/sgl_walker/bumps.tsv``, and sign-off
+reads them as the top's supply sources from
+``signoff/sgl_walker_sources.toml`` (``make bump-sources``).
 
 The top grid has the layers below.
 
 =====  ==========  ======================================================
 Layer  Width       Use
 =====  ==========  ======================================================
-M9     1.6 um      a VDD and a VSS strap under every bump column, 2.0 um
-                   apart, with the supply pins at the bumps
-M8     1.6 um      a VDD and a VSS strap under every bump row, 2.0 um
-                   apart, with vias to M9 at a cut pitch of 0.114 um
+M9     2.0 um      VDD and VSS straps in turn, 6.2 um a pair, with the
+                   supply pins; the bumps land on them
+M8     2.0 um      VDD and VSS straps in turn, 6.2 um a pair, with vias
+                   to M9 at a cut pitch of 0.114 um
 M7     0.544 um    straps in pairs every 10.8 um, down to every slice's M6
                    supply pins (cut pitch 0.078 um) and to the spine's rails
 M1,    0.018 um    rails of the top's own rows (spine and channels)
 M2
 =====  ==========  ======================================================
+
+Signals stop at M7, so M8 and M9 carry the grid alone. A first grid with one
+strap of each net under every bump row and column dropped 7.4% on VDD and
+10.7% on VSS at 1.25 times the load below, against the top's share of 2.0%
+(8.3).
 
 The completion bus and the DMA merge pass the foot on M2 to M7 under the M8 and
 M9 straps, and the grid is not thinned for them.
