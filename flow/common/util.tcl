@@ -213,3 +213,46 @@ proc report_hold_by_scene {label} {
     report_checks -path_delay min -scenes $name -format end -group_path_count 3 -digits 1
   }
 }
+
+# The buffer trees of ports that the constraints hold constant, kept as they
+# are built. The timer gives their nets ideal slews, so later repairs would
+# take their buffers for free to remove or rebuild: at the top, setup repair
+# left one scan enable buffer with 21 loads at 352 ps against 320.
+proc keep_test_trees {ports {command set_dont_touch}} {
+  set block [ord::get_db_block]
+  set nets  [dict create]
+  set cells [dict create]
+  set front [lmap port $ports {[$block findBTerm $port] getNet}]
+  while {[llength $front]} {
+    set net   [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![[$inst getMaster] isCore] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set cells [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  if {[dict size $cells]} {
+    $command [get_cells [dict keys $cells]]
+  }
+  $command [get_nets [dict keys $nets]]
+  puts "Test port trees: $command on [dict size $nets] nets and [dict size $cells] buffers"
+}
+
+# The test ports' trees repaired on routed wires as switching nets, until
+# the constraints are read again
+proc release_test_trees {ports} {
+  keep_test_trees $ports unset_dont_touch
+  unset_case_analysis [get_ports $ports]
+}

@@ -30,9 +30,14 @@ report_worst_slack -min -digits 1
 # -----------------------------------------------------------------------------
 
 # Setup and hold in every mode and corner, with the slew limits, on wires that
-# are extracted, rerouted and extracted again each round
+# are extracted, rerouted and extracted again each round. The test ports'
+# trees take part as switching nets: kept as placement built them, one of
+# their nets reached 329 ps against 320 on the routes.
+release_test_trees $test_ports
 repair_on_routes $routed_repair_rounds $routed_setup_margin $routed_hold_margin $slew_margin \
                  [list -droute_time_limit $route_time_limit]
+read_constraints
+propagate_clocks
 
 # -----------------------------------------------------------------------------
 # Fill

@@ -69,6 +69,7 @@ buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
+keep_test_trees $test_ports
 read_constraints
 set_clock_latency -[slice_view_insertion] [get_pins u_slice_*/clk]
 detailed_placement

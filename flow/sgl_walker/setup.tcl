@@ -143,7 +143,10 @@ set tap_cells             {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
 set tap_pad_cells         {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set tap_balance_aim       6.0
 set tap_balance_rounds    8
-set hold_margin           5
+
+# Sign-off read hold 4.3 ps worse than the flow on a port path into the
+# completion router, which a margin of 2 ps left at -1.3 ps
+set hold_margin           8
 
 # -----------------------------------------------------------------------------
 # Scan and spine nets
@@ -169,7 +172,7 @@ set spine_layers          M4-M7
 set route_time_limit      2400
 set routed_repair_rounds  2
 set routed_setup_margin   0
-set routed_hold_margin    2
+set routed_hold_margin    8
 set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
