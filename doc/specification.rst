@@ -1075,36 +1075,33 @@ bit, and reports a fail when one register file holds a stuck bit.
 11.1 Cell counts
 ----------------
 
-The cell counts measured so far are listed below. Each figure comes from the
-run named beside it. The slice rows were measured with 16 contexts; with 12
-the slice synthesizes to 36,341 cells (``make synth-slice`` on commit
-28c3b5f), and the top to 24,738. Synthesis figures count the synthesized netlist before
-scan, and routed figures include repeaters and scan flops but not tap cells.
-Timing figures of the slice rest on the register file's typical-only view and
-are estimates.
+The cell counts of the RTL of commit a2833c8 are listed below, from
+``make synth-slice`` and ``make synth-top``. Synthesis figures count the
+synthesized netlist before scan. Row buffers, spine merges and merge turns
+are counted together over their copies.
 
-===================================  =========  =========  ============================
-Item                                 Cells      Registers  Run
-===================================  =========  =========  ============================
-slice                                41,309     8,947      ``make synth-slice``
-``sgl_fetch``                        14,328     3,245      same
-``sgl_decode``                       4,195      916        same
-``sgl_desc_store`` (8 macros)        1,773      273        same
-``sgl_cmd_ctx``                      10,112     1,635      same
-``sgl_xlt_tags``                     7,498      1,994      same
-``sgl_release`` (2 macros)           607        18         same
-slice ports and registers            2,796      866        same
-top                                  24,753     10,202     ``make synth-top``
-``sgl_dma_merge`` with its row       10,543                previous top RTL, 24,935
-buffers                                                    cells in all
-``sgl_req_arb``, ``xlt_req_``        5,727                 same
-``sgl_req_arb``, ``drd_``            4,841                 same
-``sgl_cpl_router``                   1,799                 same
-``sgl_ring_node``                    1,085                 same
-``sgl_mbist``                        436                   same
-top, routed                          58,831                ``make route-top``, without
-                                                           tap cells and fill
-===================================  =========  =========  ============================
+===================================  =========  =========
+Item                                 Cells      Registers
+===================================  =========  =========
+slice                                36,896     7,964
+``sgl_fetch``                        12,108     2,665
+``sgl_decode``                       3,758      791
+``sgl_desc_store`` (8 macros)        2,033      273
+``sgl_cmd_ctx``                      8,188      1,357
+``sgl_xlt_tags``                     7,493      1,994
+``sgl_release`` (2 macros)           521        18
+slice ports and registers            2,795      866
+top                                  24,729     10,202
+``sgl_row_buffer`` (24)              15,975     7,680
+``sgl_spine_merge`` (3)              2,039      318
+``sgl_merge_turn`` (8)               258        32
+``sgl_req_arb`` (2)                  1,588      672
+``sgl_cpl_router``                   1,823      571
+``sgl_dma_merge``                    1,425      511
+``sgl_ring_node``                    1,105      282
+``sgl_mbist``                        445        120
+``sgl_reset_tree``                   26         12
+===================================  =========  =========
 
 ``ACTIVE_CMDS`` was set from the first synthesis of the complete slice at the
 slow corner (``make synth-slice``, same RTL and settings for both rows). Of the
@@ -1119,17 +1116,17 @@ the one-slice run still gives 974 DMA requests per 1,000 cycles with it.
 ===============  ======  =========  =============  ===============  ==============
 
 The first estimates and the limits are 26,000 cells a slice with a ceiling of
-52,000, and 18,000 at the top with a ceiling of 28,000. The slice is 59% over
-its first estimate, mostly in the fetch engine's 16 cursors and the
-translation tag table, and within its ceiling. Synthesis estimated the slice's
-clock met by 1 ps, and the routed slice meets setup by 24.1 ps after
-extraction (``make final-slice``).
+52,000, and 18,000 at the top with a ceiling of 28,000. The slice is 42% over
+its first estimate, mostly in the fetch engine's 12 cursors and the
+translation tag table, and within its ceiling. The routed slice meets setup by
+60.0 ps and hold by 10.0 ps in sign-off's whole run.
 
 The top's row buffers write their entries through clock gates. Without them
 every entry flop took a hold mux and an inverter, and an earlier top of the
 same function came to 39,207 cells.
-Placement, clock trees and repair add about 34,000 cells to the top, most of
-them repeaters, clock buffers and hold buffers on the 1,011 long spine nets.
+Scan, placement, clock trees and repair bring the top to 36,647 cells after
+routing (route-14, without taps and fill), 15,776 of them buffers and
+inverters: repeaters on the long spine nets, clock buffers and hold buffers.
 
 The Vt mix measured in layout is given below. The limit for SLVT is 35% of
 cells.
@@ -1137,8 +1134,8 @@ cells.
 =======  =======  =======  =======  ===========================================
 Level    RVT      LVT      SLVT     Run
 =======  =======  =======  =======  ===========================================
-slice    90.8%    7.8%     1.4%     ``make grt-slice``
-top      76.2%    9.2%     14.6%    ``make grt-top``
+slice    86.9%    8.6%     4.5%     ``make grt-slice``, run 14
+top      88.0%    5.2%     6.7%     ``make grt-top``, route-14
 =======  =======  =======  =======  ===========================================
 
 11.2 Storage

@@ -31,11 +31,14 @@ Run  RTL    Stage   Setup WNS  TNS    Hold WNS  GR edges    Router  Area, notes
 11   18:15  route   +24.9      0      +11.3     154         3       M5 off pins
 12   18:15  final   +38.2      0      +9.3      263         3       9,575 um2
 13   19:34  final   +30.8      0      -4.0                  0       12 contexts
+14   21:13  final   +49.3      0      +8.1                  0       both modes, ECO
 ===  =====  ======  =========  =====  ========  ==========  ======  ================
 
-Run 13 is the current slice, with ``ACTIVE_CMDS`` at 12. Its one hold miss is
-the input path from ``scan_in[2]`` into the descriptor store's read register
-at FF.
+Run 13 missed hold by 4.0 ps at FF from ``scan_in[2]`` into the descriptor
+store's read register. Run 14 is the current slice: its stages from the
+clock tree on time shift mode beside func, and an ECO stage repairs the
+routed database on extracted wires before fill. Sign-off passed it whole
+(``slice_signoff_2.rst``) with setup at +60.0 ps and hold at +10.0 ps.
 
 2. Top
 ======
@@ -60,14 +63,35 @@ route-6   17:33  GDS                -37.4      -167     +2.1                0
 route-7   18:14  GDS                +22.8      0        +3.7      161       0
 route-8   19:03  detailed route     0          0        +6.7      73        0
 route-9   19:34  detailed route     0          0        +6.3      44        0
+route-10  21:13  ECO                0          0        +2.4      141       0
+route-11  21:13  ECO                0          0        +2.7                0
+route-12  21:13  ECO                0          0        +3.0                0
+route-13  21:13  ECO                0          0        +9.1                0
+route-14  21:13  ECO                0          0        +9.1                0
 ========  =====  =================  =========  =======  ========  ========  =======
 
 Runs 8 and 9 read the slice's routed views instead of its placed abstract.
-Route-9 is the current top: die 351.54 x 482.22 um, 45,014 placed cells
-without taps and fill, row 4's northbound leg at 589.4 ps against the slice's
-600 ps budget. Timed by the project's own sessions on sign-off's parasitics it
-meets setup in func mode at SS (+51.9 ps) and misses hold in shift mode at SS
-by 79.4 ps on the reset inputs, which the flow repairs in func mode only.
+Route-9 missed hold in shift mode at SS by 79.4 ps on the reset inputs, which
+its flow repaired in func mode only. From route-10 on, every repair stage
+times both modes at both corners, and an ECO stage repairs the routed
+database. The runs from route-10 on differ as below.
+
+========  ==============================================================
+Run       Change
+========  ==============================================================
+route-10  both modes repaired; every port buffered; the router's buffering
+          against crosstalk put 10,896 buffers over the slices at global
+          route
+route-11  no buffering against crosstalk; M8 and M9 meshed at 5.4 um a
+          pair (``top_power_grid.rst``)
+route-12  mesh of 2.0 um straps at 6.2 um a pair
+route-13  hold margin of 8 ps; the test ports' buffer trees kept once built
+route-14  the test ports' trees repaired on the routes in the ECO stage
+========  ==============================================================
+
+Route-14 is the current top: die 352.62 x 482.22 um. Sign-off's slack check
+read it at +44.5 ps of setup and +4.3 ps of hold with route-13's trees, and
+its electrical check passes on route-14.
 
 3. Records
 ==========
@@ -81,3 +105,7 @@ The runs that decided something have a record of their own:
 * ``top_routing.rst``: the top's first detailed route with 156,670 violations.
 * ``slice_macro_pins.rst``: the slice's router faults at the register file pins.
 * ``slice_signoff_1.rst``: the first whole sign-off run of the slice.
+* ``slice_signoff_2.rst``: the slice's first passing whole sign-off run.
+* ``top_power_grid.rst``: the top's grid, from 10.7% of static drop to 1.6%.
+* ``signoff.csv``: the figures that the sign-off command wrote with
+  ``--record``.
