@@ -39,9 +39,17 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Slices
 # -----------------------------------------------------------------------------
 
-# The M7 straps land on the slices' M6 supply pins
+# Over the slices the M7 straps stand twice as dense as over the spine, with a
+# pair on each slice's centre line, and land on the slices' M6 supply pins.
+# With the top's straps every 10.8 um, sign-off's solver read the slices' pins
+# 16 to 18 mV down while the top's own cells beside them read 1 to 2 mV.
+set slice_width [expr {[[[ord::get_db] findMaster $slice_cell] getWidth] / double($dbu)}]
+set slice_m7_offset [expr {fmod($slice_width / 2 - $m7_strap_width / 2, $slice_m7_pitch)}]
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_cell -grid_over_boundary
+add_pdn_stripe -grid slices -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+               -pitch $slice_m7_pitch -offset $slice_m7_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 

@@ -77,6 +77,7 @@ set rail_pitch            0.540
 set m7_strap_width        0.544
 set m7_strap_spacing      0.544
 set m7_strap_pitch        10.8
+set slice_m7_pitch        5.4
 set mesh_strap_width      2.0
 set mesh_strap_spacing    1.1
 set mesh_pitch            6.2
