@@ -31,7 +31,7 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_strap_width -spacing $mesh_strap
 add_pdn_stripe -grid top -layer M9 -width $mesh_strap_width -spacing $mesh_strap_spacing \
                -pitch $mesh_pitch -offset [expr {$mesh_strap_spacing / 2}]
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
