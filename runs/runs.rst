@@ -68,6 +68,7 @@ route-11  21:13  ECO                0          0        +2.7                0
 route-12  21:13  ECO                0          0        +3.0                0
 route-13  21:13  ECO                0          0        +9.1                0
 route-14  21:13  ECO                0          0        +9.1                0
+route-15  21:13  ECO                0          0        +8.6                0
 ========  =====  =================  =========  =======  ========  ========  =======
 
 Runs 8 and 9 read the slice's routed views instead of its placed abstract.
@@ -87,11 +88,15 @@ route-11  no buffering against crosstalk; M8 and M9 meshed at 5.4 um a
 route-12  mesh of 2.0 um straps at 6.2 um a pair
 route-13  hold margin of 8 ps; the test ports' buffer trees kept once built
 route-14  the test ports' trees repaired on the routes in the ECO stage
+route-15  M7 straps every 5.4 um over the slices, a pair on each slice's
+          centre line (``top_signoff_1.rst``)
 ========  ==============================================================
 
-Route-14 is the current top: die 352.62 x 482.22 um. Sign-off's slack check
-read it at +44.5 ps of setup and +4.3 ps of hold with route-13's trees, and
-its electrical check passes on route-14.
+Route-14 had the first whole sign-off run of the top (``top_signoff_1.rst``):
+die 352.62 x 482.22 um, setup +44.5 ps and hold +4.3 ps by sign-off, and a
+static drop of 2.55% against 1.6%. Route-15 is the current top; sign-off's
+power and ir checks pass on it at 1.45%. It was built in a scratch folder
+(``build/top_b``) while the whole run judged route-14 in ``build/``.
 
 3. Records
 ==========
@@ -107,5 +112,6 @@ The runs that decided something have a record of their own:
 * ``slice_signoff_1.rst``: the first whole sign-off run of the slice.
 * ``slice_signoff_2.rst``: the slice's first passing whole sign-off run.
 * ``top_power_grid.rst``: the top's grid, from 10.7% of static drop to 1.6%.
+* ``top_signoff_1.rst``: the first whole sign-off run of the top.
 * ``signoff.csv``: the figures that the sign-off command wrote with
   ``--record``.
