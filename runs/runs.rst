@@ -69,6 +69,7 @@ route-12  21:13  ECO                0          0        +3.0                0
 route-13  21:13  ECO                0          0        +9.1                0
 route-14  21:13  ECO                0          0        +9.1                0
 route-15  21:13  ECO                0          0        +8.6                0
+route-16  21:13  ECO                0          0        +8.6                0
 ========  =====  =================  =========  =======  ========  ========  =======
 
 Runs 8 and 9 read the slice's routed views instead of its placed abstract.
@@ -90,13 +91,18 @@ route-13  hold margin of 8 ps; the test ports' buffer trees kept once built
 route-14  the test ports' trees repaired on the routes in the ECO stage
 route-15  M7 straps every 5.4 um over the slices, a pair on each slice's
           centre line (``top_signoff_1.rst``)
+route-16  the spine's via stacks from the M2 rails to M7 at a cut pitch of
+          0.078 um, 46 nm between V6 cuts
 ========  ==============================================================
 
 Route-14 had the first whole sign-off run of the top (``top_signoff_1.rst``):
 die 352.62 x 482.22 um, setup +44.5 ps and hold +4.3 ps by sign-off, and a
-static drop of 2.55% against 1.6%. Route-15 is the current top; sign-off's
-power and ir checks pass on it at 1.45%. It was built in a scratch folder
-(``build/top_b``) while the whole run judged route-14 in ``build/``.
+static drop of 2.55% against 1.6%. Sign-off's power and ir checks
+pass on route-15 at 1.45%; it was built in a scratch folder (``build/top_b``)
+while the whole run judged route-14 in ``build/``. Route-16, from the flow of
+commit 2d5c678, is the current top: the flow's setup slack +20.6 ps after its
+ECO, hold +8.6 ps, no router marker, and every V6 cut of the grid 46 nm from
+the next. No whole run has judged it.
 
 3. Records
 ==========
