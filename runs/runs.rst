@@ -102,7 +102,8 @@ pass on route-15 at 1.45%; it was built in a scratch folder (``build/top_b``)
 while the whole run judged route-14 in ``build/``. Route-16, from the flow of
 commit 2d5c678, is the current top: the flow's setup slack +20.6 ps after its
 ECO, hold +8.6 ps, no router marker, and every V6 cut of the grid 46 nm from
-the next. No whole run has judged it.
+the next. Sign-off's slack and electrical checks pass on it (``--only
+slack,electrical``: setup +18.3 ps, hold +8.5 ps); no whole run has judged it.
 
 3. Records
 ==========
