@@ -44,3 +44,14 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The frozen slice holds 8,776 um2 of cells and register files (5,967 um2 of
+# cells and ten macros of 280.9 um2). At the specification's 53% utilization
+# that is a core of 16,560 um2, or a die of at most 16,850 um2 with its margin.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 16850

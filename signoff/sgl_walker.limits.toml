@@ -120,3 +120,14 @@ min    = 990
 [[goal]]
 figure = "bench_xlt_dma_latency_max"
 max    = 9
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# Two columns of four slices of 145.26 x 111.78 um either side of the spine,
+# with channels of at most 10 um, gave a frozen die of 352.62 x 482.22 um
+# (170,040 um2). The bound leaves about 1% for a wider spine.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 172000
