@@ -68,7 +68,7 @@ set budgets {
   {drd_ready}                                {drd_valid drd_data*}              500
   {xlt_req_ready xlt_rsp_valid xlt_rsp_data*} {xlt_req_valid xlt_req_data* xlt_rsp_ready} 400
   {dma_credit}                               {dma_valid dma_data*}              550
-  {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]} {scan_out*} 500
+  {scan_in*}                                 {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} 500
 }
 foreach {inputs outputs budget} $budgets {
   set_input_delay  {*}$core -max $budget [get_ports $inputs]
@@ -78,17 +78,21 @@ foreach {inputs outputs budget} $budgets {
 }
 
 if {$mode eq "func"} {
-  # The tester reads scan_out only while shifting, so in func mode the chain's
-  # last flop in slice 7, 450 um up the spine, owes the port nothing.
+  # The tester reads scan_out only while shifting, so in func mode the last
+  # flop of each chain owes the port nothing.
   set_false_path -to [get_ports scan_out*]
 
-  # Scan links from scan_out of slice k to scan_in of slice k + 1 carry no
-  # data in func mode. The case analysis above holds scan_en at 0, so every
-  # SDFH flop that a slice's scan_in reaches selects its D input. The
-  # equivalence check proves the layout netlist, with scan_en at 0, equal to
-  # the RTL, which ties the slices' scan outputs low and has no scan path.
-  # Two cycles keep the links timed, where a false path would leave the
-  # slices' scan inputs unconstrained; shift mode times them in one cycle.
+  # Scan links into the slices, from scan_in to slice 0 and from scan_out of
+  # slice k to scan_in of slice k + 1, carry no data in func mode. The case
+  # analysis above holds scan_en at 0, so every SDFH flop that a slice's
+  # scan_in reaches selects its D input. The equivalence check proves the
+  # layout netlist, with scan_en at 0, equal to the RTL, which ties the
+  # slices' scan outputs low and has no scan path. Two cycles keep the links
+  # timed, where a false path would leave the slices' scan inputs
+  # unconstrained; shift mode times them in one cycle. The port's 500 ps
+  # alone is more than slice 0 leaves its scan inputs in one cycle.
+  set_multicycle_path -setup 2 -from [get_ports scan_in*] -to [get_pins u_slice_0/scan_in*]
+  set_multicycle_path -hold 1  -from [get_ports scan_in*] -to [get_pins u_slice_0/scan_in*]
   set_multicycle_path -setup 2 -through [get_pins u_slice_*/scan_out*] -to [get_pins u_slice_*/scan_in*]
   set_multicycle_path -hold 1  -through [get_pins u_slice_*/scan_out*] -to [get_pins u_slice_*/scan_in*]
 }
@@ -104,9 +108,9 @@ set_input_delay  {*}$ring -min 0    [get_ports {ring_in_valid ring_in_data*}]
 set_output_delay {*}$ring -max 2000 [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring -min 0    [get_ports {ring_out_valid ring_out_data*}]
 
-# Chain 0 begins with the ring_clk flops, so its input counts from ring_clk
-set_input_delay  {*}$ring -max 500  [get_ports {scan_in[0]}]
-set_input_delay  {*}$ring -min 0    [get_ports {scan_in[0]}]
+# Chain 0 ends with the ring_clk flops, so its output counts from ring_clk
+set_output_delay {*}$ring -max 500  [get_ports {scan_out[0]}]
+set_output_delay {*}$ring -min 0    [get_ports {scan_out[0]}]
 
 # -----------------------------------------------------------------------------
 # Resets
@@ -134,13 +138,19 @@ if {$mode eq "func"} {
 # Crossing between clk and ring_clk
 # -----------------------------------------------------------------------------
 
-# The ring node crosses by a four-phase handshake through two-flop
-# synchronizers with held data, so each crossing wire is bounded to well
-# under a core period instead of being timed between unrelated edges.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# In shift mode both clocks come from the tester at one period and in phase,
+# so every path between them is timed for setup and hold as between related
+# clocks. That holds the scan link from chain 0's last clk flop through the
+# lockup latch into the first ring_clk flop.
+if {$mode eq "func"} {
+  # The ring node crosses by a four-phase handshake through two-flop
+  # synchronizers with held data, so each crossing wire is bounded to well
+  # under a core period instead of being timed between unrelated edges.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# The handshake holds its data until the far side has seen the request, so
-# no hold check applies across the crossing.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+  # The handshake holds its data until the far side has seen the request, so
+  # no hold check applies across the crossing.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}

@@ -6,10 +6,11 @@ SGL Walker Design Review
 ========
 
 The plan was reviewed against the requirements before design work began, and
-then a second time by reading the plan and the requirements alone. The
-reviewers worked concrete cases through it and reported only faults that they
-could show. Each finding is listed below with its failing case, its severity,
-the fix taken into the specification, and the test or run that covers it.
+then a second time by reading the plan and the requirements alone. A later
+change of the scan chain order was reviewed the same way. The reviewers
+worked concrete cases through it and reported only faults that they could
+show. Each finding is listed below with its failing case, its severity, the
+fix taken into the specification, and the test or run that covers it.
 
 2. First review
 ===============
@@ -85,7 +86,37 @@ S6     Register files turned 90 degrees cannot    serious   Only R0, R180, MX an
        be built in a FinFET process                         check rejects every other orientation        turned macro
 =====  =========================================  ========  ===========================================  ===================================
 
-4. Protocol model findings
+4. Review of the scan chain order
+=================================
+
+The first whole sign-off run of the top showed that the planned chain order
+rewired the slices' scan inputs. The new order was reviewed in the same way,
+and the findings below were taken into the specification.
+
+=====  =========================================  ========  ===========================================  ===================================
+Item   Failing case                               Severity  Fix                                          Covered by
+=====  =========================================  ========  ===========================================  ===================================
+L1     With the top's own segment ahead of slice  serious   The top's own segment ends each chain,       check-scan-top and scan-sim-top
+       0, the stitched top drives                           after slice 7, so stitching rewires only     pass on the placed top; the top's
+       u_slice_0/scan_in from a top flop where              the scan_out ports and the slices' scan      whole sign-off run (equiv, rtl) is
+       the RTL drives it from the port, so                  inputs stay as in the RTL                    not yet run on this order
+       sign-off's equivalence and RTL checks
+       fail on eight pins
+L2     A lockup latch on ring_clk, open while     serious   The latch moves to clk, open while clk is    scan-sim-top passes on the placed
+       ring_clk is low, ahead of the first                  low, beside the last clk flop of chain 0     top with ring_clk in phase, 2 ns
+       ring_clk flop closes on the edge at which                                                         after and 2 ns before clk; the same
+       that flop samples; with ring_clk 0.5 ns                                                           netlist with the latch on ring_clk
+       after clk, chain 0 loses a bit on every                                                           fails at 2 ns after
+       pattern
+L3     scan_in[0] is timed from ring_clk but      serious   scan_in[0] on clk and scan_out[0] on         early sign-off run passes on the
+       feeds slice 0's clk flops, scan_out[0]               ring_clk; the crossing bounds and hold       placed top; shift-mode hold at FF
+       comes from a ring_clk flop but is timed              false paths in func only, with the two       in the top's whole run is not yet
+       from clk, and the hold false paths                   clocks related in shift                      run
+       between the clocks hold in both modes, so
+       sign-off reports neither
+=====  =========================================  ========  ===========================================  ===================================
+
+5. Protocol model findings
 ==========================
 
 The two Murphi models of the release protocol (``make model``) found the cases
@@ -112,7 +143,7 @@ C7     A piece is presented in its command's own    The first piece comes one cy
        cycle                                        command at the earliest
 =====  ===========================================  =============================================  ===============================
 
-5. Open points
+6. Open points
 ==============
 
 A segment whose address is 8-byte but not 16-byte aligned is legal in NVMe. Its

@@ -94,8 +94,8 @@ zero. The ignored bits of the inputs have no effect. They are
 ``xlt_rsp_data[79:68]``, ``cmd_data[151:139]``, and ``cpl_data[255:128]`` in
 the last beat of a read with an odd count.
 
-``scan_in[0]`` is timed to ``ring_clk``, because chain 0 starts with the ring
-node's flops, and ``scan_in[7:1]`` and ``scan_out`` to ``clk``.
+``scan_out[0]`` is timed to ``ring_clk``, because chain 0 ends with the ring
+node's flops, and ``scan_in`` and ``scan_out[7:1]`` to ``clk``.
 
 3.2 Commands
 ------------

@@ -222,7 +222,8 @@ Bits        Field       Use
 3.1 Clocks
 ----------
 
-The two clocks are asynchronous to each other.
+The two clocks are asynchronous to each other in ``func``. In ``shift`` both
+come from the tester at one period and are timed as related clocks.
 
 ============  ============  =============  ======================================
 Clock         Period func   Period shift   Domain
@@ -532,9 +533,11 @@ Macro m of slice k is fail bit 10 k + m. Counters are 16 bits and stop at
 --------
 
 Every flop is a scan flop. Each slice has 8 chains. Chain i of the top starts
-at ``scan_in[i]``, passes the top's own segment i and then chain i of slices 0
-to 7 in turn, and ends at ``scan_out[i]``. The ``ring_clk`` flops lead chain 0
-behind a lockup latch. No chain ends on a synchronizer's first stage.
+at ``scan_in[i]``, passes chain i of slices 0 to 7 in turn and then the top's
+own segment i, and ends at ``scan_out[i]``. The slices' scan inputs are wired
+as in the RTL, and only the top's scan outputs are rewired by stitching. The
+``ring_clk`` flops end chain 0, behind a lockup latch on ``clk`` that is open
+while ``clk`` is low. No chain ends on a synchronizer's first stage.
 
 7. Floorplan
 ============
@@ -955,7 +958,7 @@ registers. The top's row buffers, spare entries and port data registers are
 written through 91 clock gates, each with a tree of its own behind it.
 
 ``ring_clk`` has a small tree of its own at the foot for the ring side of the
-ring node and the lockup latch of scan chain 0.
+ring node.
 
 The clock targets are listed below.
 
@@ -969,7 +972,7 @@ top clk       slice clock pins             trunk and taps    10 ps
                                                              slices
 top clk       top registers                slice pin plus    30 ps
                                            250 ps
-ring_clk      ring node, lockup latch      not set           30 ps
+ring_clk      ring node                    not set           30 ps
 ============  ===========================  ================  ==========
 
 The tree builder runs twice at the top, first behind each of the 91 clock
@@ -1021,27 +1024,51 @@ both reset synchronizers. In ``shift`` both clocks come from their own pins.
 
 Every flop is a scan flop. Flops are replaced by their scan twins after the
 floorplan and stitched by placement after global placement. Each slice has 8
-chains from ``scan_in[i]`` to ``scan_out[i]``, of equal length within one flop.
-The routed slice (``make final-slice``) has 8,947 scan flops, in chains of
-1,118 and 1,119.
+chains from ``scan_in[i]`` to ``scan_out[i]``. At each level the chains differ
+in length by at most one flop. The routed slice of run 14 has 7,964 scan flops,
+in chains of 995 (even chains) and 996 (odd chains).
 
-Chain i of the top starts at ``scan_in[i]``, passes the top's own segment i and
-then chain i of slices 0 to 7, and ends at ``scan_out[i]``. Chain 0 starts with
-every ``ring_clk`` flop (153), followed by a lockup latch on ``ring_clk`` that
-is open while ``ring_clk`` is low, and then its ``clk`` flops. Chain 0 takes
-that many fewer ``clk`` flops, so that the top's segments are about equal, and
-the top's 10,202 flops give segments of about 1,275. Each synchronizer's second
-stage follows its own first stage in the chain, so no first stage drives
-anything but its second stage and no segment ends on one.
+Chain i of the top starts at ``scan_in[i]``, passes chain i of slices 0 to 7
+and then the top's own segment i, and ends at ``scan_out[i]``. The RTL already
+joins the slices' chains, so stitching only cuts the net into each
+``scan_out`` port and puts the top's segment there. The slices' scan inputs
+stay as the RTL drives them.
 
-A full chain of the top holds its segment and eight slice chains, about
-1,275 + 8 x 1,119 = 10,227 flops with the current netlists, so one load takes
-about 102 us at 100 MHz. Traced through the netlists of the slice and the top
-of one run earlier, the chains held 10,102 to 10,111 flops. The chains invert
-the data once per flop, since every link runs from a flop's inverted output to
-the next scan input, so the tester reads each chain's parity from the netlist.
-A shift simulation through every chain passes on the routed slice and on the
-top's layout netlist with the routed slices in it.
+Chain 0 ends with every ``ring_clk`` flop (153). Its last ``clk`` flop hands
+over through a lockup latch (DLLx1) on ``clk`` that is open while ``clk`` is
+low and is placed beside that flop. The latch holds the flop's previous bit
+for half a period after the ``clk`` edge, so the first ``ring_clk`` flop takes
+the right bit whichever clock rises first, for any offset between the two
+clocks' pins or trees well within half a shift period. Each synchronizer's
+second stage follows its own first stage in the chain, so no first stage
+drives anything but its second stage and no chain ends on one.
+
+The top's segments are sized so that the full chains are equal within one
+flop, with the slices' own chain lengths taken from the flow's settings. The
+placed top has 10,202 flops in segments of the sizes below, and the chains
+were traced through its netlist with the routed slices of run 14 in it.
+
+=====  ========================================  ==========
+Chain  Top segment (flops)                       Full chain
+=====  ========================================  ==========
+0      1,280 (1,127 ``clk``, 153 ``ring_clk``)   9,240
+1      1,272                                     9,240
+2      1,279                                     9,239
+3      1,271                                     9,239
+4      1,279                                     9,239
+5      1,271                                     9,239
+6      1,279                                     9,239
+7      1,271                                     9,239
+=====  ========================================  ==========
+
+One load of 9,240 bits takes about 92 us at 100 MHz. The chains invert the
+data once per flop, since every link runs from a flop's inverted output to
+the next scan input, so the tester reads each chain's parity from the
+netlist. The shift simulation (``make scan-sim-top``) runs every chain of the
+top's layout netlist, with the routed slices in it, three times: with
+``ring_clk`` in phase with ``clk``, 2 ns after it and 2 ns before it. It
+passes on the placed top in all three. The routed top has not yet been
+simulated with this order.
 
 10.3 Memory BIST
 ----------------
@@ -1180,9 +1207,15 @@ Ports                                              ``func``    ``shift``
                                                    pin
 =================================================  ==========  ===========
 
-``scan_in[0]`` counts from ``ring_clk``, because chain 0 starts with the ring
-node's flops. ``scan_out`` is read only while shifting, so it has no budget in
-``func``. The
+``scan_out[0]`` counts from ``ring_clk``, because chain 0 ends with the ring
+node's flops, and every other scan port counts from ``clk``. ``scan_out`` is
+read only while shifting, so it has no budget in ``func``. In ``func`` the link
+from ``scan_in`` into slice 0 carries no data and is timed over two cycles,
+like the links between slices, because the port's 500 ps leaves less than
+slice 0 asks of its scan inputs. In ``shift`` the two clocks are related, and
+the link through the lockup latch into the first ``ring_clk`` flop is timed
+for setup and hold. The 1.0 ns bounds on the crossings between ``clk`` and
+``ring_clk``, without hold checks, apply in ``func`` only. The
 resets are asynchronous in ``func``, and each path from a reset pin is bounded
 to 1.0 ns from the pin, without a hold check. In ``shift`` the resets pass
 straight to the registers and are timed as inputs.

@@ -65,10 +65,15 @@ SUB_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # Scan shift
 # -----------------------------------------------------------------------------
 
-# The chains are traced in the netlist first. The shift runs even when the
-# trace finds a fault, so that both show, and either one fails the target.
+# The tester drives clk and ring_clk from their own pins, so the top shifts
+# with ring_clk in phase with clk and 2 ns either side of it
+SCAN_RING_OFFSETS_NS := 0 2 -2
+
+# The chains are traced in the netlist first. The shifts run even when the
+# trace finds a fault, so that all show, and any one fails the target.
 # SCAN_LENGTHS names another trace's chains.txt for the shift to expect.
-# $(1) level, $(2) top module, $(3) netlists, $(4) testbench top
+# $(1) level, $(2) top module, $(3) netlists, $(4) testbench top, $(5) ring_clk
+# offsets in ns, one shift run each (none: one run with clk alone)
 define scan_sim
 	@mkdir -p $(CHECKS_DIR)/scan_$(1)
 	@echo "scan-sim-$(1): $(3)"
@@ -78,22 +83,35 @@ define scan_sim
 	grep -v "^scan chains: chain [0-9]* length" $(CHECKS_DIR)/scan_$(1)/chains.log; \
 	lengths=$$(awk '/^chain/ {printf "+length%s=%s +invert%s=%s ", $$2, $$4, $$2, $$8}' \
 	           $(or $(SCAN_LENGTHS),$(CHECKS_DIR)/scan_$(1)/chains.txt) 2>/dev/null); \
-	$(RUN_CHECK) scan-sim-$(1) $(CHECKS_DIR)/scan_$(1)/shift.log $(CHECK_SECONDS) "SCAN PASS:" "SCAN FAIL" -- \
-	  $(SIM_RUN) $(SIM_GATE_FLAGS) $(GATE_MODELS) $(3) tests/scan/scan_shift.sv tests/scan/$(4).sv \
-	  $(SIM_TOP) $(4) +x_start +shift_period_ns=$(SHIFT_PERIOD_NS) $$lengths; \
-	shift=$$?; \
+	failed=""; \
+	for offset in $(or $(strip $(5)),0); do \
+	  $(RUN_CHECK) "scan-sim-$(1)$(if $(strip $(5)), (ring_clk $$offset ns))" \
+	    $(CHECKS_DIR)/scan_$(1)/shift$(if $(strip $(5)),_ring$${offset}ns).log $(CHECK_SECONDS) "SCAN PASS:" "SCAN FAIL" -- \
+	    $(SIM_RUN) $(SIM_GATE_FLAGS) $(GATE_MODELS) $(3) tests/scan/scan_shift.sv tests/scan/$(4).sv \
+	    $(SIM_TOP) $(4) +x_start +shift_period_ns=$(SHIFT_PERIOD_NS) +ring_offset_ns=$$offset $$lengths \
+	    || failed="$$failed $$offset"; \
+	done; \
 	if [ $$trace -ne 0 ]; then echo "scan-sim-$(1): FAIL, the chain trace found faults"; fi; \
-	test $$trace -eq 0 -a $$shift -eq 0
+	if [ -n "$$failed" ]; then echo "scan-sim-$(1): FAIL at ring_clk offsets (ns)$$failed"; fi; \
+	test $$trace -eq 0 -a -z "$$failed"
 endef
 
 scan-sim-slice: $(CELL_MODELS)
 	$(call need_file,$(CHECK_SLICE_NETLIST),scan-sim-slice)
 	$(call scan_sim,slice,sgl_slice,$(CHECK_SLICE_NETLIST),scan_slice_tb)
 
+# SCAN_TOP_NETLIST shifts a given netlist of the top in place of the one
+# written from the layout database
 scan-sim-top: $(CELL_MODELS)
 	$(call need_file,$(CHECK_SLICE_NETLIST),scan-sim-top)
+ifeq ($(SCAN_TOP_NETLIST),)
 	$(call write_top_netlist,$(CHECKS_DIR)/scan_top)
-	$(call scan_sim,top,sgl_walker,$(CHECKS_DIR)/scan_top/sgl_walker.v $(CHECK_SLICE_NETLIST),scan_walker_tb)
+	$(call scan_sim,top,sgl_walker,$(CHECKS_DIR)/scan_top/sgl_walker.v $(CHECK_SLICE_NETLIST),scan_walker_tb,\
+	  $(SCAN_RING_OFFSETS_NS))
+else
+	$(call need_file,$(SCAN_TOP_NETLIST),scan-sim-top)
+	$(call scan_sim,top,sgl_walker,$(SCAN_TOP_NETLIST) $(CHECK_SLICE_NETLIST),scan_walker_tb,$(SCAN_RING_OFFSETS_NS))
+endif
 
 # -----------------------------------------------------------------------------
 # Unknown control outputs after reset

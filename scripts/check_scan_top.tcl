@@ -2,11 +2,10 @@
 # check_scan_top.tcl    Scan chain order of the placed top
 # =============================================================================
 
-# Chain i must run from scan_in[i] through the top's own flops into chain i
-# of slices 0 to 7 in turn and end at scan_out[i]. Chain 0 starts with every
-# ring_clk flop, then a lockup latch on ring_clk, then clk flops. A
-# synchronizer's first stage feeds its own second stage and nothing else.
-# Exit 1 on any fault.
+# Chain i must run from scan_in[i] through chain i of slices 0 to 7 in turn,
+# then the top's own flops, and end at scan_out[i]. Chain 0 ends with clk
+# flops, a lockup latch on clk and then every ring_clk flop. A synchronizer's
+# first stage feeds its own second stage and nothing else. Exit 1 on any fault.
 
 read_db $::env(STAGE_IN)
 
@@ -20,8 +19,9 @@ proc fault {text} {
 }
 
 # Scan loads of a net: SI pins, a lockup latch's D pin, a slice's scan_in
-# pin or the chain's scan_out port, also behind the repeaters that repair
-# put on a link. Returns the loads, or "port", and the net that holds them.
+# pin or the chain's scan_out port, also behind the buffers and inverters
+# that repair puts on a link. Returns the loads, or "port", and the net that
+# holds them.
 proc scan_loads {net chain} {
   set nets [list $net]
   for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
@@ -44,7 +44,7 @@ proc scan_loads {net chain} {
             ([[$inst getMaster] isBlock] && $pin eq "scan_in\[$chain\]")} {
           lappend found $iterm
           set holder $candidate
-        } elseif {[regexp {^(BUF|HB)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
           lappend onward [[$inst findITerm Y] getNet]
         }
       }
@@ -116,7 +116,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lappend order [$inst getName]
       set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
     } elseif {[string match DLL* $master]} {
-      lappend order [list latch [clock_net $inst]]
+      lappend order [list latch [clock_net $inst] [$inst getName]]
       set net [[$inst findITerm Q] getNet]
     } else {
       lappend order [list flop [clock_net $inst] [$inst getName]]
@@ -135,7 +135,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       port    { lappend kinds P }
     }
   }
-  set pattern [expr {$chain == 0 ? {^R+LC+S{8}P$} : {^C+S{8}P$}}]
+  set pattern [expr {$chain == 0 ? {^S{8}C+XR+P$} : {^S{8}C+P$}}]
   set shape [join $kinds ""]
   set short [regsub -all {C+} [regsub -all {R+} $shape R] C]
   if {![regexp $pattern $shape]} {
@@ -157,6 +157,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous $item
   }
   puts [format "Chain %d: %d top flops, %s" $chain [llength [lsearch -all -index 0 $order flop]] $short]
+
+  # Lockup latch beside the flop that it follows
+  set previous ""
+  foreach item $order {
+    if {[lindex $item 0] eq "latch" && [lindex $previous 0] eq "flop"} {
+      lassign [[$block findInst [lindex $item 2]] getLocation] latch_x latch_y
+      lassign [[$block findInst [lindex $previous 2]] getLocation] flop_x flop_y
+      set distance [expr {(abs($latch_x - $flop_x) + abs($latch_y - $flop_y)) / double([$block getDbUnitsPerMicron])}]
+      puts [format "Chain %d: lockup latch %s on %s, %.2f um from %s" $chain [lindex $item 2] [lindex $item 1] \
+              $distance [lindex $previous 2]]
+    }
+    set previous $item
+  }
 }
 
 if {$visited != $scan_flops} {

@@ -328,6 +328,7 @@ puts "scan chains: netlists read in [expr {[clock milliseconds] - $start_time}] 
 set faults 0
 set total  0
 set lines  {}
+set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[catch {trace_back $top "scan_out\[$chain\]"} result]} {
     puts "scan chains: chain $chain: $result"
@@ -340,6 +341,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr faults
   }
   incr total $flops
+  lappend lengths $flops
   set line "chain $chain length $flops latches $latches invert $invert"
   puts "scan chains: $line"
   lappend lines $line
@@ -351,6 +353,16 @@ puts "scan chains: $total flops on the chains, $design_flops scan flops in $top"
 if {$total != $design_flops} {
   puts "scan chains: the chains do not hold every scan flop exactly once"
   incr faults
+}
+
+# Balance
+if {[llength $lengths]} {
+  set longest  [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if {$longest - $shortest > 1} {
+    puts "scan chains: chains of $shortest to $longest flops, more than one flop apart"
+    incr faults
+  }
 }
 
 # Invert 1 means that scan_out[i] gives the complement of the bit that

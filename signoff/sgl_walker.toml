@@ -129,13 +129,13 @@ reason = "scan flops, the lockup latch and the chains are inserted after the flo
 # Structure
 # ------------------------------------------------------------------------------
 
-# Chain 0 shifts its ring_clk flops first and then its clk flops. The latch
-# on ring_clk holds the last ring_clk flop's bit through the high phase, so
-# the first clk flop takes it on its own edge.
+# Chain 0 shifts its clk flops first and then its ring_clk flops. The latch
+# on clk, open while clk is low, holds the last clk flop's bit through the
+# high phase, so the first ring_clk flop takes it on its own edge.
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_0"]
-reason = "lockup latch (DLLx1_ASAP7_75t_R) between the ring_clk and clk flops of scan chain 0"
+reason = "lockup latch (DLLx1_ASAP7_75t_R on clk) between the clk and ring_clk flops of scan chain 0"
 
 # The reserved bits of a DMA request and of a translation request are driven
 # low, and the top bits of a translation response are not used

@@ -47,7 +47,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 # -----------------------------------------------------------------------------
 
-stitch_top_scan_chains $scan_chains $scan_strip_height $scan_lockup_cell $scan_lead_clock
+stitch_top_scan_chains $scan_chains $scan_strip_height $scan_slice_lengths $scan_tail_clock $scan_lockup_cell \
+  $scan_lockup_clock
 check_endpoints
 
 write_db  $build_dir/4_global_place.odb

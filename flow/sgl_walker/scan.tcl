@@ -1,16 +1,17 @@
 # =============================================================================
-# scan.tcl              Top scan segments ahead of the slices' chains
+# scan.tcl              Top scan segments behind the slices' chains
 # =============================================================================
 
-# Chain i runs from scan_in[i] through the top's own segment i into chain i
-# of slice 0. The netlist joins the slices' chains in turn, so each chain
-# leaves slice 7 at scan_out[i].
+# The netlist already joins chain i from scan_in[i] through slices 0 to 7.
+# Stitching cuts only the net into scan_out[i] and puts the top's own segment
+# i there, so the slices' scan inputs stay as the RTL drives them.
 #
-# The ring_clk flops lead chain 0 and hand over to the clk flops through a
-# latch that is open while ring_clk is low, so the clk flop behind it sees
-# the ring side's data half a period late and both clocks may rise together
-# while shifting. A synchronizer's second stage follows its first stage
-# directly, so the first stage feeds nothing else and no segment ends on it.
+# The ring_clk flops end chain 0. The last clk flop hands over through a
+# latch on clk that is open while clk is low, so the first ring_clk flop sees
+# that flop's old bit until half a period after the clk edge, whatever the
+# offset between the two clocks' pins or trees within that half period. A
+# synchronizer's second stage follows its first stage directly, so the first
+# stage feeds nothing else and no chain ends on it.
 
 proc scan_clock {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -20,100 +21,194 @@ proc scan_clock {inst} {
   return [$net getName]
 }
 
-# Second stages moved behind their first stages, within and across segments
-proc pair_synchronizers {segments} {
-  set second_of {}
-  foreach segment $segments {
-    foreach flop $segment {
-      set name [[lindex $flop 0] getName]
-      if {[regsub {\.stage_2(\$|\[)} $name {.stage_1\1} first] } {
-        dict set second_of $first $flop
-      }
-    }
-  }
-  set paired {}
-  foreach segment $segments {
-    set ordered {}
-    foreach flop $segment {
-      set name [[lindex $flop 0] getName]
-      if {[regexp {\.stage_2(\$|\[)} $name] && [dict exists $second_of [regsub {\.stage_2} $name {.stage_1}]]} {
-        continue
-      }
-      lappend ordered $flop
-      if {[dict exists $second_of $name]} {
-        lappend ordered [dict get $second_of $name]
-      }
-    }
-    lappend paired $ordered
-  }
-  return $paired
+proc is_second_stage {name} {
+  regexp {\.stage_2(\$|\[)} $name
 }
 
-proc stitch_top_scan_chains {chains strip_height lockup_master lockup_clock} {
+proc first_stage_of {name} {
+  regsub {\.stage_2(\$|\[)} $name {.stage_1\1}
+}
+
+# Flops in units, each synchronizer pair as one unit, sorted south to north
+proc scan_units {flops} {
+  set second_of {}
+  foreach flop $flops {
+    set name [[lindex $flop 0] getName]
+    if {[is_second_stage $name]} {
+      dict set second_of [first_stage_of $name] $flop
+    }
+  }
+  set firsts {}
+  foreach flop $flops {
+    dict set firsts [[lindex $flop 0] getName] 1
+  }
+  set units {}
+  foreach flop $flops {
+    set name [[lindex $flop 0] getName]
+    if {[is_second_stage $name] && [dict exists $firsts [first_stage_of $name]]} {
+      continue
+    }
+    if {[dict exists $second_of $name]} {
+      lappend units [list $flop [dict get $second_of $name]]
+    } else {
+      lappend units [list $flop]
+    }
+  }
+  return [lsort -integer -index {0 2} $units]
+}
+
+# Second stages moved behind their first stages within a segment
+proc pair_synchronizers {segment} {
+  set second_of {}
+  foreach flop $segment {
+    set name [[lindex $flop 0] getName]
+    if {[is_second_stage $name]} {
+      dict set second_of [first_stage_of $name] $flop
+    }
+  }
+  set ordered {}
+  foreach flop $segment {
+    set name [[lindex $flop 0] getName]
+    if {[is_second_stage $name] && [dict exists $second_of [first_stage_of $name]]} {
+      continue
+    }
+    lappend ordered $flop
+    if {[dict exists $second_of $name]} {
+      lappend ordered [dict get $second_of $name]
+    }
+  }
+  return $ordered
+}
+
+# Snake order through the strips, starting at the end nearer the entry point
+proc segment_order {flops strip entry} {
+  set ordered [lsort -command [list snake_order $strip] $flops]
+  lassign $entry x y
+  set head [lindex $ordered 0]
+  set tail [lindex $ordered end]
+  if {abs([lindex $tail 1] - $x) + abs([lindex $tail 2] - $y) <
+      abs([lindex $head 1] - $x) + abs([lindex $head 2] - $y)} {
+    set ordered [lreverse $ordered]
+  }
+  return [pair_synchronizers $ordered]
+}
+
+# Location of the pin that drives a net
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        return [list $x $y]
+      }
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+proc stitch_top_scan_chains {chains strip_height slice_lengths tail_clock lockup_master lockup_clock} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set strip [expr {int($strip_height * $dbu)}]
 
   # Flops by clock
-  set lead {}
+  set tail {}
   set core {}
   foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL"} {
       continue
     }
     lassign [$inst getLocation] x y
-    if {[scan_clock $inst] eq $lockup_clock} {
-      lappend lead [list $inst $x $y]
+    if {[scan_clock $inst] eq $tail_clock} {
+      lappend tail [list $inst $x $y]
     } else {
       lappend core [list $inst $x $y]
     }
   }
-  if {![llength $lead]} {
-    error "no $lockup_clock flop to lead chain 0"
+  if {![llength $tail]} {
+    error "no $tail_clock flop to end chain 0"
   }
 
-  # Core flops in bands from south to north. Chain 0 takes fewer of them, so
-  # every segment has about the same length with the lead flops counted.
-  set core  [lsort -integer -index 2 $core]
-  set total [expr {[llength $lead] + [llength $core]}]
-  set first_band [expr {$total / $chains - [llength $lead]}]
-  set segments [list [lsort -command [list snake_order $strip] $lead]]
-  set start 0
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    if {$chain == 0} {
-      set end [expr {$first_band - 1}]
-    } else {
-      set end [expr {$first_band + $chain * ([llength $core] - $first_band) / ($chains - 1) - 1}]
+  # Segment lengths that make every chain equally long, the slices' own
+  # chains counted. The first (total mod chains) chains take one flop more.
+  set slices 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm "scan_in\[0\]"] ne "NULL"} {
+      incr slices
     }
-    lappend segments [lsort -command [list snake_order $strip] [lrange $core $start $end]]
-    set start [expr {$end + 1}]
   }
-  set segments [pair_synchronizers $segments]
+  set total [expr {[llength $tail] + [llength $core]}]
+  foreach length $slice_lengths {
+    incr total [expr {$slices * $length}]
+  }
+  set sizes {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set size [expr {$total / $chains + ($chain < $total % $chains) - $slices * [lindex $slice_lengths $chain]}]
+    if {$chain == 0} {
+      incr size -[llength $tail]
+    }
+    if {$size < 1} {
+      error "scan segment $chain would hold $size clk flops"
+    }
+    lappend sizes $size
+  }
 
-  # Lockup latch beside the last lead flop
-  set last_lead [lindex $segments 0 end 0]
-  set master [[ord::get_db] findMaster $lockup_master]
-  set latch [odb::dbInst_create $block $master scan_lockup_0]
-  $latch setLocation {*}[$last_lead getLocation]
-  $latch setPlacementStatus PLACED
-  [$latch findITerm CLK] connect [$block findNet $lockup_clock]
-  [$latch findITerm D] connect [[$last_lead findITerm QN] getNet]
-  set latch_out [odb::dbNet_create $block scan_lockup_0_q]
-  [$latch findITerm Q] connect $latch_out
+  # Core flops in bands from south to north. A synchronizer pair that does
+  # not fit at the end of a band goes to the next one, and a single flop
+  # takes its place, so every band keeps its size.
+  set pending [scan_units $core]
+  set bands {}
+  foreach size $sizes {
+    set band {}
+    set deferred {}
+    while {[llength $band] < $size} {
+      if {![llength $pending]} {
+        error "scan bands run out of flops"
+      }
+      set pending [lassign $pending unit]
+      if {[llength $band] + [llength $unit] > $size} {
+        lappend deferred $unit
+        continue
+      }
+      lappend band {*}$unit
+    }
+    set pending [concat $deferred $pending]
+    lappend bands $band
+  }
+  if {[llength $pending]} {
+    error "scan bands leave [llength $pending] flops over"
+  }
 
-  # Links from scan_in[i] through the segment into what scan_in[i] fed
+  # Links from slice 7's scan_out[i] through the segment to the port
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set flops [lindex $segments [expr {$chain + 1}]]
-    if {$chain == 0} {
-      set flops [concat [lindex $segments 0] [list latch] $flops]
-    }
-    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set onward [$head getITerms]
-    foreach iterm $onward {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set old  [$port getNet]
+    set flops [segment_order [lindex $bands $chain] $strip [driver_location $old]]
+    set link [odb::dbNet_create $block "scan_link_$chain"]
+    foreach iterm [lmap iterm [$old getITerms] {set iterm}] {
       $iterm disconnect
+      $iterm connect $link
     }
-    set previous $head
+    $port disconnect
+    odb::dbNet_destroy $old
+
+    # Lockup latch beside the last clk flop of chain 0, then the ring_clk flops
+    if {$chain == 0} {
+      set last [lindex $flops end 0]
+      set master [[ord::get_db] findMaster $lockup_master]
+      set latch [odb::dbInst_create $block $master scan_lockup_0]
+      $latch setLocation {*}[$last getLocation]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [$block findNet $lockup_clock]
+      [$latch findITerm D] connect [[$last findITerm QN] getNet]
+      set latch_out [odb::dbNet_create $block scan_lockup_0_q]
+      [$latch findITerm Q] connect $latch_out
+      set flops [concat $flops [list latch] [segment_order $tail $strip [$last getLocation]]]
+    }
+
+    set previous $link
     foreach flop $flops {
       if {$flop eq "latch"} {
         set previous $latch_out
@@ -126,11 +221,19 @@ proc stitch_top_scan_chains {chains strip_height lockup_master lockup_clock} {
       $si connect $previous
       set previous [[[lindex $flop 0] findITerm QN] getNet]
     }
-    foreach iterm $onward {
-      $iterm connect $previous
+    if {[llength [$previous getBTerms]]} {
+      error "scan segment $chain ends on [$previous getName], which already drives a port"
     }
+    $port connect $previous
     lappend lengths [expr {[llength $flops] - ($chain == 0)}]
   }
   global_connect
-  puts "Scan segments stitched: $lengths flops, [llength [lindex $segments 0]] $lockup_clock flops and a lockup latch ahead of chain 0"
+
+  set chain_lengths {}
+  foreach length $lengths slice_length $slice_lengths {
+    lappend chain_lengths [expr {$length + $slices * $slice_length}]
+  }
+  puts "Scan segments stitched: $lengths top flops ([llength $tail] $tail_clock flops and a lockup latch on\
+        $lockup_clock end chain 0)"
+  puts "Scan chain lengths with $slices slices: $chain_lengths"
 }

@@ -153,12 +153,17 @@ set hold_margin           8
 # Scan and spine nets
 # -----------------------------------------------------------------------------
 
-# Scan: the top's own segment of each chain comes ahead of the slices' chains,
-# and the ring_clk flops lead chain 0 behind a lockup latch
+# Scan: the top's own segment of each chain follows the slices' chains, and
+# the ring_clk flops end chain 0 behind a lockup latch on clk
 set scan_chains           8
 set scan_strip_height     4.32
-set scan_lead_clock       ring_clk
+set scan_tail_clock       ring_clk
+set scan_lockup_clock     clk
 set scan_lockup_cell      DLLx1_ASAP7_75t_R
+
+# Flops on each chain of one slice, as the trace of the slice's netlist counts
+# them, so that the top's segments even out the whole chains
+set scan_slice_lengths    {995 996 995 996 995 996 995 996}
 
 # Nets on these slice pins run the length of the spine, so they are routed
 # and estimated on the thick vertical layers M5 and M7, with M4 and M6 for

@@ -7,6 +7,7 @@ module scan_shift #(
   parameter int PATTERN = 256
 ) (
   output logic              clk,
+  output logic              ring_clk,
   output logic              scan_en,
   output logic              test_mode,
   output logic [CHAINS-1:0] scan_in,
@@ -19,6 +20,9 @@ module scan_shift #(
   int    errors;
   int    cycles;
   real   period_ns;
+  real   ring_offset_ns;
+  real   clk_delay_ns;
+  real   ring_delay_ns;
   bit    x_start;
   logic  expected;
   logic  seen;
@@ -27,6 +31,7 @@ module scan_shift #(
 
   initial begin
     clk       = 1'b0;
+    ring_clk  = 1'b0;
     scan_en   = 1'b1;
     test_mode = 1'b1;
     scan_in   = '0;
@@ -36,6 +41,15 @@ module scan_shift #(
     if (!$value$plusargs("shift_period_ns=%f", period_ns)) begin
       period_ns = 10.0;
     end
+    if (!$value$plusargs("ring_offset_ns=%f", ring_offset_ns)) begin
+      ring_offset_ns = 0.0;
+    end
+    if (ring_offset_ns <= -period_ns / 4.0 || ring_offset_ns >= period_ns / 4.0) begin
+      $display("SCAN FAIL: ring_clk offset %.1f ns is not within a quarter period", ring_offset_ns);
+      $finish;
+    end
+    clk_delay_ns  = (ring_offset_ns < 0.0) ? -ring_offset_ns : 0.0;
+    ring_delay_ns = (ring_offset_ns > 0.0) ? ring_offset_ns : 0.0;
     x_start = $test$plusargs("x_start");
     cycles  = 0;
     for (int i = 0; i < CHAINS; i++) begin
@@ -65,14 +79,35 @@ module scan_shift #(
       end
     end
 
-    // Bit k enters before edge k and leaves after edge k + length - 1
+    // Clocks, each rising half a period into a cycle plus its own delay
+    fork
+      begin
+        #(period_ns / 2.0 + clk_delay_ns);
+        forever begin
+          clk = 1'b1;
+          #(period_ns / 2.0);
+          clk = 1'b0;
+          #(period_ns / 2.0);
+        end
+      end
+      begin
+        #(period_ns / 2.0 + ring_delay_ns);
+        forever begin
+          ring_clk = 1'b1;
+          #(period_ns / 2.0);
+          ring_clk = 1'b0;
+          #(period_ns / 2.0);
+        end
+      end
+    join_none
+
+    // Bit k enters before edge k and leaves after edge k + length - 1. The
+    // outputs are read a quarter period after the later of the two edges.
     for (int k = 1; k <= cycles; k++) begin
       for (int i = 0; i < CHAINS; i++) begin
         scan_in[i] = stream[i][k];
       end
-      #(period_ns / 2.0);
-      clk = 1'b1;
-      #(period_ns / 4.0);
+      #(period_ns * 0.75 + clk_delay_ns + ring_delay_ns);
       for (int i = 0; i < CHAINS; i++) begin
         seen = scan_out[i];
         if (k >= length[i]) begin
@@ -91,8 +126,7 @@ module scan_shift #(
           end
         end
       end
-      #(period_ns / 4.0);
-      clk = 1'b0;
+      #(period_ns / 4.0 - clk_delay_ns - ring_delay_ns);
     end
 
     for (int i = 0; i < CHAINS; i++) begin
@@ -100,7 +134,8 @@ module scan_shift #(
                cycles - length[i] + 1);
     end
     if (errors == 0) begin
-      $display("SCAN PASS: %0d chains, %0d shift cycles at %.1f ns", CHAINS, cycles, period_ns);
+      $display("SCAN PASS: %0d chains, %0d shift cycles at %.1f ns, ring_clk offset %.1f ns", CHAINS, cycles, period_ns,
+               ring_offset_ns);
     end else begin
       $error("SCAN FAIL: %0d errors", errors);
     end

@@ -12,6 +12,7 @@ module scan_slice_tb;
 
   scan_shift u_shift (
     .clk       (clk),
+    .ring_clk  (),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in),

@@ -5,6 +5,7 @@
 module scan_walker_tb;
 
   logic       clk;
+  logic       ring_clk;
   logic       scan_en;
   logic       test_mode;
   logic [7:0] scan_in;
@@ -12,6 +13,7 @@ module scan_walker_tb;
 
   scan_shift u_shift (
     .clk       (clk),
+    .ring_clk  (ring_clk),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (scan_in),
@@ -24,10 +26,11 @@ module scan_walker_tb;
     $assertoff(0, dut);
   end
 
-  // Both clocks shift at the same period and phase, as the tester drives them
+  // Both clocks shift at one period from their own pins, ring_clk in phase
+  // with clk or offset from it by +ring_offset_ns
   sgl_walker dut (
     .clk        (clk),
-    .ring_clk   (clk),
+    .ring_clk   (ring_clk),
     .rst_n      (1'b0),
     .ring_rst_n (1'b0),
     .scan_en    (scan_en),
