@@ -386,3 +386,4 @@ include mk/checks.mk
 include mk/unit.mk
 include mk/own.mk
 include mk/ir.mk
+include mk/signoff.mk

@@ -10,11 +10,16 @@
 # before it gave, so the summary shows all of them. A failing step whose name
 # stands as a key in signoff/pending is a listed miss: it is printed as open
 # and does not fail the run. The exit status is 1 if any other step failed.
+#
+# RUN_TITLE names the run in its summary (CI by default). With
+# LISTED_MISSES empty, every failing step fails the run.
 
 set -uo pipefail
 
 log_dir=$1
 shift
+title=${RUN_TITLE:-CI}
+listed=${LISTED_MISSES-signoff/pending}
 mkdir -p "$log_dir"
 rm -f "$log_dir"/lane_*.rows
 
@@ -29,15 +34,15 @@ run_lane() {
     local log=$log_dir/$name.log
     local start=$SECONDS
     local result
-    echo "CI: $name started"
+    echo "$title: $name started"
     if bash -c "$command" > "$log" 2>&1; then
       result=pass
-    elif grep -q "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+    elif [ -n "$listed" ] && grep -q "^$name[[:space:]]" "$listed" 2>/dev/null; then
       result=open
     else
       result=FAIL
     fi
-    echo "CI: $name $result after $((SECONDS - start)) s"
+    echo "$title: $name $result after $((SECONDS - start)) s"
     if [ "$result" != pass ]; then
       sed "s/^/    $name: /" "$log" | tail -25
     fi
@@ -66,16 +71,16 @@ wait
 
 # Summary
 echo
-echo "CI summary ($((SECONDS - start_all)) s, $lane lanes)"
+echo "$title summary ($((SECONDS - start_all)) s, $lane lanes)"
 printf '%-18s %-5s %8s   %s\n' step result time log
 cat "$log_dir"/lane_*.rows
 passed=$(cat "$log_dir"/lane_*.rows | awk '$2 == "pass"' | wc -l)
 open=$(cat "$log_dir"/lane_*.rows | awk '$2 == "open"' | wc -l)
 failed=$(cat "$log_dir"/lane_*.rows | awk '$2 == "FAIL"' | wc -l)
 counted=$(cat "$log_dir"/lane_*.rows | wc -l)
-echo "CI: $passed passed, $open open (listed in signoff/pending), $failed failed"
+echo "$title: $passed passed, $open open (listed in ${listed:-no list}), $failed failed"
 if [ "$counted" -ne "$expected" ]; then
-  echo "CI: FAIL, $counted of $expected steps reported a result"
+  echo "$title: FAIL, $counted of $expected steps reported a result"
   exit 1
 fi
 [ "$failed" -eq 0 ]

@@ -1,0 +1,23 @@
+# =============================================================================
+# signoff.mk            Every level rebuilt, signed off and checked
+# =============================================================================
+
+SIGNOFF_ALL_DIR  := $(BUILD)/signoff_all
+SIGNOFF_JOBS     ?= 8
+SIGNOFF_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: signoff check-bump-sources
+
+# The committed feed points must be the ones that the grid stage lays
+check-bump-sources: $(TOP_DIR)/3_pdn.odb
+	@mkdir -p $(SIGNOFF_ALL_DIR)
+	@tclsh scripts/bump_sources.tcl $(TOP_DIR)/bumps.tsv $(SIGNOFF_ALL_DIR)/sources.toml
+	@cmp $(SIGNOFF_ALL_DIR)/sources.toml $(BUMP_SOURCES) \
+	  || { echo "check-bump-sources: FAIL, $(BUMP_SOURCES) differs from the grid stage's bumps"; exit 1; }
+	@echo "check-bump-sources: PASS"
+
+# Runs outside CI. Each phase waits for the one before it, and a failed
+# build ends the run, since later steps would judge old layouts.
+signoff:
+	@SIGNOFF_ALL_DIR=$(SIGNOFF_ALL_DIR) SIGNOFF="$(SIGNOFF)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	  MAKE_STEP="$(SIGNOFF_MAKE)" bash scripts/signoff_all.sh

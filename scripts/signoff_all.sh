@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# =============================================================================
+# signoff_all.sh        Rebuild, sign-off and own checks of both levels
+# =============================================================================
+
+set -uo pipefail
+
+out=$SIGNOFF_ALL_DIR
+rm -rf "$out"
+mkdir -p "$out"
+export RUN_TITLE=signoff LISTED_MISSES=
+start=$SECONDS
+
+phase() {
+  local name=$1
+  shift
+  bash scripts/ci.sh "$out/$name" "$@"
+}
+
+# Slice to GDS and views
+phase build_slice \
+  build-slice "$MAKE_STEP gds-slice views-slice"
+built_slice=$?
+
+# Slice sign-off beside the top's layout
+if [ $built_slice -eq 0 ]; then
+  phase slice_and_top \
+    signoff-slice      "$SIGNOFF run signoff/sgl_slice.toml -j $SIGNOFF_JOBS --record" \
+    :: \
+    build-top          "$MAKE_STEP gds-top views-top" \
+    bump-sources       "$MAKE_STEP check-bump-sources"
+  built_top=$(awk '$1 == "build-top" {print $2}' "$out"/slice_and_top/lane_*.rows)
+
+  # Top sign-off beside the own checks of both levels
+  if [ "$built_top" = pass ]; then
+    phase top_and_checks \
+      signoff-top      "$SIGNOFF run signoff/sgl_walker.toml -j $SIGNOFF_JOBS --record" \
+      :: \
+      floorplan-slice  "$MAKE_STEP check-floorplan-slice" \
+      floorplan-top    "$MAKE_STEP check-floorplan-top" \
+      scan-top         "$MAKE_STEP check-scan-top" \
+      checks           "$MAKE_STEP checks" \
+      flat-timing      "$MAKE_STEP flat-timing" \
+      clock-report     "$MAKE_STEP clock-report" \
+      ir-report        "$MAKE_STEP ir-report" \
+      crosstalk        "$MAKE_STEP crosstalk"
+  fi
+fi
+
+# One line for the whole run
+rows=$(cat "$out"/*/lane_*.rows 2>/dev/null)
+passed=$(awk '$2 == "pass"' <<< "$rows" | grep -c . )
+failed=$(awk '$2 != "pass" {print $1}' <<< "$rows" | xargs)
+expected=13
+counted=$(grep -c . <<< "$rows")
+echo
+if [ "$counted" -eq "$expected" ] && [ -z "$failed" ]; then
+  echo "make signoff: PASS, $passed of $expected steps passed in $(( (SECONDS - start) / 60 )) min"
+  exit 0
+fi
+echo "make signoff: FAIL, $passed of $expected steps passed in $(( (SECONDS - start) / 60 )) min; failed: ${failed:-none}; not run: $((expected - counted))"
+exit 1
