@@ -148,7 +148,7 @@ pdn-slice:       $(SLICE_DIR)/3_pdn.odb
 place-slice:     $(SLICE_DIR)/4_place.odb $(SLICE_DIR)/4_place.png
 
 $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/synth.v flow/sgl_slice/floorplan.tcl flow/common/util.tcl \
-                              $(SLICE_FLOW) FORCE
+                              flow/common/pin_file.tcl constraints/sgl_slice.pins.tsv $(SLICE_FLOW) FORCE
 	$(call slice_stage,floorplan,$<,2_floorplan)
 
 $(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/2_floorplan.odb flow/sgl_slice/pdn.tcl flow/common/checks.tcl $(SLICE_FLOW) FORCE
@@ -267,7 +267,7 @@ pdn-top:       $(TOP_DIR)/3_pdn.odb
 place-top:     $(TOP_DIR)/4_place.odb $(TOP_DIR)/4_place.png
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v flow/sgl_walker/floorplan.tcl flow/sgl_walker/pin_order.tcl \
-                            flow/common/util.tcl $(TOP_FLOW) FORCE
+                            flow/common/pin_file.tcl constraints/sgl_walker.pins.tsv flow/common/util.tcl $(TOP_FLOW) FORCE
 	$(call top_stage,floorplan,$<,2_floorplan)
 
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/sgl_walker/pdn.tcl flow/common/checks.tcl $(TOP_FLOW) FORCE

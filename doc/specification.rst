@@ -778,8 +778,8 @@ Every top port lies on the south edge, at the foot of the spine, in one run of
 46 um on M3, M5 and M7 by turns. A wider run, of 150 um, reached under slice 0
 and sent about 470 wires sideways through the 7 um channel below it, which
 overflowed the first global route. The order, from west to east, is kept in
-``flow/sgl_walker/pin_order.tcl``, and the floorplan stops if that list does
-not hold every port. The transaction layer lies west of the foot and the DMA
+``constraints/sgl_walker.pins.tsv`` by pin, interface, edge and place, and the
+floorplan stops if that file does not hold every port exactly once. The transaction layer lies west of the foot and the DMA
 engine east of it.
 
 =====  ===================================================================

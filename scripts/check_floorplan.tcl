@@ -4,6 +4,7 @@
 
 set block_name $::env(DESIGN)
 source $::env(FLOW_DIR)/$block_name/setup.tcl
+source $::env(FLOW_DIR)/common/pin_file.tcl
 read_db $::env(STAGE_IN)
 
 set block  [ord::get_db_block]
@@ -142,11 +143,23 @@ puts "Macros: [llength $macros] checked"
 # Pins
 # -----------------------------------------------------------------------------
 
-set edge_x [dict get {right xMax left xMin} $pin_edge]
+# Each pin on the edge that the pin file names, and each band of the file
+# wholly north of the next
+set pin_rows [read_pin_file $pin_file]
+set listed {}
+foreach row $pin_rows {
+  dict set listed [dict get $row pin] $row
+}
+set edge_sides {east xMax west xMin north yMax south yMin}
+set band_spans {}
 set pin_total 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  if {!$supply && ![dict exists $listed $name]} {
+    fault "pin $name is missing from $pin_file"
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach shape [$bpin getBoxes] {
       set layer [[$shape getTechLayer] getName]
@@ -160,13 +173,35 @@ foreach bterm [$block getBTerms] {
       if {$layer ni $pin_layers_allowed} {
         fault "pin $name on $layer"
       }
-      if {[$shape $edge_x] != [$die $edge_x]} {
-        fault "pin $name is not on the $pin_edge edge"
+      set edge [dict get $listed $name edge]
+      set side [dict get $edge_sides $edge]
+      if {[$shape $side] != [$die $side]} {
+        fault "pin $name is not on the $edge edge"
+      }
+      set band [dict get $listed $name order]
+      if {$band > 0} {
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {[dict exists $band_spans $band]} {
+          lassign [dict get $band_spans $band] low high
+          dict set band_spans $band [list [expr {min($low, $y)}] [expr {max($high, $y)}]]
+        } else {
+          dict set band_spans $band [list $y $y]
+        }
       }
     }
   }
+  dict unset listed $name
 }
-puts "Pins: $pin_total signal pins checked"
+foreach name [dict keys $listed] {
+  fault "$pin_file lists $name, which is no port"
+}
+set bands [lsort -integer [dict keys $band_spans]]
+foreach band [lrange $bands 0 end-1] next [lrange $bands 1 end] {
+  if {[lindex [dict get $band_spans $band] 0] <= [lindex [dict get $band_spans $next] 1]} {
+    fault "band $band of $pin_file is not wholly north of band $next"
+  }
+}
+puts "Pins: $pin_total signal pins checked, in [llength $bands] bands"
 
 # -----------------------------------------------------------------------------
 # Routing layers

@@ -214,9 +214,9 @@ if {$order ne $pin_order} {
   while {[lindex $order $at] eq [lindex $pin_order $at]} {
     incr at
   }
-  fault "south pins leave the order of pin_order.tcl at place $at: [lindex $order $at] where [lindex $pin_order $at] belongs"
+  fault "south pins leave the order of $pin_file at place $at: [lindex $order $at] where [lindex $pin_order $at] belongs"
 }
-puts "Pins: [llength $south] of $pin_total signal pins on the south edge, [llength $pin_order] in the order list"
+puts "Pins: [llength $south] of $pin_total signal pins on the south edge, [llength $pin_order] in $pin_file"
 
 # -----------------------------------------------------------------------------
 # Routing layers

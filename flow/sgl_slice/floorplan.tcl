@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common/read.tcl
 source $::env(FLOW_DIR)/common/util.tcl
+source $::env(FLOW_DIR)/common/pin_file.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -161,21 +162,40 @@ tapcell -distance $tap_distance \
 # Pins on the spine edge
 # -----------------------------------------------------------------------------
 
-# The clock enters at the middle of the edge
-place_pin -pin_name clk -layer M4 -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
+set pin_rows [read_pin_file $pin_file]
+set pin_edges [lsort -unique [lmap row $pin_rows {dict get $row edge}]]
+if {$pin_edges ne "east"} {
+  error "$pin_file puts pins on $pin_edges, where the slice has them on the east edge alone"
+}
+set listed [lmap row $pin_rows {dict get $row pin}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
+    error "$pin_file has no row for port [$bterm getName]"
+  }
+}
 
-# Each interface takes a band of the edge in proportion to its pins, in the
-# order of the setup from north to south. Every band gets room for a few
-# more pins, since the clock pin and the corners take places.
+# The clock enters at the middle of the edge, and the others by bands
+set bands {}
+foreach row $pin_rows {
+  if {[dict get $row order] == 0} {
+    place_pin -pin_name [dict get $row pin] -layer M4 -location [list $die_width [expr {$die_height / 2}]] \
+              -force_to_die_boundary
+  } else {
+    dict lappend bands [dict get $row order] [dict get $row pin]
+  }
+}
+
+# Each band takes a share of the edge in proportion to its pins, from north
+# to south. Every band gets room for a few more pins, since the clock pin and
+# the corners take places.
 set pin_count 0
-foreach group $pin_groups {
-  incr pin_count [expr {[llength [get_ports $group]] + 8}]
+dict for {band names} $bands {
+  incr pin_count [expr {[llength $names] + 8}]
 }
 set band_top $die_height
-foreach group $pin_groups {
-  set names [lsort -dictionary [lmap port [get_ports $group] {get_full_name $port}]]
+dict for {band names} $bands {
   set band_bottom [expr {max(0.0, $band_top - $die_height * ([llength $names] + 8) / double($pin_count))}]
-  set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $pin_edge $band_bottom $band_top]
+  set_io_pin_constraint -pin_names [lsort -dictionary $names] -region [format "right:%.3f-%.3f" $band_bottom $band_top]
   set band_top $band_bottom
 }
 place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -45,21 +45,9 @@ set macro_via_layer       M5
 set least_logic_width     40.0
 set least_strip_height    10.0
 
-# Pins on the spine edge
-set pin_edge              right
+# Pins on the spine edge, in bands by interface
+set pin_file              constraints/sgl_slice.pins.tsv
 set pin_layers            {M4 M6}
-set pin_groups {
-  {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_rvalid cfg_rdata*}
-  {bist_* rst_done idle}
-  {cmd_valid cmd_data* cmd_credit}
-  {cpl_*}
-  {drd_*}
-  {rst_n scan_en test_mode}
-  {xlt_req_*}
-  {xlt_rsp_*}
-  {dma_*}
-  {scan_in* scan_out*}
-}
 
 # -----------------------------------------------------------------------------
 # Power grid
