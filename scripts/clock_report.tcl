@@ -74,7 +74,7 @@ set groups [dict get {
   top {
     {registers  clk      {top clk: top registers}}
     {slice_pins clk      {top clk: slice clock pins}}
-    {registers  ring_clk {ring_clk: ring node, lockup latch}}
+    {registers  ring_clk {ring_clk: ring node}}
   }
 } $level]
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# cts.tcl               Top clock trunk, row taps and timing repair
+# cts.tcl               Top clock trunk, slice leaves and register trees
 # =============================================================================
 
 source $::env(FLOW_DIR)/common/read.tcl
@@ -14,15 +14,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_estimate_layer
 
 # -----------------------------------------------------------------------------
-# Trunk and row taps
+# Trunk, slice leaves and register roots
 # -----------------------------------------------------------------------------
 
 # clk enters at the foot and climbs the spine's centre line to the middle of
-# the four row taps, where it splits into a branch for rows 1 and 2 and one
-# for rows 3 and 4. Every tap then sits the same wire length from the split,
-# so the slices' clock pins meet without delay padding. Each tap stands level
-# with its row's slice clock pins and drives both of them and the row's own
-# registers; the tree below each tap is built after.
+# the four rows. There it feeds two separate networks. The slices' clock pins
+# hang on a fixed network of their own: a branch for rows 1 and 2 and one for
+# rows 3 and 4, each driving one leaf buffer per row, level with that row's
+# two pins and midway between them. Every pin so sees the same cells, loads
+# and wire lengths. The top's registers hang on one root per row beside the
+# split, and the builder grows a tree below each, so the slice pins never
+# share a net with a register tree.
 
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
@@ -40,21 +42,26 @@ proc clock_buffer {name master x y input} {
 set clock_net [$block findNet clk]
 set spine_x [expr {([[$block getDieArea] xMax] / double($dbu)) / 2}]
 
-# Row of each slice and the height of its clock pin
-set tap_height {}
+# Clock pins of each row's slices, and the height of the row's leaf
+set row_pins {}
+set leaf_height {}
 foreach slice [get_macros $slice_cell] {
   regexp {(\d+)} [$slice getName] -> index
   set row [expr {$index / 2}]
-  lassign [[$slice findITerm clk] getAvgXY] found x y
-  dict lappend tap_height $row [expr {$y / double($dbu)}]
+  set pin [$slice findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  dict lappend row_pins $row $pin
+  dict lappend leaf_height $row [expr {$y / double($dbu)}]
+  puts [format "Slice clock pin %s: %.2f um from the spine's centre, at %.2f um" \
+          [$slice getName] [expr {$x / double($dbu) - $spine_x}] [expr {$y / double($dbu)}]]
 }
-set rows [lsort -integer [dict keys $tap_height]]
+set rows [lsort -integer [dict keys $leaf_height]]
 foreach row $rows {
-  set heights [dict get $tap_height $row]
-  dict set tap_height $row [expr {([tcl::mathop::+ {*}$heights]) / [llength $heights]}]
+  set heights [dict get $leaf_height $row]
+  dict set leaf_height $row [expr {([tcl::mathop::+ {*}$heights]) / [llength $heights]}]
 }
-set low_split  [expr {([dict get $tap_height 0] + [dict get $tap_height 1]) / 2}]
-set high_split [expr {([dict get $tap_height 2] + [dict get $tap_height 3]) / 2}]
+set low_split  [expr {([dict get $leaf_height 0] + [dict get $leaf_height 1]) / 2}]
+set high_split [expr {([dict get $leaf_height 2] + [dict get $leaf_height 3]) / 2}]
 set split      [expr {($low_split + $high_split) / 2}]
 
 # Root at the pin, then trunk buffers no more than trunk_step apart
@@ -68,51 +75,80 @@ foreach iterm [$clock_net getITerms] {
     lappend sinks $iterm
   }
 }
+set climb {}
 set stages [expr {int(ceil(($split - $core_margin) / $trunk_step))}]
 for {set stage 1} {$stage <= $stages} {incr stage} {
+  lappend climb [$drive getName]
   set y [expr {$core_margin + $stage * ($split - $core_margin) / $stages}]
   set drive [clock_buffer clk_trunk_$stage $trunk_cell $spine_x $y $drive]
 }
+route_nets_on_layers [get_nets $climb] $trunk_layer
+
+# Slice network
 set low  [clock_buffer clk_branch_low  $trunk_cell $spine_x $low_split  $drive]
 set high [clock_buffer clk_branch_high $trunk_cell $spine_x $high_split $drive]
-route_nets_on_layers [get_nets {clk_root_net clk_trunk_*_net clk_branch_*_net}] $trunk_layer
-set taps {}
+route_nets_on_layers [get_nets [list [$drive getName] clk_branch_low_net clk_branch_high_net]] $branch_layer
 foreach row $rows {
   set branch [expr {$row < 2 ? $low : $high}]
-  dict set taps $row [clock_buffer clk_tap_[expr {$row + 1}] $trunk_cell $spine_x [dict get $tap_height $row] $branch]
+  set leaf [clock_buffer clk_slice_[expr {$row + 1}] $slice_leaf_cell $spine_x [dict get $leaf_height $row] $branch]
+  foreach pin [dict get $row_pins $row] {
+    $pin connect $leaf
+  }
 }
 
-# Every sink to the tap of its row: slices by their number, registers by the
-# nearest tap, so the foot's registers hang on row 1
+# One register root for each row, all beside the split, so that both slice
+# branches carry the same loads. Registers go to the row nearest them and the
+# foot's to row 1. A row with fewer registers than register_row_minimum joins
+# its neighbour, since the builder gives a handful of sinks no tree of their
+# own and their root would come out far ahead.
+set register_row {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
-    regexp {(\d+)} [$inst getName] -> index
-    set row [expr {$index / 2}]
-  } else {
-    set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
-    set row [lindex $rows 0]
-    foreach candidate $rows {
-      if {abs($y - [dict get $tap_height $candidate]) < abs($y - [dict get $tap_height $row])} {
-        set row $candidate
-      }
+    continue
+  }
+  set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+  set row [lindex $rows 0]
+  foreach candidate $rows {
+    if {abs($y - [dict get $leaf_height $candidate]) < abs($y - [dict get $leaf_height $row])} {
+      set row $candidate
     }
   }
-  $iterm connect [dict get $taps $row]
+  dict lappend register_row $row $iterm
 }
-foreach row $rows {
-  puts [format "Clock tap of row %d at %.1f um: %d sinks" [expr {$row + 1}] [dict get $tap_height $row] \
-          [expr {[llength [[dict get $taps $row] getITerms]] - 1}]]
+foreach row [lsort -integer -decreasing [dict keys $register_row]] {
+  set count [llength [dict get $register_row $row]]
+  if {$count < $register_row_minimum && [dict size $register_row] > 1} {
+    set nearest ""
+    foreach other [dict keys $register_row] {
+      if {$other != $row && ($nearest eq "" || abs($other - $row) < abs($nearest - $row))} {
+        set nearest $other
+      }
+    }
+    dict lappend register_row $nearest {*}[dict get $register_row $row]
+    dict unset register_row $row
+    puts "Clock registers of row [expr {$row + 1}]: $count, joined to row [expr {$nearest + 1}]"
+  }
+}
+set register_roots {}
+foreach row [lsort -integer [dict keys $register_row]] {
+  set name clk_registers_[expr {$row + 1}]
+  set root [clock_buffer $name $trunk_cell $spine_x $split $drive]
+  foreach iterm [dict get $register_row $row] {
+    $iterm connect $root
+  }
+  lappend register_roots $name
+  puts "Clock register root of row [expr {$row + 1}]: [llength [dict get $register_row $row]] sinks"
 }
 detailed_placement
 
 # -----------------------------------------------------------------------------
-# Trees below the taps and for ring_clk
+# Register trees and ring_clk
 # -----------------------------------------------------------------------------
 
 # Nets behind the clock gates get trees of their own first, since the
-# builder leaves a net that its list does not name as it stands. The trees
-# below the taps come after and count the time behind each gate, so gated
+# builder leaves a net that its list does not name as it stands. The
+# register trees come after and count the time behind each gate, so gated
 # and free registers meet.
 set gated_nets {}
 foreach inst [$block getInsts] {
@@ -124,58 +160,117 @@ puts "Clock gates: [llength $gated_nets]"
 if {[llength $gated_nets]} {
   clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew $clock_max_skew
 }
-set tree_nets [concat [lmap row $rows {[dict get $taps $row] getName}] ring_clk]
 
-# The foot's port registers launch the northbound buses 500 um up the spine.
-# Useful skew lets the builder clock them early where those paths need it.
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -max_skew $clock_max_skew \
-                     -useful_skew $clock_useful_skew
+# The register trees get no useful skew, which their skew target leaves no
+# room for. One tree over all rows came to 28.7 ps at this stage and 39.6 ps
+# once routed.
+clock_tree_synthesis -clk_nets [lmap name $register_roots {format %s_net $name}] -buf_list $clock_buffers \
+                     -max_skew $register_max_skew
+clock_tree_synthesis -clk_nets ring_clk -buf_list $clock_buffers -max_skew $clock_max_skew
 propagate_clocks
 
 # -----------------------------------------------------------------------------
-# Taps balanced
+# Register trees aligned to the slices
 # -----------------------------------------------------------------------------
 
-# The trees below the taps differ in depth, since the rows hold different
-# numbers of registers. The branches and taps even them out: each round
-# tries every step up or down in size of these cells, and a pad buffer ahead
-# of each tap, and keeps the move that narrows the spread of the slices'
-# clock pins most, until the spread is within the aim or no move narrows it.
-proc slice_clock_arrivals {} {
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach pin [get_pins u_slice_*/clk] {
-    regexp {u_slice_(\d+)} [get_full_name $pin] -> index
-    set row [expr {$index / 2}]
-    set arrival [get_property $pin arrival_max_rise]
-    if {![dict exists $arrivals $row] || $arrival > [dict get $arrivals $row]} {
-      dict set arrivals $row $arrival
+# Each row's tree has the depth that the builder gave it, so its mean
+# arrival is set against the slice pins afterwards: each round tries, for
+# every row off its aim, a pad buffer ahead of its root and a step in the
+# root's size, and keeps the move that brings that row nearest. Pads and
+# sizes move every register of a row alike, so no tree's own spread changes.
+proc register_rows {roots} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach root $roots {
+    set front [list [[$block findInst $root] findITerm Y]]
+    while {[llength $front]} {
+      set front [lassign $front output]
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master] || [string match $::clock_gate_cell $master]} {
+          foreach next [$inst getITerms] {
+            if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
+              lappend front $next
+            }
+          }
+        } else {
+          dict lappend found $root [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
     }
   }
-  return $arrivals
+  return $found
 }
 
-proc arrival_spread {arrivals} {
-  expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-proc balance_moves {cells pad_cells} {
-  global tap_cells
+# Late arrival of each row's registers after the slice pins, in ps. The aims
+# are set from the constraints' measure once, since it is too slow to take
+# at every trial: the mean midway between early and late at the slow corner.
+proc row_offsets {} {
+  global row_pins
+  estimate_parasitics -placement
+  set slice [mean [lmap pin [get_pins u_slice_*/clk] {get_property $pin arrival_max_rise}]]
+  dict map {root pins} $row_pins {
+    expr {[mean [lmap pin $pins {get_property $pin arrival_max_rise}]] - $slice}
+  }
+}
+
+proc row_aims {offset} {
+  global row_pins
+  set late [row_offsets]
+  set slice [mean [lmap pin [get_pins u_slice_*/clk] {get_property $pin arrival_max_rise}]]
+  set root_of {}
+  dict for {root pins} $row_pins {
+    foreach pin $pins {
+      dict set root_of [get_full_name $pin] $root
+    }
+  }
+  set middle {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
+    set name [get_full_name $pin]
+    if {[dict exists $root_of $name]} {
+      dict lappend middle [dict get $root_of $name] $latency
+    }
+  }
+  dict map {root values} $middle {
+    expr {$offset + [dict get $late $root] - ([mean $values] - $slice)}
+  }
+}
+
+# The cell that a new pad ahead of a root is to drive: the first pad in
+# front of the root, else the root itself
+proc root_head {root {head ""}} {
+  if {$head eq ""} {
+    set head $root
+  }
+  set driver [[[[ord::get_db_block] findInst $head] findITerm A] getNet]
+  set inst [[$driver getFirstOutput] getInst]
+  if {[string match ${root}_pad_* [$inst getName]]} {
+    return [root_head $root [$inst getName]]
+  }
+  return $head
+}
+
+proc align_moves {root} {
+  global register_root_cells register_pad_cells
   set moves {}
-  foreach inst $cells {
-    set cell [get_property [get_cells $inst] ref_name]
-    set at [lsearch -exact $tap_cells $cell]
-    foreach step {-1 1} {
-      set next [lindex $tap_cells [expr {$at + $step}]]
-      if {$at >= 0 && $next ne ""} {
-        lappend moves [list size $inst $next]
-      }
+  set cell [get_property [get_cells $root] ref_name]
+  set at [lsearch -exact $register_root_cells $cell]
+  foreach step {-1 1} {
+    set next [lindex $register_root_cells [expr {$at + $step}]]
+    if {$at >= 0 && $next ne ""} {
+      lappend moves [list size $root $next]
     }
-    if {[string match clk_tap_* $inst]} {
-      foreach cell $pad_cells {
-        lappend moves [list pad $inst $cell]
-      }
-    }
+  }
+  foreach cell $register_pad_cells {
+    lappend moves [list pad [root_head $root] $cell]
   }
   return $moves
 }
@@ -194,32 +289,56 @@ proc apply_move {move name} {
                 -buffer_name $name -net_name ${name}_net
 }
 
-set arrivals [slice_clock_arrivals]
-set balance_cells [concat clk_branch_low clk_branch_high [lmap row $rows {format clk_tap_%d [expr {$row + 1}]}]]
-for {set round 0} {$round < $tap_balance_rounds && [arrival_spread $arrivals] > $tap_balance_aim} {incr round} {
-  set best {}
-  foreach move [balance_moves $balance_cells $tap_pad_cells] {
-    trial_begin
-    apply_move $move clk_pad_trial
-    set spread [arrival_spread [slice_clock_arrivals]]
-    trial_undo
-    if {$spread < [arrival_spread $arrivals] && (![llength $best] || $spread < [lindex $best 1])} {
-      set best [list $move $spread]
+# The constraints' mean arrival counts only once the tree is marked built
+set ::clock_tree_built 1
+set row_pins [register_rows $register_roots]
+set aims [row_aims $register_clock_offset]
+set offsets [row_offsets]
+dict for {root offset} $offsets {
+  puts [format "Register tree of %s: late arrival %.1f ps after the slice pins, aim %.1f ps" $root $offset \
+          [dict get $aims $root]]
+}
+for {set round 0} {$round < $register_align_rounds} {incr round} {
+  set moved 0
+  foreach root $register_roots {
+    set aim [dict get $aims $root]
+    set error [expr {abs([dict get $offsets $root] - $aim)}]
+    if {$error <= $register_align_aim} {
+      continue
+    }
+    set best {}
+    foreach move [align_moves $root] {
+      trial_begin
+      apply_move $move ${root}_pad_trial
+      set trial [expr {abs([dict get [row_offsets] $root] - $aim)}]
+      trial_undo
+      if {$trial < $error && (![llength $best] || $trial < [lindex $best 1])} {
+        set best [list $move $trial]
+      }
+    }
+    if {[llength $best]} {
+      apply_move [lindex $best 0] ${root}_pad_$round
+      set offsets [row_offsets]
+      puts [format "Register alignment, round %d: %s, late arrival %.1f ps" $round [lindex $best 0] \
+              [dict get $offsets $root]]
+      incr moved
     }
   }
-  if {![llength $best]} {
+  if {!$moved} {
     break
   }
-  apply_move [lindex $best 0] clk_pad_$round
-  set arrivals [slice_clock_arrivals]
-  puts [format "Tap balance, round %d: %s, spread %.1f ps" $round [lindex $best 0] [arrival_spread $arrivals]]
 }
-puts [format "Slice clock pins by row: %s ps" [join [lmap {row arrival} $arrivals {format %.1f $arrival}] " "]]
 detailed_placement
+
+# The slice network and the register roots stay as built, so that later
+# repairs and the trees' evening out on the routes keep the slice pins level
+set fixed_cells [get_cells {clk_root clk_trunk_* clk_branch_* clk_slice_* clk_registers_*}]
+set_dont_touch $fixed_cells
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $fixed_cells -filter "direction == output"]]
+puts "Clock network held: [llength $fixed_cells] cells"
 
 # Port budgets now count from the mean clock arrival at the registers, which
 # the constraints find from the tree with its wires
-set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
 propagate_clocks
@@ -254,7 +373,8 @@ set register_arrival [register_clock_arrival]
 puts $channel [format "slice clock pins: %.1f to %.1f ps, spread %.1f ps" \
                  [tcl::mathfunc::min {*}$slice_arrivals] [tcl::mathfunc::max {*}$slice_arrivals] \
                  [expr {[tcl::mathfunc::max {*}$slice_arrivals] - [tcl::mathfunc::min {*}$slice_arrivals]}]]
-puts $channel [format "top registers: mean %.1f ps" $register_arrival]
+puts $channel [format "top registers: mean %.1f ps, %.1f ps after the slice pins' mean" $register_arrival \
+                 [expr {$register_arrival - [tcl::mathop::+ {*}$slice_arrivals] / [llength $slice_arrivals]}]]
 close $channel
 puts [exec cat $report_dir/5_cts_clock.rpt]
 

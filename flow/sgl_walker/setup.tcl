@@ -52,8 +52,8 @@ set spine_width           48.0
 set slice_channel         7.02
 set slice_halo            1.0
 
-# Wide pins on the south edge at the foot of the spine, in the order of
-# pin_order.tcl, on the vertical layers. They stand within the spine's width:
+# Wide pins on the south edge at the foot of the spine, in the order of the
+# pin file, on the vertical layers. They stand within the spine's width:
 # a band that reaches under the slices sends its wires sideways through the
 # 7 um channel below them, which the first global route overflowed.
 set pin_layers            {M3 M5 M7}
@@ -119,31 +119,45 @@ set slew_margin           15
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# Trunk and taps of strong buffers on the spine's centre line, no more than
-# trunk_step apart; the trees below the taps from the list. Clock wires are
-# estimated on M5, where the trunk runs, not at the platform's default.
+# Trunk, branches and slice leaves of strong buffers on the spine's centre
+# line, no more than trunk_step apart; the register trees from the list.
+# Clock wires are estimated on M5, not at the platform's default.
 set trunk_cell            BUFx12f_ASAP7_75t_R
 set trunk_step            100.0
 
-# The trunk and branch nets run straight up the spine on M7 alone. Given M4
-# to M7, the router stepped the lower half of the split across layers some
-# fifteen times, and after routing rows 1 and 2 saw the clock 45 ps after
-# rows 3 and 4, against 15 ps on the global route.
-set trunk_layer           M7
+# The split and branch nets run straight along the spine on M7 alone, and
+# the trunk below the split on M5. Given M4 to M7, the router stepped the
+# lower half of the split across layers some fifteen times. With the trunk on
+# M7 too, it shared the lower half's track, and routed rows 1 and 2 saw the
+# clock 17 ps after rows 3 and 4, against 8 to 15 ps with the trunk on M5.
+set trunk_layer           M5
+set branch_layer          M7
 set clock_buffers         {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_estimate_layer  M5
 set clock_max_skew        30
-set clock_useful_skew     60
 set clock_gate_cell       ICG*
 
-# Cells that a row tap may take when the taps are evened out, in order of
-# strength, and the spread of the slices' clock pins to aim at
-set tap_cells             {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
+# Each row's two slice clock pins hang alone on a leaf of this cell
+set slice_leaf_cell       BUFx12f_ASAP7_75t_R
+
+# One register tree per row, each held to half the target skew at this
+# stage, since routing added about 10 ps to the trees. A row with fewer
+# registers than the minimum joins its neighbour.
+set register_max_skew     15
+set register_row_minimum  100
+
+# Each row's registers are set this far after the mean of the slice clock
+# pins, on the constraints' measure at the clock tree stage. It is the offset
+# of the tree that met setup and hold on route-16 (172 ps). Routed, the same
+# structure read about 190 ps (route-14), against the slice's 201 ps mean
+# insertion. Rows are moved by pads and root sizes from these lists.
+set register_clock_offset 172.0
+set register_align_aim    4.0
+set register_align_rounds 6
+set register_root_cells   {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
                            BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
                            BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-set tap_pad_cells         {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-set tap_balance_aim       6.0
-set tap_balance_rounds    8
+set register_pad_cells    {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # Sign-off read hold 4.3 ps worse than the flow on a port path into the
 # completion router, which a margin of 2 ps left at -1.3 ps

@@ -1,0 +1,144 @@
+==============
+Top clock tree
+==============
+
+The top's clock tree must bring the eight slice clock pins within 10 ps of
+each other and the top's registers within 30 ps, both after routing. The
+clock report (``make clock-report``) on route-14 missed both: the slice pins
+spread 25.9 ps at SS and 18.0 ps at FF, the registers 34.1 ps at SS and
+33.5 ps at FF.
+
+Cause
+=====
+
+In route-14 each row tap drove its two slice pins together with the tree of
+that row's registers, and the tree builder saw the slices as sinks with the
+insertion delay of their view. It balanced them against the registers tap by
+tap, so the slices of rows 1 and 2 came behind a leaf buffer of their own
+while those of rows 3 and 4 hung on the tap itself. The balancing loop then
+evened the two structures out by sizing the branch and tap cells on
+placement estimates (10.3 ps at the clock tree stage), which the routed
+wires undid. The pins traced through route-14's extracted netlist at SS
+(late arrival) read as below.
+
+==========  ==================  =========  ===============  =========
+Slices      Branch cell, out    Tap, out   Leaf buffer      Pin
+==========  ==================  =========  ===============  =========
+0 to 3      BUFx12f, 330.3 ps   381.1 ps   BUFx12f, 412 ps  413 ps
+4 and 5     BUFx8, 335.9 ps     387.5 ps   none             389 ps
+6 and 7     BUFx8, 335.9 ps     384.4 ps   none             386 ps
+==========  ==================  =========  ===============  =========
+
+The register skew had the same origin. Within each tap the registers spread
+12 to 14 ps, but the trees of rows 1 and 2 arrived about 20 ps after that of
+row 3, since the builder had balanced each tap's registers against that
+tap's own slice pins.
+
+Change
+======
+
+The clock tree stage now builds two networks below the trunk. The slice
+network is fixed: the split drives a branch buffer for rows 1 and 2 and one
+for rows 3 and 4, and each branch drives one leaf buffer per row, placed on
+the spine's centre line midway between the row's two pins (24.07 um to
+either side). A leaf drives only its two slice pins. The top's registers
+hang on one root per row, all at the split, and the builder grows a tree of
+its own below each root, without useful skew. Row 4 holds one register,
+which joins row 3. Each row's mean arrival is then set to 172 ps after the
+slice pins' mean (the offset of route-16's tree) by pad buffers ahead of its
+root and steps in the root's size, on placement estimates. The slice network
+and the register roots are held from later repair. The trunk below the split
+now runs on M5, and the split and branch nets on M7.
+
+Runs
+====
+
+Every clock run started from one placement (``make place-top`` in a scratch
+folder, flow of the working tree with the scan stitching then in change) and
+was routed through the ECO stage. The runs differ as below.
+
+=======  ==================================================================
+Run      Tree
+=======  ==================================================================
+route-14 row taps, slices and register trees sharing each tap
+clock-1  slice network, one register tree at the split, trunk on M7
+clock-2  slice network, one register tree per row at the split, trunk on M5
+clock-3  clock-2 with the register roots on the branches, a rule of double
+         width and spacing on the slice network and matched wire lengths
+=======  ==================================================================
+
+The clock report gave the figures below on each routed run.
+
+=======  ==========  ==========  =============  =============
+Run      Slice pins  Slice pins  Registers      Registers
+         SS (ps)     FF (ps)     SS (ps)        FF (ps)
+=======  ==========  ==========  =============  =============
+route-14 25.9        18.0        34.1           33.5
+clock-1  19.4        13.1        39.6           25.7
+clock-2  15.0        10.3        30.9           25.5
+clock-3  29.6        20.1        48.8           40.4
+=======  ==========  ==========  =============  =============
+
+Each slice pin at SS, midway between early and late, is listed below.
+
+=======  ========  ========  ========  ========  ========  ========  ========  ========
+Run      0         1         2         3         4         5         6         7
+=======  ========  ========  ========  ========  ========  ========  ========  ========
+route-14 388.6     388.5     387.9     387.8     365.7     365.8     363.0     362.7
+clock-2  354.5     354.5     354.3     354.1     346.2     346.2     339.6     339.5
+=======  ========  ========  ========  ========  ========  ========  ========  ========
+
+The same pins at FF are listed below.
+
+=======  ========  ========  ========  ========  ========  ========  ========  ========
+Run      0         1         2         3         4         5         6         7
+=======  ========  ========  ========  ========  ========  ========  ========  ========
+route-14 231.7     231.7     231.6     231.5     215.8     215.9     213.9     213.6
+clock-2  217.9     217.9     218.2     217.9     213.2     213.1     208.0     207.9
+=======  ========  ========  ========  ========  ========  ========  ========  ========
+
+At the clock tree stage every run had its slice pins within 1.3 ps, so the
+remaining spread comes from the routes. In clock-2 the extracted branch net
+of rows 1 and 2 carries 28.5 fF against 21.5 fF on that of rows 3 and 4,
+mostly coupling to the foot's buses in the lower half of the spine, and the
+low branch's pins arrive 8 to 15 ps later. A single register tree spread
+28.7 ps at the clock tree stage and 39.6 ps once routed. With a tree per row
+and the roots at the split, each row came within 4 ps of its aim at the
+clock tree stage, and the registers spread 30.9 ps at SS after routing. In
+clock-3 the low branch reached 29.5 fF against 17.2 fF and both figures
+worsened, so its changes were taken out again.
+
+The flow's own setup slack at each stage, WNS over TNS in ps, is listed
+below. Where the two are equal, the only miss is one path, from
+``scan_in[0]`` into the scan input of
+``u_ring_node.u_ring_reset_sync.stage_1``, which the scan stitching then in
+change had made. At global route clock-2 also missed by 45.6 ps from the
+ring node's ``ring_clk`` registers into its ``clk`` registers, which the
+repairs after routing recovered.
+
+=======  ===============  ================  ===============  ==========
+Run      Clock tree       Global route      ECO              Hold, ECO
+=======  ===============  ================  ===============  ==========
+route-16 0.0 / 0.0        -1.2 / -1.8       0.0 / 0.0        +8.6
+clock-1  -60.8 / -60.8    -120.5 / -153.0   -108.5 / -108.5  +8.5
+clock-2  -62.7 / -62.7    -140.7 / -5,063   -98.8 / -98.8    +8.2
+clock-3  -26.4 / -26.4    -100.8 / -133.9   -115.8 / -115.8  +8.2
+=======  ===============  ================  ===============  ==========
+
+Clock-2 was built a second time from the same placement with the flow as
+it stands, and repeated every figure above.
+
+Open
+====
+
+Clock-2 is the flow as it stands, and it still misses the slice pins by
+5.0 ps at SS and 0.3 ps at FF, and the registers by 0.9 ps at SS. The
+slice network is balanced on placement estimates, while the lower half of
+the spine loads it more once routed, so a fix needs the routed wires (for
+example leaf sizes set in the ECO stage). The port registers now arrive
+7 ps after the registers' mean at SS, since the register trees get no useful
+skew, and the budget report of clock-2's ECO stage lists 84 slice inputs
+under their 600 ps budget against 36 on route-16, the new ones on
+``cpl_data`` and ``xlt_rsp_data`` of rows 3 and 4 by up to 19.8 ps. The
+flow's own timing of those paths passes. Sign-off and flat timing were not
+run on these layouts.
