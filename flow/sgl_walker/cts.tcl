@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common/read.tcl
 source $::env(FLOW_DIR)/common/util.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/sgl_walker/budgets.tcl
+source $::env(FLOW_DIR)/sgl_walker/clock_rows.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -178,37 +179,6 @@ propagate_clocks
 # every row off its aim, a pad buffer ahead of its root and a step in the
 # root's size, and keeps the move that brings that row nearest. Pads and
 # sizes move every register of a row alike, so no tree's own spread changes.
-proc register_rows {roots} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach root $roots {
-    set front [list [[$block findInst $root] findITerm Y]]
-    while {[llength $front]} {
-      set front [lassign $front output]
-      foreach iterm [[$output getNet] getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master] || [string match $::clock_gate_cell $master]} {
-          foreach next [$inst getITerms] {
-            if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
-              lappend front $next
-            }
-          }
-        } else {
-          dict lappend found $root [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
 
 # Late arrival of each row's registers after the slice pins, in ps. The aims
 # are set from the constraints' measure once, since it is too slow to take

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/read.tcl
 source $::env(FLOW_DIR)/common/util.tcl
 source $::env(FLOW_DIR)/sgl_walker/budgets.tcl
+source $::env(FLOW_DIR)/sgl_walker/clock_rows.tcl
 propagate_clocks
 
 set report_dir $build_dir/reports
@@ -24,6 +25,62 @@ report_hold_by_scene "Before the ECO"
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+
+# -----------------------------------------------------------------------------
+# Clock network evened out on the extracted wires
+# -----------------------------------------------------------------------------
+
+# The routes load the two slice branches unequally, since the low one runs
+# beside the foot's buses, and the register roots' trees differ once
+# routed. Each round tries a step in size of every branch and slice leaf, or
+# of every register root, on the extracted wires, and keeps the move that
+# narrows the spread most. The repair below reroutes the cells it changed.
+proc even_by_sizing {label cells sizes measure rounds} {
+  set value [$measure]
+  puts [format "%s: spread %.1f ps before" $label $value]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set best {}
+    foreach inst $cells {
+      set at [lsearch -exact $sizes [get_property [get_cells $inst] ref_name]]
+      foreach step {-1 1} {
+        set next [lindex $sizes [expr {$at + $step}]]
+        if {$at < 0 || $next eq ""} {
+          continue
+        }
+        trial_begin
+        replace_cell $inst $next
+        set trial [$measure]
+        trial_undo
+        if {$trial < $value - $::clock_even_step && (![llength $best] || $trial < [lindex $best 2])} {
+          set best [list $inst $next $trial]
+        }
+      }
+    }
+    if {![llength $best]} {
+      break
+    }
+    lassign $best inst next value
+    replace_cell $inst $next
+    puts [format "%s, round %d: %s to %s, spread %.1f ps" $label $round $inst $next $value]
+  }
+}
+
+proc slice_pin_spread {} {
+  spread [slice_pin_arrivals]
+}
+
+proc register_row_spread {} {
+  global row_pins
+  spread [dict values [row_means $row_pins]]
+}
+
+set slice_cells    [lmap cell [get_cells {clk_branch_* clk_slice_*}] {get_full_name $cell}]
+set register_roots [lsort [lmap cell [get_cells {clk_registers_?}] {get_full_name $cell}]]
+set row_pins       [register_rows $register_roots]
+unset_dont_touch [get_cells [concat $slice_cells $register_roots]]
+even_by_sizing "Slice clock pins" $slice_cells $clock_even_cells slice_pin_spread $clock_even_rounds
+even_by_sizing "Register rows" $register_roots $register_root_cells register_row_spread $clock_even_rounds
+set_dont_touch [get_cells [concat $slice_cells $register_roots]]
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -159,6 +159,13 @@ set register_root_cells   {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
                            BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set register_pad_cells    {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
+# Sizes that the branches and slice leaves may take when the ECO evens the
+# clock network on the extracted wires, and the least gain a move must bring
+set clock_even_cells      {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+                           BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_even_rounds     6
+set clock_even_step       0.5
+
 # Sign-off read hold 4.3 ps worse than the flow on a port path into the
 # completion router, which a margin of 2 ps left at -1.3 ps
 set hold_margin           8
