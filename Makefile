@@ -324,20 +324,7 @@ $(TOP_DIR)/views/sgl_walker_%.lib: $(TOP_DIR)/7_route.odb $(SLICE_DIR)/views/sgl
 	@mkdir -p $(TOP_DIR)/views
 	$(call top_stage,views,$<,10_views_$*)
 
-# Every level's hand-off set in one folder: GDS, LEF, Liberty for SS, TT and
-# FF, netlist, parasitics and the constraints
-HANDOFF_DIR := $(BUILD)/handoff
-
-handoff: gds-slice views-slice gds-top views-top
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)/sgl_slice $(HANDOFF_DIR)/sgl_walker
-	cp $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_DIR)/views/sgl_slice.lef \
-	   $(SLICE_DIR)/views/sgl_slice_ss.lib $(SLICE_DIR)/views/sgl_slice_tt.lib $(SLICE_DIR)/views/sgl_slice_ff.lib \
-	   constraints/sgl_slice.sdc $(HANDOFF_DIR)/sgl_slice/
-	cp $(TOP_DIR)/8_final.gds $(TOP_DIR)/views/sgl_walker.v $(TOP_DIR)/views/sgl_walker.spef \
-	   $(TOP_DIR)/views/sgl_walker.lef $(TOP_DIR)/views/sgl_walker_ss.lib $(TOP_DIR)/views/sgl_walker_tt.lib \
-	   $(TOP_DIR)/views/sgl_walker_ff.lib constraints/sgl_walker.sdc $(HANDOFF_DIR)/sgl_walker/
-	@ls -l $(HANDOFF_DIR)/*
+# Every level's hand-off set, in mk/handoff.mk
 
 TOP_PICTURE = TECH_LEF="$(TECH_LEF)" LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEF)" \
               $(PICTURE_RUN) flow/common/picture.tcl
@@ -386,4 +373,5 @@ include mk/checks.mk
 include mk/unit.mk
 include mk/own.mk
 include mk/ir.mk
+include mk/handoff.mk
 include mk/signoff.mk
