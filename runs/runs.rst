@@ -69,7 +69,9 @@ route-12  21:13  ECO                0          0        +3.0                0
 route-13  21:13  ECO                0          0        +9.1                0
 route-14  21:13  ECO                0          0        +9.1                0
 route-15  21:13  ECO                0          0        +8.6                0
-route-16  21:13  ECO                0          0        +8.6                0
+route-16  21:13  ECO                0          0        +8.6      942       0
+route-17  21:13  ECO                0          0        +8.2      2,507     0
+route-18  21:13  ECO                0          0        +8.0      2,507     0
 ========  =====  =================  =========  =======  ========  ========  =======
 
 Runs 8 and 9 read the slice's routed views instead of its placed abstract.
@@ -93,6 +95,12 @@ route-15  M7 straps every 5.4 um over the slices, a pair on each slice's
           centre line (``top_signoff_1.rst``)
 route-16  the spine's via stacks from the M2 rails to M7 at a cut pitch of
           0.078 um, 46 nm between V6 cuts
+route-17  the top's own scan segment ends each chain, behind slice 7, and
+          the lockup latch moves to clk; the slice clock pins get leaves of
+          their own and each row's registers a root aligned to them
+          (``top_clock_tree.rst``)
+route-18  the ECO stage sizes the slice branches, slice leaves and register
+          roots on the extracted wires
 ========  ==============================================================
 
 Route-14 had the first whole sign-off run of the top (``top_signoff_1.rst``):

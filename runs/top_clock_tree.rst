@@ -57,45 +57,45 @@ Every clock run started from one placement (``make place-top`` in a scratch
 folder, flow of the working tree with the scan stitching then in change) and
 was routed through the ECO stage. The runs differ as below.
 
-=======  ==================================================================
-Run      Tree
-=======  ==================================================================
-route-14 row taps, slices and register trees sharing each tap
-clock-1  slice network, one register tree at the split, trunk on M7
-clock-2  slice network, one register tree per row at the split, trunk on M5
-clock-3  clock-2 with the register roots on the branches, a rule of double
-         width and spacing on the slice network and matched wire lengths
-=======  ==================================================================
+=========  ==================================================================
+Run        Tree
+=========  ==================================================================
+route-14   row taps, slices and register trees sharing each tap
+clock-1    slice network, one register tree at the split, trunk on M7
+clock-2    slice network, one register tree per row at the split, trunk on M5
+clock-3    clock-2 with the register roots on the branches, a rule of double
+           width and spacing on the slice network and matched wire lengths
+=========  ==================================================================
 
 The clock report gave the figures below on each routed run.
 
-=======  ==========  ==========  =============  =============
-Run      Slice pins  Slice pins  Registers      Registers
-         SS (ps)     FF (ps)     SS (ps)        FF (ps)
-=======  ==========  ==========  =============  =============
-route-14 25.9        18.0        34.1           33.5
-clock-1  19.4        13.1        39.6           25.7
-clock-2  15.0        10.3        30.9           25.5
-clock-3  29.6        20.1        48.8           40.4
-=======  ==========  ==========  =============  =============
+=========  ==========  ==========  =============  =============
+Run        Slice pins  Slice pins  Registers      Registers
+           SS (ps)     FF (ps)     SS (ps)        FF (ps)
+=========  ==========  ==========  =============  =============
+route-14   25.9        18.0        34.1           33.5
+clock-1    19.4        13.1        39.6           25.7
+clock-2    15.0        10.3        30.9           25.5
+clock-3    29.6        20.1        48.8           40.4
+=========  ==========  ==========  =============  =============
 
 Each slice pin at SS, midway between early and late, is listed below.
 
-=======  ========  ========  ========  ========  ========  ========  ========  ========
-Run      0         1         2         3         4         5         6         7
-=======  ========  ========  ========  ========  ========  ========  ========  ========
-route-14 388.6     388.5     387.9     387.8     365.7     365.8     363.0     362.7
-clock-2  354.5     354.5     354.3     354.1     346.2     346.2     339.6     339.5
-=======  ========  ========  ========  ========  ========  ========  ========  ========
+=========  ========  ========  ========  ========  ========  ========  ========  ========
+Run        0         1         2         3         4         5         6         7
+=========  ========  ========  ========  ========  ========  ========  ========  ========
+route-14   388.6     388.5     387.9     387.8     365.7     365.8     363.0     362.7
+clock-2    354.5     354.5     354.3     354.1     346.2     346.2     339.6     339.5
+=========  ========  ========  ========  ========  ========  ========  ========  ========
 
 The same pins at FF are listed below.
 
-=======  ========  ========  ========  ========  ========  ========  ========  ========
-Run      0         1         2         3         4         5         6         7
-=======  ========  ========  ========  ========  ========  ========  ========  ========
-route-14 231.7     231.7     231.6     231.5     215.8     215.9     213.9     213.6
-clock-2  217.9     217.9     218.2     217.9     213.2     213.1     208.0     207.9
-=======  ========  ========  ========  ========  ========  ========  ========  ========
+=========  ========  ========  ========  ========  ========  ========  ========  ========
+Run        0         1         2         3         4         5         6         7
+=========  ========  ========  ========  ========  ========  ========  ========  ========
+route-14   231.7     231.7     231.6     231.5     215.8     215.9     213.9     213.6
+clock-2    217.9     217.9     218.2     217.9     213.2     213.1     208.0     207.9
+=========  ========  ========  ========  ========  ========  ========  ========  ========
 
 At the clock tree stage every run had its slice pins within 1.3 ps, so the
 remaining spread comes from the routes. In clock-2 the extracted branch net
@@ -116,29 +116,60 @@ change had made. At global route clock-2 also missed by 45.6 ps from the
 ring node's ``ring_clk`` registers into its ``clk`` registers, which the
 repairs after routing recovered.
 
-=======  ===============  ================  ===============  ==========
-Run      Clock tree       Global route      ECO              Hold, ECO
-=======  ===============  ================  ===============  ==========
-route-16 0.0 / 0.0        -1.2 / -1.8       0.0 / 0.0        +8.6
-clock-1  -60.8 / -60.8    -120.5 / -153.0   -108.5 / -108.5  +8.5
-clock-2  -62.7 / -62.7    -140.7 / -5,063   -98.8 / -98.8    +8.2
-clock-3  -26.4 / -26.4    -100.8 / -133.9   -115.8 / -115.8  +8.2
-=======  ===============  ================  ===============  ==========
+=========  ===============  ================  ===============  ==========
+Run        Clock tree       Global route      ECO              Hold, ECO
+=========  ===============  ================  ===============  ==========
+route-16   0.0 / 0.0        -1.2 / -1.8       0.0 / 0.0        +8.6
+clock-1    -60.8 / -60.8    -120.5 / -153.0   -108.5 / -108.5  +8.5
+clock-2    -62.7 / -62.7    -140.7 / -5,063   -98.8 / -98.8    +8.2
+clock-3    -26.4 / -26.4    -100.8 / -133.9   -115.8 / -115.8  +8.2
+=========  ===============  ================  ===============  ==========
 
 Clock-2 was built a second time from the same placement with the flow as
 it stands, and repeated every figure above.
 
-Open
-====
+Routed balance
+==============
 
-Clock-2 is the flow as it stands, and it still misses the slice pins by
-5.0 ps at SS and 0.3 ps at FF, and the registers by 0.9 ps at SS. The
-slice network is balanced on placement estimates, while the lower half of
-the spine loads it more once routed, so a fix needs the routed wires (for
-example leaf sizes set in the ECO stage). The port registers now arrive
-7 ps after the registers' mean at SS, since the register trees get no useful
-skew, and the budget report of clock-2's ECO stage lists 84 slice inputs
-under their 600 ps budget against 36 on route-16, the new ones on
-``cpl_data`` and ``xlt_rsp_data`` of rows 3 and 4 by up to 19.8 ps. The
-flow's own timing of those paths passes. Sign-off and flat timing were not
-run on these layouts.
+Clock-2's remaining spread comes from the routes, so the top's ECO stage
+now evens the network on the extracted wires before its repair: each round
+tries a step in size of every branch and slice leaf, and then of every
+register root, keeps the move that narrows the spread most, and leaves the
+changed cells to the repair's reroute. Route-17 is the flow of commit
+afac6c7 (clock-2's tree with the new scan order), and route-18 adds the
+step (commit ce881e0). In route-18's ECO stage the step moved the cells
+below, on the flow's extracted wires.
+
+=================  ==========================  =========  =========
+Spread             Moves                       Before     After
+=================  ==========================  =========  =========
+slice clock pins   ``clk_branch_high`` to      18.4 ps    2.3 ps
+                   BUFx10, ``clk_slice_4`` to
+                   BUFx16f
+register rows'     ``clk_registers_3`` and     12.2 ps    4.8 ps
+means              ``_2`` to BUFx10
+=================  ==========================  =========  =========
+
+The clock report gave the figures below on both routed tops.
+
+=========  ==========  ==========  =============  =============
+Run        Slice pins  Slice pins  Registers      Registers
+           SS (ps)     FF (ps)     SS (ps)        FF (ps)
+=========  ==========  ==========  =============  =============
+route-17   22.3        14.7        36.0           33.1
+route-18   5.8         6.2         28.3           30.3
+=========  ==========  ==========  =============  =============
+
+Route-18's slice pins, midway between early and late, are listed below.
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Corner     0       1       2       3       4       5       6       7
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+SS         350.6   350.5   349.2   349.0   345.7   345.6   344.8   344.7
+FF         215.1   215.0   214.2   214.0   209.6   209.6   208.9   208.9
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+
+Route-18 meets both figures at SS and the slice pins' at FF. Its registers
+spread 30.3 ps at FF, 0.3 ps over the specification's 30 ps, since the
+step judges the rows at the slow corner alone. The flow's slack after the
+ECO is 0.0 ps of setup and +8.0 ps of hold.
