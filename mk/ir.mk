@@ -6,12 +6,14 @@ IR_DIR         := $(BUILD)/ir
 IR_INPUTS      := $(IR_DIR)/inputs
 IR_SECONDS     ?= 1800
 IR_THREADS     ?= 4
+IR_LOAD        ?= 1.25
+IR_OUT         := $(IR_DIR)/load_$(IR_LOAD)
 IR_SPEC        ?= doc/specification.rst
 IR_CONFIG      ?= signoff/sgl_walker.toml
 IR_SOURCES     ?= signoff/sgl_walker_sources.toml
 IR_SDC         ?= constraints/sgl_walker.sdc
 IR_TOP_SETUP   ?= flow/sgl_walker/setup.tcl
-IR_SLICE_FEEDS ?= $(IR_DIR)/top/feeds
+IR_SLICE_FEEDS ?= $(IR_OUT)/top/feeds
 
 # TT corner at its nominal supply
 IR_SUPPLY_VOLTS ?= 0.70
@@ -20,8 +22,14 @@ IR_LIB_FILES     = $(TT_LIB_FILES) $(MACRO_LIB_FILES)
 # Input activity for the top's own cells at the timer's power
 IR_ACTIVITY ?= 0.1
 
+# Both levels are solved by OpenROAD, whose solver sign-off runs. The
+# router's own solver spreads a block's current evenly over the vias on its
+# pins, and read the top's drop at the slices 37% under sign-off's on VDD.
+IR_RUN  = openroad -no_init -no_splash -exit
 IR_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-IR_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) SPEC_FILE=$(IR_SPEC) SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) IR_THREADS=$(IR_THREADS)
+IR_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) SPEC_FILE=$(IR_SPEC) SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) IR_THREADS=$(IR_THREADS) \
+          IR_LOAD=$(IR_LOAD) TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
+          MACRO_LEFS="$(MACRO_LEFS) $(IR_INPUTS)/sgl_slice.lef"
 
 .PHONY: ir-report ir-inputs ir-solve
 
@@ -32,32 +40,41 @@ ir-report:
 ir-inputs:
 	@bash scripts/ir_inputs.sh $(IR_INPUTS) $(TOP_DIR) $(SLICE_DIR)
 
-# Solves the copies that ir-inputs took last. The top runs first, because it
-# writes the points at which its straps feed each slice. A level that can't
-# run leaves no verdict line, and fails.
+# Solves the copies that ir-inputs took last, at IR_LOAD times the full-load
+# power (1.25, or 1.0 as sign-off reads it). The top runs first, because it
+# writes the points at which its straps feed each slice and its drop there,
+# for the sum of both levels. A level that can't run leaves no verdict line,
+# and fails.
 ir-solve:
-	@for file in $(IR_INPUTS)/7_route.odb $(IR_INPUTS)/bumps.tsv $(IR_INPUTS)/final.odb $(IR_INPUTS)/sgl_slice_tt.lib \
-	            $(IR_SPEC) $(IR_CONFIG) $(IR_SOURCES) $(IR_SDC) $(IR_TOP_SETUP); do \
+	@for file in $(IR_INPUTS)/7_route.def $(IR_INPUTS)/bumps.tsv $(IR_INPUTS)/final.def $(IR_INPUTS)/sgl_slice.lef \
+	            $(IR_INPUTS)/sgl_slice_tt.lib $(IR_SPEC) $(IR_CONFIG) $(IR_SOURCES) $(IR_SDC) $(IR_TOP_SETUP); do \
 	  test -f $$file || { echo "ir-report: FAIL, $$file is missing"; exit 1; }; \
 	done
-	@mkdir -p $(IR_DIR)/top $(IR_DIR)/slice
-	@rm -rf $(IR_DIR)/top.log $(IR_DIR)/slice.log $(IR_DIR)/ir_report.txt $(IR_DIR)/top/feeds
+	@mkdir -p $(IR_OUT)/top $(IR_OUT)/slice
+	@rm -rf $(IR_OUT)/power.log $(IR_OUT)/top.log $(IR_OUT)/slice.log $(IR_OUT)/ir_report.txt \
+	        $(IR_OUT)/top/feeds $(IR_OUT)/top/timer_power.tsv
 	@start=$$(date +%s); \
-	$(IR_ENV) OUT_DIR=$(IR_DIR)/top FEED_DIR=$(IR_DIR)/top/feeds TOP_ODB=$(IR_INPUTS)/7_route.odb \
+	$(IR_ENV) OUT_DIR=$(IR_OUT)/top LEVEL_DEF=$(IR_INPUTS)/7_route.def LEVEL_SDC=$(IR_SDC) \
+	  IR_ACTIVITY=$(IR_ACTIVITY) TIMER_POWER=$(IR_OUT)/top/timer_power.tsv \
+	  LIB_FILES="$(IR_LIB_FILES) $(IR_INPUTS)/sgl_slice_tt.lib" \
+	  timeout --kill-after=10 $(IR_SECONDS) $(IR_RUN) scripts/ir_power.tcl > $(IR_OUT)/power.log 2>&1; \
+	power_status=$$?; \
+	$(IR_ENV) OUT_DIR=$(IR_OUT)/top FEED_DIR=$(IR_OUT)/top/feeds TOP_DEF=$(IR_INPUTS)/7_route.def \
 	  BUMPS=$(IR_INPUTS)/bumps.tsv SIGNOFF_CONFIG=$(IR_CONFIG) SOURCES_TOML=$(IR_SOURCES) \
-	  TOP_SDC=$(IR_SDC) TOP_SETUP=$(IR_TOP_SETUP) \
-	  IR_ACTIVITY=$(IR_ACTIVITY) LIB_FILES="$(IR_LIB_FILES) $(IR_INPUTS)/sgl_slice_tt.lib" \
-	  timeout --kill-after=10 $(IR_SECONDS) $(PNR_RUN) scripts/ir_top.tcl > $(IR_DIR)/top.log 2>&1; \
+	  TOP_SETUP=$(IR_TOP_SETUP) TIMER_POWER=$(IR_OUT)/top/timer_power.tsv \
+	  LIB_FILES="$(IR_LIB_FILES) $(IR_INPUTS)/sgl_slice_tt.lib" \
+	  timeout --kill-after=10 $(IR_SECONDS) $(IR_RUN) scripts/ir_top.tcl > $(IR_OUT)/top.log 2>&1; \
 	top_status=$$?; \
 	top_seconds=$$(( $$(date +%s) - start )); \
-	$(IR_ENV) OUT_DIR=$(IR_DIR)/slice FEED_DIR=$(IR_SLICE_FEEDS) SLICE_ODB=$(IR_INPUTS)/final.odb \
+	$(IR_ENV) OUT_DIR=$(IR_OUT)/slice FEED_DIR=$(IR_SLICE_FEEDS) SLICE_DEF=$(IR_INPUTS)/final.def \
 	  LIB_FILES="$(IR_LIB_FILES)" \
-	  timeout --kill-after=10 $(IR_SECONDS) $(PNR_RUN) scripts/ir_slice.tcl > $(IR_DIR)/slice.log 2>&1; \
+	  timeout --kill-after=10 $(IR_SECONDS) $(IR_RUN) scripts/ir_slice.tcl > $(IR_OUT)/slice.log 2>&1; \
 	slice_status=$$?; \
-	grep -h -E "^(Resistance|Load|Bumps|Own cells|IR |Error)" $(IR_DIR)/top.log $(IR_DIR)/slice.log \
-	  | tee $(IR_DIR)/ir_report.txt; \
-	echo "ir-report: top $$top_seconds s, exit $$top_status; slice $$(( $$(date +%s) - start - top_seconds )) s, exit $$slice_status"; \
-	test $$top_status -eq 0 && grep -q "^IR top PASS$$" $(IR_DIR)/top.log \
-	  && test $$slice_status -eq 0 && grep -q "^IR slice PASS$$" $(IR_DIR)/slice.log \
+	grep -h -E "^(Resistance|Load|Bumps|Timer|Own cells|IR |Error)" $(IR_OUT)/power.log $(IR_OUT)/top.log \
+	  $(IR_OUT)/slice.log | tee $(IR_OUT)/ir_report.txt; \
+	echo "ir-report: power and top $$top_seconds s, exit $$power_status and $$top_status;" \
+	     "slice $$(( $$(date +%s) - start - top_seconds )) s, exit $$slice_status"; \
+	test $$power_status -eq 0 && test $$top_status -eq 0 && grep -q "^IR top PASS$$" $(IR_OUT)/top.log \
+	  && test $$slice_status -eq 0 && grep -q "^IR slice PASS$$" $(IR_OUT)/slice.log \
 	  || { echo "ir-report: FAIL"; exit 1; }; \
 	echo "ir-report: PASS"

@@ -4,21 +4,19 @@
 
 source [file dirname [info script]]/ir_common.tcl
 
-set budget       [read_ir_budget $::env(SPEC_FILE) top]
+set load         $::env(IR_LOAD)
+set budget       [read_ir_budget $::env(SPEC_FILE) top $load]
 set limit        [dict get $budget share_pct]
 set own_w        [expr {[dict get $budget load_mw] / 1000.0}]
-set slice_budget [read_ir_budget $::env(SPEC_FILE) slice]
+set slice_budget [read_ir_budget $::env(SPEC_FILE) slice $load]
 set slice_w      [expr {[dict get $slice_budget load_mw] / 1000.0}]
 
 # -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(TOP_ODB)
-set_supply_resistance $::env(PLATFORM_DIR)
+read_layout $::env(TOP_DEF)
+set_supply_resistance $::env(PLATFORM_DIR) [liberty_ohms [lindex $::env(LIB_FILES) 0]]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -201,7 +199,7 @@ proc write_sources {path squares net volts} {
 # of its square. The slice report is fed at these points.
 set feed_dir $::env(FEED_DIR)
 file mkdir $feed_dir
-foreach path [glob -nocomplain $feed_dir/*.vsrc] {
+foreach path [glob -nocomplain $feed_dir/*.vsrc $feed_dir/*.tsv] {
   file delete $path
 }
 foreach net {VDD VSS} {
@@ -273,40 +271,50 @@ foreach net {VDD VSS} {
 }
 
 # -----------------------------------------------------------------------------
-# Load at 1.25 times the full-load power
+# Load at the stated multiple of the full-load power
 # -----------------------------------------------------------------------------
 
-# Each slice draws the slice's stated load, which the solver spreads evenly
-# over the nodes of its M6 supply pins. The top's own cells share theirs by
-# area.
+# Each slice draws the slice's stated load. The solver takes it all at the
+# centres of the slice's 21 M6 pin strips of each net, on its vertical centre
+# line, as sign-off does, so it flows along the strips from the M7 straps.
+# The top's own cells share their load by area.
 foreach inst $slices {
   set_pdnsim_inst_power -inst [$inst getName] -power $slice_w
 }
 set cells [logic_cells $block]
 set area  [spread_by_area $cells $own_w]
 set load_w [expr {[llength $slices] * $slice_w + $own_w}]
-puts [format "Load: %.1f mW, %d slices at %.1f mW, %.1f mW over %d own cells of %.0f um2 by area" \
-        [expr {$load_w * 1000}] [llength $slices] [expr {$slice_w * 1000}] [expr {$own_w * 1000}] \
+puts [format "Load at %s x: %.1f mW, %d slices at %.1f mW, %.1f mW over %d own cells of %.0f um2 by area" \
+        $load [expr {$load_w * 1000}] [llength $slices] [expr {$slice_w * 1000}] [expr {$own_w * 1000}] \
         [expr {[llength $cells] / 2}] $area]
 
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-# Drop at each slice, for the sum with the slice's own
+# Drop at each slice, written beside the feeds for the sum with the slice's
+# own
 proc report_slices {case net} {
-  global out_dir slices supply_volts
+  global out_dir slices supply_volts feed_dir
   set rail_volts [expr {$net eq "VDD" ? $supply_volts : 0.0}]
   set channel [open $out_dir/$case.$net.csv]
   set names [lmap inst $slices {$inst getName}]
-  set figures {}
+  set drops [dict create]
   while {[gets $channel line] >= 0} {
     set fields [split $line ,]
     if {[lindex $fields 0] in $names} {
-      lappend figures [format "%s %.2f" [lindex $fields 0] [expr {1000 * abs([lindex $fields 5] - $rail_volts)}]]
+      dict set drops [lindex $fields 0] [expr {1000 * abs([lindex $fields 5] - $rail_volts)}]
     }
   }
   close $channel
-  puts "IR top   $net $case at the slices (mV): [join [lsort -dictionary $figures] {, }]"
+
+  set channel [open $feed_dir/drops.$net.tsv w]
+  set figures {}
+  foreach name [lsort -dictionary $names] {
+    puts $channel [format "%s\t%.4f" $name [dict get $drops $name]]
+    lappend figures [format "%s %.2f" $name [dict get $drops $name]]
+  }
+  close $channel
+  puts "IR top   $net $case at the slices (mV): [join $figures {, }]"
 }
 
 # -----------------------------------------------------------------------------
@@ -329,23 +337,37 @@ foreach net {VDD VSS} {
 # Own cells at the timer's power
 # -----------------------------------------------------------------------------
 
-# The stated 25 mW was estimated for far fewer cells, so the own cells are
-# also solved at the power that the timer gives them, at a stated input
-# activity on extracted wires. Not judged.
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(TOP_SDC)
-set activity $::env(IR_ACTIVITY)
-set_power_activity -input -activity $activity -duty 0.5
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_power
+# The stated load was estimated for far fewer cells, so the own cells are
+# also solved at the power that the timer gave each of them in a session of
+# its own (ir_power.tcl). Not judged.
+set path    $::env(TIMER_POWER)
+set channel [open $path]
+set header  [gets $channel]
+if {![regexp {^instance\tpower_w\t# input activity (\S+), duty 0\.5$} $header -> activity]} {
+  error "$path starts with '$header'"
+}
+set timer_powers [dict create]
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] name power
+  if {[llength [split $line \t]] != 2 || ![string is double -strict $power] || $power < 0} {
+    error "$path has the line '$line'"
+  }
+  dict set timer_powers $name $power
+}
+close $channel
 
-set corner [sta::cmd_corner]
 set timer_w 0.0
 foreach {inst cell_area} $cells {
-  set power [lindex [sta::instance_power [sta::find_instance [$inst getName]] $corner] 3]
-  set_pdnsim_inst_power -inst [$inst getName] -power $power
+  set name [$inst getName]
+  if {![dict exists $timer_powers $name]} {
+    error "$path gives no power of $name"
+  }
+  set power [dict get $timer_powers $name]
+  set_pdnsim_inst_power -inst $name -power $power
   set timer_w [expr {$timer_w + $power}]
+}
+if {[dict size $timer_powers] != [llength $cells] / 2} {
+  error "$path gives [dict size $timer_powers] cells, and the top holds [expr {[llength $cells] / 2}]"
 }
 puts [format "Own cells at input activity %s and duty 0.5: %.1f mW" $activity [expr {$timer_w * 1000}]]
 set timer_load_w [expr {[llength $slices] * $slice_w + $timer_w}]
