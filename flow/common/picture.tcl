@@ -16,4 +16,9 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
   lappend hidden -display_option [list Layers/[$layer getName] false]
 }
-save_image -resolution 0.1 {*}$hidden $::env(IMAGE)
+# Microns a pixel
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution {*}$hidden $::env(IMAGE)
