@@ -15,6 +15,10 @@ IR_SDC         ?= constraints/sgl_walker.sdc
 IR_TOP_SETUP   ?= flow/sgl_walker/setup.tcl
 IR_SLICE_FEEDS ?= $(IR_OUT)/top/feeds
 
+# Sign-off run of the slice, whose power check gives each instance its
+# workload power
+IR_SLICE_SIGNOFF ?= build/signoff/sgl_slice
+
 # TT corner at its nominal supply
 IR_SUPPLY_VOLTS ?= 0.70
 IR_LIB_FILES     = $(TT_LIB_FILES) $(MACRO_LIB_FILES)
@@ -47,7 +51,8 @@ ir-inputs:
 # and fails.
 ir-solve:
 	@for file in $(IR_INPUTS)/7_route.def $(IR_INPUTS)/bumps.tsv $(IR_INPUTS)/final.def $(IR_INPUTS)/sgl_slice.lef \
-	            $(IR_INPUTS)/sgl_slice_tt.lib $(IR_SPEC) $(IR_CONFIG) $(IR_SOURCES) $(IR_SDC) $(IR_TOP_SETUP); do \
+	            $(IR_INPUTS)/sgl_slice_tt.lib $(IR_SPEC) $(IR_CONFIG) $(IR_SOURCES) $(IR_SDC) $(IR_TOP_SETUP) \
+	            $(IR_SLICE_SIGNOFF)/report.json $(IR_SLICE_SIGNOFF)/power/instances.tsv; do \
 	  test -f $$file || { echo "ir-report: FAIL, $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(IR_OUT)/top $(IR_OUT)/slice
@@ -67,7 +72,7 @@ ir-solve:
 	top_status=$$?; \
 	top_seconds=$$(( $$(date +%s) - start )); \
 	$(IR_ENV) OUT_DIR=$(IR_OUT)/slice FEED_DIR=$(IR_SLICE_FEEDS) SLICE_DEF=$(IR_INPUTS)/final.def \
-	  LIB_FILES="$(IR_LIB_FILES)" \
+	  SLICE_GDS=$(SLICE_DIR)/final.gds SLICE_SIGNOFF=$(IR_SLICE_SIGNOFF) LIB_FILES="$(IR_LIB_FILES)" \
 	  timeout --kill-after=10 $(IR_SECONDS) $(IR_RUN) scripts/ir_slice.tcl > $(IR_OUT)/slice.log 2>&1; \
 	slice_status=$$?; \
 	grep -h -E "^(Resistance|Load|Bumps|Timer|Own cells|IR |Error)" $(IR_OUT)/power.log $(IR_OUT)/top.log \

@@ -74,6 +74,17 @@ The top writes its drop at each slice beside the slice's feed points, and
 the slice report adds its own drop from each placement's feeds and judges
 the sum against the total share (``IR sum`` lines).
 
+The slice is now loaded as sign-off loads it. Each instance takes its power
+on the workload from the slice's sign-off run (``power/instances.tsv`` of
+``IR_SLICE_SIGNOFF``, by default ``build/signoff/sgl_slice``), and each
+register file 2.5 mW more, as sign-off's IR check adds. These 42.9 mW are
+then scaled to the stated load, 45 mW at 1.0 times (1.049) and 56 mW at
+1.25 times (1.305), so ``clkbuf_1_0_0_clk`` draws 32.4 uW and 40.3 uW.
+The report fails when the run's ``report.json`` names no DEF, names the
+slice's DEF or GDS by another sha256 or has no passed power check. It also
+fails when the table and the DEF differ in any instance or cell, and when
+the table's sum differs from the run's power by more than 0.1%.
+
 3. Results at 1.0 times
 =======================
 
@@ -89,8 +100,8 @@ Level      Report before (router)    Report after (OpenROAD)   Sign-off         
 =========  ========================  ========================  ========================  ========
 top VDD    6.33 mV, 0.904%           10.04 mV, 1.435%          10.13 mV, 1.447%          -0.8%
 top VSS    8.03 mV, 1.147%           6.75 mV, 0.965%           6.88 mV, 0.983%           -1.9%
-slice VDD  1.82 mV, 0.260%           1.05 mV, 0.150%           3.36 mV, 0.480%           -69%
-slice VSS  1.82 mV, 0.260%           1.04 mV, 0.148%           3.31 mV, 0.474%           -69%
+slice VDD  1.82 mV, 0.260%           3.63 mV, 0.519%           3.36 mV, 0.480%           +8.2%
+slice VSS  1.82 mV, 0.260%           3.55 mV, 0.507%           3.31 mV, 0.474%           +7.2%
 =========  ========================  ========================  ========================  ========
 
 The top now agrees with sign-off within 2%, at the same slice on each rail
@@ -105,6 +116,33 @@ column held the 1.0 loads. Sign-off's lines:
    ir drop/VDD pass 0.47986 % (at most 0.8), 3.36 mV at clkbuf_1_0_0_clk (80.73, 54.81)
    ir drop/VSS pass 0.47357 % (at most 0.8), 3.31 mV at clkbuf_1_0_0_clk (80.73, 55.08)
 
+The slice reads 7 to 8% above sign-off, at the same node, because the
+stated 45 mW is 4.9% above the workload's power and the top's M7 vias feed
+it less evenly than its whole pins. The next table gives the slice's own
+drop under the share by area and under the workload's share, both solved by
+OpenROAD, at the feeds as the worst of the eight placements.
+
+=====  ===============  ================  ================  ================
+Rail   Feed             Share by area     Workload's share  Sign-off
+=====  ===============  ================  ================  ================
+VDD    top's M7 vias    1.052 mV          3.634 mV          3.36 mV
+VDD    pins held        0.826 mV          3.523 mV          3.36 mV
+VSS    top's M7 vias    1.039 mV          3.550 mV          3.31 mV
+VSS    pins held        0.812 mV          3.477 mV          3.31 mV
+=====  ===============  ================  ================  ================
+
+With the pins held the report gives sign-off's figure times 1.049 within
+0.1%. The report's lines for the slice:
+
+.. code-block:: text
+
+   Load at 1.0 x: 45.0 mW, the workload's 42.9 mW of build/signoff/sgl_slice times 1.0489, 10 register files at 2.50 mW over Liberty's
+   Load of the highest cell: clkbuf_1_0_0_clk at 32.4 uW
+   IR slice VDD u_slice_0-feeds             3.634 mV   0.519 %  limit 0.80 %  PASS   at clkbuf_1_0_0_clk (M1 80.7300, 54.8100 um)
+   IR slice VSS u_slice_1-feeds             3.550 mV   0.507 %  limit 0.80 %  PASS   at FILLER_202_1484 (M1 80.7300, 55.0800 um)
+   IR sum   VDD worst of 8                 13.679 mV   1.954 %  limit 2.40 %  PASS   at u_slice_6 (top 10.045 + slice 3.634 mV)
+   IR sum   VSS worst of 8                 10.305 mV   1.472 %  limit 2.40 %  PASS   at u_slice_5 (top 6.755 + slice 3.550 mV)
+
 4. Results at 1.25 times
 ========================
 
@@ -118,22 +156,27 @@ times the workload's own power.
 Rail       Level                            Report            Sign-off times 1.25
 =========  ===============================  ================  ===============================
 VDD        top, at ``u_slice_6``            12.50 mV, 1.79%   12.66 mV, 1.81%
-VDD        slice                            1.47 mV, 0.21%    4.20 mV, 0.60%
-VDD        sum, limit 3.0%                  13.97 mV, 2.00%   16.86 mV, 2.41%
+VDD        slice                            4.52 mV, 0.65%    4.20 mV, 0.60%
+VDD        sum, limit 3.0%                  17.02 mV, 2.43%   16.86 mV, 2.41%
 VSS        top, at ``u_slice_5``            8.41 mV, 1.20%    8.60 mV, 1.23%
-VSS        slice                            1.38 mV, 0.20%    4.14 mV, 0.59%
-VSS        sum, limit 3.0%                  9.78 mV, 1.40%    12.75 mV, 1.82%
+VSS        slice                            4.42 mV, 0.63%    4.14 mV, 0.59%
+VSS        sum, limit 3.0%                  12.82 mV, 1.83%   12.75 mV, 1.82%
 =========  ===============================  ================  ===============================
 
 Each level is within its share (top 2.0%, slice 1.0%) and each rail's sum
-within 3% by either figure. The report's lines:
+within 3% by either figure. The report's slice lies above sign-off's times
+1.25, because the stated 56 mW is 1.305 times the workload's power. The
+report's lines:
 
 .. code-block:: text
 
    IR top   VDD bump-points                12.500 mV   1.786 %  limit 2.00 %  PASS   at u_slice_6 (centres of its supply pins)
    IR top   VSS bump-points                 8.406 mV   1.201 %  limit 2.00 %  PASS   at u_slice_5 (centres of its supply pins)
-   IR sum   VDD worst of 8                 13.967 mV   1.995 %  limit 3.00 %  PASS   at u_slice_6 (top 12.500 + slice 1.467 mV)
-   IR sum   VSS worst of 8                  9.784 mV   1.398 %  limit 3.00 %  PASS   at u_slice_5 (top 8.406 + slice 1.378 mV)
+   Load at 1.25 x: 56.0 mW, the workload's 42.9 mW of build/signoff/sgl_slice times 1.3053, 10 register files at 2.50 mW over Liberty's
+   IR slice VDD worst of 8 placements: 4.522 mV at the feeds of u_slice_0 u_slice_2 u_slice_4 u_slice_6
+   IR slice VSS worst of 8 placements: 4.417 mV at the feeds of u_slice_1 u_slice_3 u_slice_5 u_slice_7
+   IR sum   VDD worst of 8                 17.022 mV   2.432 %  limit 3.00 %  PASS   at u_slice_6 (top 12.500 + slice 4.522 mV)
+   IR sum   VSS worst of 8                 12.823 mV   1.832 %  limit 3.00 %  PASS   at u_slice_5 (top 8.406 + slice 4.417 mV)
 
 5. Checks on bad input
 ======================
@@ -147,21 +190,41 @@ and a file of the timer's power cut short after 4,999 cells. A feed point off
 the slice's grid was snapped by the solver to its nearest node and read
 1447 mV (FAIL).
 
+The checks on the slice's workload power were run the same way.
+``make ir-report`` stopped before any solve when pointed at a sign-off run
+of the slice without its power check (``instances.tsv is missing``), and
+failed at the slice on a copy of the run whose ``report.json`` names an
+earlier DEF of the slice by sha256. The slice's session alone, with the
+report's settings, failed on a copy naming another GDS, on a copy whose
+power check failed, on a copy whose power was 2.5 mW below the table's sum,
+on a table in which ``clkbuf_1_0_0_clk`` was renamed, and on a table cut
+short after 199,999 of its 265,731 instances:
+
+.. code-block:: text
+
+   ir-report: FAIL, build/signoff/sgl_slice_layout/power/instances.tsv is missing
+   Error: ir_slice.tcl, 68 build/ir3/bad/other_def/report.json names build/sgl_slice/final.def by sha256 69b103e91edb6b09ad9e8aea50d89deb363a5d7172f0228b913abb9731956acf, which is not that of build/ir3/bad/run/inputs/final.def
+   Error: ir_slice.tcl, 118 build/ir3/bad/unknown_instance/power/instances.tsv names clkbuf_1_0_0_clk_old, which build/ir3/inputs/final.def does not hold
+   Error: ir_slice.tcl, 122 build/ir3/bad/short/power/instances.tsv gives 199999 instances, and build/ir3/inputs/final.def holds 265731
+
 6. Open
 =======
 
-- The slice report reads a third of sign-off's drop, because a load shared
-  by area does not show the workload's clock root buffer. A share by the
-  timer's power read half of it. With sign-off's slice figure in its place
-  the sum stays within 3% (2.41% on VDD). More vias between the rails and
-  the grid beside ``clkbuf_1_0_0_clk`` would lower sign-off's figure; the
+- The slice's load follows the workload run of slice run 14. A new slice
+  layout needs a sign-off run with its power check before the report can
+  run on it, since the report fails on a run of another DEF.
+- The register files are scaled with the cells, so at 1.0 times each draws
+  3.0 mW (Liberty's 0.36 mW and the stated 2.5 mW, times 1.049) rather than
+  the stated 2.5 mW.
+- The slice's worst drop is at ``clkbuf_1_0_0_clk`` on both rails. More
+  vias between the rails and the grid beside it would lower the figure. The
   slice was not changed here.
 - The stated load of the top's own cells (20 mW) is twice the workload's
   (9.2 mW), and the slices' (45 mW) 5% over it.
 - The report takes M8 and M9 at the extraction rules' 0.338 and
   0.356 ohm a square, and sign-off at 0.401.
 - A solve of the top now takes about three minutes, against about ten
-  seconds in the router, so ``make ir-report`` takes about 20 minutes on one
+  seconds in the router, so ``make ir-report`` takes about 26 minutes on two threads on one
   or two threads.
 - Bump and package resistance, dynamic drop and current density are not
   judged.
