@@ -224,7 +224,7 @@ short after 199,999 of its 265,731 instances:
 - The report takes M8 and M9 at the extraction rules' 0.338 and
   0.356 ohm a square, and sign-off at 0.401.
 - A solve of the top now takes about three minutes, against about ten
-  seconds in the router, so ``make ir-report`` takes about 26 minutes on two threads on one
-  or two threads.
+  seconds in the router, so ``make ir-report`` takes about 26 minutes on
+  two threads.
 - Bump and package resistance, dynamic drop and current density are not
   judged.
