@@ -374,4 +374,5 @@ include mk/unit.mk
 include mk/own.mk
 include mk/ir.mk
 include mk/handoff.mk
+include mk/crosstalk.mk
 include mk/signoff.mk

@@ -31,11 +31,12 @@ if [ $built_slice -eq 0 ]; then
     bump-sources       "$MAKE_STEP check-bump-sources"
   built_top=$(awk '$1 == "build-top" {print $2}' "$out"/slice_and_top/lane_*.rows)
 
-  # Top sign-off beside the own checks of both levels
+  # Top sign-off, then the own checks of both levels, since the top's timing
+  # sessions and theirs would not fit in memory side by side
   if [ "$built_top" = pass ]; then
-    phase top_and_checks \
-      signoff-top      "$SIGNOFF run signoff/sgl_walker.toml -j $SIGNOFF_JOBS --record" \
-      :: \
+    phase top \
+      signoff-top      "$SIGNOFF run signoff/sgl_walker.toml -j $SIGNOFF_JOBS --record"
+    phase checks \
       floorplan-slice  "$MAKE_STEP check-floorplan-slice" \
       floorplan-top    "$MAKE_STEP check-floorplan-top" \
       scan-top         "$MAKE_STEP check-scan-top" \

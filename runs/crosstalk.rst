@@ -1,0 +1,194 @@
+==============================
+Crosstalk bounds on route-16
+==============================
+
+The router's repair against crosstalk has been off at the top since
+route-11, because it put 10,896 buffers over the slices, and sign-off counts
+each coupling capacitance once, as if the neighbour were quiet. ``make
+crosstalk`` bounds the effect instead. Every coupling capacitance counts twice
+for setup at SS, for a neighbour that switches the other way, and not at all
+for hold at FF, for one that switches with the net. Both modes are timed with
+the constraints' 30 ps setup and 8 ps hold uncertainty and their 5% derates.
+The slice is timed alone with its own constraints, and the top flat with its
+eight slices as netlists, so that the paths between the slices and the top
+are timed through.
+
+The run read route-16 with slice run 14 (top ``7_route.def`` of 03:51, slice
+``final.odb`` of 03:39), in a frozen copy of both, as ``make BUILD=build
+OWN_DIR=build/xtalk crosstalk``. It took 40 minutes on three threads, and each
+top session held up to 8.5 GB. The script in its final form, which only adds
+checks of its inputs, repeated top func SS and the four slice sessions with
+the same figures.
+
+1. Parasitics
+=============
+
+Both SPEF files carry their coupling as two-node ``*CAP`` entries, as listed
+below. Each net's section lists its own entries, and the sums run over all
+nets.
+
+=====  ==================================  =========  ==========  =========
+Level  SPEF                                Entries    Coupled     To ground
+=====  ==================================  =========  ==========  =========
+slice  ``final.spef`` of the finish stage  594,078    17,147 fF   39,229 fF
+top    ``scripts/top_parasitics.tcl``      1,820,054  106,056 fF  57,619 fF
+=====  ==================================  =========  ==========  =========
+
+The top's wires have almost twice as much coupling as ground capacitance,
+which fits the spine's buses running side by side on M5 to M7 for up to
+470 um. Its extraction grounds every coupling under 0.1 fF, the extractor's
+default.
+
+The timer applies its coupling factor (``read_spef
+-coupling_reduction_factor``) only to coupling capacitances that it keeps
+(``-keep_capacitive_coupling``). Without that flag, any factor above zero
+counted them once. This was seen on the slice's clock net
+``clknet_2_4_0_clk``, whose wire load read 8.70 fF at factors 1, 2 and 20
+without the flag, and 6.57, 8.70 and 10.82 fF at factors 0, 1 and 2 with it.
+The script therefore keeps them.
+
+2. Results
+==========
+
+The figures of the run are listed below, beside those of the same sessions
+with each coupling counted once (``SETUP_COUPLING=1 HOLD_COUPLING=1``, which
+passed). Slack is in ps.
+
+=====  =====  ======  ========  =======  =======  =========  =========  =======
+Level  Mode   Corner  Check     Once     Bound    TNS        Endpoints  Verdict
+=====  =====  ======  ========  =======  =======  =========  =========  =======
+top    func   SS      setup x2  +29.8    -188.5   -44,480.0  840        miss
+top    shift  SS      setup x2  +162.6   -99.7    -1,745.1   32         miss
+top    func   FF      hold x0   +8.6     +5.9     0          0          pass
+top    shift  FF      hold x0   +8.6     +5.9     0          0          pass
+slice  func   SS      setup x2  +49.7    +41.5    0          0          pass
+slice  shift  SS      setup x2  +9049.7  +9041.5  0          0          pass
+slice  func   FF      hold x0   +9.7     -1.3     -3.6       4          miss
+slice  shift  FF      hold x0   +9.7     -1.3     -3.4       4          miss
+=====  =====  ======  ========  =======  =======  =========  =========  =======
+
+The figures with coupling counted once come from this script's extraction
+and timer, not from sign-off's, which read +18.3 ps setup and +8.5 ps hold on
+the same top.
+
+The check fails, with four misses:
+
+.. code-block:: text
+
+    top    func   SS  coupling x2   setup WNS   -188.5 ps  TNS   -44480.0 ps  endpoints   840  loaded unannotated 0  FAIL
+    top    shift  SS  coupling x2   setup WNS    -99.7 ps  TNS    -1745.1 ps  endpoints    32  loaded unannotated 0  FAIL
+    slice  func   FF  coupling x0   hold  WNS     -1.3 ps  TNS       -3.6 ps  endpoints     4  loaded unannotated 0  FAIL
+    slice  shift  FF  coupling x0   hold  WNS     -1.3 ps  TNS       -3.4 ps  endpoints     4  loaded unannotated 0  FAIL
+    crosstalk: FAIL
+
+The drivers without parasitics (110 at the top, 11 in each slice) are the
+carry outputs ``CON`` of adder cells and the top's inputs
+``xlt_rsp_data[79:68]``. None of them has a load, which the script checks.
+
+3. Worst paths
+==============
+
+3.1 Spine, northbound
+---------------------
+
+The worst setup path runs from ``u_cpl_router.slice_cpl_data[32]`` at the
+foot of the spine to ``u_slice_7/cpl_in_data[32]`` in row 4, through six
+inverters of the spine and the slice's input buffer. It arrives at 1,759.2 ps
+against 1,570.7 ps required. Its wires are listed below, with their largest
+neighbours. The neighbours are repeater nets of other outputs of the
+completion router (``u_cpl_router._0018_``, ``_0033_``, ``_0043_``,
+``_0069_`` and more), so the northbound buses couple among themselves.
+
+================  ======  ============================  ======  ========  ===============================
+Net               Length  Layers (um)                   Ground  Coupled   Largest neighbours (fF)
+================  ======  ============================  ======  ========  ===============================
+``_2901_``        21.2    M4 5.0, M5 15.3               1.4 fF  3.6 fF    net6921 0.68, net2839 0.53
+``net3061``       82.5    M5 37.7, M6 4.9, M7 38.1      5.8 fF  12.9 fF   net3207 1.19, net3218 0.71
+``net3063``       97.1    M4 7.1, M5 33.0, M6 44.3,     6.3 fF  15.3 fF   net6933 1.72, net8785 1.57
+                          M7 12.5
+``net3065``       74.2    M5 54.3, M7 18.9              3.1 fF  15.5 fF   net2854 2.54, net14387 2.07
+``net3066``       33.1    M4 2.9, M5 30.1               1.6 fF  6.4 fF    net8084 2.80, net8953 1.66
+``net14555``      66.9    M5 49.7, M6 3.8, M7 9.9       3.5 fF  12.5 fF   net4805 2.99, net14506 1.23
+``net14556``      84.2    M4 16.1, M6 38.2, M7 29.2     6.8 fF  11.0 fF   net11196 2.72, net10875 1.69
+``net3609``       41.2    M4 11.4, M6 26.5 (slice)      3.4 fF  6.5 fF    net3626 2.49, net3605 1.04
+================  ======  ============================  ======  ========  ===============================
+
+The clock nets take the doubled coupling as well. The launch register is
+clocked through ``clk_branch_low`` at 752 ps and the capture register in
+slice 7 through ``clk_branch_high`` at 596 ps after the edge, so the trunk
+gives the path 156 ps less than its period. The same spine buses fill the
+next endpoints: ``cpl_in_data``, ``cmd_in_data`` and ``xlt_rsp_in_data`` of
+slices 6 and 7, and the southbound DMA merge buffers of row 4.
+
+3.2 Register ring crossing
+--------------------------
+
+The crossing from ``ring_clk`` to ``clk`` in the ring node is bounded to
+1,000 ps by ``set_max_delay``. Its worst path, from
+``u_ring_node.request_address[5]`` to ``u_ring_node.ack_data[10]``, takes
+1,066.4 ps in both modes. An SDFHx1, an AND3x2 and four INVx2 drive nets of
+23 to 77 um on M3, M5 and M7, with slews of up to 258 ps.
+
+======================  ======  ==========================  ======  =======  ==============================
+Net                     Length  Layers (um)                 Ground  Coupled  Largest neighbours (fF)
+======================  ======  ==========================  ======  =======  ==============================
+``u_ring_node._0044_``  36.4    M3 6.0, M7 28.2             2.7 fF  4.9 fF   ``ring_in_data[10]`` 1.30
+``net1407``             59.1    M3 10.6, M5 31.9, M7 15.2   2.9 fF  10.8 fF  net8061 1.54, ring node 1.18
+``net1408``             61.3    M3 10.2, M5 12.4, M7 37.5   3.2 fF  11.8 fF  net6543 2.70, DMA merge 1.51
+``u_ring_node._0633_``  31.8    M3 2.3, M5 17.2, M7 11.1    2.0 fF  5.1 fF   net1442 1.06, net6400 0.72
+``net8612``             76.5    M3 20.8, M5 35.6, M7 19.8   4.8 fF  8.1 fF   completion bus 1.30, 1.29
+``net8613``             23.2    M3 10.9, M4 4.2, M5 7.4     1.7 fF  2.6 fF   net12792 0.78, net825 0.76
+======================  ======  ==========================  ======  =======  ==============================
+
+3.3 Slice input ports
+---------------------
+
+In the slice, hold misses by at most 1.3 ps from ``cmd_data[95]``,
+``cmd_data[86]`` and ``cpl_data[122]`` to their input registers, and by 0.4 ps
+on a scan input in the translation tags. The input buffers drive 84 to 88 um
+of M6 (``net3442``, ``net3432``, ``net3453``) whose coupling of 10 to 14 fF,
+mostly to the neighbouring bits of the same bus, is twice their load to
+ground. Counted at zero, the data reaches its register 1.3 ps inside the
+hold time, because that register's clock arrives 20.8 ps after the clock of
+the reference register that the input delay counts from. The miss is against
+the slice's own input budget of 0 ps. In the flat top the
+same inputs come up the spine from the port registers, and every hold path
+of the top has +5.9 ps or more.
+
+4. The check on bad inputs
+==========================
+
+The check was run on the slice's func SS session alone with each bad input
+below, and failed each time.
+
+=============================================  ====================================================
+Input                                          Result
+=============================================  ====================================================
+``SETUP_COUPLING=20``                          setup WNS -2,585.1 ps at 8,893 endpoints, FAIL
+slice SPEF cut off at 30 MB                    ``Error: 1670 ... line 1163258, syntax error``,
+                                               exit 1, FAIL
+slice SPEF without its two-node entries        ``0 coupling entries``, FAIL before timing
+slice SPEF missing                             ``crosstalk: FAIL, ... is missing``
+``CROSSTALK_SECONDS=20``                       ``FAIL  slice_func_SS: timed out``
+=============================================  ====================================================
+
+A later run of all eight sessions lost its top func SS session to the
+machine's out-of-memory killer after 10 minutes (exit 137, which the check
+reports as a killed session and fails), and was terminated before its
+verdict.
+
+5. Not checked
+==============
+
+- Coupling between the top's wires and the slices' own wires beneath them is
+  in neither SPEF, since each level is extracted without the other.
+- Couplings under the 0.1 fF threshold are grounded, so they count once at
+  both bounds. The slice's SPEF from the flow also lists less coupling than an
+  extraction of the same ``final.def`` by the open extractor with the kit's
+  rules: 28,004 fF coupled and 24,084 fF to ground at the default threshold,
+  and 30,129 fF and 23,021 fF with none. On that last SPEF the slice reads
+  +17.6 ps setup at SS and -3.3 ps hold at FF (16 endpoints) in both modes,
+  against +41.5 ps and -1.3 ps on the flow's.
+- The bound takes every neighbour as switching in the worst direction at the
+  same time, clock nets included. Timing windows, glitches on quiet nets and
+  shielding are not analysed.
