@@ -139,18 +139,24 @@ if {$mode eq "func"} {
 # -----------------------------------------------------------------------------
 
 # In shift mode both clocks come from the tester at one period and in phase,
-# so every path between them is timed for setup and hold as between related
-# clocks. That holds the scan link from chain 0's last clk flop through the
-# lockup latch into the first ring_clk flop.
+# so the paths from clk to ring_clk are timed for setup and hold as between
+# related clocks. That holds the scan link from chain 0's last clk flop
+# through the lockup latch into the first ring_clk flop.
 if {$mode eq "func"} {
   # The ring node crosses by a four-phase handshake through two-flop
   # synchronizers with held data, so each crossing wire is bounded to well
   # under a core period instead of being timed between unrelated edges.
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
   # The handshake holds its data until the far side has seen the request, so
   # no hold check applies across the crossing.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 }
+
+# No scan link runs from ring_clk to clk in either mode, since the ring_clk
+# flops end chain 0 (make check-scan-top traces it), so that way keeps its
+# bound and no hold check in shift mode too. Timed as related while
+# shifting, the hold repair against the later clk tree had left the func
+# bound on those wires 7.3 ps (route-18, against about 150 ps on route-16).
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -110,10 +110,11 @@ L2     A lockup latch on ring_clk, open while     serious   The latch moves to c
        pattern
 L3     scan_in[0] is timed from ring_clk but      serious   scan_in[0] on clk and scan_out[0] on         early sign-off run passes on the
        feeds slice 0's clk flops, scan_out[0]               ring_clk; the crossing bounds and hold       placed top; shift-mode hold at FF
-       comes from a ring_clk flop but is timed              false paths in func only, with the two       in the top's whole run is not yet
-       from clk, and the hold false paths                   clocks related in shift                      run
-       between the clocks hold in both modes, so
-       sign-off reports neither
+       comes from a ring_clk flop but is timed              false paths in func only; in shift the       in the top's whole run is not yet
+       from clk, and the hold false paths                   paths from clk to ring_clk are timed as      run
+       between the clocks hold in both modes, so            between related clocks; those from
+       sign-off reports neither                             ring_clk to clk, which hold no scan link,
+                                                            keep their bound in both modes
 =====  =========================================  ========  ===========================================  ===================================
 
 5. Protocol model findings

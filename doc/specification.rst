@@ -223,7 +223,8 @@ Bits        Field       Use
 ----------
 
 The two clocks are asynchronous to each other in ``func``. In ``shift`` both
-come from the tester at one period and are timed as related clocks.
+come from the tester at one period and the paths from ``clk`` to
+``ring_clk`` are timed as between related clocks.
 
 ============  ============  =============  ======================================
 Clock         Period func   Period shift   Domain
@@ -1214,8 +1215,10 @@ from ``scan_in`` into slice 0 carries no data and is timed over two cycles,
 like the links between slices, because the port's 500 ps leaves less than
 slice 0 asks of its scan inputs. In ``shift`` the two clocks are related, and
 the link through the lockup latch into the first ``ring_clk`` flop is timed
-for setup and hold. The 1.0 ns bounds on the crossings between ``clk`` and
-``ring_clk``, without hold checks, apply in ``func`` only. The
+for setup and hold. The 1.0 ns bound on the crossing from ``clk`` to ``ring_clk``,
+without a hold check, applies in ``func`` only. The crossing from
+``ring_clk`` to ``clk`` keeps its 1.0 ns bound without a hold check in both
+modes, since no scan link runs that way. The
 resets are asynchronous in ``func``, and each path from a reset pin is bounded
 to 1.0 ns from the pin, without a hold check. In ``shift`` the resets pass
 straight to the registers and are timed as inputs.

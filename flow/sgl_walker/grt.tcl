@@ -44,6 +44,30 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# The scan inputs run from their ports straight into slice 0, so their hold
+# rests on the slice network's late arrival against the port budgets'
+# reference register alone. Sign-off read these links about 30 ps worse than
+# the flow on route-18, so each keeps a margin of its own, padded near the
+# pin.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach pin [get_pins $port_link_pins] {
+  set name [get_full_name $pin]
+  regexp {^([^/]+)/(.+)$} $name -> slice port
+  lassign [[[$block findInst $slice] findITerm $port] getAvgXY] found x y
+  for {set pad 0} {$pad < $port_link_pads} {incr pad} {
+    set slack [get_property $pin slack_min]
+    if {$slack >= $port_link_hold_margin} {
+      break
+    }
+    set pad_name [regsub -all {[^A-Za-z0-9]} port_link_${name}_$pad _]
+    insert_buffer -buffer_cell $port_link_pad_cell -load_pins $pin \
+                  -location [list [expr {$x / double($dbu) + $port_link_pad_offset}] [expr {$y / double($dbu)}]] \
+                  -buffer_name $pad_name -net_name ${pad_name}_net
+    puts [format "Port link %s: hold %.1f ps, pad %s" $name $slack $pad_name]
+  }
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion.rpt \
              -guide_file $build_dir/6_grt.guide

@@ -163,12 +163,23 @@ set register_pad_cells    {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t
 # clock network on the extracted wires, and the least gain a move must bring
 set clock_even_cells      {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
                            BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-set clock_even_rounds     6
+set clock_even_rounds     20
 set clock_even_step       0.5
 
 # Sign-off read hold 4.3 ps worse than the flow on a port path into the
 # completion router, which a margin of 2 ps left at -1.3 ps
 set hold_margin           8
+
+# Links from top ports straight into slice pins, their own hold margin and
+# the pads that keep it, placed this far east of the pin. The flow read these
+# links 29 to 36 ps more hold than sign-off did on route-18 (scan_in[1] +29.9
+# against +1.1 ps, scan_in[0] about +30 against -6.3 ps), so the margin holds
+# that gap and the usual 8 ps besides.
+set port_link_pins        {u_slice_0/scan_in*}
+set port_link_hold_margin 50
+set port_link_pads        4
+set port_link_pad_cell    BUFx2_ASAP7_75t_R
+set port_link_pad_offset  2.0
 
 # -----------------------------------------------------------------------------
 # Scan and spine nets
