@@ -72,6 +72,8 @@ route-15  21:13  ECO                0          0        +8.6                0
 route-16  21:13  ECO                0          0        +8.6      942       0
 route-17  21:13  ECO                0          0        +8.2      2,507     0
 route-18  21:13  ECO                0          0        +8.0      2,507     0
+route-19  21:13  ECO                0          0        +8.1      2,381     0
+route-21  21:13  ECO                0          0        +8.1      2,381     0
 ========  =====  =================  =========  =======  ========  ========  =======
 
 Runs 8 and 9 read the slice's routed views instead of its placed abstract.
@@ -101,6 +103,11 @@ route-17  the top's own scan segment ends each chain, behind slice 7, and
           (``top_clock_tree.rst``)
 route-18  the ECO stage sizes the slice branches, slice leaves and register
           roots on the extracted wires
+route-19  the paths from ring_clk to clk false in shift mode; taken back,
+          since sign-off's constrained check wants them bounded
+route-21  those paths keep their 1.0 ns bound in both modes; the global
+          route stage pads the scan inputs into slice 0 (route-20, built in a
+          scratch folder from the same flow, has the same DEF)
 ========  ==============================================================
 
 Route-14 had the first whole sign-off run of the top (``top_signoff_1.rst``):

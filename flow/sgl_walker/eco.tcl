@@ -37,7 +37,7 @@ report_worst_slack -min -digits 1
 # narrows the spread most. The repair below reroutes the cells it changed.
 proc even_by_sizing {label cells sizes measure rounds} {
   set value [$measure]
-  puts [format "%s: spread %.1f ps before" $label $value]
+  puts [format "%s: %.1f ps before" $label $value]
   for {set round 0} {$round < $rounds} {incr round} {
     set best {}
     foreach inst $cells {
@@ -61,7 +61,7 @@ proc even_by_sizing {label cells sizes measure rounds} {
     }
     lassign $best inst next value
     replace_cell $inst $next
-    puts [format "%s, round %d: %s to %s, spread %.1f ps" $label $round $inst $next $value]
+    puts [format "%s, round %d: %s to %s, %.1f ps" $label $round $inst $next $value]
   }
 }
 
@@ -69,17 +69,21 @@ proc slice_pin_spread {} {
   spread [slice_pin_arrivals]
 }
 
+# The rows' distance from their common mean, so that a move on any one row
+# counts even where two rows share the extreme
 proc register_row_spread {} {
   global row_pins
-  spread [dict values [row_means $row_pins]]
+  set means [dict values [row_means $row_pins]]
+  set centre [mean $means]
+  tcl::mathop::+ {*}[lmap value $means {expr {abs($value - $centre)}}]
 }
 
 set slice_cells    [lmap cell [get_cells {clk_branch_* clk_slice_*}] {get_full_name $cell}]
 set register_roots [lsort [lmap cell [get_cells {clk_registers_?}] {get_full_name $cell}]]
 set row_pins       [register_rows $register_roots]
 unset_dont_touch [get_cells [concat $slice_cells $register_roots]]
-even_by_sizing "Slice clock pins" $slice_cells $clock_even_cells slice_pin_spread $clock_even_rounds
-even_by_sizing "Register rows" $register_roots $register_root_cells register_row_spread $clock_even_rounds
+even_by_sizing "Slice clock pins' spread" $slice_cells $clock_even_cells slice_pin_spread $clock_even_rounds
+even_by_sizing "Register rows' summed distance from their mean" $register_roots $register_root_cells register_row_spread $clock_even_rounds
 set_dont_touch [get_cells [concat $slice_cells $register_roots]]
 
 # -----------------------------------------------------------------------------
