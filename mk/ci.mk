@@ -5,8 +5,11 @@
 CI_DIR             := $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-# The function lane shares the machine with the layout lane
-CI_FUNCTION_JOBS   ?= 6
+# The two function lanes share the machine with the layout lane. The top's
+# took 1,432 s at six cores in the last run of two lanes, the slice's 940 s
+# and the layout lane's steps 899 s together.
+CI_TOP_JOBS        ?= 6
+CI_SLICE_JOBS      ?= 4
 
 # The top is judged early on its placed DEF, or on its synthesized netlist
 # (CI_TOP_EARLY=$(TOP_DIR)/synth.v CI_TOP_EARLY_TARGET=synth-top) where its
@@ -41,14 +44,15 @@ equiv-slice: $(SLICE_DIR)/4_place.odb
 # earlier, failed step left behind
 CI_MAKE = $(MAKE) --no-print-directory
 
-# Two lanes side by side: the sign-off command's function checks, and the
-# layout steps with their checks
+# Three lanes side by side: the sign-off command's function checks of each
+# level, and the layout steps with their checks
 ci:
 	@bash scripts/ci.sh $(CI_DIR) \
-	  function-slice  "$(SIGNOFF) run signoff/sgl_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) \
-	                   --out $(CI_DIR)/function_slice" \
-	  function-top    "$(SIGNOFF) run signoff/sgl_walker.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) \
+	  function-top    "$(SIGNOFF) run signoff/sgl_walker.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_TOP_JOBS) \
 	                   --out $(CI_DIR)/function_top" \
+	  :: \
+	  function-slice  "$(SIGNOFF) run signoff/sgl_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SLICE_JOBS) \
+	                   --out $(CI_DIR)/function_slice" \
 	  :: \
 	  place-slice     "$(CI_MAKE) place-slice" \
 	  floorplan-slice "$(CI_MAKE) check-floorplan-slice" \
