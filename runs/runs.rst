@@ -112,13 +112,17 @@ route-21  those paths keep their 1.0 ns bound in both modes; the global
 
 Route-14 had the first whole sign-off run of the top (``top_signoff_1.rst``):
 die 352.62 x 482.22 um, setup +44.5 ps and hold +4.3 ps by sign-off, and a
-static drop of 2.55% against 1.6%. Sign-off's power and ir checks
-pass on route-15 at 1.45%; it was built in a scratch folder (``build/top_b``)
-while the whole run judged route-14 in ``build/``. Route-16, from the flow of
-commit 2d5c678, is the current top: the flow's setup slack +20.6 ps after its
-ECO, hold +8.6 ps, no router marker, and every V6 cut of the grid 46 nm from
-the next. Sign-off's slack and electrical checks pass on it (``--only
-slack,electrical``: setup +18.3 ps, hold +8.5 ps); no whole run has judged it.
+static drop of 2.55% against 1.6%. Sign-off's power and ir checks pass on
+route-15 at 1.45%; it was built in a scratch folder (``build/top_b``) while
+the whole run judged route-14 in ``build/``. Route-16 passed sign-off's slack
+and electrical checks alone (setup +18.3 ps, hold +8.5 ps).
+
+Route-21, from the flow of commit 675b2bd, is the current top: the flow's
+setup slack 0.0 ps after its ECO, hold +8.1 ps, no router marker. Its whole
+sign-off run is recorded in ``top_signoff_2.rst`` (setup +10.5 ps, hold
++7.6 ps, static drop 1.45% and 0.98%). Route-19 kept the crossing from
+``ring_clk`` to ``clk`` false in shift mode, which sign-off's constrained
+check rejects, and was not signed off.
 
 3. Records
 ==========
@@ -135,5 +139,10 @@ The runs that decided something have a record of their own:
 * ``slice_signoff_2.rst``: the slice's first passing whole sign-off run.
 * ``top_power_grid.rst``: the top's grid, from 10.7% of static drop to 1.6%.
 * ``top_signoff_1.rst``: the first whole sign-off run of the top.
+* ``top_clock_tree.rst``: the top's clock tree, slice pins from 25.9 to 9.3 ps.
+* ``ir_reconcile.rst``: the static IR report against sign-off's solver.
+* ``crosstalk.rst``: both levels timed at the coupling bounds.
+* ``top_setup_margin.rst``: where the top's setup margin went.
+* ``top_signoff_2.rst``: the whole sign-off run of route-21.
 * ``signoff.csv``: the figures that the sign-off command wrote with
   ``--record``.
