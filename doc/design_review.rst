@@ -104,9 +104,9 @@ L1     With the top's own segment ahead of slice  serious   The top's own segmen
        fail on eight pins
 L2     A lockup latch on ring_clk, open while     serious   The latch moves to clk, open while clk is    scan-sim-top passes on route-21
        ring_clk is low, ahead of the first                  low, beside the last clk flop of chain 0     with ring_clk in phase, 2 ns
-       ring_clk flop closes on the edge at which                                                         after and 2 ns before clk; the same
-       that flop samples; with ring_clk 0.5 ns                                                           netlist with the latch on ring_clk
-       after clk, chain 0 loses a bit on every                                                           fails at 2 ns after
+       ring_clk flop closes on the edge at which                                                         after and 2 ns before clk; a placed
+       that flop samples; with ring_clk 0.5 ns                                                           top's netlist with the latch on
+       after clk, chain 0 loses a bit on every                                                           ring_clk fails at 2 ns after
        pattern
 L3     scan_in[0] is timed from ring_clk but      serious   scan_in[0] on clk and scan_out[0] on         the whole sign-off run of route-21
        feeds slice 0's clk flops, scan_out[0]               ring_clk; the crossing bounds and hold       passes shift-mode hold at FF (+7.6
