@@ -52,8 +52,8 @@ equiv, rtl  8 of 4,424 macro inputs differ:               pass: the top's own se
                                                           the RTL drives them
 ir          2.55% on VDD, 2.32% on VSS                    pass: 1.45% and 0.98%, with M7 straps every
                                                           5.4 um over the slices
-drc         41,944 V6.S.1-2-3 markers in the spine's      running at this landing; the via stacks now
-            via stacks                                    have a cut pitch of 0.078 um
+drc         41,944 V6.S.1-2-3 markers in the spine's      not ended at this landing; the via stacks
+            via stacks                                    now have a cut pitch of 0.078 um
 ==========  ============================================  ============================================
 
 Setup is +10.5 ps (func, SS, ``dma_credit`` into
@@ -71,3 +71,9 @@ sessions. A second on route-18 found its hold at -6.3 ps at FF, from
 30 ps better), and its constrained check failed once the working copy's
 constraints had made the crossing from ``ring_clk`` to ``clk`` false in
 shift mode while it ran; it was stopped, and route-21 mends both.
+
+The session ended before the drc and routing checks did, which ends the
+run. By then the drc check had judged 198 of its 353 windows, and their
+marker lists (``drc/windowN.lyrdb``) held no V6.S.1-2-3 entry. That is no
+verdict: the check's own summary, which decides which markers count, was
+not reached, and the run must be made again.
