@@ -27,6 +27,20 @@ proc trial_undo {} {
   end_trial -undo
 }
 
+proc trial_keep {} {
+  end_trial -keep
+}
+
+# Edits of a routed design: the session opens before them, and afterwards
+# the changed cells are placed, their nets routed and the wires extracted
+proc edits_begin {} {
+  follow_edits
+}
+
+proc edits_route {route_args} {
+  follow_edits -detailed -route_args $route_args
+}
+
 proc extract_for_timing {} {
   extract_parasitics -for_timing
 }
