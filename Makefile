@@ -299,7 +299,8 @@ $(TOP_DIR)/7_droute.odb: $(TOP_DIR)/6_grt.odb $(TOP_FAST_VIEW) flow/sgl_walker/r
 
 # Timing ECO on the routed database, and fill
 $(TOP_DIR)/7_route.odb: private TOP_ENV += $(TOP_FAST_ENV)
-$(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_droute.odb $(TOP_FAST_VIEW) flow/sgl_walker/eco.tcl flow/sgl_walker/clock_rows.tcl flow/sgl_walker/budgets.tcl \
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_droute.odb $(TOP_FAST_VIEW) flow/sgl_walker/eco.tcl flow/sgl_walker/clock_rows.tcl \
+                        flow/sgl_walker/clock_level.tcl flow/sgl_walker/budgets.tcl \
                         flow/common/util.tcl $(TOP_FLOW) FORCE
 	$(call top_stage,eco,$<,7_eco)
 

@@ -23,6 +23,23 @@ proc trial_undo {} {
   error "trials need the router's hook"
 }
 
+proc trial_keep {} {
+  error "trials need the router's hook"
+}
+
+# Edits of a routed design: the changed cells legalised, the changed nets
+# routed again and the wires extracted
+proc edits_begin {} {
+  global_route -start_incremental
+}
+
+proc edits_route {route_args} {
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  extract_for_timing
+}
+
 proc extract_for_timing {} {
   set spef [file join $::build_dir timing.spef]
   extract_parasitics

@@ -246,17 +246,7 @@ proc align_moves {root} {
 }
 
 proc apply_move {move name} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  lassign $move kind inst cell
-  if {$kind eq "size"} {
-    replace_cell $inst $cell
-    return
-  }
-  lassign [[$block findInst $inst] getLocation] x y
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $inst/A] \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 1.0}]] \
-                -buffer_name $name -net_name ${name}_net
+  clock_move $move $name 1.0
 }
 
 # The constraints' mean arrival counts only once the tree is marked built

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common/read.tcl
 source $::env(FLOW_DIR)/common/util.tcl
 source $::env(FLOW_DIR)/sgl_walker/budgets.tcl
 source $::env(FLOW_DIR)/sgl_walker/clock_rows.tcl
+source $::env(FLOW_DIR)/sgl_walker/clock_level.tcl
 propagate_clocks
 
 set report_dir $build_dir/reports
@@ -31,10 +32,11 @@ report_worst_slack -min -digits 1
 # -----------------------------------------------------------------------------
 
 # The routes load the two slice branches unequally, since the low one runs
-# beside the foot's buses, and the register roots' trees differ once
-# routed. Each round tries a step in size of every branch and slice leaf, or
-# of every register root, on the extracted wires, and keeps the move that
-# narrows the spread most. The repair below reroutes the cells it changed.
+# beside the foot's buses, and the register trees differ once routed. Each
+# round tries a step in size of every branch and slice leaf on the extracted
+# wires, and keeps the move that narrows the slice pins' spread most. The
+# register rows and leaf groups are levelled after them; the changed cells
+# are then placed and their nets routed before the repair.
 proc even_by_sizing {label cells sizes measure rounds} {
   set value [$measure]
   puts [format "%s: %.1f ps before" $label $value]
@@ -69,22 +71,24 @@ proc slice_pin_spread {} {
   spread [slice_pin_arrivals]
 }
 
-# The rows' distance from their common mean, so that a move on any one row
-# counts even where two rows share the extreme
-proc register_row_spread {} {
-  global row_pins
-  set means [dict values [row_means $row_pins]]
-  set centre [mean $means]
-  tcl::mathop::+ {*}[lmap value $means {expr {abs($value - $centre)}}]
-}
-
 set slice_cells    [lmap cell [get_cells {clk_branch_* clk_slice_*}] {get_full_name $cell}]
 set register_roots [lsort [lmap cell [get_cells {clk_registers_?}] {get_full_name $cell}]]
-set row_pins       [register_rows $register_roots]
-unset_dont_touch [get_cells [concat $slice_cells $register_roots]]
+edits_begin
+unset_dont_touch [get_cells $slice_cells]
 even_by_sizing "Slice clock pins' spread" $slice_cells $clock_even_cells slice_pin_spread $clock_even_rounds
-even_by_sizing "Register rows' summed distance from their mean" $register_roots $register_root_cells register_row_spread $clock_even_rounds
-set_dont_touch [get_cells [concat $slice_cells $register_roots]]
+set_dont_touch [get_cells $slice_cells]
+
+# The register rows and their leaf groups (clock_level.tcl). The roots, the
+# pads ahead of them and the net that feeds them are held again afterwards.
+set row_feeds [get_nets -of_objects [get_pins [lmap root $register_roots {format %s/A [lindex [row_chain $root] end]}]]]
+unset_dont_touch [get_cells clk_registers_*]
+unset_dont_touch $row_feeds
+level_rows $register_roots $clock_even_rounds
+level_register_groups $register_roots $level_half $level_rounds
+set_dont_touch [get_cells clk_registers_*]
+set_dont_touch $row_feeds
+puts "Clock edits placed and routed: [edits_route [list -droute_time_limit $route_time_limit]]"
+report_clock_latency -clocks clk -digits 1
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -166,6 +166,20 @@ set clock_even_cells      {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t
 set clock_even_rounds     20
 set clock_even_step       0.5
 
+# Levelling of the register clock on the extracted wires (clock_level.tcl):
+# the sizes a leaf buffer or clock gate may step through, the pad put ahead
+# of a row's root or an early group, the band's half width around the
+# registers' median arrival at the slow corner, the rounds, and how far
+# outside the band a group must reach to move. The band is narrower than the
+# specification's 30 ps, since sign-off's extraction and the fast corner
+# read the spread wider.
+set level_buffer_sizes    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set level_gate_sizes      {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
+set level_pad_cell        BUFx2_ASAP7_75t_R
+set level_half            9.0
+set level_rounds          10
+set level_least           1.0
+
 # Sign-off read hold 4.3 ps worse than the flow on a port path into the
 # completion router, which a margin of 2 ps left at -1.3 ps
 set hold_margin           8
