@@ -3,7 +3,10 @@
 # =============================================================================
 
 SIGNOFF_ALL_DIR  := $(BUILD)/signoff_all
-SIGNOFF_JOBS     ?= 8
+# The slice's run shares the machine with the top's layout; the top's has it
+# alone
+SIGNOFF_SLICE_JOBS ?= 6
+SIGNOFF_TOP_JOBS   ?= 12
 SIGNOFF_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: signoff check-bump-sources
@@ -19,5 +22,5 @@ check-bump-sources: $(TOP_DIR)/3_pdn.odb
 # Runs outside CI. Each phase waits for the one before it, and a failed
 # build ends the run, since later steps would judge old layouts.
 signoff:
-	@SIGNOFF_ALL_DIR=$(SIGNOFF_ALL_DIR) SIGNOFF="$(SIGNOFF)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	@SIGNOFF_ALL_DIR=$(SIGNOFF_ALL_DIR) SIGNOFF="$(SIGNOFF)" SIGNOFF_SLICE_JOBS=$(SIGNOFF_SLICE_JOBS) SIGNOFF_TOP_JOBS=$(SIGNOFF_TOP_JOBS) \
 	  MAKE_STEP="$(SIGNOFF_MAKE)" bash scripts/signoff_all.sh

@@ -25,7 +25,7 @@ built_slice=$?
 # Slice sign-off beside the top's layout
 if [ $built_slice -eq 0 ]; then
   phase slice_and_top \
-    signoff-slice      "$SIGNOFF run signoff/sgl_slice.toml -j $SIGNOFF_JOBS --record" \
+    signoff-slice      "$SIGNOFF run signoff/sgl_slice.toml -j $SIGNOFF_SLICE_JOBS --record" \
     :: \
     build-top          "$MAKE_STEP gds-top views-top" \
     bump-sources       "$MAKE_STEP check-bump-sources"
@@ -35,12 +35,15 @@ if [ $built_slice -eq 0 ]; then
   # sessions and theirs would not fit in memory side by side
   if [ "$built_top" = pass ]; then
     phase top \
-      signoff-top      "$SIGNOFF run signoff/sgl_walker.toml -j $SIGNOFF_JOBS --record"
+      signoff-top      "$SIGNOFF run signoff/sgl_walker.toml -j $SIGNOFF_TOP_JOBS --record"
+    # Two lanes: the simulations beside the checks that read copies of the
+    # routed levels, one after another for their memory and their copies
     phase checks \
       floorplan-slice  "$MAKE_STEP check-floorplan-slice" \
-      floorplan-top    "$MAKE_STEP check-floorplan-top" \
       scan-top         "$MAKE_STEP check-scan-top" \
       checks           "$MAKE_STEP checks" \
+      :: \
+      floorplan-top    "$MAKE_STEP check-floorplan-top" \
       flat-timing      "$MAKE_STEP flat-timing" \
       clock-report     "$MAKE_STEP clock-report" \
       ir-report        "$MAKE_STEP ir-report" \
