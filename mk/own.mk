@@ -24,7 +24,7 @@ own_need = @for file in $(1); do test -f $$file || { echo "$@: FAIL, $$file is m
 
 OWN_LAYOUT_ENV = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(OWN_SLICE_LEF)"
 
-.PHONY: flat-timing clock-report check-floorplan-top own-netlists
+.PHONY: flat-timing clock-report clock-insertion check-floorplan-top own-netlists
 
 # -----------------------------------------------------------------------------
 # Netlists and parasitics of the routed levels
@@ -125,6 +125,49 @@ clock-report:
 	wait; \
 	echo "clock-report: sessions took $$(( $$(date +%s) - start )) s"; \
 	tclsh scripts/session_verdict.tcl clock $(CLOCK_SESSIONS:%=$(CLOCK_DIR)/%.log)
+
+# -----------------------------------------------------------------------------
+# Clock insertion on sign-off's netlist and parasitics
+# -----------------------------------------------------------------------------
+
+INSERTION_DIR     := $(OWN_DIR)/clock_insertion
+INSERTION_CORNERS := ss tt ff
+INSERTION_SIGNOFF ?= $(HANDOFF_TOP_SIGNOFF)
+
+# $(1) corner, with the kit's libraries and the slice's view of that corner
+insertion_session = ( TIMING_CORNER=$(call handoff_corner,$(1)) \
+  LIB_FILES="$(call own_libs,$(call handoff_corner,$(1))) $(SLICE_DIR)/views/sgl_slice_$(1).lib" \
+  NETLIST=$(INSERTION_SIGNOFF)/layout/final.v SPEF=$(call handoff_spef,$(INSERTION_SIGNOFF),$(1)) \
+  SDC_FILE=$(HANDOFF_TOP_SDC) \
+  timeout --kill-after=10 $(OWN_SECONDS) $(STA_RUN) $(INSERTION_DIR)/clock_insertion.tcl; echo "EXIT $$?" ) \
+  > $(INSERTION_DIR)/$(1).log 2>&1 &
+
+# Each corner in a session of its own, all side by side. A session passes
+# with a clean exit, no FAIL line and one line for each clock.
+clock-insertion:
+	@mkdir -p $(INSERTION_DIR)
+	@rm -f $(INSERTION_CORNERS:%=$(INSERTION_DIR)/%.log) $(INSERTION_DIR)/summary.txt
+	@cp scripts/clock_insertion.tcl $(INSERTION_DIR)/clock_insertion.tcl
+	@echo "clock-insertion: netlist and parasitics of $(INSERTION_SIGNOFF), $(HANDOFF_TOP_SDC)"
+	@start=$$(date +%s); \
+	$(foreach corner,$(INSERTION_CORNERS),$(call insertion_session,$(corner))) \
+	wait; \
+	echo "clock-insertion: sessions took $$(( $$(date +%s) - start )) s"; \
+	status=0; \
+	for corner in $(INSERTION_CORNERS); do \
+	  log=$(INSERTION_DIR)/$$corner.log; \
+	  grep "^FAIL" $$log; \
+	  if ! grep -qx "EXIT 0" $$log || grep -q "^FAIL" $$log || test $$(grep -c "^INSERTION" $$log) -ne 2; then \
+	    echo "clock-insertion: FAIL, corner $$corner, see $$log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 || exit 1; \
+	{ echo "# Written by make clock-insertion (scripts/clock_insertion.tcl) on $(INSERTION_SIGNOFF), times in ps"; \
+	  grep -m1 "^# *Corner" $(INSERTION_DIR)/$(firstword $(INSERTION_CORNERS)).log; \
+	  for corner in $(INSERTION_CORNERS); do grep "^INSERTION" $(INSERTION_DIR)/$$corner.log; done; \
+	} > $(INSERTION_DIR)/summary.txt.new && mv $(INSERTION_DIR)/summary.txt.new $(INSERTION_DIR)/summary.txt; \
+	cat $(INSERTION_DIR)/summary.txt
 
 # -----------------------------------------------------------------------------
 # Top floorplan
