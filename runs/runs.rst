@@ -74,6 +74,7 @@ route-17  21:13  ECO                0          0        +8.2      2,507     0
 route-18  21:13  ECO                0          0        +8.0      2,507     0
 route-19  21:13  ECO                0          0        +8.1      2,381     0
 route-21  21:13  ECO                0          0        +8.1      2,381     0
+route-23  21:13  ECO                0          0        +8.2      2,381     0
 ========  =====  =================  =========  =======  ========  ========  =======
 
 Runs 8 and 9 read the slice's routed views instead of its placed abstract.
@@ -108,6 +109,10 @@ route-19  the paths from ring_clk to clk false in shift mode; taken back,
 route-21  those paths keep their 1.0 ns bound in both modes; the global
           route stage pads the scan inputs into slice 0 (route-20, built in a
           scratch folder from the same flow, has the same DEF)
+route-23  the ECO stage levels the register rows and leaf groups on the
+          extracted wires (``top_clock_tree.rst``); built from route-21's
+          detailed route, and again from a clean checkout by ``make
+          signoff``
 ========  ==============================================================
 
 Route-14 had the first whole sign-off run of the top (``top_signoff_1.rst``):

@@ -173,3 +173,97 @@ Route-18 meets both figures at SS and the slice pins' at FF. Its registers
 spread 30.3 ps at FF, 0.3 ps over the specification's 30 ps, since the
 step judges the rows at the slow corner alone. The flow's slack after the
 ECO is 0.0 ps of setup and +8.0 ps of hold.
+
+Levelling on the extracted wires
+================================
+
+Route-21 (flow of commit 675b2bd, whose ECO stage sized the register roots
+only) met the slice pins' figure but not the registers': 50.0 ps at SS and
+34.6 ps at FF in the clock report. Its routed database, timed at SS on the
+flow's own extraction, read as below, each row's registers by the root that
+clocks them.
+
+===================  =========  ===========  ========  ========  ========
+Root                 Cell       Registers    Min (ps)  Mean      Max
+===================  =========  ===========  ========  ========  ========
+``clk_registers_1``  BUFx24     2,723        545.4     561.9     569.3
+``clk_registers_2``  BUFx12f    3,162        557.4     582.1     593.7
+``clk_registers_3``  BUFx12f    4,165        546.3     585.1     600.2
+===================  =========  ===========  ========  ========  ========
+
+Two causes show. Row 1's mean came 20 to 23 ps ahead of the other rows
+once routed, although the clock tree stage had set all three within 5 ps
+on placement estimates; sizing its root up to the largest buffer, as the
+ECO stage then did, moved it the wrong way. Within each row, a register
+behind a clock gate and three buffers came up to 54 ps after one behind a
+single leaf: at the clock tree stage every tree was within about 1 ps, so
+the routed wires add more to a path the more stages it has. In row 3, 367
+registers sat at 545 to 560 ps and about 3,800 at 575 to 600 ps.
+
+The ECO stage now levels the register clock before its repair
+(``flow/sgl_walker/clock_level.tcl``, commit 698235e):
+
+* Rows: each round tries a size step of every root and of every pad ahead
+  of it, and a new pad ahead of each, on the extracted wires, and keeps the
+  move that brings the rows' means nearest each other.
+* Leaf groups: the registers that one cell clocks form a group (914 of
+  them). Each round takes a band of +-9 ps around the registers' median
+  arrival, prices a size step of every group's cell outside it in one trial
+  and a pad ahead of every early group's cell in another, gives each group
+  the move that brings it nearest the band, and keeps the round if the
+  registers' summed distance outside the band falls; else it tries the half
+  of the moves that gain most. A trial of one pad took about 4 s on
+  the routed design, too slow for 914 groups; both kinds priced together take
+  seconds a round.
+* The changed cells are then placed and their nets routed, and the repair
+  follows as before.
+
+Route-23 is the ECO stage of commit 698235e run on route-21's detailed
+route (built twice, before and after the procedures were shared with the
+clock tree stage, to the same DEF). The stage logged the following at SS.
+
+======================  ====================================  =============
+Step                    Moves                                 Result
+======================  ====================================  =============
+rows                    a BUFx2 pad ahead of row 1's chain;   summed
+                        row 3's last pad to BUFx3             distance 34.7
+                                                              to 0.3 ps
+groups, round 0         59 moves, 48 of them pads             spread 53.9 to
+                                                              30.8 ps
+groups, round 1         11 pads                               26.5 ps
+groups, round 2         4 size steps                          26.5 ps
+======================  ====================================  =============
+
+The edits placed and routed with no router marker; after the repair the
+flow read setup met and hold at +8.2 ps. The clock report gave the figures
+below.
+
+=========  ==========  ==========  =============  =============
+Run        Slice pins  Slice pins  Registers      Registers
+           SS (ps)     FF (ps)     SS (ps)        FF (ps)
+=========  ==========  ==========  =============  =============
+route-21   9.3         9.7         50.0           34.6
+route-23   9.3         9.7         24.4           28.7
+=========  ==========  ==========  =============  =============
+
+The registers at the ends of each spread, as the report lists them:
+
+========  ======  =========================================================
+Run       Corner  Earliest and latest registers
+========  ======  =========================================================
+route-21  SS      498.2 ps ``u_dma_merge.u_spine.prefer_east[3]``;
+                  548.2 ps ``u_dma_merge.g_row[5].u_buffer.g_entry[0]``
+route-21  FF      275.8 ps ``u_dma_merge.u_spine.prefer_east[3]``;
+                  310.4 ps ``u_xlt_arb.port_data[34]``
+route-23  SS      521.5 ps ``u_drd_arb.u_spine.prefer_east[3]``;
+                  545.9 ps ``u_cpl_router.slice_cpl_data[191]``
+route-23  FF      290.0 ps ``u_xlt_arb.u_spine.north_data[20]``;
+                  318.7 ps ``u_xlt_arb.port_data[34]``
+========  ======  =========================================================
+
+The stage judges the slow corner alone, since the timer's arrivals on a
+pin follow its first scene; at FF the registers keep 1.3 ps of the 30 ps.
+The latest of them at FF are the translation arbiter's port registers at
+the foot, which are not the latest at SS: their leaf drives a longer wire
+than most, which weighs more at the fast corner. The slice pins are
+unchanged.
