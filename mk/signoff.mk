@@ -11,11 +11,13 @@ SIGNOFF_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)
 
 .PHONY: signoff check-bump-sources
 
-# The committed feed points must be the ones that the grid stage lays
+# The committed feed points must be the ones that the grid stage lays. The
+# file is written under the committed file's name, which its header carries.
+BUMP_SOURCES_CHECK = $(SIGNOFF_ALL_DIR)/bump_sources/$(notdir $(BUMP_SOURCES))
 check-bump-sources: $(TOP_DIR)/3_pdn.odb
-	@mkdir -p $(SIGNOFF_ALL_DIR)
-	@tclsh scripts/bump_sources.tcl $(TOP_DIR)/bumps.tsv $(SIGNOFF_ALL_DIR)/sources.toml
-	@cmp $(SIGNOFF_ALL_DIR)/sources.toml $(BUMP_SOURCES) \
+	@mkdir -p $(dir $(BUMP_SOURCES_CHECK))
+	@tclsh scripts/bump_sources.tcl $(TOP_DIR)/bumps.tsv $(BUMP_SOURCES_CHECK)
+	@cmp $(BUMP_SOURCES_CHECK) $(BUMP_SOURCES) \
 	  || { echo "check-bump-sources: FAIL, $(BUMP_SOURCES) differs from the grid stage's bumps"; exit 1; }
 	@echo "check-bump-sources: PASS"
 

@@ -6,7 +6,9 @@ The second whole sign-off run of the top, ``signoff run
 signoff/sgl_walker.toml -j 12 --record``, judged route-21 (flow of commit
 675b2bd, RTL of commit a2833c8) on the slice of run 14, whose own whole run
 had passed on the same GDS and RTL (``slice_signoff_2.rst``). The flow of
-commit ab9f612 builds the same routed DEF (route-22). At this landing it had passed every check that had ended, and its drc and routing checks were still running.
+commit ab9f612 builds the same routed DEF (route-22). It passed every check that ended, and
+its drc and routing checks never ended: the run was made twice and both
+times stopped with its session.
 
 The checks and their times are listed below, as the command printed them.
 
@@ -77,3 +79,10 @@ run. By then the drc check had judged 198 of its 353 windows, and their
 marker lists (``drc/windowN.lyrdb``) held no V6.S.1-2-3 entry. That is no
 verdict: the check's own summary, which decides which markers count, was
 not reached, and the run must be made again.
+
+The run was made a second time on the same layout, and every check that
+ended passed again. That session was ended by a restart of the machine while the drc check had
+judged 343 of its 353 windows, again before its summary, so route-21 has no
+drc or routing verdict. Route-23, the ECO stage's clock levelling on the
+same detailed route, supersedes it; its whole run from a clean checkout is
+recorded in ``top_signoff_3.rst``.
