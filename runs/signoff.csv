@@ -19,17 +19,17 @@ sgl_walker,bench_cpl_beat_per_kcycle,1000
 sgl_walker,bench_dma_seg_per_kcycle,1000
 sgl_walker,bench_slice_seg_per_kcycle,999
 sgl_walker,bench_xlt_dma_latency_max,8
-sgl_walker,cell_area_um2,6475.36
+sgl_walker,cell_area_um2,6464.17
 sgl_walker,core_area_um2,169140
 sgl_walker,die_area_um2,170040
-sgl_walker,excepted_endpoints,626
-sgl_walker,exceptions,11
-sgl_walker,hold_slack_ns,0.004338
+sgl_walker,excepted_endpoints,570
+sgl_walker,exceptions,13
+sgl_walker,hold_slack_ns,0.007466
 sgl_walker,max_delays_ns,1
 sgl_walker,multicycles,3
 sgl_walker,period_ns,1
-sgl_walker,power_mw,352.887
-sgl_walker,setup_slack_ns,0.044494
+sgl_walker,power_mw,352.248
+sgl_walker,setup_slack_ns,0.021777
 sgl_walker,synth_cells,24721
 sgl_walker,timed_endpoints,49368
-sgl_walker,wire_length_um,828114
+sgl_walker,wire_length_um,844807
