@@ -1738,6 +1738,114 @@ module sgl_walker_tb;
     wait_idle(8000, "bucket streams");
   endtask
 
+  function automatic sgl_tb_command holder(int slice);
+    sgl_tb_command command;
+    command = inline_only(slice, 0, data_block(builder.random_page_address(), 32'h100), "holding a context");
+    command.hold_all_pages = 1'b1;
+    return command;
+  endfunction
+
+  task automatic wait_ended(sgl_tb_command commands [$], string phase);
+    int waited;
+    bit all_ended;
+    waited = 0;
+    do begin
+      all_ended = 1'b1;
+      foreach (commands[i]) begin
+        all_ended &= commands[i].ended;
+      end
+      if (!all_ended) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (!all_ended && waited < 3000);
+    if (!all_ended) begin
+      fail($sformatf("commands of %s did not end", phase));
+      dump_state();
+    end
+  endtask
+
+  // Contexts are taken lowest first, so holding the lower ones sends each
+  // round's commands to the next context. A stream of bit buckets opens a new
+  // group in the cycle in which its head leaves the old one, and an inline
+  // descriptor with a nonzero subtype must end its command with an error.
+  task automatic directed_every_context();
+    sgl_tb_command   holders [$];
+    sgl_tb_command   round [$];
+    bit [DESC_W-1:0] buckets [$];
+    for (int held = 0; held < ACTIVE_CMDS; held++) begin
+      round.delete();
+      for (int k = 0; k < SLICES; k++) begin
+        buckets.delete();
+        for (int i = 0; i < 17; i++) begin
+          buckets.push_back(bit_bucket(32'(random.range(1, 700))));
+        end
+        round.push_back(one_segment(k, 0, buckets, $sformatf("bucket stream, context %0d", held)));
+        push(round[k]);
+      end
+      wait_ended(round, "bucket streams");
+      wait_cycles(20);
+
+      round.delete();
+      for (int k = 0; k < SLICES; k++) begin
+        round.push_back(inline_only(k, k % 2, sgl_descriptor(SGL_DATA_BLOCK, builder.random_data_address(),
+                                                             32'(random.range(1, 5000)), 4'(random.range(1, 15))),
+                                    $sformatf("inline subtype, context %0d", held)));
+        push(round[k]);
+      end
+      wait_ended(round, "inline subtypes");
+      wait_cycles(20);
+
+      if (held < ACTIVE_CMDS - 1) begin
+        round.delete();
+        for (int k = 0; k < SLICES; k++) begin
+          round.push_back(holder(k));
+          holders.push_back(round[k]);
+          push(round[k]);
+        end
+        foreach (round[k]) begin
+          wait_translations(round[k], 1);
+        end
+      end
+    end
+    foreach (holders[i]) begin
+      release_returns(holders[i], 1);
+    end
+    wait_idle(5000, "every context");
+  endtask
+
+  // The pointer that ends a segment starts the next segment's read while the
+  // decoder is still held short of it, here by translations that do not return.
+  task automatic directed_early_pointer();
+    sgl_tb_command commands [SLICES];
+    bit [63:0]     next_segment [SLICES];
+    for (int k = 0; k < SLICES; k++) begin
+      builder.start();
+      void'(builder.segment());
+      for (int d = 0; d < XLT_TAGS + 8; d++) begin
+        builder.add(data_block(builder.random_page_address(), 32'h1000));
+      end
+      void'(builder.segment());
+      builder.add(some_data());
+      builder.add(bit_bucket(32'h80));
+      commands[k] = builder.finish(k, 0, 8'(random.range(0, 255)), "pointer behind held translations");
+      commands[k].hold_all_pages = 1'b1;
+      next_segment[k] = commands[k].regions[1].address;
+      push(commands[k]);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_translations(commands[k], XLT_TAGS);
+    end
+    wait_cycles(100);
+    for (int k = 0; k < SLICES; k++) begin
+      if (!commands[k].words_read.exists(next_segment[k][63:4])) begin
+        fail($sformatf("slice %0d did not read the next segment while its decoder waited for translations", k));
+      end
+      release_returns(commands[k], 1);
+    end
+    wait_idle(5000, "early pointer");
+  endtask
+
   // Segment pointers complete their blocks in consecutive cycles while
   // commands reach the same slice, so the early pointer register is full and
   // the decoder hands the next pointer to the fetch engine
@@ -1791,6 +1899,8 @@ module sgl_walker_tb;
     profile_fast();
     directed_bucket_collisions();
     directed_bucket_streams();
+    directed_every_context();
+    directed_early_pointer();
     directed_pointer_handover(6);
     directed_pointer_handover(1);
     check_command_counters();
@@ -2188,6 +2298,237 @@ module sgl_walker_tb;
     end
   endtask
 
+  function automatic int slice_reads(int slice);
+    int count;
+    count = 0;
+    foreach (reads[i]) begin
+      count += (reads[i].tag[7:5] == 3'(slice));
+    end
+    return count;
+  endfunction
+
+  task automatic wait_slice_reads(int slice, int count, string what);
+    int waited;
+    waited = 0;
+    while (slice_reads(slice) < count && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (slice_reads(slice) < count) begin
+      fail($sformatf("slice %0d has %0d reads outstanding with %s, expected %0d", slice, slice_reads(slice), what, count));
+    end
+  endtask
+
+  // Every fetch tag of one slice busy with reads that the transaction layer
+  // holds. The read that took the last free tag comes back first, and its
+  // block is decoded while no other tag is free.
+  task automatic ordering_fetch_tags(int slice);
+    sgl_tb_command chains [$];
+    sgl_tb_command singles [$];
+    sgl_tb_command extra;
+    sgl_tb_read    last_read;
+
+    // Seven chains read four blocks ahead each
+    for (int n = 0; n < 7; n++) begin
+      builder.start();
+      void'(builder.segment());
+      for (int d = 0; d < 4 * BLOCK_DESCS; d++) begin
+        builder.add(data_block(builder.random_data_address(), 32'(random.range(1, 3000))));
+      end
+      void'(builder.segment());
+      builder.add(some_data());
+      chains.push_back(builder.finish(slice, n % 2, 8'(random.range(0, 255)), "four blocks ahead"));
+      chains[n].hold_reads_from = '0;
+      push(chains[n]);
+    end
+    wait_slice_reads(slice, 7 * 4, "seven chains");
+
+    // Lists of one last segment take the remaining tags one by one
+    for (int n = 0; n < FETCH_TAGS - 7 * 4; n++) begin
+      singles.push_back(one_segment(slice, 0, '{some_data(), bit_bucket(32'h40), some_data()}, "one block"));
+      singles[n].hold_reads_from = '0;
+      push(singles[n]);
+      wait_slice_reads(slice, 7 * 4 + n + 1, "one-block lists");
+    end
+    foreach (reads[i]) begin
+      if (reads[i].tag[7:5] == 3'(slice)) begin
+        last_read = reads[i];
+      end
+    end
+
+    // No read beyond the last tag
+    extra = one_segment(slice, 1, '{some_data(), some_data()}, "one block more than the tags");
+    extra.hold_reads_from = '0;
+    push(extra);
+    wait_cycles(200);
+    if (slice_reads(slice) != FETCH_TAGS || extra.reads != 0) begin
+      fail($sformatf("slice %0d has %0d reads outstanding with every fetch tag taken", slice, slice_reads(slice)));
+    end
+
+    if (last_read != null) begin
+      last_read.held        = 1'b0;
+      last_read.ready_cycle = cycle;
+    end
+    wait_cycles(100);
+    foreach (chains[n]) begin
+      release_returns(chains[n], 1);
+    end
+    foreach (singles[n]) begin
+      release_returns(singles[n], 1);
+    end
+    release_returns(extra, 1);
+    wait_idle(8000, "every fetch tag busy");
+  endtask
+
+  // The heads of four commands wait for their translations while the rest of
+  // their pieces fill 31 of the slice's 32 slot groups. The oldest command
+  // then gets the last group for its first piece, and its other three follow
+  // into that group once the heads return. In the first round a fault on each
+  // head ends its command, which must give back every group it held.
+  task automatic ordering_segment_store(int slice);
+    sgl_tb_command late;
+    sgl_tb_command filling [4];
+    bit [63:0]     address;
+    bit [7:0]      function_number;
+    int            pages [4] = '{32, 32, 32, 28};
+    int            waited;
+
+    for (int round = 0; round < 2; round++) begin
+      late = one_segment(slice, 0, '{data_block(builder.random_page_address(), 32'h1000),
+                                     data_block(builder.random_page_address(), 32'h1000),
+                                     data_block(builder.random_page_address(), 32'h1000),
+                                     data_block(builder.random_page_address(), 32'h1000)}, "four pieces into the last group");
+      late.hold_reads_from = '0;
+      push(late);
+      for (int n = 0; n < 4; n++) begin
+        address         = builder.random_page_address();
+        function_number = 8'(random.range(0, 255));
+        if (round == 0) begin
+          builder.map.fault(function_number, address[63:12], 8'h0C);
+        end
+        builder.start();
+        builder.direct(data_block(address, 32'(pages[n] * 4096)));
+        filling[n] = builder.finish(slice, 0, function_number, round == 0 ? "store fill, fault on the head" : "store fill");
+        filling[n].hold_pages[address[63:12]] = 1'b1;
+        push(filling[n]);
+      end
+      foreach (filling[n]) begin
+        wait_translations(filling[n], pages[n]);
+      end
+      wait_cycles(20);
+
+      release_returns(late, 1);
+      waited = 0;
+      while (late.translation_requests == 0 && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (late.translation_requests == 0) begin
+        fail($sformatf("slice %0d, round %0d: no piece of the oldest command took the last free slot group", slice, round));
+      end
+      foreach (filling[n]) begin
+        release_returns(filling[n], 1);
+      end
+      waited = 0;
+      while (!late.ended && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!late.ended) begin
+        fail($sformatf("slice %0d, round %0d: the command in the last slot group did not end", slice, round));
+      end
+      wait_idle(5000, "segment store fill");
+    end
+  endtask
+
+  function automatic void release_reads(sgl_tb_command command);
+    command.hold_reads_from = '1;
+    foreach (reads[i]) begin
+      if (reads[i].owner == command && reads[i].held) begin
+        reads[i].held        = 1'b0;
+        reads[i].ready_cycle = cycle;
+      end
+    end
+  endfunction
+
+  // A command ends with a fault while its final piece waits in the decoder
+  // behind a piece of another command that has no translation tag. Its
+  // context must stay busy until that piece has been taken and dropped, so a
+  // command sent meanwhile goes to another context and gets none of it.
+  task automatic ordering_stalled_piece(int slice);
+    sgl_tb_command holders [$];
+    sgl_tb_command victim;
+    sgl_tb_command other;
+    sgl_tb_command behind;
+    bit [63:0]     address;
+    bit [7:0]      function_number;
+    int            pages;
+    int            waited;
+
+    // Six commands hold all translation tags but one
+    for (int n = 0; n < 6; n++) begin
+      pages = n == 5 ? XLT_TAGS - 1 - 5 * 5 : 5;
+      holders.push_back(inline_only(slice, 0, data_block(builder.random_page_address(), 32'(pages * 4096)),
+                                    "holding translation tags"));
+      holders[n].hold_all_pages = 1'b1;
+      push(holders[n]);
+      wait_translations(holders[n], pages);
+    end
+
+    // The last tag goes to the faulting head; the final piece is in a later block
+    address         = builder.random_page_address();
+    function_number = 8'(random.range(0, 255));
+    builder.map.fault(function_number, address[63:12], 8'h21);
+    builder.start();
+    void'(builder.segment());
+    builder.add(data_block(address, 32'h1000));
+    for (int d = 0; d < BLOCK_DESCS - 1; d++) begin
+      builder.add(data_block(builder.random_data_address(), 32'h0));
+    end
+    builder.add(data_block(builder.random_page_address(), 32'h1000));
+    victim = builder.finish(slice, 0, function_number, "fault with the final piece stalled");
+    victim.hold_reads_from = victim.regions[0].address + 16;
+    victim.hold_all_pages  = 1'b1;
+    push(victim);
+    wait_translations(victim, 1);
+
+    // A piece of another command waits at the decoder output for a tag
+    other = one_segment(slice, 0, '{data_block(builder.random_page_address(), 32'h800)}, "waiting for a tag");
+    other.hold_reads_from = '0;
+    other.hold_all_pages  = 1'b1;
+    push(other);
+    waited = 0;
+    while (other.reads == 0 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    release_reads(other);
+    wait_cycles(40);
+    release_reads(victim);
+    wait_cycles(40);
+
+    // The fault ends the command, and a new one arrives
+    release_returns(victim, 1);
+    waited = 0;
+    while (!victim.ended && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!victim.ended) begin
+      fail("the command with a faulting head did not end");
+    end
+    wait_cycles(30);
+    behind = inline_only(slice, 0, bit_bucket(32'h300), "sent while a dropped piece waits");
+    push(behind);
+    wait_cycles(60);
+
+    foreach (holders[n]) begin
+      release_returns(holders[n], 1);
+    end
+    release_returns(other, 1);
+    wait_idle(5000, "stalled piece");
+  endtask
+
   // Translation requests of the slices in a set, each with one long data
   // block, share the port in equal turns
   task automatic ordering_fair_share(bit [SLICES-1:0] active);
@@ -2251,6 +2592,9 @@ module sgl_walker_tb;
     profile_fast();
     ordering_command_credits();
     ordering_full_slices();
+    ordering_fetch_tags(6);
+    ordering_segment_store(6);
+    ordering_stalled_piece(2);
     ordering_fair_share(8'b1111_1111);
     ordering_fair_share(8'b1011_1111);
     ordering_fair_share(8'b0111_1111);
@@ -2696,6 +3040,54 @@ module sgl_walker_tb;
     check_command_counters();
     ring_read_masked(slice_register(5, 'h00), 32'h0000_1F01, 32'h0000_0001, "slice 5 STATUS after the ring reset");
     ring_stale_every_tag();
+    ring_slow_core();
+  endtask
+
+  // With the core clock slowed to 40 ns the core side still holds its
+  // acknowledge of a slice read for several ring cycles after a ring reset
+  // that abandons the read. The read sent in the first cycle after the reset
+  // must wait for that acknowledge to fall and then get its own data. Each
+  // reset starts after the acknowledge has risen. One that starts earlier
+  // lets the late acknowledge answer the next read, which cannot happen with
+  // the core clock at 1 ns.
+  task automatic ring_slow_core();
+    real       saved_period;
+    bit        answered;
+    bit        error;
+    bit [31:0] data;
+    int        delays [3] = '{56, 60, 64};
+
+    wait_idle(3000, "before the slow core clock");
+    saved_period = period_ns;
+    period_ns    = 40.0;
+    wait_cycles(4);
+    foreach (delays[i]) begin
+      ring_send.push_back(ring_packet(1'b0, slice_register(3, 'h00), 32'h0));
+      repeat (delays[i]) begin
+        @(posedge ring_clk);
+      end
+      ring_reset_hold = 8;
+      @(posedge ring_clk);
+      while (ring_reset_hold > 0 || !ring_rst_n) begin
+        @(posedge ring_clk);
+      end
+      repeat (2) begin
+        @(posedge ring_clk);
+      end
+      ring_access(1'b0, 16'h0000, 32'h0, answered, error, data, 400);
+      note($sformatf("slow core, ring reset %0d ring cycles after a slice read: answered %0d error %0d data %08h",
+                     delays[i], answered, error, data));
+      if (!answered || error || data !== 32'h5347_4C01) begin
+        fail($sformatf("read after a ring reset with the core clock at 40 ns: answered %0d error %0d data %08h",
+                       answered, error, data));
+      end
+      repeat (100) begin
+        @(posedge ring_clk);
+      end
+    end
+    period_ns = saved_period;
+    wait_cycles(10);
+    ring_read_expect(16'h0000, 32'h5347_4C01, "ID after the slow core clock");
   endtask
 
   // A beat and a response for every tag of every slice while none is
