@@ -122,12 +122,18 @@ route-15 at 1.45%; it was built in a scratch folder (``build/top_b``) while
 the whole run judged route-14 in ``build/``. Route-16 passed sign-off's slack
 and electrical checks alone (setup +18.3 ps, hold +8.5 ps).
 
-Route-21, from the flow of commit 675b2bd, is the current top: the flow's
+Route-21, from the flow of commit 675b2bd, came before route-23: the flow's
 setup slack 0.0 ps after its ECO, hold +8.1 ps, no router marker. Its whole
 sign-off run is recorded in ``top_signoff_2.rst`` (setup +10.5 ps, hold
 +7.6 ps, static drop 1.45% and 0.98%). Route-19 kept the crossing from
 ``ring_clk`` to ``clk`` false in shift mode, which sign-off's constrained
 check rejects, and was not signed off.
+
+Route-23, from the flow of commit 698235e, is the current top. The clean
+``make signoff`` run of commit 8cc8f2a built it again with the same DEF and
+signed it off with the slice of run 14 (``make_signoff_1.rst``): setup
++21.8 ps, hold +7.5 ps, static drop 1.45% and 0.98%, and no drc marker in the
+rules that the check judges.
 
 3. Records
 ==========
@@ -149,5 +155,9 @@ The runs that decided something have a record of their own:
 * ``crosstalk.rst``: both levels timed at the coupling bounds.
 * ``top_setup_margin.rst``: where the top's setup margin went.
 * ``top_signoff_2.rst``: the whole sign-off run of route-21.
+* ``make_signoff_1.rst``: the clean ``make signoff`` run, both levels
+  signed off.
+* ``mutant_survivors.rst``: the mutants that survived the testbench, and the
+  phases that now catch them.
 * ``signoff.csv``: the figures that the sign-off command wrote with
   ``--record``.

@@ -267,3 +267,7 @@ The latest of them at FF are the translation arbiter's port registers at
 the foot, which are not the latest at SS: their leaf drives a longer wire
 than most, which weighs more at the fast corner. The slice pins are
 unchanged.
+
+The clean ``make signoff`` run of commit 8cc8f2a built route-23 again with
+the same DEF, and its clock-report step read the same four figures
+(``make_signoff_1.rst``).
