@@ -97,19 +97,19 @@ and the findings below were taken into the specification.
 Item   Failing case                               Severity  Fix                                          Covered by
 =====  =========================================  ========  ===========================================  ===================================
 L1     With the top's own segment ahead of slice  serious   The top's own segment ends each chain,       check-scan-top and scan-sim-top
-       0, the stitched top drives                           after slice 7, so stitching rewires only     pass on route-21, and its whole
+       0, the stitched top drives                           after slice 7, so stitching rewires only     pass on route-23, and its whole
        u_slice_0/scan_in from a top flop where              the scan_out ports and the slices' scan      sign-off run passes equiv and rtl
        the RTL drives it from the port, so                  inputs stay as in the RTL
        sign-off's equivalence and RTL checks
        fail on eight pins
-L2     A lockup latch on ring_clk, open while     serious   The latch moves to clk, open while clk is    scan-sim-top passes on route-21
+L2     A lockup latch on ring_clk, open while     serious   The latch moves to clk, open while clk is    scan-sim-top passes on route-23
        ring_clk is low, ahead of the first                  low, beside the last clk flop of chain 0     with ring_clk in phase, 2 ns
        ring_clk flop closes on the edge at which                                                         after and 2 ns before clk; a placed
        that flop samples; with ring_clk 0.5 ns                                                           top's netlist with the latch on
        after clk, chain 0 loses a bit on every                                                           ring_clk fails at 2 ns after
        pattern
-L3     scan_in[0] is timed from ring_clk but      serious   scan_in[0] on clk and scan_out[0] on         the whole sign-off run of route-21
-       feeds slice 0's clk flops, scan_out[0]               ring_clk; the crossing bounds and hold       passes shift-mode hold at FF (+7.6
+L3     scan_in[0] is timed from ring_clk but      serious   scan_in[0] on clk and scan_out[0] on         the whole sign-off run of route-23
+       feeds slice 0's clk flops, scan_out[0]               ring_clk; the crossing bounds and hold       passes shift-mode hold at FF (+7.5
        comes from a ring_clk flop but is timed              false paths in func only; in shift the       ps worst) and finds every path
        from clk, and the hold false paths                   paths from clk to ring_clk are timed as      between the clocks bounded
        between the clocks hold in both modes, so            between related clocks; those from

@@ -1068,8 +1068,7 @@ the next scan input, so the tester reads each chain's parity from the
 netlist. The shift simulation (``make scan-sim-top``) runs every chain of the
 top's layout netlist, with the routed slices in it, three times: with
 ``ring_clk`` in phase with ``clk``, 2 ns after it and 2 ns before it. It
-passes on the placed top in all three. The routed top has not yet been
-simulated with this order.
+passes on the routed top, route-23, in all three.
 
 10.3 Memory BIST
 ----------------

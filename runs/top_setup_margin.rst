@@ -55,6 +55,8 @@ route-18   +7.1 ps    -6.3 ps    ``cpl_valid`` into ``slice_cpl_data``; the
                                  bound, after shift-mode hold repair on it
 route-21   +10.5 ps   +7.6 ps    ``dma_credit`` into ``credit_return`` behind five
                                  hold buffers (186 ps)
+route-23   +21.8 ps   +7.5 ps    ``dma_credit`` into ``credit_return``; rows and
+                                 leaf groups levelled on the extracted wires
 =========  =========  =========  ====================================================
 
 Route-18's hold miss was on the new links from ``scan_in`` into slice 0, and
@@ -72,3 +74,11 @@ setup. Route-18, whose rows the ECO stage brought within 4.8 ps, had 28.3 ps
 of spread. The margin is to be recovered at that cause, by rows aligned on
 the routed wires with pads as well as root sizes, which the ECO stage does
 not yet do; the grid is not the cause and stays as it is.
+
+Route-23 adds that alignment (``top_clock_tree.rst``). The ECO stage now
+levels the register rows and then the leaf groups on the extracted wires,
+with pad buffers as well as size steps, and the registers' spread at SS fell
+from 50.0 ps to 24.4 ps. Sign-off's setup slack rose from +10.5 ps to
++21.8 ps on the same detailed route, with the same worst path, in the clean
+``make signoff`` run of commit 8cc8f2a (``make_signoff_1.rst``). Hold stays
+at +7.5 ps at FF, above sign-off's limit with its 8 ps uncertainty.
