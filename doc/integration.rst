@@ -16,10 +16,12 @@ specified in the SGL Walker Interface, and the sizes, grid and clocks in the SGL
 Walker Specification, sections 7 to 11.
 
 Every layout figure below names the run that made it. The current layouts are
-slice run 14 and top route-21, both from the RTL of commit a2833c8, and
-route-21 is built by the flow of commit ab9f612. The slice has passed a whole
-sign-off run. The top's whole sign-off run on route-21 is in progress
-(section 10.2).
+slice run 14 and top route-23, both from the RTL of commit a2833c8. Route-23
+is the ECO stage's clock levelling on route-21's detailed route, so the two
+share their floorplan, grid, pins and scan chains. Both levels were rebuilt
+from a clean checkout of commit 8cc8f2a by ``make signoff``, which gave the
+same layouts, and both passed a whole sign-off run there
+(``runs/make_signoff_1.rst``).
 
 2. Hand-off views
 =================
@@ -64,11 +66,10 @@ cell.
 
 The netlist and the three SPEF files of each level are sign-off's own, taken
 from the level's sign-off run (``build/signoff/sgl_slice`` and
-``build/signoff/sgl_walker``). The copy stops unless that run's
+``build/signoff/sgl_walker``). Sign-off extracts with one set of RC rules
+for every corner, so the three SPEF files of a level are equal. The copy stops unless that run's
 ``report.json`` names the level's routed DEF by its SHA-256, so the netlist
-and parasitics always belong to the layout that is handed off. The top's
-folder can therefore be built only once its whole sign-off run on route-21 has
-ended.
+and parasitics always belong to the layout that is handed off. 
 
 The stand-alone SDC files are written from ``constraints/sgl_slice.sdc`` and
 ``constraints/sgl_walker.sdc`` in a timing session of sign-off's netlist and
@@ -96,7 +97,7 @@ The west column uses the slice as drawn (R0) and the east column uses it
 mirrored about the y axis (MY), so every slice has its pins on the spine edge
 (SGL Walker Specification, section 7.5).
 
-The slices stand at the positions below in the routed top DEF of route-21. The
+The slices stand at the positions below in the routed top DEF of route-23. The
 origin is the lower left corner of the placed outline, and DEF's ``N`` and
 ``FN`` are given as R0 and MY.
 
@@ -125,7 +126,7 @@ Every signal port of the walker (950 pins) lies on its south edge, at the foot
 of the spine, in one run of 46.0 um on M3, M5 and M7 by turns. The transaction
 layer's pins are on the west part of the run and the DMA engine's on the east
 part, with ``clk`` between them. The resets, the ring and the test ports follow
-the DMA engine's pins at the east end of the run. In route-21 the run spans
+the DMA engine's pins at the east end of the run. In route-23 the run spans
 x = 153.33 to 199.31 um, inside the spine, and ``clk`` stands at
 x = 186.35 um, 33.0 um from the west end of the run and 13.0 um from its east
 end. The neighbours' wires reach the pins from the south, because the walker
@@ -137,7 +138,7 @@ with its interface, field, edge and place counted from the west end of the run.
 Within each interface the pins follow the field layout of the SGL Walker
 Specification, section 2, from bit 0 upward, with the handshake pins first. The
 floorplan stops if the list does not hold every port exactly once in that
-order. ``make check-floorplan-top`` on route-21 finds all 950 signal pins on
+order. ``make check-floorplan-top`` on route-23 finds all 950 signal pins on
 the south edge and in this file. A change of the neighbours' pin order is
 therefore a change of this file and a new layout of the top. The slices keep
 their pins on the spine edge, in the bands of
@@ -160,11 +161,11 @@ keep this array and its phase over the block.
 
 Each bump feeds every M9 strap of its net that lies wholly under its pad, at
 points 5.4 um apart along the strap. The power grid stage lists these points
-in ``bumps.tsv`` (bump, net, layer, x and y in um), 432 for route-21 (192 VDD
+in ``bumps.tsv`` (bump, net, layer, x and y in um), 432 for route-23 (192 VDD
 and 240 VSS). Sign-off takes them as the top's supply sources from
 ``signoff/sgl_walker_sources.toml``, which ``make bump-sources`` writes from
-that list. Written again from route-21's list, the file is identical to the
-one in the checkout, so the two match point for point.
+that list. ``make check-bump-sources`` writes it again from the grid stage's
+list and compares the two. On route-23 they match point for point.
 
 The top grid has the layers below. M8 and M9 carry only the grid, because top
 signals stop at M7.
@@ -204,19 +205,18 @@ worst slice plus that slice's own drop, against the total of 3%.
 Level  Load    VDD     VSS     Limit   Run
 =====  ======  ======  ======  ======  ============================================
 slice  1.0 x   0.48%   0.47%   0.8%    slice run 14, whole sign-off run
-top    1.0 x   1.45%   0.98%   1.6%    route-15, sign-off's power and ir checks
-top    1.25 x  1.79%   1.20%   2.0%    ``make ir-report`` on route-16
+top    1.0 x   1.45%   0.98%   1.6%    route-23, whole sign-off run
+top    1.25 x  1.79%   1.20%   2.0%    ``make ir-report`` on route-23
 slice  1.25 x  0.65%   0.63%   1.0%    ``make ir-report`` on slice run 14 in
-                                       route-16
-sum    1.25 x  2.43%   1.83%   3.0%    ``make ir-report`` on route-16, worst
+                                       route-23
+sum    1.25 x  2.43%   1.83%   3.0%    ``make ir-report`` on route-23, worst
                                        placement
 =====  ======  ======  ======  ======  ============================================
 
-Route-16 differs from route-15 only in the cut pitch of the spine's via stacks
-from the M2 rails to M7. Route-21 has the grid of route-16, since its grid
-stage writes the same special nets and the same 432 feed points, but its own
-cells are placed anew. Sign-off's drop on route-21 comes from its whole run
-and is recorded in ``runs/top_signoff_2.rst``.
+These figures come from the clean ``make signoff`` run of commit 8cc8f2a
+(``runs/make_signoff_1.rst``). Route-21, whose grid and 432 feed points
+route-23 keeps, gave the same figures in its sign-off run and ``make
+ir-report``.
 
 The project's own report at 1.25 times the load, and how it compares with
 sign-off's solver, are recorded in ``runs/ir_reconcile.rst``. The earlier
@@ -277,32 +277,37 @@ leaves and the register roots. The slice network and the register roots are
 held from the other repairs. In route-21 the ECO stage took the slice pins
 from 16.5 ps to 3.1 ps apart (``clk_branch_high`` to BUFx10) and the rows'
 means from 27.4 ps to 23.7 ps apart (``clk_registers_1`` to BUFx24), on the
-flow's own extraction. ``ring_clk`` has a tree of its own from its pin. The
-design of the tree and its earlier runs are recorded in
-``runs/top_clock_tree.rst``.
+flow's own extraction. Route-23 adds a levelling of the register network on
+the extracted wires of the routed top: pad buffers and size steps at the
+row roots, and then at the leaf groups, which took the rows' summed distance
+from 34.7 ps to 0.3 ps and the leaf groups' spread from 53.9 ps to 26.5 ps.
+``ring_clk`` has a tree of its own from its pin. The design of the tree and
+its earlier runs are recorded in ``runs/top_clock_tree.rst``.
 
-The insertion delays below were measured on route-21 with the netlist,
-parasitics and ``func`` constraints of its sign-off run, in one timing session
-per corner with the kit's Liberty of that corner and the slice's views. Each
-figure is the mean of the early and late arrival of the rising edge at a clock
-pin, with the 5% OCV derates, and a range gives the earliest and the latest
-pin. The sessions reproduce sign-off's worst ``func`` slacks on route-21 at
-every corner (setup +10.5 ps at SS, hold +7.6 ps at FF).
+The insertion delays below were measured on route-23 by ``make
+clock-insertion`` with the netlist, parasitics and ``func`` constraints of
+its sign-off run, in one timing session per corner with the kit's Liberty of
+that corner and the slice's views. Each figure is the mean of the early and
+late arrival of the rising edge at a clock pin, with the 5% OCV derates, and
+a range gives the earliest and the latest pin. These sessions measure the
+clock alone. Their worst slacks are not sign-off's, whose port budgets count
+from a mean arrival that takes in the slices' clock pins as well (on
+route-21, +11.9 ps of setup at SS against sign-off's +10.5 ps).
 
 ============  ======  ===============================  ==========  ===================================
 Clock         Corner  Insertion to top registers       Skew at     Slice clock pins
                                                        top
                                                        registers
 ============  ======  ===============================  ==========  ===================================
-``clk``       SS      543.6 ps (510.9 to 560.5)        49.6 ps     341.1 to 350.5 ps, spread 9.3 ps
-``clk``       TT      398.1 ps (370.6 to 407.0)        36.4 ps     259.7 to 269.0 ps, spread 9.3 ps
-``clk``       FF      314.1 ps (289.6 to 328.0)        38.4 ps     210.3 to 219.7 ps, spread 9.5 ps
+``clk``       SS      548.9 ps (534.5 to 560.5)        26.0 ps     341.2 to 350.6 ps, spread 9.3 ps
+``clk``       TT      401.5 ps (389.1 to 417.8)        28.7 ps     259.8 to 269.1 ps, spread 9.3 ps
+``clk``       FF      316.6 ps (303.8 to 336.3)        32.5 ps     210.3 to 219.8 ps, spread 9.5 ps
 ``ring_clk``  SS      189.1 ps (180.0 to 192.3)        12.3 ps
 ``ring_clk``  TT      131.9 ps (130.1 to 133.1)        3.0 ps
 ``ring_clk``  FF      99.8 ps (97.8 to 102.1)          4.3 ps
 ============  ======  ===============================  ==========  ===================================
 
-``make clock-report`` on route-21 times the project's own extraction of the
+``make clock-report`` on route-23 times the project's own extraction of the
 routed top with the same measure. It gives the spreads below against the
 specification's targets of 30 ps at the top's registers and 10 ps between
 the slice clock pins (SGL Walker Specification, section 9.2).
@@ -310,18 +315,23 @@ the slice clock pins (SGL Walker Specification, section 9.2).
 ============  ======  ======================================  ==================
 Clock         Corner  Top registers                           Slice clock pins
 ============  ======  ======================================  ==================
-``clk``       SS      50.0 ps, missed (mean 530.0 ps)         9.3 ps, met
-``clk``       FF      34.6 ps, missed (mean 299.1 ps)         9.7 ps, met
+``clk``       SS      24.4 ps, met (mean 535.3 ps)            9.3 ps, met
+``clk``       FF      28.7 ps, met (mean 301.6 ps)            9.7 ps, met
 ``ring_clk``  SS      12.2 ps, met
 ``ring_clk``  FF      3.9 ps, met
 ============  ======  ======================================  ==================
 
+At SS the top's registers spread 26.0 ps by sign-off's parasitics and
+24.4 ps by the project's own. At FF sign-off's parasitics give 32.5 ps, over
+the 30 ps, where the project's own give 28.7 ps. The ECO stage levels the
+tree at SS alone (section 10.2).
+
 Inside each slice the registers lie 197.8 ps (SS) and 123.7 ps (FF) behind the
 slice clock pin on average (``make clock-report`` on slice run 14). By the
 sessions above, the mean arrival at the slices' registers is therefore about
-544 ps at SS and 339 ps at FF, against 544 ps and 314 ps at the top's
-registers. Route-21 meets the spread between the slice clock pins and misses
-the one at the top's registers at SS and FF (section 10.2).
+544 ps at SS and 339 ps at FF, against 549 ps and 317 ps at the top's
+registers. Route-23 meets the spread between the slice clock pins at every
+corner, and the one at the top's registers at SS and TT.
 
 5.3 Core reset
 --------------
@@ -471,24 +481,27 @@ the first ``ring_clk`` flop. The paths from ``ring_clk`` to ``clk`` keep their
 1.0 ns bound without a hold check in both modes, because no scan link runs
 that way. These exceptions are set in ``constraints/sgl_walker.sdc``.
 
-Sign-off's worst slacks on route-21, from the timing reports of its whole run,
-are listed below.
+Sign-off's worst slacks on route-23, from its whole run in the clean
+``make signoff`` run of commit 8cc8f2a, are listed below.
 
 =========  ======  ==========  ==========
 Mode       Corner  Setup       Hold
 =========  ======  ==========  ==========
-``func``   SS      +10.5 ps    +17.0 ps
-``func``   TT      +151.3 ps   +12.6 ps
-``func``   FF      +223.8 ps   +7.6 ps
-``shift``  SS      +124.1 ps   +17.0 ps
-``shift``  TT      +423.5 ps   +12.6 ps
-``shift``  FF      +587.2 ps   +7.6 ps
+``func``   SS      +21.8 ps    +20.8 ps
+``func``   TT      +158.4 ps   +11.9 ps
+``func``   FF      +228.7 ps   +7.5 ps
+``shift``  SS      +124.1 ps   +20.8 ps
+``shift``  TT      +423.5 ps   +11.9 ps
+``shift``  FF      +587.2 ps   +7.5 ps
 =========  ======  ==========  ==========
 
 The worst setup path is a boundary path, from ``dma_credit`` into
 ``u_dma_merge.credit_return`` behind five hold buffers. The worst hold path,
-+7.6 ps at FF in both modes, runs between two registers of the completion
-router inside the top.
++7.5 ps at FF in both modes, is a scan link of the top's own segment, from a
+register of the DMA merge buffers of row 4 to the scan input of a spine
+register of the descriptor read arbiter. Route-21 read +10.5 ps of setup and
++7.6 ps of hold, and the ECO stage's clock levelling gave route-23 the
+difference in setup.
 
 7. Scan
 =======
@@ -503,7 +516,7 @@ load takes about 92 us (SGL Walker Specification, section 10.2).
 
 ``scan_in`` and ``scan_out[7:1]`` are timed to ``clk`` and ``scan_out[0]`` to
 ``ring_clk``. In ``shift`` the tester must drive the two clocks at one period.
-The shift simulation of ``make checks`` passes on route-21's routed netlist
+The shift simulation of ``make checks`` passes on route-23's routed netlist
 with ``ring_clk`` in phase with ``clk`` and 2 ns before or after it at the
 pins. Larger offsets were not simulated.
 
@@ -511,7 +524,7 @@ Each ``scan_in`` port feeds slice 0's scan input directly from the foot, so the
 hold of that link rests on the slice network's late arrival alone. The global
 route stage (``flow/sgl_walker/grt.tcl``) therefore pads each link with BUFx2
 buffers beside the slice pin until its hold slack reaches 50 ps, with at most
-four. In route-21 ``scan_in[0]`` to ``scan_in[6]`` carry two pads each and
+four. In route-23 ``scan_in[0]`` to ``scan_in[6]`` carry two pads each and
 ``scan_in[7]`` one.
 
 The test ports are driven as below in each phase of a test.
@@ -533,10 +546,10 @@ clock gates stay open and the flops take their functional inputs. Only
 and ``ring_clk``, and the tester must mask captures on paths between the two
 clocks.
 
-The chains of route-21 hold the flops below (SGL Walker Specification,
+The chains of route-23 hold the flops below (SGL Walker Specification,
 section 10.2). The top segments are those that ``make check-scan-top`` traces
-on route-21, and the slice chains those of slice run 14. The shift simulation
-traced the same full chains through route-21's routed netlist.
+on route-23, and the slice chains those of slice run 14. The shift simulation
+traced the same full chains through route-23's routed netlist.
 
 =====  ===============  ========================================  ==========
 Chain  Slice chains     Top segment                               Full chain
@@ -553,7 +566,7 @@ Chain  Slice chains     Top segment                               Full chain
 
 Every link runs from a flop's inverted output to the next scan input, so each
 chain inverts the data once per flop, and the tester takes each chain's parity
-from the netlist. In route-21 chains 0 and 1 give their data out as it went
+from the netlist. In route-23 chains 0 and 1 give their data out as it went
 in, and chains 2 to 7 give it out inverted. Each scan port has 500 ps in
 ``shift``, counted from the mean arrival of its clock at the walker's
 registers (section 6).
@@ -639,25 +652,40 @@ firmware must respect.
   answered with an error. Packets in the two ring cycles after ``ring_rst_n``
   rises are lost.
 * Commands are refused while memory BIST runs.
+* A slice holds at most 125 pieces in its 128-slot segment store. A piece is
+  taken only while a slot group is free, even where its command's current
+  group has room, so once every group is allocated the last one takes a
+  single piece. The testbench's store-fill phase shows it, and the
+  throughput targets are met with it (``runs/mutant_survivors.rst``).
+* With the core clock at 40 ns, a ring reset that starts before the core
+  side has raised its acknowledge of a slice register read lets that late
+  acknowledge answer the first read after the reset, which then returns
+  wrong data. It was seen in simulation only with the core clock far below its
+  specified 1.0 GHz, where the acknowledge falls long before a ring reset of
+  8 cycles ends.
 
 10.2 Of this release
 --------------------
 
 This release has the limits below.
 
-* The top is not signed off. Its first whole sign-off run judged route-14 and
-  failed on equiv, rtl, ir and drc. The whole run on route-21 is in progress,
-  and its verdict is recorded in ``runs/top_signoff_2.rst``.
-* The top's registers miss the specification's clock spread of 30 ps on
-  route-21, with 50.0 ps at SS and 34.6 ps at FF by ``make clock-report``
-  (section 5.2). The slice clock pins meet their 10 ps.
+* The top's release run (``signoff run --release``) has not been run. Its
+  ordinary whole run on route-23 passed, as did the slice's whole and release
+  runs (``runs/make_signoff_1.rst``).
+* At FF the top's registers spread 32.5 ps with sign-off's parasitics,
+  against the specification's 30 ps, and 28.7 ps with the project's own
+  extraction. The ECO stage levels the tree at SS alone, where both meet it
+  (section 5.2). The slice clock pins meet their 10 ps at every corner.
 * Crosstalk is not analysed by sign-off, and the router's buffering against it
   is turned off. The project's own bound, ``make crosstalk``, times both levels
   with each coupling capacitance counted twice for setup at SS and not at all
-  for hold at FF. On route-16 with slice run 14 it missed at the top by
-  -188.5 ps of setup in ``func`` and -99.7 ps in ``shift``, and in the slice by
-  -1.3 ps of hold in both modes (``runs/crosstalk.rst``). It has not been run
-  on route-21.
+  for hold at FF. On route-23 with slice run 14 it misses at the top by
+  -193.5 ps of setup in both modes, at the ring node's crossing against its
+  1.0 ns bound, and by -135.3 ps on ``clk`` paths along the spine, and in the
+  slice by -1.3 ps of hold in both modes. Timed flat, the top misses hold
+  by -4.0 ps in ``func`` and -3.2 ps in ``shift`` at its port inputs into the
+  completion router, whose minimum input delay is 0 ps
+  (``runs/crosstalk.rst``).
 * The kit's Liberty of the sequential cells gives each clock gate's clock arc
   a condition on its enable and SE. Timed with it in ``shift``, a clock gate
   whose SE is held at 1 passes no rising edge, and the registers behind it go

@@ -192,3 +192,43 @@ verdict.
 - The bound takes every neighbour as switching in the worst direction at the
   same time, clock nets included. Timing windows, glitches on quiet nets and
   shielding are not analysed.
+
+6. Route-23
+===========
+
+The crosstalk step of the clean ``make signoff`` run of commit 8cc8f2a
+judged route-23 with slice run 14 (``make_signoff_1.rst``). The top's SPEF
+holds 2,008,130 coupling entries, 107,833 fF coupled and 58,847 fF to
+ground, and the slice's is the one above. The figures are below, in ps, beside
+route-16's.
+
+=====  =====  ======  ========  ========  ========  ==========  =========  =======
+Level  Mode   Corner  Check     Route-16  Route-23  TNS         Endpoints  Verdict
+=====  =====  ======  ========  ========  ========  ==========  =========  =======
+top    func   SS      setup x2  -188.5    -193.5    -7,450.4    264        miss
+top    shift  SS      setup x2  -99.7     -193.5    -193.5      1          miss
+top    func   FF      hold x0   +5.9      -4.0      -13.7       9          miss
+top    shift  FF      hold x0   +5.9      -3.2      -8.4        5          miss
+slice  func   SS      setup x2  +41.5     +41.5     0           0          pass
+slice  shift  SS      setup x2  +9041.5   +9041.5   0           0          pass
+slice  func   FF      hold x0   -1.3      -1.3      -3.6        4          miss
+slice  shift  FF      hold x0   -1.3      -1.3      -3.4        4          miss
+=====  =====  ======  ========  ========  ========  ==========  =========  =======
+
+The worst path of both top sessions at SS is now the ring node's crossing
+from ``u_ring_node.request_address[6]`` on ``ring_clk`` to
+``u_ring_node.bist_start`` on ``clk``, against its 1.0 ns bound, through the
+same kind of long repeater chain as in section 3.2. The worst register path
+on ``clk`` is -135.3 ps, from ``u_dma_merge.u_spine.north_data[45]`` to
+``u_dma_merge.port_data[45]`` along the spine, against -188.5 ps on
+route-16, and the endpoints that miss fell from 840 to 264. The spine's buses and the ring node's crossing stay
+the cause, and no spacing, shielding or buffering was added against them.
+The slice is unchanged.
+
+Hold at FF with no coupling now misses at the top too, by up to 4.0 ps in
+``func`` (9 endpoints) and 3.2 ps in ``shift`` (5 endpoints), where route-16
+kept +5.9 ps. Every miss is a port input of the top into the completion
+router's port registers (``cpl_data[35]`` into
+``u_cpl_router.slice_cpl_data[35]`` is the worst), whose minimum input delay
+is 0 ps against the registers' mean clock arrival. Sign-off, which counts
+each coupling once, reads +7.5 ps of hold on the same layout.
