@@ -7,6 +7,9 @@ SIGNOFF_ALL_DIR  := $(BUILD)/signoff_all
 # alone
 SIGNOFF_SLICE_JOBS ?= 6
 SIGNOFF_TOP_JOBS   ?= 12
+# Flags for both levels' sign-off runs; --release judges them by the
+# release bars, which run every check that a plain run does
+SIGNOFF_RUN_FLAGS  ?=
 SIGNOFF_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: signoff check-bump-sources
@@ -25,4 +28,5 @@ check-bump-sources: $(TOP_DIR)/3_pdn.odb
 # build ends the run, since later steps would judge old layouts.
 signoff:
 	@SIGNOFF_ALL_DIR=$(SIGNOFF_ALL_DIR) SIGNOFF="$(SIGNOFF)" SIGNOFF_SLICE_JOBS=$(SIGNOFF_SLICE_JOBS) SIGNOFF_TOP_JOBS=$(SIGNOFF_TOP_JOBS) \
+	  SIGNOFF_RUN_FLAGS="$(SIGNOFF_RUN_FLAGS)" \
 	  MAKE_STEP="$(SIGNOFF_MAKE)" bash scripts/signoff_all.sh

@@ -9,6 +9,8 @@ out=$SIGNOFF_ALL_DIR
 rm -rf "$out"
 mkdir -p "$out"
 export RUN_TITLE=signoff LISTED_MISSES=
+flags=${SIGNOFF_RUN_FLAGS:-}
+export SIGNOFF_RUN_FLAGS=$flags
 start=$SECONDS
 
 phase() {
@@ -25,7 +27,7 @@ built_slice=$?
 # Slice sign-off beside the top's layout
 if [ $built_slice -eq 0 ]; then
   phase slice_and_top \
-    signoff-slice      "$SIGNOFF run signoff/sgl_slice.toml -j $SIGNOFF_SLICE_JOBS --record" \
+    signoff-slice      "$SIGNOFF run signoff/sgl_slice.toml -j $SIGNOFF_SLICE_JOBS --record $SIGNOFF_RUN_FLAGS" \
     :: \
     build-top          "$MAKE_STEP gds-top views-top" \
     bump-sources       "$MAKE_STEP check-bump-sources"
@@ -35,7 +37,7 @@ if [ $built_slice -eq 0 ]; then
   # sessions and theirs would not fit in memory side by side
   if [ "$built_top" = pass ]; then
     phase top \
-      signoff-top      "$SIGNOFF run signoff/sgl_walker.toml -j $SIGNOFF_TOP_JOBS --record"
+      signoff-top      "$SIGNOFF run signoff/sgl_walker.toml -j $SIGNOFF_TOP_JOBS --record $SIGNOFF_RUN_FLAGS"
     # Two lanes: the simulations beside the checks that read copies of the
     # routed levels, one after another for their memory and their copies
     phase checks \
@@ -59,8 +61,8 @@ expected=13
 counted=$(grep -c . <<< "$rows")
 echo
 if [ "$counted" -eq "$expected" ] && [ -z "$failed" ]; then
-  echo "make signoff: PASS, $passed of $expected steps passed in $(( (SECONDS - start) / 60 )) min"
+  echo "make signoff${flags:+ ($flags)}: PASS, $passed of $expected steps passed in $(( (SECONDS - start) / 60 )) min"
   exit 0
 fi
-echo "make signoff: FAIL, $passed of $expected steps passed in $(( (SECONDS - start) / 60 )) min; failed: ${failed:-none}; not run: $((expected - counted))"
+echo "make signoff${flags:+ ($flags)}: FAIL, $passed of $expected steps passed in $(( (SECONDS - start) / 60 )) min; failed: ${failed:-none}; not run: $((expected - counted))"
 exit 1
