@@ -7,8 +7,9 @@ SIGNOFF_ALL_DIR  := $(BUILD)/signoff_all
 # alone
 SIGNOFF_SLICE_JOBS ?= 6
 SIGNOFF_TOP_JOBS   ?= 12
-# Flags for both levels' sign-off runs; --release judges them by the
-# release bars, which run every check that a plain run does
+# Flags for both levels' sign-off runs. An ordinary run writes its figures
+# to the record; --release judges by the release bars, which run every
+# check of an ordinary run and compare the figures with the record.
 SIGNOFF_RUN_FLAGS  ?=
 SIGNOFF_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 

@@ -10,7 +10,12 @@ rm -rf "$out"
 mkdir -p "$out"
 export RUN_TITLE=signoff LISTED_MISSES=
 flags=${SIGNOFF_RUN_FLAGS:-}
-export SIGNOFF_RUN_FLAGS=$flags
+# A release run compares its figures with the record (runs/signoff.csv), so
+# only an ordinary run writes it
+case " $flags " in
+  *" --release "*) run_flags=$flags ;;
+  *)               run_flags="--record $flags" ;;
+esac
 start=$SECONDS
 
 phase() {
@@ -27,7 +32,7 @@ built_slice=$?
 # Slice sign-off beside the top's layout
 if [ $built_slice -eq 0 ]; then
   phase slice_and_top \
-    signoff-slice      "$SIGNOFF run signoff/sgl_slice.toml -j $SIGNOFF_SLICE_JOBS --record $SIGNOFF_RUN_FLAGS" \
+    signoff-slice      "$SIGNOFF run signoff/sgl_slice.toml -j $SIGNOFF_SLICE_JOBS $run_flags" \
     :: \
     build-top          "$MAKE_STEP gds-top views-top" \
     bump-sources       "$MAKE_STEP check-bump-sources"
@@ -37,7 +42,7 @@ if [ $built_slice -eq 0 ]; then
   # sessions and theirs would not fit in memory side by side
   if [ "$built_top" = pass ]; then
     phase top \
-      signoff-top      "$SIGNOFF run signoff/sgl_walker.toml -j $SIGNOFF_TOP_JOBS --record $SIGNOFF_RUN_FLAGS"
+      signoff-top      "$SIGNOFF run signoff/sgl_walker.toml -j $SIGNOFF_TOP_JOBS $run_flags"
     # Two lanes: the simulations beside the checks that read copies of the
     # routed levels, one after another for their memory and their copies
     phase checks \
