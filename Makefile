@@ -202,7 +202,7 @@ $(SLICE_DIR)/7_droute.odb: $(SLICE_DIR)/6_grt.odb flow/sgl_slice/route.tcl flow/
 # Timing ECO on the routed database
 $(SLICE_DIR)/7_route.odb: private SLICE_ENV += $(SLICE_FAST_ENV)
 $(SLICE_DIR)/7_route.odb: $(SLICE_DIR)/7_droute.odb flow/sgl_slice/eco.tcl flow/common/util.tcl flow/common/checks.tcl \
-                          $(SLICE_FLOW) FORCE
+                          flow/common/coupling.tcl flow/common/sizing.tcl $(SLICE_FLOW) FORCE
 	$(call slice_stage,eco,$<,7_eco)
 
 $(SLICE_DIR)/final.odb: private SLICE_ENV += $(SLICE_FAST_ENV)
@@ -301,7 +301,7 @@ $(TOP_DIR)/7_droute.odb: $(TOP_DIR)/6_grt.odb $(TOP_FAST_VIEW) flow/sgl_walker/r
 $(TOP_DIR)/7_route.odb: private TOP_ENV += $(TOP_FAST_ENV)
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_droute.odb $(TOP_FAST_VIEW) flow/sgl_walker/eco.tcl flow/sgl_walker/clock_rows.tcl \
                         flow/sgl_walker/clock_level.tcl flow/sgl_walker/budgets.tcl \
-                        flow/common/util.tcl $(TOP_FLOW) FORCE
+                        flow/common/util.tcl flow/common/coupling.tcl flow/common/sizing.tcl $(TOP_FLOW) FORCE
 	$(call top_stage,eco,$<,7_eco)
 
 gds-top: $(TOP_DIR)/8_final.gds

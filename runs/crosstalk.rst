@@ -232,3 +232,101 @@ router's port registers (``cpl_data[35]`` into
 ``u_cpl_router.slice_cpl_data[35]`` is the worst), whose minimum input delay
 is 0 ps against the registers' mean clock arrival. Sign-off, which counts
 each coupling once, reads +7.5 ps of hold on the same layout.
+
+7. Repair at the coupling bounds
+================================
+
+7.1 Cause
+---------
+
+The repeaters and gates of the missing paths were sized for sign-off's
+count of the coupling capacitance, once. On the ring node's crossing the
+weakest stages are two AND5x1 and two INVx1 that drive 6 to 18 fF, and on the
+spine INVx1 and INVx2 drive nets of 60 to 100 um whose coupling is twice
+their ground capacitance. Counting the coupling twice adds most delay where a
+weak driver meets a long, crowded wire.
+
+7.2 Trials
+----------
+
+The trials below ran an ECO on a copy of route-23's routed database (after
+its ECO stage), outside the flow, and timed the result with the crosstalk
+sessions of ``make crosstalk``. For speed these sessions ran on the router's
+own timer, which times the whole flat top in about 75 s against 38 minutes
+for the check's timer. On route-23 the two agree at the worst endpoint
+(-193.6 and -193.5 ps) and the router's is the more pessimistic elsewhere
+(-151.0 against -135.3 ps on ``clk``, and -11.4 against -4.0 ps of hold at
+FF, at the same endpoints). The figures in this section are the router's
+timer's unless marked.
+
+#. Late parasitics read with the coupling counted twice and early ones with
+   none, in one timing. The hold check then took the capturing clock at the
+   late count and the data at the early one, 147 ps of hold missed where
+   the check finds 4; the trial was stopped.
+#. Setup repair on parasitics with the coupling counted twice throughout:
+   the repair kept none of its steps, since it could not mend the crossing's
+   path, which stayed the worst at -183.9 ps.
+#. The crossing's four weakest cells sized up by hand (two AND5x1 to AND5x2
+   and two INVx1 to INVx3): that path went from -183.9 ps to +113.0 ps,
+   which confirmed the cause.
+#. Each corner timed at its own bound, the slow one with the coupling
+   counted twice and the fast one with none, for clock and data alike, and
+   two rounds that size up cells along the worst path of up to 400 ends
+   under a setup margin, then repair setup and hold, then place and route
+   the changed cells. With a 15 ps margin the top missed by 20.1 ps of setup
+   (by the check's own timer 22.2 ps, 18 ends), and passed hold at FF with
+   +2.4 ps (+5.7 ps).
+#. A 35 ps margin left one end at -5.2 ps: an input port timed against a
+   slice's clock pin, whose tree inside the slice the top's ECO sees by the
+   slice's model, at sign-off's count.
+#. A 50 ps margin passed every top session: +17.0 ps of setup in ``func``
+   and +66.6 ps in ``shift``, +5.6 ps of hold in both. The ECO sized up
+   1,670 cells and the design area grew from 136,708 to 136,963 um2.
+
+In the slice the same repair with a 5 ps setup margin and a 2 ps hold margin
+took the hold at FF with no coupling from -1.4 ps to +3.9 ps, with setup
+at +37.9 ps (router's timer).
+
+7.3 In the flow
+---------------
+
+``flow/common/coupling.tcl`` and ``flow/common/sizing.tcl`` put the repair of
+trial 6 into both ECO stages, after their repair on extracted wires and
+before one more round of it, which times the routes as sign-off counts them.
+Both levels were then rebuilt by make in a working copy, beside the release
+run. The slice came out as slice run 15 and the top as route-24 (setup margin
+50 ps) and route-25 (70 ps). The slice's new views changed the top's budget
+view, so the top was synthesized again (24,877 cells against route-23's
+24,721) and laid out anew. The crosstalk sessions on the router's timer gave
+the figures below, in ps.
+
+=====  =====  ======  ========  ==========  ==========  ==========
+Level  Mode   Corner  Check     Route-23    Route-24    Route-25
+=====  =====  ======  ========  ==========  ==========  ==========
+top    func   SS      setup x2  -193.6      -11.8 (12)  -10.9 (1)
+top    shift  SS      setup x2  -193.6      +32.9       +54.7
+top    func   FF      hold x0   -11.4       +1.2        +8.2
+top    shift  FF      hold x0   -11.4       +1.2        +8.2
+=====  =====  ======  ========  ==========  ==========  ==========
+
+=====  =====  ======  ========  ============  ============
+Level  Mode   Corner  Check     Slice run 14  Slice run 15
+=====  =====  ======  ========  ============  ============
+slice  func   SS      setup x2  +37.9         +37.9
+slice  shift  SS      setup x2  +9037.9       +9037.9
+slice  func   FF      hold x0   -1.4          +3.9
+slice  shift  FF      hold x0   -1.4          +3.9
+=====  =====  ======  ========  ============  ============
+
+Route-24 missed at output ports ``dma_data`` and at one scan input inside a
+slice; route-25 keeps the one end that the top's ECO cannot see whole, the
+scan input ``u_slice_2/u_release.tag_q[6]/SI`` timed in ``func``, whose path
+runs on inside the slice with its coupling counted twice. The ECO stage of
+route-25 sized up 1,731 cells, and the top's cell area rose by 0.2% (design
+area 136,924 against 136,708 um2); at sign-off's count its worst hold stays
+at +8.5 ps by the flow's own extraction.
+
+Not done yet, and needed before the pending row can go: the check's own
+timer on routes 24 and 25 (it ran on the trials only), a whole sign-off run
+of slice run 15 and the new top, and the remaining end. Release 1.0 keeps
+slice run 14 and route-23, on which the check misses as in section 6.

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/read.tcl
 source $::env(FLOW_DIR)/common/util.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/coupling.tcl
 propagate_clocks
 
 set report_dir $build_dir/reports
@@ -30,10 +31,20 @@ report_worst_slack -min -digits 1
 
 # Setup and hold in every mode and corner, with the slew limits, on wires that
 # are extracted, rerouted and extracted again each round
-repair_on_routes $routed_repair_rounds $routed_setup_margin $routed_hold_margin $slew_margin \
-                 [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-                       -top_routing_layer $top_routing_layer \
-                       -droute_end_iter $route_iterations]
+set route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+                    -top_routing_layer $top_routing_layer \
+                    -droute_end_iter $route_iterations]
+repair_on_routes $routed_repair_rounds $routed_setup_margin $routed_hold_margin $slew_margin $route_args
+
+# The crosstalk check's bounds (coupling.tcl), then one more round of the
+# repair above on the routes as sign-off counts them
+read_constraints
+propagate_clocks
+repair_at_coupling_bounds $coupling_rounds $::env(PLATFORM_DIR)/$extraction_rules \
+                          [list $coupling_setup_factor $coupling_hold_factor] \
+                          [list $coupling_setup_margin $coupling_hold_margin] $route_args
+time_extracted_wires
+repair_on_routes 1 $routed_setup_margin $routed_hold_margin $slew_margin $route_args
 
 check_supplies
 

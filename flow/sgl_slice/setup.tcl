@@ -134,6 +134,15 @@ set route_iterations      64
 set routed_repair_rounds  2
 set routed_setup_margin   5
 set routed_hold_margin    5
+
+# Repair at the coupling bounds of the crosstalk check: setup with every
+# coupling capacitance counted twice, hold with none
+set coupling_rounds        2
+set coupling_setup_factor  2
+set coupling_hold_factor   0
+set coupling_setup_margin  5
+set coupling_hold_margin   2
+
 set fill_cells            {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 set extraction_rules      rcx_patterns.rules
 

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/common/util.tcl
 source $::env(FLOW_DIR)/sgl_walker/budgets.tcl
 source $::env(FLOW_DIR)/sgl_walker/clock_rows.tcl
 source $::env(FLOW_DIR)/sgl_walker/clock_level.tcl
+source $::env(FLOW_DIR)/common/coupling.tcl
 propagate_clocks
 
 set report_dir $build_dir/reports
@@ -100,6 +101,23 @@ report_clock_latency -clocks clk -digits 1
 # their nets reached 329 ps against 320 on the routes.
 release_test_trees $test_ports
 repair_on_routes $routed_repair_rounds $routed_setup_margin $routed_hold_margin $slew_margin \
+                 [list -droute_time_limit $route_time_limit]
+read_constraints
+propagate_clocks
+
+# -----------------------------------------------------------------------------
+# Repair at the coupling bounds
+# -----------------------------------------------------------------------------
+
+# The repair above meets sign-off's count of the coupling capacitance; the
+# crosstalk check's bounds are met here (coupling.tcl), and one more round
+# of that repair then times the routes as sign-off counts them again.
+repair_at_coupling_bounds $coupling_rounds $::env(PLATFORM_DIR)/rcx_patterns.rules \
+                          [list $coupling_setup_factor $coupling_hold_factor] \
+                          [list $coupling_setup_margin $coupling_hold_margin] \
+                          [list -droute_time_limit $route_time_limit]
+time_extracted_wires
+repair_on_routes 1 $routed_setup_margin $routed_hold_margin $slew_margin \
                  [list -droute_time_limit $route_time_limit]
 read_constraints
 propagate_clocks

@@ -225,6 +225,16 @@ set route_time_limit      2400
 set routed_repair_rounds  2
 set routed_setup_margin   0
 set routed_hold_margin    8
+
+# Repair at the coupling bounds of the crosstalk check: setup with every
+# coupling capacitance counted twice, hold with none. The slices enter as
+# their views at sign-off's count, so setup keeps a margin for their part of
+# the paths through them.
+set coupling_rounds        2
+set coupling_setup_factor  2
+set coupling_hold_factor   0
+set coupling_setup_margin  70
+set coupling_hold_margin   0
 set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
