@@ -15,19 +15,23 @@ chip team needs to place it beside its neighbours. The ports and registers are
 specified in the SGL Walker Interface, and the sizes, grid and clocks in the SGL
 Walker Specification, sections 7 to 11.
 
-Every layout figure below names the run that made it. The current layouts are
-slice run 14 and top route-23, both from the RTL of commit a2833c8. Route-23
-is the ECO stage's clock levelling on route-21's detailed route, so the two
-share their floorplan, grid, pins and scan chains. Both levels were rebuilt
-from a clean checkout of commit 8cc8f2a by ``make signoff``, which gave the
-same layouts, and both passed a whole sign-off run there
-(``runs/make_signoff_1.rst``).
+Every layout figure below names the run that made it. The layouts of release
+1.0 (commit a25a0ce) are slice run 14 and top route-23, both from the RTL of
+commit a2833c8. Route-23 is the ECO stage's clock levelling on route-21's
+detailed route, so the two share their floorplan, grid, pins and scan
+chains. Both levels were rebuilt from a clean checkout of commit 8cc8f2a by
+``make signoff``, which passed a whole sign-off run of each
+(``runs/make_signoff_1.rst``), and again from a clean checkout of commit
+a25a0ce, whose release runs passed with the same layouts, file for file
+(``runs/release_1_0.rst``).
 
 2. Hand-off views
 =================
 
 ``make handoff`` builds both levels and copies the views of each level into a
 folder of its own, ``build/handoff/sgl_slice`` and ``build/handoff/sgl_walker``.
+The hand-off of release 1.0 was written this way after the release run of
+commit a25a0ce; its manifests are in ``runs/excerpts/handoff_manifests_1_0.txt``.
 Each folder holds the files below, where LEVEL is ``sgl_slice`` or
 ``sgl_walker``.
 
@@ -214,7 +218,8 @@ sum    1.25 x  2.43%   1.83%   3.0%    ``make ir-report`` on route-23, worst
 =====  ======  ======  ======  ======  ============================================
 
 These figures come from the clean ``make signoff`` run of commit 8cc8f2a
-(``runs/make_signoff_1.rst``). Route-21, whose grid and 432 feed points
+(``runs/make_signoff_1.rst``), and the release run of commit a25a0ce gave
+the same (``runs/release_1_0.rst``). Route-21, whose grid and 432 feed points
 route-23 keeps, gave the same figures in its sign-off run and ``make
 ir-report``.
 
@@ -482,7 +487,8 @@ the first ``ring_clk`` flop. The paths from ``ring_clk`` to ``clk`` keep their
 that way. These exceptions are set in ``constraints/sgl_walker.sdc``.
 
 Sign-off's worst slacks on route-23, from its whole run in the clean
-``make signoff`` run of commit 8cc8f2a, are listed below.
+``make signoff`` run of commit 8cc8f2a, are listed below; its release run
+in the release run of commit a25a0ce gave the same.
 
 =========  ======  ==========  ==========
 Mode       Corner  Setup       Hold
@@ -669,9 +675,6 @@ firmware must respect.
 
 This release has the limits below.
 
-* The top's release run (``signoff run --release``) has not been run. Its
-  ordinary whole run on route-23 passed, as did the slice's whole and release
-  runs (``runs/make_signoff_1.rst``).
 * At FF the top's registers spread 32.5 ps with sign-off's parasitics,
   against the specification's 30 ps, and 28.7 ps with the project's own
   extraction. The ECO stage levels the tree at SS alone, where both meet it
@@ -685,7 +688,13 @@ This release has the limits below.
   slice by -1.3 ps of hold in both modes. Timed flat, the top misses hold
   by -4.0 ps in ``func`` and -3.2 ps in ``shift`` at its port inputs into the
   completion router, whose minimum input delay is 0 ps
-  (``runs/crosstalk.rst``).
+  (``runs/crosstalk.rst``). The release run of commit a25a0ce gave
+  the same figures
+  (``runs/release_1_0.rst``). Commits after the
+  release add a repair at these bounds to both ECO stages, which takes the
+  top to -11.4 ps at one end and, on the router's timer, the slice to a
+  pass; those layouts have had no sign-off run and are not part of this
+  release (``runs/crosstalk.rst``, section 7).
 * The kit's Liberty of the sequential cells gives each clock gate's clock arc
   a condition on its enable and SE. Timed with it in ``shift``, a clock gate
   whose SE is held at 1 passes no rising edge, and the registers behind it go

@@ -233,6 +233,10 @@ router's port registers (``cpl_data[35]`` into
 is 0 ps against the registers' mean clock arrival. Sign-off, which counts
 each coupling once, reads +7.5 ps of hold on the same layout.
 
+The release run of commit a25a0ce built the same layouts again and its
+crosstalk step gave the same figures, session for session
+(``release_1_0.rst``).
+
 7. Repair at the coupling bounds
 ================================
 
@@ -326,7 +330,11 @@ route-25 sized up 1,731 cells, and the top's cell area rose by 0.2% (design
 area 136,924 against 136,708 um2); at sign-off's count its worst hold stays
 at +8.5 ps by the flow's own extraction.
 
+The check's own timer, run on route-25's func session at SS alone, agrees:
+-11.4 ps at the same end and no other miss, with the ring node's crossing at
++57.6 ps.
+
 Not done yet, and needed before the pending row can go: the check's own
-timer on routes 24 and 25 (it ran on the trials only), a whole sign-off run
-of slice run 15 and the new top, and the remaining end. Release 1.0 keeps
+timer on the other sessions of route-25, a whole sign-off run of slice run 15
+and the new top, and the remaining end. Release 1.0 keeps
 slice run 14 and route-23, on which the check misses as in section 6.

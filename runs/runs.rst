@@ -32,13 +32,17 @@ Run  RTL    Stage   Setup WNS  TNS    Hold WNS  GR edges    Router  Area, notes
 12   18:15  final   +38.2      0      +9.3      263         3       9,575 um2
 13   19:34  final   +30.8      0      -4.0                  0       12 contexts
 14   21:13  final   +49.3      0      +8.1                  0       both modes, ECO
+15   21:13  final   +49.3      0      +11.1                 0       coupling bounds
 ===  =====  ======  =========  =====  ========  ==========  ======  ================
 
 Run 13 missed hold by 4.0 ps at FF from ``scan_in[2]`` into the descriptor
 store's read register. Run 14 is the current slice: its stages from the
 clock tree on time shift mode beside func, and an ECO stage repairs the
 routed database on extracted wires before fill. Sign-off passed it whole
-(``slice_signoff_2.rst``) with setup at +60.0 ps and hold at +10.0 ps.
+(``slice_signoff_2.rst``) with setup at +60.0 ps and hold at +10.0 ps, and
+it is the slice of release 1.0 (``release_1_0.rst``). Run 15 adds the ECO
+stage's repair at the crosstalk check's coupling bounds (``crosstalk.rst``,
+section 7), built in a working copy; it has had no sign-off run.
 
 2. Top
 ======
@@ -75,6 +79,8 @@ route-18  21:13  ECO                0          0        +8.0      2,507     0
 route-19  21:13  ECO                0          0        +8.1      2,381     0
 route-21  21:13  ECO                0          0        +8.1      2,381     0
 route-23  21:13  ECO                0          0        +8.2      2,381     0
+route-24  21:13  ECO                0          0        +9.8                0
+route-25  21:13  ECO                0          0        +8.5                0
 ========  =====  =================  =========  =======  ========  ========  =======
 
 Runs 8 and 9 read the slice's routed views instead of its placed abstract.
@@ -113,6 +119,10 @@ route-23  the ECO stage levels the register rows and leaf groups on the
           extracted wires (``top_clock_tree.rst``); built from route-21's
           detailed route, and again from a clean checkout by ``make
           signoff``
+route-24  slice run 15; the ECO stage repairs at the crosstalk check's
+          coupling bounds with a 50 ps setup margin (``crosstalk.rst``,
+          section 7); synthesized again on the slice's new views
+route-25  as route-24, with a 70 ps setup margin
 ========  ==============================================================
 
 Route-14 had the first whole sign-off run of the top (``top_signoff_1.rst``):
@@ -152,12 +162,15 @@ The runs that decided something have a record of their own:
 * ``top_signoff_1.rst``: the first whole sign-off run of the top.
 * ``top_clock_tree.rst``: the top's clock tree, slice pins from 25.9 to 9.3 ps.
 * ``ir_reconcile.rst``: the static IR report against sign-off's solver.
-* ``crosstalk.rst``: both levels timed at the coupling bounds.
+* ``crosstalk.rst``: both levels timed at the coupling bounds, and the ECO
+  stages' repair at them.
 * ``top_setup_margin.rst``: where the top's setup margin went.
 * ``top_signoff_2.rst``: the whole sign-off run of route-21.
 * ``make_signoff_1.rst``: the clean ``make signoff`` run, both levels
   signed off.
 * ``mutant_survivors.rst``: the mutants that survived the testbench, and the
   phases that now catch them.
+* ``release_1_0.rst``: the release run of commit a25a0ce, both levels'
+  release runs passed.
 * ``signoff.csv``: the figures that the sign-off command wrote with
   ``--record``.
