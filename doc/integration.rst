@@ -691,10 +691,11 @@ This release has the limits below.
   (``runs/crosstalk.rst``). The release run of commit a25a0ce gave
   the same figures
   (``runs/release_1_0.rst``). Commits after the
-  release add a repair at these bounds to both ECO stages, which takes the
-  top to -11.4 ps at one end and, on the router's timer, the slice to a
-  pass; those layouts have had no sign-off run and are not part of this
-  release (``runs/crosstalk.rst``, section 7).
+  release add a repair at these bounds to both ECO stages, after which the
+  router's timer finds both levels within the bounds, the top's worst end
+  at 0.0 ps (-0.4 ps by the check's own timer); those layouts have had no
+  sign-off run and are not part of this release (``runs/crosstalk.rst``,
+  section 7).
 * The kit's Liberty of the sequential cells gives each clock gate's clock arc
   a condition on its enable and SE. Timed with it in ``shift``, a clock gate
   whose SE is held at 1 passes no rising edge, and the registers behind it go

@@ -299,19 +299,19 @@ trial 6 into both ECO stages, after their repair on extracted wires and
 before one more round of it, which times the routes as sign-off counts them.
 Both levels were then rebuilt by make in a working copy, beside the release
 run. The slice came out as slice run 15 and the top as route-24 (setup margin
-50 ps) and route-25 (70 ps). The slice's new views changed the top's budget
+50 ps), route-25 (70 ps) and route-26 (90 ps). The slice's new views changed the top's budget
 view, so the top was synthesized again (24,877 cells against route-23's
 24,721) and laid out anew. The crosstalk sessions on the router's timer gave
 the figures below, in ps.
 
-=====  =====  ======  ========  ==========  ==========  ==========
-Level  Mode   Corner  Check     Route-23    Route-24    Route-25
-=====  =====  ======  ========  ==========  ==========  ==========
-top    func   SS      setup x2  -193.6      -11.8 (12)  -10.9 (1)
-top    shift  SS      setup x2  -193.6      +32.9       +54.7
-top    func   FF      hold x0   -11.4       +1.2        +8.2
-top    shift  FF      hold x0   -11.4       +1.2        +8.2
-=====  =====  ======  ========  ==========  ==========  ==========
+=====  =====  ======  ========  ==========  ==========  ==========  ==========
+Level  Mode   Corner  Check     Route-23    Route-24    Route-25    Route-26
+=====  =====  ======  ========  ==========  ==========  ==========  ==========
+top    func   SS      setup x2  -193.6      -11.8 (12)  -10.9 (1)   0.0
+top    shift  SS      setup x2  -193.6      +32.9       +54.7       +247.3
+top    func   FF      hold x0   -11.4       +1.2        +8.2        +8.1
+top    shift  FF      hold x0   -11.4       +1.2        +8.2        +8.1
+=====  =====  ======  ========  ==========  ==========  ==========  ==========
 
 =====  =====  ======  ========  ============  ============
 Level  Mode   Corner  Check     Slice run 14  Slice run 15
@@ -325,16 +325,19 @@ slice  shift  FF      hold x0   -1.4          +3.9
 Route-24 missed at output ports ``dma_data`` and at one scan input inside a
 slice; route-25 keeps the one end that the top's ECO cannot see whole, the
 scan input ``u_slice_2/u_release.tag_q[6]/SI`` timed in ``func``, whose path
-runs on inside the slice with its coupling counted twice. The ECO stage of
-route-25 sized up 1,731 cells, and the top's cell area rose by 0.2% (design
-area 136,924 against 136,708 um2); at sign-off's count its worst hold stays
-at +8.5 ps by the flow's own extraction.
+runs on inside the slice with its coupling counted twice. The check's own
+timer, run on route-25's func session at SS alone, agrees: -11.4 ps at the
+same end and no other miss, with the ring node's crossing at +57.6 ps.
 
-The check's own timer, run on route-25's func session at SS alone, agrees:
--11.4 ps at the same end and no other miss, with the ring node's crossing at
-+57.6 ps.
+Route-26, with the 90 ps margin that the flow now holds, passes every
+session of the check on the router's timer, the func session at SS with that
+same end at 0.0 ps, no margin at all. The check's own timer, run on that
+session alone, reads -0.4 ps there, one end, so the miss is not closed. Its
+ECO stage sized up 1,707 cells, and the design area rose by 0.7% (137,700
+against 136,708 um2); at sign-off's count its worst hold is +9.2 ps by the
+flow's own extraction.
 
-Not done yet, and needed before the pending row can go: the check's own
-timer on the other sessions of route-25, a whole sign-off run of slice run 15
-and the new top, and the remaining end. Release 1.0 keeps
+Not done yet, and needed before the pending row can go: ``make crosstalk``
+on the check's own timer for every session, and a whole ``make signoff`` of
+slice run 15 and route-26, which have had no sign-off run. Release 1.0 keeps
 slice run 14 and route-23, on which the check misses as in section 6.

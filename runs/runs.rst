@@ -81,6 +81,7 @@ route-21  21:13  ECO                0          0        +8.1      2,381     0
 route-23  21:13  ECO                0          0        +8.2      2,381     0
 route-24  21:13  ECO                0          0        +9.8                0
 route-25  21:13  ECO                0          0        +8.5                0
+route-26  21:13  ECO                0          0        +9.2                0
 ========  =====  =================  =========  =======  ========  ========  =======
 
 Runs 8 and 9 read the slice's routed views instead of its placed abstract.
@@ -123,6 +124,7 @@ route-24  slice run 15; the ECO stage repairs at the crosstalk check's
           coupling bounds with a 50 ps setup margin (``crosstalk.rst``,
           section 7); synthesized again on the slice's new views
 route-25  as route-24, with a 70 ps setup margin
+route-26  as route-24, with a 90 ps setup margin
 ========  ==============================================================
 
 Route-14 had the first whole sign-off run of the top (``top_signoff_1.rst``):

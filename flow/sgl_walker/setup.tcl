@@ -233,7 +233,7 @@ set routed_hold_margin    8
 set coupling_rounds        2
 set coupling_setup_factor  2
 set coupling_hold_factor   0
-set coupling_setup_margin  70
+set coupling_setup_margin  90
 set coupling_hold_margin   0
 set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
