@@ -61,25 +61,4 @@ crosstalk:
 	@cp scripts/crosstalk.tcl $(CROSSTALK_DIR)/crosstalk.tcl
 	@echo "crosstalk: top $(OWN_TOP_DEF), slices $(OWN_SLICE_NETLIST), coupling x$(SETUP_COUPLING) setup, x$(HOLD_COUPLING) hold"
 	@$(OWN_MAKE) -j $(CROSSTALK_JOBS) $(CROSSTALK_SESSIONS:%=$(CROSSTALK_DIR)/%.log)
-	@failed=0; \
-	for session in $(CROSSTALK_SESSIONS); do \
-	  log=$(CROSSTALK_DIR)/$$session.log; \
-	  status=$$(sed -n 's/^EXIT //p' $$log 2>/dev/null); \
-	  case "$$status" in \
-	    0) ;; \
-	    124) echo "FAIL  $$session: timed out"; failed=1; continue;; \
-	    137) echo "FAIL  $$session: killed, by the time-out or for memory"; failed=1; continue;; \
-	    "") echo "FAIL  $$session: no exit status in $$log"; failed=1; continue;; \
-	    *) echo "FAIL  $$session: ended with exit $$status"; failed=1; continue;; \
-	  esac; \
-	  grep '^CROSSTALK ' $$log | awk -v session=$$session ' \
-	    NR > 1 || NF != 16 || $$8 !~ /^-?[0-9]+(\.[0-9]+)?$$/ || $$16 !~ /^[0-9]+$$/ { bad = 1; exit } \
-	    { verdict = ($$8 < 0 || $$16 > 0) ? "FAIL" : "ok"; \
-	      printf "%-6s %-6s %-3s coupling x%-3s %-5s WNS %8.1f ps  TNS %10.1f ps  endpoints %5d  loaded unannotated %d  %s\n", \
-	             $$2, $$3, $$4, $$6, substr($$7, 1, index($$7, "_") - 1), $$8, $$10, $$12, $$16, verdict; \
-	      failed = (verdict == "FAIL"); seen = 1 } \
-	    END { if (bad || !seen) { print "FAIL  " session ": no summary line"; exit 1 } exit failed }' \
-	    || failed=1; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "crosstalk: FAIL"; exit 1; fi; \
-	echo "crosstalk: PASS"
+	@tclsh scripts/session_verdict.tcl crosstalk $(CROSSTALK_SESSIONS:%=$(CROSSTALK_DIR)/%.log)

@@ -65,6 +65,10 @@ FLAT_DIR      := $(OWN_DIR)/flat
 FLAT_SESSIONS ?= func_SS func_FF shift_SS shift_FF
 FLAT_SDC      ?= constraints/sgl_walker.sdc
 
+# The multicycle paths' endpoints are counted with the slices as macros too,
+# as sign-off times them, and must match the flat count of func_SS
+FLAT_MACRO_SESSION := macro_func_SS
+
 # Each mode and corner in a session of its own, all side by side. The timer
 # reads its script as it goes, so each run reads a copy of its own.
 flat-timing:
@@ -72,8 +76,8 @@ flat-timing:
 	@$(OWN_MAKE) own-netlists
 	$(call own_need,$(FLAT_SDC))
 	@mkdir -p $(FLAT_DIR)
-	@rm -f $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.log)
-	@cp scripts/flat_timing.tcl $(FLAT_DIR)/flat_timing.tcl
+	@rm -f $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.log) $(FLAT_DIR)/$(FLAT_MACRO_SESSION).log
+	@cp scripts/flat_timing.tcl scripts/macro_exceptions.tcl scripts/exception_count.tcl $(FLAT_DIR)
 	@echo "flat-timing: top $(OWN_TOP_DEF), slices $(OWN_SLICE_NETLIST), $(FLAT_SDC)"
 	@start=$$(date +%s); \
 	for session in $(FLAT_SESSIONS); do \
@@ -83,12 +87,18 @@ flat-timing:
 	  ( SIGNOFF_MODE=$$mode TIMING_CORNER=$$corner LIB_FILES="$$libs" \
 	    SLICE_NETLIST=$(OWN_SLICE_CELLS) TOP_NETLIST=$(OWN_TOP_NETLIST) \
 	    TOP_SPEF=$(OWN_TOP_SPEF) SLICE_SPEF=$(OWN_SLICE_SPEF) SDC_FILE=$(FLAT_SDC) \
+	    EXCEPTION_SCRIPT=$(FLAT_DIR)/exception_count.tcl \
 	    timeout --kill-after=10 $(OWN_SECONDS) $(STA_RUN) $(FLAT_DIR)/flat_timing.tcl; echo "EXIT $$?" ) \
 	    > $(FLAT_DIR)/$$session.log 2>&1 & \
 	done; \
+	( SIGNOFF_MODE=func TIMING_CORNER=SS LIB_FILES="$(call own_libs,SS) $(call OWN_SLICE_VIEW,ss)" \
+	  TOP_NETLIST=$(OWN_TOP_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) SDC_FILE=$(FLAT_SDC) \
+	  EXCEPTION_SCRIPT=$(FLAT_DIR)/exception_count.tcl \
+	  timeout --kill-after=10 $(OWN_SECONDS) $(STA_RUN) $(FLAT_DIR)/macro_exceptions.tcl; echo "EXIT $$?" ) \
+	  > $(FLAT_DIR)/$(FLAT_MACRO_SESSION).log 2>&1 & \
 	wait; \
 	echo "flat-timing: sessions took $$(( $$(date +%s) - start )) s"; \
-	tclsh scripts/session_verdict.tcl flat $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.log)
+	tclsh scripts/session_verdict.tcl flat $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.log) $(FLAT_DIR)/$(FLAT_MACRO_SESSION).log
 
 # -----------------------------------------------------------------------------
 # Clock trees

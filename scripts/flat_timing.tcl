@@ -33,6 +33,7 @@ foreach slice $slices {
 # The tree is built, so the top's constraints take their port delays from the
 # register nearest the mean arrival, here over the slices' registers too
 set ::clock_tree_built 1
+source $::env(EXCEPTION_SCRIPT)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -123,6 +124,12 @@ puts "\nWorst hold inside each slice"
 foreach {slice slack} $inside {
   puts [format "%-10s %8s ps" $slice [expr {$slack eq "NA" ? $slack : [format %.1f $slack]}]]
 }
+
+# -----------------------------------------------------------------------------
+# Endpoints of each multicycle path, compared with the macro view's
+# -----------------------------------------------------------------------------
+
+exception_report [get_property [get_clocks clk] period]
 
 # -----------------------------------------------------------------------------
 # Summary, read by the make target
