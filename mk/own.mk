@@ -31,7 +31,7 @@ OWN_LAYOUT_ENV = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(M
 # -----------------------------------------------------------------------------
 
 # The top's flow writes neither, so both come from its routed DEF here
-$(OWN_DIR)/top/sgl_walker.spef: $(OWN_TOP_DEF) $(OWN_SLICE_LEF) scripts/top_parasitics.tcl
+$(OWN_DIR)/top/sgl_walker.spef: $(OWN_TOP_DEF) $(OWN_SLICE_LEF) scripts/top_parasitics.tcl $(PLATFORM_DIR)/setRC.tcl
 	@mkdir -p $(OWN_DIR)/top
 	@echo "sgl_walker: netlist and parasitics of $(OWN_TOP_DEF)"
 	@$(OWN_LAYOUT_ENV) PLATFORM_DIR=$(PLATFORM_DIR) TOP_DEF=$(OWN_TOP_DEF) OUT_DIR=$(OWN_DIR)/top \
