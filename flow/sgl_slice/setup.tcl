@@ -141,7 +141,7 @@ set coupling_rounds        2
 set coupling_setup_factor  2
 set coupling_hold_factor   0
 set coupling_setup_margin  5
-set coupling_hold_margin   2
+set coupling_hold_margin   8
 
 set fill_cells            {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 set extraction_rules      rcx_patterns.rules
