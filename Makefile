@@ -300,7 +300,7 @@ $(TOP_DIR)/7_droute.odb: $(TOP_DIR)/6_grt.odb $(TOP_FAST_VIEW) flow/sgl_walker/r
 # Timing ECO on the routed database, and fill
 $(TOP_DIR)/7_route.odb: private TOP_ENV += $(TOP_FAST_ENV)
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/7_droute.odb $(TOP_FAST_VIEW) flow/sgl_walker/eco.tcl flow/sgl_walker/clock_rows.tcl \
-                        flow/sgl_walker/clock_level.tcl flow/sgl_walker/budgets.tcl \
+                        flow/sgl_walker/clock_level.tcl flow/sgl_walker/budgets.tcl scripts/top_parasitics.tcl \
                         flow/common/util.tcl flow/common/coupling.tcl flow/common/sizing.tcl $(TOP_FLOW) FORCE
 	$(call top_stage,eco,$<,7_eco)
 

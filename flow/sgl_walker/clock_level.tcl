@@ -10,9 +10,83 @@
 # then the leaf groups, each the registers that one cell clocks, by a size
 # step of that cell or a pad ahead of it.
 
+# Wires extracted as sign-off extracts them: the routed design is written
+# out and extracted by the project's own parasitics script in the open
+# timer's session, whose SPEF is read back for both corners. The flow's own
+# extraction reads the leaf clock nets about 14% heavier, which on route-23
+# showed the top registers' spread at FF 6 ps narrower than sign-off's
+# parasitics did, and the slice clock pins' spread 5 ps narrower.
+proc time_signoff_wires {label} {
+  set dir [file join $::build_dir signoff_wires]
+  file mkdir $dir
+  write_def $dir/routed.def
+  exec env TOP_DEF=$dir/routed.def OUT_DIR=$dir {*}[linsert $::signoff_extraction 1 -threads $::env(THREADS)] \
+    > $dir/$label.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $dir/sgl_walker.spef
+  }
+}
+
 # Registers' clock pins grouped by the cell that drives them
 proc register_groups {roots} {
   register_rows $roots driver
+}
+
+proc register_pins {roots} {
+  concat {*}[dict values [register_groups $roots]]
+}
+
+# Late arrival of the rising clock at each pin, in ps, in every scene of
+# level_scenes, as a list for each scene in the order of the pins. The
+# scenes differ in their spread, since the corners scale cells and wires
+# unequally, so each is levelled.
+proc scene_arrivals {pins} {
+  set found {}
+  foreach scene $::level_scenes {
+    dict set found $scene {}
+  }
+  foreach pin $pins {
+    set at {}
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> scene clock] && $clock eq $::level_clock} {
+        dict set at $scene [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+    foreach scene $::level_scenes {
+      if {![dict exists $at $scene]} {
+        error "no arrival of $::level_clock at [get_full_name $pin] in scene $scene"
+      }
+      dict lappend found $scene [dict get $at $scene]
+    }
+  }
+  return $found
+}
+
+# Each pin's distance from its scene's median arrival, every scene's in turn
+proc scene_offsets {pins} {
+  set offsets {}
+  dict for {scene values} [scene_arrivals $pins] {
+    set sorted [lsort -real $values]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    lappend offsets [lmap value $values {expr {$value - $median}}]
+  }
+  return $offsets
+}
+
+proc scene_spreads {pins} {
+  set spreads {}
+  dict for {scene values} [scene_arrivals $pins] {
+    dict set spreads $scene [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  }
+  return $spreads
+}
+
+proc report_scene_spreads {label pins} {
+  puts "$label: [join [dict values [dict map {scene spread} [scene_spreads $pins] {format "%s %.1f ps" $scene $spread}]] {, }]"
 }
 
 # The next size of a clock buffer or gate, one step up or down its list
@@ -44,6 +118,18 @@ proc level_apply {move name} {
   clock_move $move $name
 }
 
+# The register rows and then their leaf groups. The roots, the pads ahead of
+# them and the net that feeds them are held again afterwards.
+proc level_register_clock {roots} {
+  set feeds [get_nets -of_objects [get_pins [lmap root $roots {format %s/A [lindex [row_chain $root] end]}]]]
+  unset_dont_touch [get_cells clk_registers_*]
+  unset_dont_touch $feeds
+  level_rows $roots $::clock_even_rounds
+  level_register_groups $roots $::level_half $::level_rounds
+  set_dont_touch [get_cells clk_registers_*]
+  set_dont_touch $feeds
+}
+
 # -----------------------------------------------------------------------------
 # Rows
 # -----------------------------------------------------------------------------
@@ -64,13 +150,40 @@ proc row_chain {root} {
   return $chain
 }
 
-# The rows' distance from their common mean, so that a move on any one row
-# counts even where two rows share the extreme
+# The rows' distance from their common mean in every scene, so that a move
+# on any one row counts even where two rows share the extreme. Every
+# level_row_sample-th register of a row stands for it, since each trial
+# times the routed design again.
 proc register_row_spread {} {
   global row_pins
-  set means [dict values [row_means $row_pins]]
-  set centre [mean $means]
-  tcl::mathop::+ {*}[lmap value $means {expr {abs($value - $centre)}}]
+  set pins {}
+  set sizes {}
+  dict for {root values} $row_pins {
+    lappend sizes [llength $values]
+    lappend pins {*}$values
+  }
+  set total 0.0
+  foreach offsets [scene_offsets $pins] {
+    set means {}
+    set at 0
+    foreach size $sizes {
+      lappend means [mean [lrange $offsets $at [expr {$at + $size - 1}]]]
+      incr at $size
+    }
+    set centre [mean $means]
+    set total [expr {$total + [tcl::mathop::+ {*}[lmap value $means {expr {abs($value - $centre)}}]]}]
+  }
+  return $total
+}
+
+proc sample_rows {rows} {
+  dict map {root pins} $rows {
+    set kept {}
+    for {set i 0} {$i < [llength $pins]} {incr i $::level_row_sample} {
+      lappend kept [lindex $pins $i]
+    }
+    set kept
+  }
 }
 
 # Each round tries a size step of every root and of every pad ahead of it,
@@ -78,7 +191,7 @@ proc register_row_spread {} {
 # means nearest each other
 proc level_rows {roots rounds} {
   global row_pins
-  set row_pins [register_rows $roots]
+  set row_pins [sample_rows [register_rows $roots]]
   set value [register_row_spread]
   puts [format "Register rows' summed distance from their mean: %.1f ps before" $value]
   for {set round 0} {$round < $rounds} {incr round} {
@@ -110,7 +223,7 @@ proc level_rows {roots rounds} {
     }
     lassign $best move value
     level_apply $move [lindex $move 1]_eco_$round
-    set row_pins [register_rows $roots]
+    set row_pins [sample_rows [register_rows $roots]]
     puts [format "Register rows, round %d: %s, %.1f ps" $round $move $value]
   }
 }
@@ -119,10 +232,18 @@ proc level_rows {roots rounds} {
 # Leaf groups
 # -----------------------------------------------------------------------------
 
+# Each group's registers' distances from their scene's median, every
+# scene's in turn
 proc group_arrivals {groups} {
-  dict map {driver pins} $groups {
-    lmap pin $pins {get_property $pin arrival_max_rise}
+  set offsets [scene_offsets [concat {*}[dict values $groups]]]
+  set found {}
+  set at 0
+  dict for {driver pins} $groups {
+    set last [expr {$at + [llength $pins] - 1}]
+    dict set found $driver [concat {*}[lmap values $offsets {lrange $values $at $last}]]
+    set at [expr {$last + 1}]
   }
+  return $found
 }
 
 # A band of the given half width around the registers' median arrival

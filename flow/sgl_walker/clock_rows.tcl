@@ -71,14 +71,3 @@ proc mean {values} {
 proc spread {values} {
   expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
 }
-
-proc slice_pin_arrivals {} {
-  lmap pin [get_pins u_slice_*/clk] {get_property $pin arrival_max_rise}
-}
-
-# Mean late arrival of each row's registers
-proc row_means {row_pins} {
-  dict map {root pins} $row_pins {
-    mean [lmap pin $pins {get_property $pin arrival_max_rise}]
-  }
-}

@@ -69,25 +69,60 @@ proc even_by_sizing {label cells sizes measure rounds} {
 }
 
 proc slice_pin_spread {} {
-  spread [slice_pin_arrivals]
+  tcl::mathfunc::max {*}[dict values [scene_spreads [get_pins u_slice_*/clk]]]
+}
+
+# Repeaters on the scan links from each slice to the next, up to
+# scan_link_drive. The links have two cycles in func
+# mode and ten nanoseconds in shift mode, so no repair sizes them, and a pair
+# of INVx1 over 100 um was the crosstalk check's worst end. Shift mode's hold
+# repair below then times the faster links.
+proc scan_link_repeaters {} {
+  set found {}
+  foreach pin [get_pins u_slice_*/scan_in*] {
+    if {[string match $::port_link_pins [get_full_name $pin]]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    while 1 {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      if {![regexp {^(INV|BUF)x} [get_property $cell ref_name]]} {
+        break
+      }
+      dict set found [get_full_name $cell] [get_property $cell ref_name]
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+  return $found
+}
+
+proc size_scan_links {drive} {
+  set sized 0
+  set repeaters [scan_link_repeaters]
+  dict for {inst cell} $repeaters {
+    if {[regexp {^(INV|BUF)x(\d+)f?_(ASAP7_75t_\w+)$} $cell -> kind size flavour] && $size < $drive} {
+      replace_cell $inst ${kind}x${drive}_$flavour
+      incr sized
+    }
+  }
+  puts "Scan link repeaters: [dict size $repeaters], $sized sized up to x$drive"
 }
 
 set slice_cells    [lmap cell [get_cells {clk_branch_* clk_slice_*}] {get_full_name $cell}]
 set register_roots [lsort [lmap cell [get_cells {clk_registers_?}] {get_full_name $cell}]]
+time_signoff_wires before
+report_scene_spreads "Register clock spread before the ECO" [register_pins $register_roots]
 edits_begin
 unset_dont_touch [get_cells $slice_cells]
 even_by_sizing "Slice clock pins' spread" $slice_cells $clock_even_cells slice_pin_spread $clock_even_rounds
 set_dont_touch [get_cells $slice_cells]
 
-# The register rows and their leaf groups (clock_level.tcl). The roots, the
-# pads ahead of them and the net that feeds them are held again afterwards.
-set row_feeds [get_nets -of_objects [get_pins [lmap root $register_roots {format %s/A [lindex [row_chain $root] end]}]]]
-unset_dont_touch [get_cells clk_registers_*]
-unset_dont_touch $row_feeds
-level_rows $register_roots $clock_even_rounds
-level_register_groups $register_roots $level_half $level_rounds
-set_dont_touch [get_cells clk_registers_*]
-set_dont_touch $row_feeds
+level_register_clock $register_roots
+size_scan_links $scan_link_drive
 puts "Clock edits placed and routed: [edits_route [list -droute_time_limit $route_time_limit]]"
 report_clock_latency -clocks clk -digits 1
 
@@ -121,6 +156,28 @@ repair_on_routes 1 $routed_setup_margin $routed_hold_margin $slew_margin \
                  [list -droute_time_limit $route_time_limit]
 read_constraints
 propagate_clocks
+
+# -----------------------------------------------------------------------------
+# Register clock arrivals levelled again
+# -----------------------------------------------------------------------------
+
+# The repairs resize and move cells beside the register trees and reroute
+# their nets, which undid part of the levelling above (route-26: 35.1 ps
+# at FF). The rows and leaf groups are levelled again at both corners, and
+# a last round of repair mends what the moved arrivals changed.
+time_signoff_wires after_repair
+report_scene_spreads "Register clock spread after the repairs" [register_pins $register_roots]
+edits_begin
+level_register_clock $register_roots
+puts "Clock edits placed and routed: [edits_route [list -droute_time_limit $route_time_limit]]"
+repair_on_routes 1 $routed_setup_margin $routed_hold_margin $slew_margin \
+                 [list -droute_time_limit $route_time_limit]
+read_constraints
+propagate_clocks
+time_signoff_wires end
+report_scene_spreads "Register clock spread at the end" [register_pins $register_roots]
+report_scene_spreads "Slice clock pins' spread at the end" [get_pins u_slice_*/clk]
+time_extracted_wires
 
 # -----------------------------------------------------------------------------
 # Fill

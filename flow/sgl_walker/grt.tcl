@@ -18,6 +18,9 @@ file mkdir $report_dir
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $report_dir/6_grt_congestion.rpt \
              -guide_file $build_dir/6_grt.guide -verbose
 

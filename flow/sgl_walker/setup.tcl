@@ -101,6 +101,12 @@ set top_routing_layer     M7
 # route closed while detailed routing met 156,000 violations in the spine.
 set routing_adjustment    0.25
 
+# M7, the thick top layer, has no cell pins and global routing keeps less of
+# it free. At 0.25 the spine's vertical wires at its foot, between the first
+# row of slices, needed one track more than it left on about 1,000 gcell
+# edges once a new slice view changed the top's netlist.
+set routing_layer_adjustments {M7 0.10}
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
@@ -169,16 +175,23 @@ set clock_even_step       0.5
 # Levelling of the register clock on the extracted wires (clock_level.tcl):
 # the sizes a leaf buffer or clock gate may step through, the pad put ahead
 # of a row's root or an early group, the band's half width around the
-# registers' median arrival at the slow corner, the rounds, and how far
-# outside the band a group must reach to move. The band is narrower than the
-# specification's 30 ps, since sign-off's extraction and the fast corner
-# read the spread wider.
+# registers' median arrival at each corner, the rounds, and how far outside
+# the band a group must reach to move. The band is narrower than the
+# specification's 30 ps, to leave room for what the later repairs move.
+# Both corners are levelled, each in its own band, and every eighth register
+# of a row stands for it when the rows are levelled.
 set level_buffer_sizes    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 set level_gate_sizes      {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
 set level_pad_cell        BUFx2_ASAP7_75t_R
 set level_half            9.0
 set level_rounds          10
 set level_least           1.0
+set level_scenes          {slow fast}
+set level_clock           clk
+set level_row_sample      8
+
+# Extraction that the levelling reads, as sign-off's (clock_level.tcl)
+set signoff_extraction    {openroad -no_init -no_splash -exit scripts/top_parasitics.tcl}
 
 # Sign-off read hold 4.3 ps worse than the flow on a port path into the
 # completion router, which a margin of 2 ps left at -1.3 ps
@@ -194,6 +207,10 @@ set port_link_hold_margin 50
 set port_link_pads        4
 set port_link_pad_cell    BUFx2_ASAP7_75t_R
 set port_link_pad_offset  2.0
+
+# Least drive of the repeaters on the scan links from one slice to the next.
+# The links from the scan ports into slice 0 keep their hold pads.
+set scan_link_drive       3
 
 # -----------------------------------------------------------------------------
 # Scan and spine nets
