@@ -341,3 +341,123 @@ Not done yet, and needed before the pending row can go: ``make crosstalk``
 on the check's own timer for every session, and a whole ``make signoff`` of
 slice run 15 and route-26, which have had no sign-off run. Release 1.0 keeps
 slice run 14 and route-23, on which the check misses as in section 6.
+
+8. Scan links and the constraints' view
+=======================================
+
+8.1 Cause
+---------
+
+The one end that route-26 kept, ``u_slice_2/u_release.tag_q[6]/SI``, is the
+first flop of a scan chain, reached from slice 1's scan output through two
+INVx1 repeaters at the top (182 and 192 ps at twice the coupling, driving
+18.8 and 14.6 fF over about 100 um) and a hold buffer inside slice 2. In
+``func`` the constraints give these links two cycles by multicycle paths to
+the slices' scan inputs. With a slice as a macro, as sign-off and the top's
+ECO time it, the scan input is an endpoint and the exception binds. With the
+slices read as netlists, as in ``make flat-timing`` and ``make crosstalk``,
+it is a hierarchical pin ahead of the flop, so ``-to`` bound nothing, the
+timer warned once for each pin (``Warning 1551 ... is not a valid
+endpoint``), and the link was timed in one cycle (required at 1431.0 ps on
+route-23's func session at SS). Both checks passed over the warning. The
+top's repair, timing the link in two cycles, never saw the path.
+
+8.2 Fixes
+---------
+
+* The four multicycle paths name the scan inputs with ``-through``, which
+  binds in both views.
+* The verdict of both checks (``scripts/session_verdict.tcl``) fails a
+  session on any warning raised at a line of a constraint or script file,
+  and ``make flat-timing`` adds a session with the slices as macros, counts
+  each multicycle path's endpoints and their capture edge in it and in the
+  flat func session at SS, and fails unless the two agree and every setup
+  multiplier of N captures at N periods.
+* The top's ECO sizes the repeaters of the slice-to-slice scan links to at
+  least x3 (``scan_link_drive``); the links from the scan ports into slice 0
+  keep their hold pads. Shift mode's hold repair then times the faster
+  links.
+* The slice's hold margin at the coupling bound goes from 2 to 8 ps, since
+  slice run 15 met the bound by 3.9 ps only.
+
+Both verdicts fail on the release run's logs of commit a25a0ce, which read
+the old constraints: every top session of the crosstalk check and every
+func session of flat timing fail on 64 such warnings, besides the listed
+misses of that layout (``excerpts/timing_verdicts_release_1_0.txt``). Run on
+route-27 with the constraints of commit e58f27f, on the router's own timer,
+flat timing failed both ways: on the warnings, and because each multicycle
+path bound no endpoint flat against 8 or 56 as macros.
+
+The endpoints of each multicycle path on route-27, by ``make flat-timing``
+on the router's timer (func mode, SS), are listed below. Sign-off's own
+timing check reports the count of excepted endpoints with the slices as
+macros too.
+
+=========  ==================================  =====  ========  ========  =======
+Exception  Path                                Check  Flat      Macros    Capture
+=========  ==================================  =====  ========  ========  =======
+1          scan ports through slice 0's scan   setup  8         8         2000 ps
+           inputs
+2          the same                            hold   8         8         0 ps
+3          slices' scan outputs through the    setup  56        56        2000 ps
+           next slice's scan inputs
+4          the same                            hold   56        56        0 ps
+=========  ==================================  =====  ========  ========  =======
+
+The flat session at FF in ``shift`` times the sized links: the worst hold
+across a slice boundary is +29.4 ps, inside the slices +11.1 ps.
+
+8.3 Results
+-----------
+
+Slice run 16 and route-27 were built by make in a working copy from the
+files of commit ccf8282. The top was synthesized again, since the slice's
+new views changed its budget view, and its first global route left 941
+tracks of overflow at the spine's foot (``top_routing.rst`` gives the
+change that closed it). The crosstalk
+sessions gave the figures below, in ps. Slice run 16's were taken on the
+check's own timer; route-27's on the router's timer, with the check's own
+timer to follow in the clean run.
+
+=====  =====  ======  ========  ============  ============  ==========
+Level  Mode   Corner  Check     Run 15 or     Run 16 or     Timer of
+                                route-26      route-27      the new run
+=====  =====  ======  ========  ============  ============  ==========
+top    func   SS      setup x2  -0.4 (sta)    +10.2         router's
+top    shift  SS      setup x2  +247.3        +146.0        router's
+top    func   FF      hold x0   +8.1          +5.5          router's
+top    shift  FF      hold x0   +8.1          +5.5          router's
+slice  func   SS      setup x2  +37.9         +26.0         check's
+slice  shift  SS      setup x2  +9037.9       +9026.1       check's
+slice  func   FF      hold x0   +3.9          +10.3         check's
+slice  shift  FF      hold x0   +3.9          +10.3         check's
+=====  =====  ======  ========  ============  ============  ==========
+
+The top's worst setup end at twice the coupling is now a completion
+router register (``u_cpl_router.slice_cpl_data[176]/D``, +10.2 ps); the
+scan links are timed in two cycles flat as in sign-off. The router's
+timer reads hold about 4 to 7 ps more pessimistic than the check's own on
+these layouts (section 7.2), so +5.5 ps there is not expected to fall
+below +5 ps on the check's timer.
+
+What the repairs cost is listed below. The top's cell area is the flow's
+figure after fill, the SLVT share is by area from the flow's report, and
+the slice's hold buffers are those that its coupling repair inserted.
+
+=================================  ==============  ==============
+Figure                             Release 1.0     This build
+=================================  ==============  ==============
+top design area                    136,708 um2     137,759 um2
+top cells sized up at the bound    none            1,535 and 236
+top SLVT share, by area            8.6%            20.1%
+slice design area                  8,850 um2       8,890 um2
+slice hold buffers at the bound    none            442 and 18
+slice SLVT share, by area          2.9%            2.9%
+slice sign-off setup and hold      +60.0, +10.0    +60.0, +11.0
+=================================  ==============  ==============
+
+The slice's sign-off figures come from ``signoff run
+signoff/sgl_slice.toml --only timing`` on slice run 16. The top's SLVT
+share by area rose by 11.5 points, from the coupling repair's upsizing
+along the worst setup paths, and stays below the specification's 35%;
+sign-off's power figure follows in the clean run.

@@ -33,6 +33,8 @@ Run  RTL    Stage   Setup WNS  TNS    Hold WNS  GR edges    Router  Area, notes
 13   19:34  final   +30.8      0      -4.0                  0       12 contexts
 14   21:13  final   +49.3      0      +8.1                  0       both modes, ECO
 15   21:13  final   +49.3      0      +11.1                 0       coupling bounds
+16   21:13  final   +49.3      0      +11.1                 0       hold margin 8 ps
+                                                                    at the bound
 ===  =====  ======  =========  =====  ========  ==========  ======  ================
 
 Run 13 missed hold by 4.0 ps at FF from ``scan_in[2]`` into the descriptor
@@ -42,7 +44,10 @@ routed database on extracted wires before fill. Sign-off passed it whole
 (``slice_signoff_2.rst``) with setup at +60.0 ps and hold at +10.0 ps, and
 it is the slice of release 1.0 (``release_1_0.rst``). Run 15 adds the ECO
 stage's repair at the crosstalk check's coupling bounds (``crosstalk.rst``,
-section 7), built in a working copy; it has had no sign-off run.
+section 7), built in a working copy; it has had no sign-off run. Run 16
+raises the ECO stage's hold margin at the coupling bound from 2 to 8 ps
+(``crosstalk.rst``, section 8); sign-off's timing checks alone gave it
++60.0 ps of setup and +11.0 ps of hold.
 
 2. Top
 ======
@@ -82,6 +87,7 @@ route-23  21:13  ECO                0          0        +8.2      2,381     0
 route-24  21:13  ECO                0          0        +9.8                0
 route-25  21:13  ECO                0          0        +8.5                0
 route-26  21:13  ECO                0          0        +9.2                0
+route-27  21:13  ECO                0          0        +9.4      272       0
 ========  =====  =================  =========  =======  ========  ========  =======
 
 Runs 8 and 9 read the slice's routed views instead of its placed abstract.
@@ -125,6 +131,12 @@ route-24  slice run 15; the ECO stage repairs at the crosstalk check's
           section 7); synthesized again on the slice's new views
 route-25  as route-24, with a 70 ps setup margin
 route-26  as route-24, with a 90 ps setup margin
+route-27  slice run 16; the scan links timed in two cycles flat as well;
+          their repeaters sized to x3; the register clock levelled at
+          both corners on sign-off's extraction, and again after the
+          repairs (``top_clock_tree.rst``); 10% of M7 kept free in global
+          routing, whose first try stopped at 941 tracks of overflow
+          (``top_routing.rst``)
 ========  ==============================================================
 
 Route-14 had the first whole sign-off run of the top (``top_signoff_1.rst``):

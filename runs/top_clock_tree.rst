@@ -271,3 +271,60 @@ unchanged.
 The clean ``make signoff`` run of commit 8cc8f2a built route-23 again with
 the same DEF, and its clock-report step read the same four figures
 (``make_signoff_1.rst``).
+
+Both corners on sign-off's parasitics
+=====================================
+
+With sign-off's parasitics (``make clock-insertion``) route-23's registers
+spread 32.5 ps at FF, over the 30 ps, where the project's clock report read
+28.7 ps. On route-26, whose ECO stage adds the repair at the coupling
+bounds after the levelling, the clock report read 35.1 ps at FF and
+28.7 ps at SS. Three causes were found.
+
+* The top's SPEF for the project's checks had no via resistance. The DEF
+  drops what the flow set, and neither the extraction rules nor the
+  technology LEF give any. Capacitance and coupling were equal to sign-off's
+  net by net, and only resistance differed (542 against 1,141 kOhm summed
+  over the register tree's 1,275 nets), which made every register's clock
+  arrive 12.5 to 18.6 ps earlier at FF, the latest ones most. With the
+  platform's via resistance set on each cut layer,
+  ``scripts/top_parasitics.tcl`` writes a SPEF equal to sign-off's apart
+  from its date line, and the clock report reads 32.5 ps on route-23, as
+  sign-off's parasitics do. A run of the script with no via value in the
+  platform's file stopped with an error.
+* The ECO stage levelled on the router's own extraction, which weighs the
+  leaf clock nets about 14% more than sign-off's and read route-23's spread
+  at FF 6 ps narrower (26.5 against 32.4 ps), and the slice pins' 5 ps
+  narrower. It levelled the slow corner alone.
+* The repairs after the levelling resize and move cells beside the trees
+  and reroute their nets.
+
+The ECO stage now writes the routed design out and extracts it with the same
+script, reads that SPEF for both corners, and levels the slice pins, the
+register rows and the leaf groups with each corner's arrivals measured
+from its own median, in a band of 9 ps either side. After the repairs it
+extracts and levels the rows and groups again, and one more round of
+repair follows. Route-27's ECO log shows the spreads of the late arrivals
+on that extraction.
+
+===========================  ========  ========
+Point in the ECO stage       SS        FF
+===========================  ========  ========
+before the ECO               55.7 ps   37.3 ps
+after the repairs            26.2 ps   27.8 ps
+at the end                   25.9 ps   27.8 ps
+===========================  ========  ========
+
+The second levelling moved 12 leaf groups. The clock report on route-27,
+which now reads the same parasitics as sign-off, gave the figures below.
+
+=========  ==========  ==========  =============  =============
+Run        Slice pins  Slice pins  Registers SS   Registers FF
+           SS (ps)     FF (ps)     (ps)           (ps)
+=========  ==========  ==========  =============  =============
+route-23   9.3         9.7         24.4           28.7
+route-27   1.6         6.9         21.1           26.3
+=========  ==========  ==========  =============  =============
+
+Route-23's row reads the SPEF without via resistance. Its figures with
+sign-off's parasitics were 26.0 and 32.5 ps.
