@@ -377,3 +377,4 @@ include mk/ir.mk
 include mk/handoff.mk
 include mk/crosstalk.mk
 include mk/signoff.mk
+include mk/mutants.mk

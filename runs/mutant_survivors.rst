@@ -85,3 +85,95 @@ At the slice the same three checks passed as well, with 29 of 30 and 19 of
 20 caught where the clean run gave 27 and 18. The survivors are numbers 21
 and 96, which the table leaves, and coverage is unchanged at 99.81% of lines
 and 99.71% of branches.
+
+Proof runs on the three mutants left
+====================================
+
+The three mutants that the table leaves were put to a sequential proof with
+``make mutant-proofs`` (outside CI) on 22 December 2026, on commit e58f27f
+with the target's new files in the working tree, three proofs side by side
+on one thread each. The target reads the slice as the mutant check reads it,
+with the same front end, options and clean-up passes on the file list of the
+slice's design description. It then makes each mutant by changing the one
+cell that the mutant check changes (``tests/formal/sgl_mutants.txt``), builds
+a miter of the original and the mutant, and runs ABC's sequential prover
+(``dprove``, from Yosys) on it for at most ``MUTANT_SECONDS``. The target
+fails unless every proof ends equal.
+
+The proofs are made at the slice. At the level of the units that hold the
+mutations they would fail, because each unit shows the change at an output
+or takes an input that only the slice constrains. The translation tags put
+the context of the response's tag on ``rsp_ctx`` in every cycle, the command
+contexts take a release grant that only the slice's pick holds to one bit,
+and the decoder takes descriptors that only the fetch engine ties to a busy
+context. Mutant 103 of the top's draw sits in slice 0. The slice is one
+module without parameters, and the top's reset register in front of each
+slice starts at zero, so a slice proof over every input sequence with the
+reset asserted in the first cycle covers slice 0 inside the top as well.
+
+What each proof assumes is listed below.
+
+* Both copies start from zeros, as in the mutant check's own proof. The reset
+  is asserted in the first cycle, and every input is free after it, the reset
+  included, so a reset in mid-run is covered. A register that has lost its
+  reset then keeps whatever value it was loaded with. A start from any value
+  of that register alone is not covered. It was tried first for 103 and 96,
+  and both proofs were undecided after 1,800 s.
+* The register files and clock gates are cut out of both copies. Their
+  inputs are compared as outputs in every cycle, and their outputs are inputs
+  that the two copies share.
+* An x of the RTL (a read past the end of a context table) reads as 0 in
+  both copies.
+* Every output is compared in every cycle, valid or not.
+
+The mutant that the target builds was tied to the mutant check's own build of
+the clean run for the two slice mutants. With the same miter and prover, and
+both copies starting from zeros, each built mutant was proved equal to the
+check's mutated netlist (``mutated.v``) with its mutant select set to that
+number. The top's draw changes the same cell for mutant 103, the enable of
+the reset write of element 8 of ``u_slice_0.u_xlt_tags.entry_ctx``, which the
+check ANDs with the select bit. No proof ties the two there, because that
+netlist is the whole top.
+
+The equivalence checker was tried first, on slice mutant 96, with the RTL's
+reference against the mutant, the registers left free to match and the
+reset held at the start. It gave no answer within its budget (1,117 s of
+1,200 s), so the open tools stand in for it here.
+
+The results are listed below.
+
+==============  =====================================  ===========  ===========
+Mutant          Run                                    Result       Time
+==============  =====================================  ===========  ===========
+top 103         proof                                  undecided    1,500 s
+slice 21        proof                                  undecided    2,400 s
+slice 96        proof                                  undecided    1,500 s
+slice 21        built mutant against the check's own   equal        637 s
+slice 96        built mutant against the check's own   equal        561 s
+slice 2         proof, as a bad input                  differs      2 s
+==============  =====================================  ===========  ===========
+
+Slice mutant 2 (``~split_valid`` inverted in the decoder, caught by the
+latency run) was run through the target as a bad input
+(``make mutant-proofs MUTANT_PROOFS=slice-2``). The prover found the outputs
+apart 12 cycles after the start, and make stopped with an error.
+
+None of the three proofs was decided within its limit, so the target fails
+and the three mutants stay in the table as survivors left by a reading of
+the RTL. Each proof first searched the first 16 to 19 cycles and found no
+difference, which proves nothing beyond them. The prover then spent its time
+on induction over the 15,800 registers of the miter. For slice 21 it reached
+its last engine (property directed reachability), which was still at its 7th
+frame when the limit ended it. Each built mutant did merge with the check's
+own in about ten minutes, so the build of the mutants is not what holds the
+proofs back. What they lack are the invariants that the reading names, such
+as that a busy tag 8 holds equal contexts in both copies, that an abort
+holds equal contexts, that a valid next group 9 is equal, and that a valid
+piece in the decoder's output register belongs to a busy context. These have
+not been written as assertions for an induction proof.
+
+The runs were ``make -j 2 mutant-proofs MUTANT_PROOFS="top-103 slice-96"
+MUTANT_SECONDS=1500`` (26 min) and ``make mutant-proofs
+MUTANT_PROOFS=slice-21 MUTANT_SECONDS=2400`` (41 min), beside the two
+proofs that tied the builds to the check's own. The run on slice mutant 2
+took 92 s, most of it in building the miter.

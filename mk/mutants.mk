@@ -1,0 +1,41 @@
+# =============================================================================
+# mutants.mk            Proofs of the mutants that the testbench cannot catch
+# =============================================================================
+
+MUTANT_DIR     ?= $(BUILD)/mutants
+MUTANT_TABLE   ?= tests/formal/sgl_mutants.txt
+MUTANT_PROOFS  ?= top-103 slice-21 slice-96
+MUTANT_SECONDS ?= 1800
+
+# The slice is read as the mutant check reads it, from the file list of its
+# design description
+MUTANT_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/sgl_slice.json"))["files"]))')
+MUTANT_LIBS = $(SS_LIB_FILES) $(MACRO_LIB_FILES)
+
+.PHONY: mutant-proofs
+
+# -----------------------------------------------------------------------------
+# Slice as the mutant check reads it
+# -----------------------------------------------------------------------------
+
+$(MUTANT_DIR)/rtl.json: $(MUTANT_RTL) designs/sgl_slice.json scripts/mutant_read.tcl
+	@mkdir -p $(MUTANT_DIR)
+	@echo "sgl_slice: RTL for the mutant proofs"
+	@RTL_FILES="$(MUTANT_RTL)" LIB_FILES="$(MUTANT_LIBS)" OUT=$@ \
+	  yosys -q -l $(MUTANT_DIR)/read.log -c scripts/mutant_read.tcl > /dev/null \
+	  || { tail -20 $(MUTANT_DIR)/read.log; rm -f $@; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Proofs
+# -----------------------------------------------------------------------------
+
+# Each proof runs on one thread, so make -j sets how many run side by side
+$(MUTANT_PROOFS:%=$(MUTANT_DIR)/%/proved): $(MUTANT_DIR)/%/proved: $(MUTANT_DIR)/rtl.json $(MUTANT_TABLE) \
+                                          scripts/mutant_proof.sh scripts/mutant_variant.py
+	@rm -f $@
+	@WORK=$(MUTANT_DIR)/$* RTL_JSON=$(abspath $(MUTANT_DIR)/rtl.json) TABLE=$(MUTANT_TABLE) NAME=$* \
+	  LIB_FILES="$(MUTANT_LIBS)" PROOF_SECONDS=$(MUTANT_SECONDS) bash scripts/mutant_proof.sh
+	@touch $@
+
+mutant-proofs: $(MUTANT_PROOFS:%=$(MUTANT_DIR)/%/proved)
+	@echo "mutant proofs: $(MUTANT_PROOFS) proved equal to the RTL"
