@@ -39,21 +39,22 @@ proc exception_report {period} {
       error "multicycle path $index: no multiplier or no path"
     }
 
-    # The second clock edge of each path report is the capture edge
-    with_output_to_variable text {
-      report_checks {*}$through -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
-                    -unique_paths_to_endpoint -format full -digits 1
-    }
+    # The capture edge of each path end, in ps: its required time less the
+    # capturing clock's arrival, to the nearest period, since the setup or
+    # hold time and the uncertainty between them are far below half a period
+    set ends [find_timing_paths {*}$through -path_delay $side -group_path_count 100000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint]
     set edges {}
-    set count 0
-    foreach block [lrange [split [string map [list "Startpoint:" "\x01"] $text] "\x01"] 1 end] {
-      set found [regexp -all -inline -line {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock \S+ \((?:rise|fall) edge\)} $block]
-      if {[llength $found] < 4} {
-        error "multicycle path $index: a path report without launch and capture edges"
+    foreach end $ends {
+      set clock_path [$end target_clk_path]
+      if {$clock_path eq "NULL" || $clock_path eq ""} {
+        error "multicycle path $index: a path end without a capturing clock"
       }
-      dict incr edges [lindex $found 3]
-      incr count
+      set offset [expr {([$end data_required_time] - [$clock_path arrival]) * 1e12}]
+      set edge [expr {$period * round($offset / $period)}]
+      dict incr edges [format %.1f $edge]
     }
+    set count [llength $ends]
 
     set check [expr {$side eq "max" ? "setup" : "hold"}]
     set edge_list [join [lmap {edge number} [lsort -stride 2 -real $edges] {format "%s:%d" $edge $number}] ","]
