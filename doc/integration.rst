@@ -676,9 +676,11 @@ firmware must respect.
 This release has the limits below.
 
 * At FF the top's registers spread 32.5 ps with sign-off's parasitics,
-  against the specification's 30 ps, and 28.7 ps with the project's own
-  extraction. The ECO stage levels the tree at SS alone, where both meet it
-  (section 5.2). The slice clock pins meet their 10 ps at every corner.
+  against the specification's 30 ps. The ECO stage of this release levels
+  the tree at SS alone (section 5.2), and the project's clock report read
+  28.7 ps from a SPEF without via resistance. The slice clock pins meet
+  their 10 ps at every corner. After the release, route-27 spreads 26.3 ps
+  at FF with parasitics equal to sign-off's (``runs/top_clock_tree.rst``).
 * Crosstalk is not analysed by sign-off, and the router's buffering against it
   is turned off. The project's own bound, ``make crosstalk``, times both levels
   with each coupling capacitance counted twice for setup at SS and not at all
@@ -691,11 +693,11 @@ This release has the limits below.
   (``runs/crosstalk.rst``). The release run of commit a25a0ce gave
   the same figures
   (``runs/release_1_0.rst``). Commits after the
-  release add a repair at these bounds to both ECO stages, after which the
-  router's timer finds both levels within the bounds, the top's worst end
-  at 0.0 ps (-0.4 ps by the check's own timer); those layouts have had no
-  sign-off run and are not part of this release (``runs/crosstalk.rst``,
-  section 7).
+  release add a repair at these bounds to both ECO stages and bind the scan
+  links' multicycle paths in flat timing as sign-off binds them. Slice run
+  16 then meets the bounds on the check's own timer, and route-27 on the
+  router's timer (+10.2 ps of setup, +5.5 ps of hold); those layouts are
+  not part of this release (``runs/crosstalk.rst``, section 8).
 * The kit's Liberty of the sequential cells gives each clock gate's clock arc
   a condition on its enable and SE. Timed with it in ``shift``, a clock gate
   whose SE is held at 1 passes no rising edge, and the registers behind it go
