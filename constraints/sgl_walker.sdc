@@ -91,14 +91,14 @@ if {$mode eq "func"} {
   # timed, where a false path would leave the slices' scan inputs
   # unconstrained; shift mode times them in one cycle. The port's 500 ps
   # alone is more than slice 0 leaves its scan inputs in one cycle.
-  # The slices' scan inputs are named with -through: they end the path where
-  # the slice is a hardened macro, and are hierarchical pins ahead of the
-  # first flop of each chain where its netlist is read flat, which -to
-  # would not bind.
-  set_multicycle_path -setup 2 -from [get_ports scan_in*] -through [get_pins u_slice_0/scan_in*]
-  set_multicycle_path -hold 1  -from [get_ports scan_in*] -through [get_pins u_slice_0/scan_in*]
-  set_multicycle_path -setup 2 -through [get_pins u_slice_*/scan_out*] -through [get_pins u_slice_*/scan_in*]
-  set_multicycle_path -hold 1  -through [get_pins u_slice_*/scan_out*] -through [get_pins u_slice_*/scan_in*]
+  # Only these links reach a slice's scan inputs, so the pair names the
+  # inputs alone, with one -through: they end the path where the slice is a
+  # hardened macro, and are hierarchical pins ahead of the first flop of
+  # each chain where its netlist is read flat, which -to would not bind. A
+  # second -through at the previous slice's scan output bound only the links
+  # with a repeater between the two pins in the check's flat timer.
+  set_multicycle_path -setup 2 -through [get_pins u_slice_*/scan_in*]
+  set_multicycle_path -hold 1  -through [get_pins u_slice_*/scan_in*]
 }
 
 # -----------------------------------------------------------------------------
