@@ -3,33 +3,33 @@ sgl_slice,bench_cpl_beat_per_kcycle,1000
 sgl_slice,bench_dma_seg_per_kcycle,1000
 sgl_slice,bench_slice_seg_per_kcycle,999
 sgl_slice,bench_xlt_dma_latency_max,8
-sgl_slice,cell_area_um2,5967.33
+sgl_slice,cell_area_um2,6007.25
 sgl_slice,core_area_um2,15960.7
 sgl_slice,die_area_um2,16237.2
 sgl_slice,excepted_endpoints,0
 sgl_slice,exceptions,2
-sgl_slice,hold_slack_ns,0.010022
+sgl_slice,hold_slack_ns,0.010997
 sgl_slice,period_ns,1
-sgl_slice,power_mw,42.9023
+sgl_slice,power_mw,42.9299
 sgl_slice,setup_slack_ns,0.059957
 sgl_slice,synth_cells,36886
 sgl_slice,timed_endpoints,34122
-sgl_slice,wire_length_um,311653
+sgl_slice,wire_length_um,311947
 sgl_walker,bench_cpl_beat_per_kcycle,1000
 sgl_walker,bench_dma_seg_per_kcycle,1000
 sgl_walker,bench_slice_seg_per_kcycle,999
 sgl_walker,bench_xlt_dma_latency_max,8
-sgl_walker,cell_area_um2,6464.17
+sgl_walker,cell_area_um2,7514.95
 sgl_walker,core_area_um2,169140
 sgl_walker,die_area_um2,170040
 sgl_walker,excepted_endpoints,570
 sgl_walker,exceptions,13
-sgl_walker,hold_slack_ns,0.007466
+sgl_walker,hold_slack_ns,0.009201
 sgl_walker,max_delays_ns,1
 sgl_walker,multicycles,3
 sgl_walker,period_ns,1
-sgl_walker,power_mw,352.248
-sgl_walker,setup_slack_ns,0.021777
-sgl_walker,synth_cells,24721
+sgl_walker,power_mw,353.843
+sgl_walker,setup_slack_ns,0.097022
+sgl_walker,synth_cells,24715
 sgl_walker,timed_endpoints,49368
-sgl_walker,wire_length_um,844807
+sgl_walker,wire_length_um,865731
