@@ -2,10 +2,12 @@
 # mutants.mk            Proofs of the mutants that the testbench cannot catch
 # =============================================================================
 
-MUTANT_DIR     ?= $(BUILD)/mutants
-MUTANT_TABLE   ?= tests/formal/sgl_mutants.txt
-MUTANT_PROOFS  ?= top-103 slice-21 slice-96
-MUTANT_SECONDS ?= 1800
+MUTANT_DIR        ?= $(BUILD)/mutants
+MUTANT_TABLE      ?= tests/formal/sgl_mutants.txt
+MUTANT_INVARIANTS ?= tests/formal/sgl_mutant_invariants.sv
+MUTANT_PROOFS     ?= top-103 slice-21 slice-96
+MUTANT_METHOD     ?= induction
+MUTANT_SECONDS    ?= 1800
 
 # The slice is read as the mutant check reads it, from the file list of its
 # design description
@@ -29,13 +31,19 @@ $(MUTANT_DIR)/rtl.json: $(MUTANT_RTL) designs/sgl_slice.json scripts/mutant_read
 # Proofs
 # -----------------------------------------------------------------------------
 
-# Each proof runs on one thread, so make -j sets how many run side by side
-$(MUTANT_PROOFS:%=$(MUTANT_DIR)/%/proved): $(MUTANT_DIR)/%/proved: $(MUTANT_DIR)/rtl.json $(MUTANT_TABLE) \
-                                          scripts/mutant_proof.sh scripts/mutant_variant.py
+# Induction with the invariants, or the sequential prover from zeros
+# (MUTANT_METHOD=sequential). Each proof runs on one thread, so make -j sets
+# how many run side by side.
+MUTANT_WORK = $(MUTANT_DIR)/$(MUTANT_METHOD)
+
+$(MUTANT_PROOFS:%=$(MUTANT_WORK)/%/proved): $(MUTANT_WORK)/%/proved: $(MUTANT_DIR)/rtl.json $(MUTANT_TABLE) \
+                                           $(MUTANT_INVARIANTS) scripts/mutant_proof.sh \
+                                           scripts/mutant_variant.py scripts/mutant_induction.py
 	@rm -f $@
-	@WORK=$(MUTANT_DIR)/$* RTL_JSON=$(abspath $(MUTANT_DIR)/rtl.json) TABLE=$(MUTANT_TABLE) NAME=$* \
-	  LIB_FILES="$(MUTANT_LIBS)" PROOF_SECONDS=$(MUTANT_SECONDS) bash scripts/mutant_proof.sh
+	@WORK=$(MUTANT_WORK)/$* RTL_JSON=$(abspath $(MUTANT_DIR)/rtl.json) TABLE=$(MUTANT_TABLE) NAME=$* \
+	  LIB_FILES="$(MUTANT_LIBS)" PROOF_SECONDS=$(MUTANT_SECONDS) METHOD=$(MUTANT_METHOD) \
+	  INVARIANTS=$(MUTANT_INVARIANTS) bash scripts/mutant_proof.sh
 	@touch $@
 
-mutant-proofs: $(MUTANT_PROOFS:%=$(MUTANT_DIR)/%/proved)
-	@echo "mutant proofs: $(MUTANT_PROOFS) proved equal to the RTL"
+mutant-proofs: $(MUTANT_PROOFS:%=$(MUTANT_WORK)/%/proved)
+	@echo "mutant proofs: $(MUTANT_PROOFS) proved equal to the RTL ($(MUTANT_METHOD))"

@@ -177,3 +177,105 @@ MUTANT_SECONDS=1500`` (26 min) and ``make mutant-proofs
 MUTANT_PROOFS=slice-21 MUTANT_SECONDS=2400`` (41 min), beside the two
 proofs that tied the builds to the check's own. The run on slice mutant 2
 took 92 s, most of it in building the miter.
+
+Induction proofs with invariants
+================================
+
+The second attempt proves each mutant by induction over one clock cycle,
+with the invariants written out, instead of leaving the prover to find them.
+It was run with ``make mutant-proofs`` on 22 December 2026, on commit
+2ad801c with the new files in the working tree. The induction method is now
+the default (``MUTANT_METHOD=induction``), and the first attempt stays
+selectable as ``MUTANT_METHOD=sequential``. Both share the same build of the
+original and the mutant and the same miter.
+
+In the induction method the registers are cut out of the miter. Their
+outputs become the state before the step, and their inputs the state after
+it. Every register of the mutant is the same net as its twin in the original,
+except those that the invariant reads from the mutant, so that the two copies
+merge structurally and the step becomes one combinational check for ABC
+(``iprove``). The invariants are SystemVerilog modules in
+``tests/formal/sgl_mutant_invariants.sv``, one for each mutant, whose inputs
+name the register they read in an attribute (``gold`` for the original,
+``gate`` for the mutant). ``scripts/mutant_induction.py`` finds the twins by
+name in the miter, builds the step netlist and writes the harness into the
+build folder. Nothing generated is kept in the repository.
+
+The check fails unless both of the following hold for every input:
+
+* From zeros with the reset asserted, as in the first attempt, the outputs
+  agree, the twins agree after the cycle and the invariant holds after it.
+* From any state in which the twins agree and the invariant holds, the
+  outputs agree, and after the cycle the twins agree and the invariant holds
+  again.
+
+The reset is a free input in the step, so a reset in mid-run is covered.
+The register files and clock gates are cut out as in the first attempt, and
+an x of the RTL reads as 0 in both copies. A failed step is replayed through
+a second harness, which lists the terms that failed, every pair of twins that
+differs after the step and the registers asked for, before and after it.
+
+The invariants are listed below.
+
+======== ================================================================
+Mutant   Invariant
+======== ================================================================
+top 103  tag 8 busy implies equal contexts of tag 8, and a valid abort
+         implies equal abort contexts
+slice 96 a valid next group of context 9 implies equal next groups, and a
+         valid refill in either stage implies equal refill groups
+slice 21 no invariant closed, see below
+======== ================================================================
+
+For slice 96 the refill pipeline is needed as well, because stage 1 loads
+``refill1_group`` from the next group of every granted context, valid or
+not, and only marks the load valid for a valid next group. For top 103 the
+abort context is loaded from the response's tag context in every cycle and is
+read only under ``abort_valid``.
+
+The results are listed below.
+
+=================================  ===========================  ============
+Run                                Result                       Time
+=================================  ===========================  ============
+top 103                            proved                       1 s
+slice 96                           proved                       2 s
+slice 96, refill terms left out    step fails                   2 min
+slice 2, twins equal alone         step fails                   2 min
+slice 21                           undecided                    over 18 min
+=================================  ===========================  ============
+
+Top 103 and slice 96 were proved with ``make -j 2 mutant-proofs
+MUTANT_PROOFS="slice-96 top-103"``, which took 1 min 51 s in all, nearly all
+of it in building the miters and the step netlists. The times in the table
+are the prover's. The two runs on bad inputs were made with the first version of the
+harness, whose start check was the invariant at zeros instead of a cycle of
+reset from zeros, and were not repeated with the final one. With the refill
+terms left out of the invariant of slice 96, the
+step fails and the replay names ``refill1_group`` bit 3 as the twin that
+differs, so the check is seen to fail on a wrong invariant. Slice mutant 2,
+which the testbench kills and which has no invariant of its own, was run with
+the twins alone taken equal, and the step fails with the decoder's
+``split_valid``, ``split_ctx`` and ``pair_pending`` apart after the step.
+
+Slice 21 changes no register, only the decoder's idle term, so its invariant
+reads the original alone. It must show that a piece in the decoder's output
+register belongs to a context that the decoder holds busy. That needs every
+stage of the decoder, the fetch engine's block queues, tag table and block
+counts, the command contexts' busy and done flags and the age order of the
+contexts, and an input rule: a command arrives only while a command context
+is free, as the credits allow. Without that rule a command takes context 0
+while every context is busy, and the block count of context 0 can wrap. The
+rule is assumed before each step (output ``assumes``). Four rounds of
+counterexamples to the step were worked through: the queue write pointer,
+the age order (transitive, or two contexts both pick as oldest and the pick
+pops context 0), and an inline cursor that must hold no tags. With the fifth
+version the twins agree after every step, but the prover did not decide
+whether the invariant is inductive. It ran for 18 min and stopped without an
+answer, under the memory limit of the run. The base case held. Slice 21
+therefore stays a survivor left by a reading of the RTL, and the target
+fails on it.
+
+The AIGER build of the step takes most of the time, about 3 min for each of
+the step and its replay with both instances, at 2.6 GB. The prover takes
+seconds for slices 96 and 103.
