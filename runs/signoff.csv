@@ -23,7 +23,7 @@ sgl_walker,cell_area_um2,7514.95
 sgl_walker,core_area_um2,169140
 sgl_walker,die_area_um2,170040
 sgl_walker,excepted_endpoints,570
-sgl_walker,exceptions,13
+sgl_walker,exceptions,11
 sgl_walker,hold_slack_ns,0.009201
 sgl_walker,max_delays_ns,1
 sgl_walker,multicycles,3
