@@ -6,7 +6,7 @@ MUTANT_DIR        ?= $(BUILD)/mutants
 MUTANT_TABLE      ?= tests/formal/sgl_mutants.txt
 MUTANT_INVARIANTS ?= tests/formal/sgl_mutant_invariants.sv
 MUTANT_PROOFS     ?= top-103 slice-21 slice-96
-MUTANT_METHOD     ?= induction
+MUTANT_METHOD     ?= lemmas
 MUTANT_SECONDS    ?= 1800
 
 # The slice is read as the mutant check reads it, from the file list of its

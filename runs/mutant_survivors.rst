@@ -279,3 +279,120 @@ fails on it.
 The AIGER build of the step takes most of the time, about 3 min for each of
 the step and its replay with both instances, at 2.6 GB. The prover takes
 seconds for slices 96 and 103.
+
+Induction with separate lemmas
+==============================
+
+The third attempt keeps the one-cycle induction of the second but checks
+the step one lemma at a time. It was run with ``make -j 2 mutant-proofs
+MUTANT_PROOFS=slice-21 MUTANT_SECONDS=600`` on 22 December 2026, on commit
+c3cade2 with the changes below in the working tree. Each output of an
+invariant module other than ``assumes`` is now a lemma, one for each bit.
+Before the step all lemmas are assumed together, with the twins equal and
+the input rule. After the step each lemma is its own output of the step
+netlist, and ABC checks each one alone (``cone``, then ``iprove``), so that a
+query holds only that lemma's cone. Two further checks cover the start from
+reset, for all lemmas at once, and the outputs and twins. The method is the
+new default (``MUTANT_METHOD=lemmas``). ``MUTANT_METHOD=induction`` checks
+every output in one call as before, and ``MUTANT_METHOD=sequential`` is the
+first attempt. An invariant with the single output ``holds``, as for top 103
+and slice 96, has just the three checks.
+
+The invariant of slice 21 is the fifth version of the second attempt, split
+into the lemmas below, with the decoder's stages written out. The input rule
+stays an assumption (a command arrives only while a command context is
+free, as the credits allow). Lemmas marked with c are checked for each of the
+12 contexts on its own.
+
+==================== ===========================================================
+Lemma                Statement
+==================== ===========================================================
+age_order            the age order of the contexts, as the picks read it, is
+                     transitive
+ctx_range            every context number is below 12, and a tag still reading
+                     is busy
+next_busy to         a valid next, cur, mem, pair, split, stage or output
+out_busy             register holds a context that the decoder has busy
+fetch_busy c         the decoder has c busy, or the fetch engine holds nothing
+                     for c (no blocks, stage B, early or held pointer, no inline
+                     cursor, a segment cursor only once closed)
+block_count c        the block count of c is stage C's block of c plus the busy
+                     tags of c
+queue_tags c         the busy tags of c are its queued blocks plus those in the
+                     decoder's next and cur registers
+cursor_blocks c      at most 4 blocks with stage B, an inline cursor with no
+                     tags and at most one block, no cursor state 3
+queue_pointers c     the write pointer is the read pointer plus the count
+queue_entries c      every queued entry is a distinct busy tag of c at its own
+                     place, no longer reading once done, and apart from the
+                     tags in next and cur
+held_blocks          the tags in next and cur are busy, of their context, fully
+                     read and distinct
+finish_order c       a finished context stays idle until its command context is
+                     freed, and done is raised only for a context that is idle
+                     in both units and still busy in the command contexts
+==================== ===========================================================
+
+The results are listed below, with the prover's time for each check. The
+step netlist of slice 21 was built in about 2 min from the start of make
+(431,374 AND nodes, 9,240 inputs and 96 outputs). The cone of one
+``queue_entries`` lemma still has about 45,600 AND nodes, and these lemmas
+take the prover minutes where every other takes seconds.
+
+=================================  ===========================  ============
+Check                              Result                       Time
+=================================  ===========================  ============
+start from reset                   holds, constant after        0 s
+                                   synthesis
+outputs and twins                  holds                        0 s
+age_order, ctx_range               holds                        2 s
+next_busy to out_busy              holds                        6 s in all
+fetch_busy, 12 contexts            holds                        3 s in all
+block_count, 12 contexts           holds                        9 to 10 s each
+queue_tags, 12 contexts            holds                        9 to 15 s each
+cursor_blocks, queue_pointers      holds                        0 to 1 s each
+queue_entries 0, 1, 4, 6           holds                        408 to 577 s
+queue_entries 10, 11               holds                        475 s, 760 s
+queue_entries 2, 3, 5              undecided                    600 s limit
+queue_entries 7, 8, 9              not checked
+held_blocks                        holds                        16 s
+finish_order, 12 contexts          holds                        0 to 1 s each
+=================================  ===========================  ============
+
+Slice 21 is therefore still undecided, and the target fails on it. Of the 96
+checks, 90 were proved, none failed, three were undecided at the limit of
+600 s each and three were not run. The run was stopped after 76 min, while
+``queue_entries`` 7 was being checked. Contexts 10 and 11 were checked beside
+the run, by the same ABC call on the same step netlist, with a limit of
+800 s. No counterexample remains. Every lemma that finished holds, the
+outputs and twins agree after the step, and the start holds for all lemmas,
+so what is left is the time of the queue lemmas. Since the contexts are
+symmetric, the same lemma split by queue entry, or each context given a
+longer limit, is the next step. Until every check has been proved, slice 21
+stays in the table as a survivor left by a reading of the RTL.
+
+As a bad input the lemma ``split_busy`` was left out of the invariant (``make
+mutant-proofs MUTANT_PROOFS=slice-21 MUTANT_DIR=build/mutants/bad
+MUTANT_INVARIANTS=`` set to that copy). The check of ``stage_busy`` then
+fails in under a second, because a split piece of a context that is no
+longer busy can move into the stage register. The replay names the lemma,
+with the twins still equal:
+
+.. code-block:: text
+
+   slice-21: stage_busy fails (0 s)
+   holds_now        1
+   assumes_now      1
+   holds_next       stage_busy fails
+
+The other lemmas checked in that run held, and it was stopped before the
+queue lemmas.
+
+Top 103 and slice 96 were proved again under the new default with ``make
+-j 1 mutant-proofs MUTANT_PROOFS="top-103 slice-96"``, in 2 min 4 s in all,
+each check taking at most 1 s. With ``MUTANT_METHOD=induction`` they were
+also proved in one call each, as in the second attempt (2 min 21 s in all),
+and once more under the default with ``make -j 2`` after the last change to
+the script (1 min 10 s). The full ``make -j 2 mutant-proofs`` for all three
+was not run, because slice 21 alone would need about two hours at these
+times.

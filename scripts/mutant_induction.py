@@ -78,26 +78,29 @@ def twins(module, flops):
 # -----------------------------------------------------------------------------
 
 # Each input of the invariant names the register it reads in an attribute,
-# gold or gate for the copy
+# gold or gate for the copy. Every output but assumes is a lemma, one for each
+# bit, and the invariant is all of them.
 def probes(invariant_json, invariant):
     modules = json.load(open(invariant_json))['modules']
     if invariant not in modules:
         return None
     body = modules[invariant]
     found = []
+    lemmas = []
     for port, entry in body['ports'].items():
         attributes = body['netnames'][port]['attributes']
         if entry['direction'] == 'output':
-            if port not in ('holds', 'assumes'):
-                sys.exit(f'{invariant}: output {port}, only holds and assumes are allowed')
+            if port != 'assumes':
+                lemmas += [port] if len(entry['bits']) == 1 else [f'{port}[{index}]' for index in range(len(entry['bits']))]
             continue
         copies = [copy for copy in ('gold', 'gate') if copy in attributes]
         if len(copies) != 1:
             sys.exit(f'{invariant}: input {port} names no register of one copy')
         found.append((port, copies[0], attributes[copies[0]], len(entry['bits'])))
-    if 'holds' not in body['ports']:
-        sys.exit(f'{invariant}: no holds output')
-    return found, 'assumes' in body['ports']
+    if not lemmas:
+        sys.exit(f'{invariant}: no lemma output')
+    outputs = [port for port, entry in body['ports'].items() if entry['direction'] == 'output']
+    return found, outputs, lemmas
 
 
 def probe_bits(module, flops, copy, register, width):
@@ -127,7 +130,7 @@ def step(miter_json, invariant_json, invariant, step_json, step_v):
     module = design['modules']['miter']
     flops = registers(module)
     pairs = twins(module, flops)
-    inputs, environment = probes(invariant_json, invariant) or (None, False)
+    inputs, invariant_outputs, lemmas = probes(invariant_json, invariant) or (None, [], ['holds'])
     if inputs is None:
         print(f'{invariant}: not in {invariant_json}, so the twins alone are assumed equal')
 
@@ -184,26 +187,40 @@ def step(miter_json, invariant_json, invariant, step_json, step_v):
     def after(bit):
         return merge([flops[bit]])[0] if isinstance(bit, int) else bit
 
+    # Before the step the lemmas are taken together, after it each bit stays
+    # apart, so that each can be checked on its own
     for instance, pick in (('now', now), ('next', after)):
-        outputs = ['holds', 'assumes'] if environment and instance == 'now' else ['holds']
         if inputs is None:
-            for output in outputs:
-                add_output(f'{output}_{instance}', ['1'])
+            add_output(f'holds_{instance}', ['1'])
             continue
         connections = {}
         directions = {}
-        for output in outputs:
-            top += 1
-            connections[output] = [top]
+        lemma_bits = []
+        for output in invariant_outputs:
+            width = len(json.load(open(invariant_json))['modules'][invariant]['ports'][output]['bits'])
+            connections[output] = list(range(top + 1, top + 1 + width))
+            top += width
             directions[output] = 'output'
+            if output != 'assumes':
+                lemma_bits += connections[output]
         for port, copy, register, width in inputs:
             connections[port] = [pick(bit) for bit in probe_bits(module, flops, copy, register, width)]
             directions[port] = 'input'
         module['cells'][f'invariant_{instance}'] = {
             'hide_name': 0, 'type': invariant, 'parameters': {}, 'attributes': {},
             'port_directions': directions, 'connections': connections}
-        for output in outputs:
-            add_output(f'{output}_{instance}', connections[output])
+        if instance == 'next':
+            add_output('holds_next', lemma_bits)
+            continue
+        top += 1
+        module['cells']['invariant_all'] = {
+            'hide_name': 0, 'type': '$reduce_and', 'attributes': {},
+            'parameters': {'A_SIGNED': 0, 'A_WIDTH': len(lemma_bits), 'Y_WIDTH': 1},
+            'port_directions': {'A': 'input', 'Y': 'output'},
+            'connections': {'A': lemma_bits, 'Y': [top]}}
+        add_output('holds_now', [top])
+        if 'assumes' in connections:
+            add_output('assumes_now', connections['assumes'])
     if 'assumes_now' not in module['ports']:
         add_output('assumes_now', ['1'])
 
@@ -214,13 +231,16 @@ def step(miter_json, invariant_json, invariant, step_json, step_v):
     # The step runs twice: from any state where the invariant holds, and from
     # zeros with the reset asserted, as the start. Both times the outputs must
     # agree, the twins agree after the step and the invariant hold after it.
-    # The second module shows each term, for a failed step.
+    # Each bit of bad is one check: the start, the outputs and twins, then one
+    # for each lemma. The second module shows each term, for a failed step.
     miter_inputs = [(name, len(port['bits'])) for name, port in module['ports'].items()
                     if port['direction'] == 'input' and name != 'state_now']
     if 'in_rst_n' not in dict(miter_inputs):
         sys.exit(f'{miter_json}: no rst_n input')
     width = len(compared)
-    terms = ['trigger', 'holds_now', 'assumes_now', 'holds_next', 'base_trigger', 'base_holds_next']
+    count = len(lemmas)
+    checks = ['start', 'outputs'] + lemmas
+    terms = ['trigger', 'holds_now', 'assumes_now', 'base_trigger']
 
     def outer(name):
         return 'p_' + re.sub(r'[^A-Za-z0-9_]', '_', name)
@@ -228,7 +248,9 @@ def step(miter_json, invariant_json, invariant, step_json, step_v):
     lines = []
     # In the second module every output is gated by an input held at one, so
     # that none is a constant without a line in the map
-    for top_name, outputs in (('proof_step', ['bad']), ('explain_step', terms + ['differs', 'base_differs', 'gold_next'])):
+    for top_name, outputs in (('proof_step', [f'[{len(checks) - 1}:0] bad']),
+                              ('explain_step', terms + ['holds_next', 'base_holds_next', 'differs', 'base_differs',
+                                                        'gold_next'])):
         lines.append(f'module {top_name} (')
         for name, bits in miter_inputs:
             vector = f'[{bits - 1}:0] ' if bits > 1 else ''
@@ -236,13 +258,15 @@ def step(miter_json, invariant_json, invariant, step_json, step_v):
         lines.append(f'  input wire [{len(state) - 1}:0] state_now,')
         if top_name == 'explain_step':
             lines.append('  input wire keep,')
-            outputs = [f'[{width - 1}:0] {output}' if 'next' in output or 'differs' in output else output
+            outputs = [f'[{count - 1}:0] {output}' if output.endswith('holds_next')
+                       else f'[{width - 1}:0] {output}' if 'next' in output or 'differs' in output else output
                        for output in outputs]
         lines.append(',\n'.join(f'  output wire {output}' for output in outputs))
         lines += [');', '']
         for prefix in ('', 'base_'):
-            for port in ('trigger', 'holds_now', 'assumes_now', 'holds_next'):
+            for port in ('trigger', 'holds_now', 'assumes_now'):
                 lines.append(f'  wire {prefix}{port}_value;')
+            lines.append(f'  wire [{count - 1}:0] {prefix}holds_next_value;')
             for port in ('gold_next', 'gate_next'):
                 lines.append(f'  wire [{width - 1}:0] {prefix}{port}_value;')
         for prefix, instance in (('', 'u_step'), ('base_', 'u_base')):
@@ -260,13 +284,17 @@ def step(miter_json, invariant_json, invariant, step_json, step_v):
             lines.append('  );')
         lines.append('')
         if top_name == 'proof_step':
-            lines += ['  assign bad = base_trigger_value | (base_gold_next_value != base_gate_next_value)',
-                      '             | !base_holds_next_value',
-                      '             | (holds_now_value & assumes_now_value',
-                      '                & (trigger_value | (gold_next_value != gate_next_value) | !holds_next_value));']
+            lines += ['  assign bad[0] = base_trigger_value | (base_gold_next_value != base_gate_next_value)',
+                      '                | !(&base_holds_next_value);',
+                      '  assign bad[1] = holds_now_value & assumes_now_value',
+                      '                & (trigger_value | (gold_next_value != gate_next_value));',
+                      f'  assign bad[{count + 1}:2] = {{{count}{{holds_now_value & assumes_now_value}}}}'
+                      ' & ~holds_next_value;']
         else:
             for term in terms:
                 lines.append(f'  assign {term} = {term}_value & keep;')
+            lines += [f'  assign holds_next      = holds_next_value & {{{count}{{keep}}}};',
+                      f'  assign base_holds_next = base_holds_next_value & {{{count}{{keep}}}};']
             lines += [f'  assign differs      = (gold_next_value ^ gate_next_value) & {{{width}{{keep}}}};',
                       f'  assign base_differs = (base_gold_next_value ^ base_gate_next_value) & {{{width}{{keep}}}};',
                       f'  assign gold_next    = gold_next_value & {{{width}{{keep}}}};']
@@ -274,7 +302,7 @@ def step(miter_json, invariant_json, invariant, step_json, step_v):
     open(step_v, 'w').write('\n'.join(lines))
 
     names = bit_names(module)
-    json.dump({'terms': terms,
+    json.dump({'terms': terms, 'checks': checks, 'lemmas': lemmas,
                'state': [register_name(names, bit) for bit in state],
                'compared': [register_name(names, gold) for gold, gate in compared]},
               open(step_json.replace('.json', '_names.json'), 'w'))
@@ -368,6 +396,10 @@ def explain(names_json, proof_map, explain_aag, explain_map, cex_path, *show):
 
     for term in terms:
         print(f'{term:16} {output(term)}')
+    for index, lemma in enumerate(names['lemmas']):
+        for term in ('base_holds_next', 'holds_next'):
+            if not output(term, index):
+                print(f'{term:16} {lemma} fails')
     for index, name in enumerate(names['compared']):
         for term in ('base_differs', 'differs'):
             if output(term, index):

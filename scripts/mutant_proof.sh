@@ -5,7 +5,8 @@
 #
 # Environment: WORK (folder of the proof), RTL_JSON (the slice as the mutant
 # check reads it), TABLE, NAME, LIB_FILES (boxes of the macros and clock
-# gates), PROOF_SECONDS, METHOD (induction or sequential) and INVARIANTS.
+# gates), PROOF_SECONDS, METHOD (lemmas, induction or sequential) and
+# INVARIANTS.
 # Exit 0 only when the mutant is proved equal to the RTL at every output, 1
 # when they differ, 2 when the proof is undecided or the step fails.
 
@@ -45,9 +46,11 @@ yosys -q -l miter.log -p "$libraries
 # -----------------------------------------------------------------------------
 
 # Every register of the mutant equals its twin, except those that the
-# invariant reads from the mutant, and the invariant holds. The step is one
-# combinational check, with the state before it as free inputs.
-if [ "${METHOD:-induction}" = induction ]; then
+# invariant reads from the mutant, and the invariant holds. The step is
+# combinational, with the state before it as free inputs. The induction
+# method checks it in one call, the lemmas method makes one call for the
+# start, one for the outputs and twins and one for each lemma.
+if [ "${METHOD:-lemmas}" != sequential ]; then
   invariant=invariant_${NAME//-/_}
   yosys -q -l invariant.log -p "read_verilog -sv $OLDPWD/$INVARIANTS; proc; write_json invariant.json" > /dev/null
   python3 "$OLDPWD/scripts/mutant_induction.py" miter.json invariant.json "$invariant" step.json step.v
@@ -66,24 +69,82 @@ if [ "${METHOD:-induction}" = induction ]; then
   }
   step_aiger proof_step step.aig
 
-  start=$(date +%s)
-  status=0
-  timeout "$PROOF_SECONDS" yosys-abc -c "read_aiger step.aig; strash; print_stats; iprove -v; write_cex -n cex.txt" \
-    > prove.log 2>&1 || status=$?
-  echo "$NAME: step checked in $(( $(date +%s) - start )) s"
-
-  if grep -q "^UNSATISFIABLE" prove.log; then
-    echo "$NAME: invariant holds after the reset and over every step, the mutant is equal to the RTL"
-    exit 0
-  elif grep -q "^SATISFIABLE" prove.log; then
-    echo "$NAME: step fails, so the invariant does not prove the mutant"
+  # Replay of a failed check through the second harness
+  explain() {
     step_aiger explain_step explain.aag -ascii
-    python3 "$OLDPWD/scripts/mutant_induction.py" explain step_names.json step.map explain.aag explain.map cex.txt \
+    python3 "$OLDPWD/scripts/mutant_induction.py" explain step_names.json step.map explain.aag explain.map "$1" \
       | tee explain.txt | head -40
+  }
+
+  if [ "${METHOD:-lemmas}" = induction ]; then
+    start=$(date +%s)
+    status=0
+    timeout "$PROOF_SECONDS" yosys-abc -c "read_aiger step.aig; orpos; strash; print_stats; iprove -v; write_cex -n cex.txt" \
+      > prove.log 2>&1 || status=$?
+    echo "$NAME: step checked in $(( $(date +%s) - start )) s"
+
+    if grep -q "^UNSATISFIABLE" prove.log; then
+      echo "$NAME: invariant holds after the reset and over every step, the mutant is equal to the RTL"
+      exit 0
+    elif grep -q "^SATISFIABLE" prove.log; then
+      echo "$NAME: step fails, so the invariant does not prove the mutant"
+      explain cex.txt
+      exit 2
+    fi
+    echo "$NAME: undecided (exit $status)"
+    tail -3 prove.log
     exit 2
   fi
-  echo "$NAME: undecided (exit $status)"
-  tail -3 prove.log
+
+  # Checks of the lemmas method, by their output of the step netlist. A check
+  # that synthesis made constant has no line in the map, and holds only if
+  # every such output of the AIGER file is constant zero.
+  mapfile -t checks < <(python3 -c "
+import json
+checks = json.load(open('step_names.json'))['checks']
+outputs = {int(f[2]): int(f[1]) for f in (line.split() for line in open('step.map')) if f[0] == 'output' and f[3] == 'bad'}
+aiger = open('step.aig', 'rb')
+count = int(aiger.readline().split()[4])
+literals = [int(aiger.readline()) for _ in range(count)]
+constant = -1 if all(literals[index] == 0 for index in range(count) if index not in outputs.values()) else -2
+for index, name in enumerate(checks):
+    print(outputs.get(index, constant), name)")
+  failed=0
+  undecided=0
+  for check in "${checks[@]}"; do
+    output=${check%% *}
+    name=${check#* }
+    log=check_${output}.log
+    if [ "$output" -eq -1 ]; then
+      echo "$NAME: $name holds, its check is constant"
+      continue
+    elif [ "$output" -lt 0 ]; then
+      echo "$NAME: $name fails, its check is constant"
+      failed=$(( failed + 1 ))
+      continue
+    fi
+    start=$(date +%s)
+    status=0
+    timeout "$PROOF_SECONDS" yosys-abc -c "read_aiger step.aig; cone -a -O $output; strash; print_stats; iprove -v; write_cex -n cex_$output.txt" \
+      > "$log" 2>&1 || status=$?
+    seconds=$(( $(date +%s) - start ))
+    if grep -q "^UNSATISFIABLE" "$log"; then
+      echo "$NAME: $name holds ($seconds s)"
+    elif grep -q "^SATISFIABLE" "$log"; then
+      echo "$NAME: $name fails ($seconds s)"
+      [ "$failed" -gt 0 ] || explain "cex_$output.txt"
+      failed=$(( failed + 1 ))
+    else
+      echo "$NAME: $name undecided ($seconds s, exit $status)"
+      undecided=$(( undecided + 1 ))
+    fi
+  done
+
+  if [ "$failed" -eq 0 ] && [ "$undecided" -eq 0 ]; then
+    echo "$NAME: every lemma holds after the reset and over every step, the mutant is equal to the RTL"
+    exit 0
+  fi
+  echo "$NAME: $failed checks fail and $undecided are undecided, so the invariant does not prove the mutant"
   exit 2
 fi
 

@@ -61,7 +61,7 @@ endmodule
 // a context that the decoder holds busy, and the fetch engine keeps nothing
 // for a context that the decoder has finished. The block count of each
 // context must match its tags, since the decoder finishes a context on a zero
-// count alone.
+// count alone. Each output is a lemma, checked after the step on its own.
 module invariant_slice_21 (
   (* gold = "cmd_in_valid" *)            input  logic                  cmd_valid,
   (* gold = "u_cmd_ctx.busy" *)          input  logic [11:0]           ctx_busy,
@@ -105,7 +105,27 @@ module invariant_slice_21 (
   (* gold = "u_fetch.tag_ctx" *)         input  logic [31:0][3:0]      tag_ctx,
   (* gold = "u_fetch.tag_pos" *)         input  logic [31:0][1:0]      tag_pos,
   (* gold = "u_fetch.tag_reading" *)     input  logic [31:0]           tag_reading,
-  output logic                           holds,
+
+  // Lemmas
+  output logic                           age_order,
+  output logic                           ctx_range,
+  output logic                           next_busy,
+  output logic                           cur_busy,
+  output logic                           mem_busy,
+  output logic                           pair_busy,
+  output logic                           split_busy,
+  output logic                           stage_busy,
+  output logic                           out_busy,
+  output logic [11:0]                    fetch_busy,
+  output logic [11:0]                    block_count,
+  output logic [11:0]                    queue_tags,
+  output logic [11:0]                    cursor_blocks,
+  output logic [11:0]                    queue_pointers,
+  output logic [11:0]                    queue_entries,
+  output logic                           held_blocks,
+  output logic [11:0]                    finish_order,
+
+  // Input rule
   output logic                           assumes
 );
 
@@ -117,19 +137,17 @@ module invariant_slice_21 (
   assign assumes = !cmd_valid | !(&ctx_busy);
 
   logic [11:0][11:0] older;
-  logic [11:0]      held;
-  logic [11:0][5:0] tags;
-  logic [11:0]      fetch_clear;
-  logic [4:0]       head_tag;
-  logic [1:0]       place;
-  logic             ok;
+  logic [11:0][5:0]  tags;
+  logic [11:0]       fetch_clear;
+  logic [4:0]        head_tag;
+  logic [1:0]        place;
 
   // Tags are selected by comparison with constants, which keeps the check
   // free of wide shifters
   always_comb begin
-    ok = 1'b1;
 
     // Age order of the contexts, as the picks read it, is transitive
+    age_order = 1'b1;
     for (int c = 0; c < 12; c++) begin
       for (int j = 0; j < 12; j++) begin
         older[c][j] = (j < c) ? age[j][c] : (j > c) ? !age[c][j] : 1'b0;
@@ -138,19 +156,28 @@ module invariant_slice_21 (
     for (int i = 0; i < 12; i++) begin
       for (int j = 0; j < 12; j++) begin
         for (int k = 0; k < 12; k++) begin
-          ok &= !(older[i][j] & older[j][k]) | older[i][k];
+          age_order &= !(older[i][j] & older[j][k]) | older[i][k];
         end
       end
     end
 
     // Context numbers in range
-    ok &= (next_ctx < 12) & (cur_ctx < 12) & (mem_ctx < 12) & (pair_ctx < 12) & (split_ctx < 12)
-        & (stage_ctx < 12) & (out_ctx < 12) & (b_ctx < 12) & (c_ctx < 12) & (early_ctx < 12)
-        & (hold_ctx < 12) & (done_ctx < 12);
+    ctx_range = (next_ctx < 12) & (cur_ctx < 12) & (mem_ctx < 12) & (pair_ctx < 12) & (split_ctx < 12)
+              & (stage_ctx < 12) & (out_ctx < 12) & (b_ctx < 12) & (c_ctx < 12) & (early_ctx < 12)
+              & (hold_ctx < 12) & (done_ctx < 12);
     for (int t = 0; t < 32; t++) begin
-      ok &= tag_is_free[t] | (tag_ctx[t] < 12);
-      ok &= !tag_reading[t] | !tag_is_free[t];
+      ctx_range &= tag_is_free[t] | (tag_ctx[t] < 12);
+      ctx_range &= !tag_reading[t] | !tag_is_free[t];
     end
+
+    // Decoder stages
+    next_busy  = !next_valid | busy[next_ctx];
+    cur_busy   = !cur_valid | busy[cur_ctx];
+    mem_busy   = !mem_valid | busy[mem_ctx];
+    pair_busy  = !(|pair_pending) | busy[pair_ctx];
+    split_busy = !split_valid | busy[split_ctx];
+    stage_busy = !stage_valid | busy[stage_ctx];
+    out_busy   = !out_valid | busy[out_ctx];
 
     head_tag = '0;
     for (int c = 0; c < 12; c++) begin
@@ -162,68 +189,67 @@ module invariant_slice_21 (
     end
 
     for (int c = 0; c < 12; c++) begin
-      held[c] = (next_valid & (next_ctx == c)) | (cur_valid & (cur_ctx == c)) | (mem_valid & (mem_ctx == c))
-              | ((|pair_pending) & (pair_ctx == c)) | (split_valid & (split_ctx == c))
-              | (stage_valid & (stage_ctx == c)) | (out_valid & (out_ctx == c));
       tags[c] = '0;
       for (int t = 0; t < 32; t++) begin
         tags[c] += 6'(!tag_is_free[t] & (tag_ctx[t] == c));
       end
 
       // Block count against tags
-      ok &= 6'(blocks[c]) == 6'(c_valid & (c_ctx == c)) + tags[c];
-      ok &= tags[c] == 6'(queue_count[c]) + 6'(next_valid & (next_ctx == c)) + 6'(cur_valid & (cur_ctx == c));
-      ok &= 6'(blocks[c]) + 6'(b_valid & (b_ctx == c)) <= 6'd4;
-      ok &= (cursor_state[c] != CURSOR_INLINE)
-          | ((tags[c] == '0) & (6'(blocks[c]) + 6'(b_valid & (b_ctx == c)) <= 6'd1));
-      ok &= cursor_state[c] != 2'd3;
+      block_count[c] = 6'(blocks[c]) == 6'(c_valid & (c_ctx == c)) + tags[c];
+      queue_tags[c]  = tags[c] == 6'(queue_count[c]) + 6'(next_valid & (next_ctx == c))
+                                + 6'(cur_valid & (cur_ctx == c));
+      cursor_blocks[c] = (6'(blocks[c]) + 6'(b_valid & (b_ctx == c)) <= 6'd4)
+                       & ((cursor_state[c] != CURSOR_INLINE)
+                          | ((tags[c] == '0) & (6'(blocks[c]) + 6'(b_valid & (b_ctx == c)) <= 6'd1)))
+                       & (cursor_state[c] != 2'd3);
 
       // Queue entries: distinct busy tags of the context at their own place,
       // read when marked done
-      ok &= queue_wr[c] == queue_rd[c] + queue_count[c][1:0];
+      queue_pointers[c] = queue_wr[c] == queue_rd[c] + queue_count[c][1:0];
+      queue_entries[c]  = 1'b1;
       for (int e = 0; e < 4; e++) begin
         place = 2'(e) - queue_rd[c];
         if (3'(place) < queue_count[c]) begin
           for (int t = 0; t < 32; t++) begin
             if (queue_tag[c][e] == 5'(t)) begin
-              ok &= !tag_is_free[t] & (tag_ctx[t] == c) & (tag_pos[t] == 2'(e));
-              ok &= !queue_done[c][e] | !tag_reading[t];
+              queue_entries[c] &= !tag_is_free[t] & (tag_ctx[t] == c) & (tag_pos[t] == 2'(e));
+              queue_entries[c] &= !queue_done[c][e] | !tag_reading[t];
             end
           end
-          ok &= !(cur_valid & (cur_ctx == c)) | (queue_tag[c][e] != cur_tag);
-          ok &= !(next_valid & (next_ctx == c)) | (queue_tag[c][e] != head_tag);
+          queue_entries[c] &= !(cur_valid & (cur_ctx == c)) | (queue_tag[c][e] != cur_tag);
+          queue_entries[c] &= !(next_valid & (next_ctx == c)) | (queue_tag[c][e] != head_tag);
           for (int f = 0; f < 4; f++) begin
             if ((f != e) & (3'(2'(f) - queue_rd[c]) < queue_count[c])) begin
-              ok &= queue_tag[c][e] != queue_tag[c][f];
+              queue_entries[c] &= queue_tag[c][e] != queue_tag[c][f];
             end
           end
         end
       end
 
-      // Nothing in flight for a context that the decoder holds idle
+      // Nothing in flight in the fetch engine for a context that the decoder
+      // holds idle
       fetch_clear[c] = (blocks[c] == '0) & !(b_valid & (b_ctx == c)) & !(early_valid & (early_ctx == c))
                      & !(hold_valid & (hold_ctx == c)) & (cursor_state[c] != CURSOR_INLINE)
                      & ((cursor_state[c] != CURSOR_SEGMENT) | closed[c]);
-      ok &= busy[c] | (!held[c] & fetch_clear[c]);
+      fetch_busy[c]  = busy[c] | fetch_clear[c];
 
       // A finished context stays idle until its command context is freed
-      ok &= ctx_busy[c] | (!busy[c] & (cursor_state[c] == CURSOR_IDLE) & !(done_valid & (done_ctx == c)));
-      ok &= !(ctx_busy[c] & ctx_done[c]) | (!busy[c] & (cursor_state[c] == CURSOR_IDLE) & !(done_valid & (done_ctx == c)));
-      ok &= !(done_valid & (done_ctx == c)) | (!busy[c] & fetch_clear[c] & ctx_busy[c]);
+      finish_order[c] = (ctx_busy[c] | (!busy[c] & (cursor_state[c] == CURSOR_IDLE) & !(done_valid & (done_ctx == c))))
+                      & (!(ctx_busy[c] & ctx_done[c])
+                         | (!busy[c] & (cursor_state[c] == CURSOR_IDLE) & !(done_valid & (done_ctx == c))))
+                      & (!(done_valid & (done_ctx == c)) | (!busy[c] & fetch_clear[c] & ctx_busy[c]));
     end
 
     // Blocks held by the decoder
+    held_blocks = !(next_valid & cur_valid & (next_ctx == cur_ctx)) | (head_tag != cur_tag);
     for (int t = 0; t < 32; t++) begin
       if (next_valid & (head_tag == 5'(t))) begin
-        ok &= !tag_is_free[t] & (tag_ctx[t] == next_ctx) & !tag_reading[t];
+        held_blocks &= !tag_is_free[t] & (tag_ctx[t] == next_ctx) & !tag_reading[t];
       end
       if (cur_valid & (cur_tag == 5'(t))) begin
-        ok &= !tag_is_free[t] & (tag_ctx[t] == cur_ctx) & !tag_reading[t];
+        held_blocks &= !tag_is_free[t] & (tag_ctx[t] == cur_ctx) & !tag_reading[t];
       end
     end
-    ok &= !(next_valid & cur_valid & (next_ctx == cur_ctx)) | (head_tag != cur_tag);
-
-    holds = ok;
   end
 
 endmodule
