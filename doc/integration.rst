@@ -695,9 +695,11 @@ This release has the limits below.
   (``runs/release_1_0.rst``). Commits after the
   release add a repair at these bounds to both ECO stages and bind the scan
   links' multicycle paths in flat timing as sign-off binds them. Slice run
-  16 then meets the bounds on the check's own timer, and route-27 on the
-  router's timer (+10.2 ps of setup, +5.5 ps of hold); those layouts are
-  not part of this release (``runs/crosstalk.rst``, section 8).
+  16 and route-27 then meet the bounds on the check's own timer (top
+  +10.4 ps of setup and +5.5 ps of hold, slice +26.0 and +10.3 ps), in the
+  clean ``make signoff`` of commit c3cade2 that passed all 13 steps
+  (``runs/make_signoff_3.rst``). Those layouts are not part of release 1.0,
+  and release 1.1 has not yet been cut from them.
 * The kit's Liberty of the sequential cells gives each clock gate's clock arc
   a condition on its enable and SE. Timed with it in ``shift``, a clock gate
   whose SE is held at 1 passes no rising edge, and the registers behind it go

@@ -341,6 +341,8 @@ Not done yet, and needed before the pending row can go: ``make crosstalk``
 on the check's own timer for every session, and a whole ``make signoff`` of
 slice run 15 and route-26, which have had no sign-off run. Release 1.0 keeps
 slice run 14 and route-23, on which the check misses as in section 6.
+Both were done on the layouts that followed, slice run 16 and route-27
+(section 8.3).
 
 8. Scan links and the constraints' view
 =======================================
@@ -415,30 +417,31 @@ files of commit ccf8282. The top was synthesized again, since the slice's
 new views changed its budget view, and its first global route left 941
 tracks of overflow at the spine's foot (``top_routing.rst`` gives the
 change that closed it). The crosstalk
-sessions gave the figures below, in ps. Slice run 16's were taken on the
-check's own timer; route-27's on the router's timer, with the check's own
-timer to follow in the clean run.
+sessions gave the figures below, in ps, on the check's own timer, from the
+crosstalk step of the clean ``make signoff`` run of commit ccf8282
+(``make_signoff_2.rst``). Route-27's figures on the router's timer, taken
+first in the working copy, are given beside them.
 
-=====  =====  ======  ========  ============  ============  ==========
-Level  Mode   Corner  Check     Run 15 or     Run 16 or     Timer of
-                                route-26      route-27      the new run
-=====  =====  ======  ========  ============  ============  ==========
-top    func   SS      setup x2  -0.4 (sta)    +10.2         router's
-top    shift  SS      setup x2  +247.3        +146.0        router's
-top    func   FF      hold x0   +8.1          +5.5          router's
-top    shift  FF      hold x0   +8.1          +5.5          router's
-slice  func   SS      setup x2  +37.9         +26.0         check's
-slice  shift  SS      setup x2  +9037.9       +9026.1       check's
-slice  func   FF      hold x0   +3.9          +10.3         check's
-slice  shift  FF      hold x0   +3.9          +10.3         check's
-=====  =====  ======  ========  ============  ============  ==========
+=====  =====  ======  ========  ============  ============  ============
+Level  Mode   Corner  Check     Run 15 or     Run 16 or     Route-27,
+                                route-26      route-27      router's
+=====  =====  ======  ========  ============  ============  ============
+top    func   SS      setup x2  -0.4          +10.4         +10.2
+top    shift  SS      setup x2  +247.3        +153.1        +146.0
+top    func   FF      hold x0   +8.1          +5.5          +5.5
+top    shift  FF      hold x0   +8.1          +5.5          +5.5
+slice  func   SS      setup x2  +37.9         +26.0
+slice  shift  SS      setup x2  +9037.9       +9026.1
+slice  func   FF      hold x0   +3.9          +10.3
+slice  shift  FF      hold x0   +3.9          +10.3
+=====  =====  ======  ========  ============  ============  ============
 
 The top's worst setup end at twice the coupling is now a completion
 router register (``u_cpl_router.slice_cpl_data[176]/D``, +10.2 ps); the
-scan links are timed in two cycles flat as in sign-off. The router's
-timer reads hold about 4 to 7 ps more pessimistic than the check's own on
-these layouts (section 7.2), so +5.5 ps there is not expected to fall
-below +5 ps on the check's timer.
+scan links are timed in two cycles flat as in sign-off. Every session is
+at or above +5 ps on the check's own timer, and the crosstalk step of the
+clean run passed, so the bound is met. The top's hold at no coupling,
++5.5 ps on both timers, is the session closest to the floor.
 
 What the repairs cost is listed below. The top's cell area is the flow's
 figure after fill, the SLVT share is by area from the flow's report, and

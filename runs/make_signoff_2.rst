@@ -35,8 +35,13 @@ flat-timing         FAIL      2,588 s   multicycle paths 3 and 4 bind 24 ends fl
                                         as macros (section 4)
 clock-report        pass      108 s
 ir-report           pass      1,261 s   sums 2.43% and 1.83%
-crosstalk           running             (section 5)
+crosstalk           pass      2,500 s   every session at or above +5 ps on the check's
+                                        own timer (section 5)
 ==================  ========  ========  ==================================================
+
+The run ended with this line::
+
+    make signoff: FAIL, 12 of 13 steps passed in 280 min; failed: flat-timing; not run: 0
 
 2. Layouts
 ==========
@@ -99,4 +104,35 @@ setup and 0 ps for hold, and passed (2,726 s).
 5. Crosstalk
 ============
 
-The crosstalk step had not ended when this record was written.
+The crosstalk step passed on the check's own timer (``sta``) in every
+session of both levels, with the constraints of commit ccf8282. Its figures
+are listed below in ps, beside the last run of the check on the layouts that
+came before (``crosstalk.rst``, section 8.3).
+
+=====  =====  ======  ========  ==================  ==================
+Level  Mode   Corner  Check     Route-26 or run 15  Route-27 or run 16
+=====  =====  ======  ========  ==================  ==================
+top    func   SS      setup x2  -0.4                +10.4
+top    shift  SS      setup x2  +247.3              +153.1
+top    func   FF      hold x0   +8.1                +5.5
+top    shift  FF      hold x0   +8.1                +5.5
+slice  func   SS      setup x2  +37.9               +26.0
+slice  func   FF      hold x0   +3.9                +10.3
+=====  =====  ======  ========  ==================  ==================
+
+Every session is at or above +5 ps, the floor that the check's own timer
+and the router's may differ by. The top's hold at no coupling, +5.5 ps, is
+the closest to it, and reads the same on both timers on route-27. With the
+constraints of commit ccf8282 the flat func session bound only 24 of the 56
+scan links (section 4); those left out are links of one wire, which a
+multicycle path of two cycles would only relax, and ``make flat-timing``
+with commit e3e6c91 timed all 56 in two cycles.
+
+6. What follows
+===============
+
+The record (``signoff.csv``) was written by this run with the constraints
+of commit ccf8282, whose sign-off counts three multicycle paths and 570
+excepted endpoints. A release run of commit e3e6c91 or later compares its
+figures with that record, so the next clean ``make signoff`` runs from a
+later commit and writes the record again before the release bars are run.
