@@ -8,6 +8,8 @@ MUTANT_INVARIANTS ?= tests/formal/sgl_mutant_invariants.sv
 MUTANT_PROOFS     ?= top-103 slice-21 slice-96
 MUTANT_METHOD     ?= lemmas
 MUTANT_SECONDS    ?= 1800
+MUTANT_JOBS       ?= 4
+MUTANT_SOLVER     ?= glucose
 
 # The slice is read as the mutant check reads it, from the file list of its
 # design description
@@ -33,7 +35,8 @@ $(MUTANT_DIR)/rtl.json: $(MUTANT_RTL) designs/sgl_slice.json scripts/mutant_read
 
 # Induction with the invariants, or the sequential prover from zeros
 # (MUTANT_METHOD=sequential). Each proof runs on one thread, so make -j sets
-# how many run side by side.
+# how many run side by side; the lemmas method checks MUTANT_JOBS lemmas of
+# one proof side by side, with MUTANT_SOLVER (glucose or iprove).
 MUTANT_WORK = $(MUTANT_DIR)/$(MUTANT_METHOD)
 
 $(MUTANT_PROOFS:%=$(MUTANT_WORK)/%/proved): $(MUTANT_WORK)/%/proved: $(MUTANT_DIR)/rtl.json $(MUTANT_TABLE) \
@@ -42,7 +45,7 @@ $(MUTANT_PROOFS:%=$(MUTANT_WORK)/%/proved): $(MUTANT_WORK)/%/proved: $(MUTANT_DI
 	@rm -f $@
 	@WORK=$(MUTANT_WORK)/$* RTL_JSON=$(abspath $(MUTANT_DIR)/rtl.json) TABLE=$(MUTANT_TABLE) NAME=$* \
 	  LIB_FILES="$(MUTANT_LIBS)" PROOF_SECONDS=$(MUTANT_SECONDS) METHOD=$(MUTANT_METHOD) \
-	  INVARIANTS=$(MUTANT_INVARIANTS) bash scripts/mutant_proof.sh
+	  INVARIANTS=$(MUTANT_INVARIANTS) JOBS=$(MUTANT_JOBS) SOLVER=$(MUTANT_SOLVER) bash scripts/mutant_proof.sh
 	@touch $@
 
 mutant-proofs: $(MUTANT_PROOFS:%=$(MUTANT_WORK)/%/proved)

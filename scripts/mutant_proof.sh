@@ -5,8 +5,9 @@
 #
 # Environment: WORK (folder of the proof), RTL_JSON (the slice as the mutant
 # check reads it), TABLE, NAME, LIB_FILES (boxes of the macros and clock
-# gates), PROOF_SECONDS, METHOD (lemmas, induction or sequential) and
-# INVARIANTS.
+# gates), PROOF_SECONDS, METHOD (lemmas, induction or sequential),
+# INVARIANTS, JOBS (checks of the lemmas method side by side, 1 if unset)
+# and SOLVER (glucose or iprove, for the lemmas method).
 # Exit 0 only when the mutant is proved equal to the RTL at every output, 1
 # when they differ, 2 when the proof is undecided or the step fails.
 
@@ -109,12 +110,49 @@ literals = [int(aiger.readline()) for _ in range(count)]
 constant = -1 if all(literals[index] == 0 for index in range(count) if index not in outputs.values()) else -2
 for index, name in enumerate(checks):
     print(outputs.get(index, constant), name)")
+  # Each check is one ABC call on one thread; JOBS of them run side by side,
+  # and the results are printed in the order of the checks. The cone of the
+  # lemma goes to ABC's Glucose (SOLVER=glucose, the default), which proved
+  # every queue lemma of slice 21 within 28 minutes, three of them left
+  # undecided at 10 minutes by ABC's own prover (SOLVER=iprove). A lemma that
+  # fails is checked again by the prover, whose counterexample the replay
+  # reads.
+  check_one() {
+    local output=$1 name=$2 log=check_$1.log start seconds status=0
+    local cone="read_aiger step.aig; cone -a -O $output; strash; print_stats"
+    local replay="$cone; iprove -v; write_cex -n cex_$output.txt"
+    start=$(date +%s)
+    if [ "${SOLVER:-glucose}" = glucose ]; then
+      timeout "$PROOF_SECONDS" yosys-abc -c "$cone; &get -n; &glucose -v" > "$log" 2>&1 || status=$?
+    else
+      timeout "$PROOF_SECONDS" yosys-abc -c "$replay" > "$log" 2>&1 || status=$?
+    fi
+    seconds=$(( $(date +%s) - start ))
+    if grep -q "^UNSATISFIABLE" "$log"; then
+      echo "holds $seconds $status" > "result_$output.txt"
+    elif grep -q "^SATISFIABLE" "$log"; then
+      [ -s "cex_$output.txt" ] || timeout "$PROOF_SECONDS" yosys-abc -c "$replay" > "replay_$output.log" 2>&1 || true
+      echo "fails $seconds $status" > "result_$output.txt"
+    else
+      echo "undecided $seconds $status" > "result_$output.txt"
+    fi
+  }
+  for check in "${checks[@]}"; do
+    output=${check%% *}
+    [ "$output" -ge 0 ] || continue
+    while [ "$(jobs -rp | wc -l)" -ge "${JOBS:-1}" ]; do
+      wait -n || true
+    done
+    check_one "$output" "${check#* }" &
+  done
+  wait
+
   failed=0
   undecided=0
+  first_failed=
   for check in "${checks[@]}"; do
     output=${check%% *}
     name=${check#* }
-    log=check_${output}.log
     if [ "$output" -eq -1 ]; then
       echo "$NAME: $name holds, its check is constant"
       continue
@@ -123,22 +161,18 @@ for index, name in enumerate(checks):
       failed=$(( failed + 1 ))
       continue
     fi
-    start=$(date +%s)
-    status=0
-    timeout "$PROOF_SECONDS" yosys-abc -c "read_aiger step.aig; cone -a -O $output; strash; print_stats; iprove -v; write_cex -n cex_$output.txt" \
-      > "$log" 2>&1 || status=$?
-    seconds=$(( $(date +%s) - start ))
-    if grep -q "^UNSATISFIABLE" "$log"; then
-      echo "$NAME: $name holds ($seconds s)"
-    elif grep -q "^SATISFIABLE" "$log"; then
-      echo "$NAME: $name fails ($seconds s)"
-      [ "$failed" -gt 0 ] || explain "cex_$output.txt"
-      failed=$(( failed + 1 ))
-    else
-      echo "$NAME: $name undecided ($seconds s, exit $status)"
-      undecided=$(( undecided + 1 ))
-    fi
+    # A check without a result counts as undecided
+    read -r result seconds status < "result_$output.txt" || { result=undecided seconds=0 status=missing; }
+    case $result in
+      holds) echo "$NAME: $name holds ($seconds s)" ;;
+      fails) echo "$NAME: $name fails ($seconds s)"
+             failed=$(( failed + 1 ))
+             [ -n "$first_failed" ] || first_failed=$output ;;
+      *)     echo "$NAME: $name undecided ($seconds s, exit $status)"
+             undecided=$(( undecided + 1 )) ;;
+    esac
   done
+  [ -z "$first_failed" ] || explain "cex_$first_failed.txt"
 
   if [ "$failed" -eq 0 ] && [ "$undecided" -eq 0 ]; then
     echo "$NAME: every lemma holds after the reset and over every step, the mutant is equal to the RTL"
