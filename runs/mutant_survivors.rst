@@ -98,7 +98,9 @@ slice's design description. It then makes each mutant by changing the one
 cell that the mutant check changes (``tests/formal/sgl_mutants.txt``), builds
 a miter of the original and the mutant, and runs ABC's sequential prover
 (``dprove``, from Yosys) on it for at most ``MUTANT_SECONDS``. The target
-fails unless every proof ends equal.
+fails unless every proof ends equal. This was the first of four attempts,
+each recorded below; the fourth, with the lemmas checked by Glucose,
+proved all three.
 
 The proofs are made at the slice. At the level of the units that hold the
 mutations they would fail, because each unit shows the change at an output
@@ -396,3 +398,87 @@ and once more under the default with ``make -j 2`` after the last change to
 the script (1 min 10 s). The full ``make -j 2 mutant-proofs`` for all three
 was not run, because slice 21 alone would need about two hours at these
 times.
+
+Lemmas checked by Glucose
+=========================
+
+The fourth attempt keeps the invariant and the lemmas of the third, and
+changes the solver and the schedule of the checks (commit d1f6876). Each
+lemma's cone now goes to ABC's Glucose (``&glucose``) instead of ABC's
+prover (``iprove``), and ``MUTANT_JOBS`` checks of one proof run side by
+side, four by default. A lemma that fails is checked again by ``iprove``,
+whose counterexample the replay reads as before. ``MUTANT_SOLVER=iprove``
+keeps the third attempt's solver.
+
+Three trials came first, on 22 December 2026, with the release run of the
+same day beside them on the other cores:
+
+* The queue lemma was split by queue entry (48 lemmas in place of 12, one
+  for each context and entry). The cone of one entry still had 44,180 AND
+  nodes, against about 45,600 for a whole context, so the assumptions
+  before the step, which every cone holds, make most of it. With ``iprove``
+  and three checks side by side, entry 1 of context 0 held in 1,646 s and
+  entries 0 and 2 were undecided at 1,800 s; the run was stopped after
+  43 minutes.
+* On the cone of entry 0 of context 0, Glucose found the lemma to hold in
+  275 s. ABC's ``dsat`` and ``yices-sat`` (on the same cone written as
+  CNF) had not ended after 5 minutes and were stopped.
+* The split with Glucose proved entries 0 and 2 of context 0 in 323 and
+  1,370 s and left entries 1 and 3 undecided at 1,800 s. It was stopped
+  after 49 minutes and the split taken back.
+
+With the lemmas of the third attempt, ``make mutant-proofs
+MUTANT_PROOFS=slice-21 MUTANT_JOBS=3 MUTANT_SECONDS=3600`` then proved slice
+21 in 63 minutes (18:07 to 19:10), with every check holding. It ran on
+commit 0925947 with the changes of commit d1f6876 in the working tree, but
+for their comments and the default of four jobs.
+
+
+
+=================================  ===========================  ============
+Check                              Result                       Time
+=================================  ===========================  ============
+start from reset                   holds, constant after        0 s
+                                   synthesis
+outputs and twins                  holds                        2 s
+age_order to out_busy              holds                        1 to 2 s each
+fetch_busy, 12 contexts            holds                        1 to 3 s each
+block_count, 12 contexts           holds                        4 to 7 s each
+queue_tags, 12 contexts            holds                        4 to 7 s each
+cursor_blocks, queue_pointers      holds                        1 to 2 s each
+queue_entries 0 to 11              holds                        167 to 1,647 s
+held_blocks                        holds                        6 s
+finish_order, 12 contexts          holds                        1 to 2 s each
+=================================  ===========================  ============
+
+The queue lemmas of contexts 0 to 11 took 597, 614, 177, 405, 782, 817, 616,
+460, 812, 167, 352 and 1,647 s. Contexts 2, 3 and 5, undecided at 600 s by
+``iprove``, held in 177, 405 and 817 s. The run ended with::
+
+   slice-21: every lemma holds after the reset and over every step, the mutant is equal to the RTL
+   mutant proofs: slice-21 proved equal to the RTL (lemmas)
+
+As a bad input the same copy of the invariant without ``split_busy`` was
+checked with Glucose (``MUTANT_JOBS=1``). The check of ``stage_busy`` failed
+in 1 s (Glucose: ``SATISFIABLE``, 0.62 s), ``iprove`` found the
+counterexample again in 0.39 s, and the replay named the same lemma with the
+twins equal (``holds_now 1``, ``assumes_now 1``, ``holds_next stage_busy
+fails``). The earlier checks of that run held, and it was stopped before
+the queue lemmas.
+
+The whole target was then run from an empty folder on commit d1f6876, with
+its defaults (four checks side by side), as ``make -j 3 mutant-proofs`` from
+19:12 to 20:01 on 22 December 2026, beside the release run's own checks.
+All three mutants were proved, and the run ended with::
+
+   mutant proofs: top-103 slice-21 slice-96 proved equal to the RTL (lemmas)
+
+Top 103 and slice 96 took under four minutes from the start of make, each
+check 1 s or less. Slice 21's queue lemmas of contexts 0 to 11 took 435,
+399, 136, 281, 633, 629, 496, 462, 818, 179, 275 and 1,589 s, and every
+other check 7 s or less. The three mutants that survive the testbench are
+therefore equal to the RTL at every output from reset, slice 21 under the
+input rule that a command arrives only while a command context is free,
+which the credits give. The table at the head of this record still lists them as
+survivors, since the testbench does not catch them and sign-off's mutant
+check counts them so.
