@@ -47,7 +47,8 @@ stage's repair at the crosstalk check's coupling bounds (``crosstalk.rst``,
 section 7), built in a working copy; it has had no sign-off run. Run 16
 raises the ECO stage's hold margin at the coupling bound from 2 to 8 ps
 (``crosstalk.rst``, section 8); sign-off's timing checks alone gave it
-+60.0 ps of setup and +11.0 ps of hold.
++60.0 ps of setup and +11.0 ps of hold. It is the slice of release 1.1,
+whose release run passed it whole (``release_1_1.rst``).
 
 2. Top
 ======
@@ -153,11 +154,18 @@ sign-off run is recorded in ``top_signoff_2.rst`` (setup +10.5 ps, hold
 ``ring_clk`` to ``clk`` false in shift mode, which sign-off's constrained
 check rejects, and was not signed off.
 
-Route-23, from the flow of commit 698235e, is the current top. The clean
-``make signoff`` run of commit 8cc8f2a built it again with the same DEF and
-signed it off with the slice of run 14 (``make_signoff_1.rst``): setup
-+21.8 ps, hold +7.5 ps, static drop 1.45% and 0.98%, and no drc marker in the
-rules that the check judges.
+Route-23, from the flow of commit 698235e, is the top of release 1.0. The
+clean ``make signoff`` run of commit 8cc8f2a built it again with the same
+DEF and signed it off with the slice of run 14 (``make_signoff_1.rst``):
+setup +21.8 ps, hold +7.5 ps, static drop 1.45% and 0.98%, and no drc marker
+in the rules that the check judges.
+
+Route-27 is the current top, the top of release 1.1. The clean ``make
+signoff`` runs of commits ccf8282 and c3cade2 and the release run of commit
+0925947 built it with the same DEF and signed it off with the slice of run
+16 (``make_signoff_3.rst``, ``release_1_1.rst``): setup +97.0 ps, hold
++9.2 ps, static drop 1.45% and 1.13%, and no drc marker in the rules that
+the check judges.
 
 3. Records
 ==========
@@ -182,9 +190,13 @@ The runs that decided something have a record of their own:
 * ``top_signoff_2.rst``: the whole sign-off run of route-21.
 * ``make_signoff_1.rst``: the clean ``make signoff`` run, both levels
   signed off.
-* ``mutant_survivors.rst``: the mutants that survived the testbench, and the
-  phases that now catch them.
+* ``mutant_survivors.rst``: the mutants that survived the testbench, the
+  phases that now catch them, and the proofs of the three left.
 * ``release_1_0.rst``: the release run of commit a25a0ce, both levels'
   release runs passed.
+* ``make_signoff_2.rst``, ``make_signoff_3.rst``: the clean ``make signoff``
+  runs of commits ccf8282 and c3cade2, the second with all 13 steps passed.
+* ``release_1_1.rst``: the release run of commit 0925947, all 13 steps
+  passed with both levels' release runs.
 * ``signoff.csv``: the figures that the sign-off command wrote with
   ``--record``.
