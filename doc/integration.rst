@@ -16,22 +16,33 @@ specified in the SGL Walker Interface, and the sizes, grid and clocks in the SGL
 Walker Specification, sections 7 to 11.
 
 Every layout figure below names the run that made it. The layouts of release
-1.0 (commit a25a0ce) are slice run 14 and top route-23, both from the RTL of
-commit a2833c8. Route-23 is the ECO stage's clock levelling on route-21's
-detailed route, so the two share their floorplan, grid, pins and scan
-chains. Both levels were rebuilt from a clean checkout of commit 8cc8f2a by
-``make signoff``, which passed a whole sign-off run of each
-(``runs/make_signoff_1.rst``), and again from a clean checkout of commit
-a25a0ce, whose release runs passed with the same layouts, file for file
-(``runs/release_1_0.rst``).
+1.1 (commit 0925947) are slice run 16 and top route-27, both from the RTL of
+commit a2833c8. Both levels were rebuilt from a clean checkout of commit
+c3cade2 by ``make signoff``, which passed all 13 steps with a whole sign-off
+run of each (``runs/make_signoff_3.rst``), and again from a clean checkout
+of commit 0925947, whose release runs passed with the same layouts, file for
+file, and every step with them (``runs/release_1_1.rst``).
+
+The layouts of release 1.0 (commit a25a0ce) were slice run 14 and top
+route-23 (``runs/release_1_0.rst``). Route-23 is the ECO stage's clock
+levelling on route-21's detailed route, so the two share their floorplan,
+grid, pins and scan chains. Route-27 was synthesized again on slice run
+16's views and laid out by the flow of release 1.1, with the same outline,
+slice channels and pin order by ``make check-floorplan-top``. Sections
+3.1, 3.2 and 4.1, and in section 7 the scan inputs' pads and the chains'
+parity, give figures measured on route-23, which were not measured again on
+route-27; the insertion delays of section 5.2 are route-23's too. Sections
+4.2 and 6, the spreads of section 5.2 and the chain lengths of section 7
+give route-27's.
 
 2. Hand-off views
 =================
 
 ``make handoff`` builds both levels and copies the views of each level into a
 folder of its own, ``build/handoff/sgl_slice`` and ``build/handoff/sgl_walker``.
-The hand-off of release 1.0 was written this way after the release run of
-commit a25a0ce; its manifests are in ``runs/excerpts/handoff_manifests_1_0.txt``.
+The hand-off of release 1.1 was written this way after the release run of
+commit 0925947; its manifests are in ``runs/excerpts/handoff_manifests_1_1.txt``
+(release 1.0's in ``runs/excerpts/handoff_manifests_1_0.txt``).
 Each folder holds the files below, where LEVEL is ``sgl_slice`` or
 ``sgl_walker``.
 
@@ -208,20 +219,20 @@ worst slice plus that slice's own drop, against the total of 3%.
 =====  ======  ======  ======  ======  ============================================
 Level  Load    VDD     VSS     Limit   Run
 =====  ======  ======  ======  ======  ============================================
-slice  1.0 x   0.48%   0.47%   0.8%    slice run 14, whole sign-off run
-top    1.0 x   1.45%   0.98%   1.6%    route-23, whole sign-off run
-top    1.25 x  1.79%   1.20%   2.0%    ``make ir-report`` on route-23
-slice  1.25 x  0.65%   0.63%   1.0%    ``make ir-report`` on slice run 14 in
-                                       route-23
-sum    1.25 x  2.43%   1.83%   3.0%    ``make ir-report`` on route-23, worst
+slice  1.0 x   0.48%   0.47%   0.8%    slice run 16, whole sign-off run
+top    1.0 x   1.45%   1.13%   1.6%    route-27, whole sign-off run
+top    1.25 x  1.79%   1.20%   2.0%    ``make ir-report`` on route-27
+slice  1.25 x  0.65%   0.63%   1.0%    ``make ir-report`` on slice run 16 in
+                                       route-27
+sum    1.25 x  2.43%   1.83%   3.0%    ``make ir-report`` on route-27, worst
                                        placement
 =====  ======  ======  ======  ======  ============================================
 
-These figures come from the clean ``make signoff`` run of commit 8cc8f2a
-(``runs/make_signoff_1.rst``), and the release run of commit a25a0ce gave
-the same (``runs/release_1_0.rst``). Route-21, whose grid and 432 feed points
-route-23 keeps, gave the same figures in its sign-off run and ``make
-ir-report``.
+These figures come from the release run of commit 0925947
+(``runs/release_1_1.rst``). Release 1.0's route-23 gave the same but for the
+drop on VSS at 1.0 times the power, 0.98% (``runs/release_1_0.rst``); the
+larger cells of route-27's repair at the coupling bounds draw the
+difference.
 
 The project's own report at 1.25 times the load, and how it compares with
 sign-off's solver, are recorded in ``runs/ir_reconcile.rst``. The earlier
@@ -312,31 +323,35 @@ Clock         Corner  Insertion to top registers       Skew at     Slice clock p
 ``ring_clk``  FF      99.8 ps (97.8 to 102.1)          4.3 ps
 ============  ======  ===============================  ==========  ===================================
 
-``make clock-report`` on route-23 times the project's own extraction of the
-routed top with the same measure. It gives the spreads below against the
-specification's targets of 30 ps at the top's registers and 10 ps between
-the slice clock pins (SGL Walker Specification, section 9.2).
+``make clock-report`` times the routed top with the same measure, on
+parasitics equal to sign-off's. On route-27 in the release run of commit
+0925947 it gives the spreads below against the specification's targets of
+30 ps at the top's registers and 10 ps between the slice clock pins (SGL
+Walker Specification, section 9.2).
 
 ============  ======  ======================================  ==================
 Clock         Corner  Top registers                           Slice clock pins
 ============  ======  ======================================  ==================
-``clk``       SS      24.4 ps, met (mean 535.3 ps)            9.3 ps, met
-``clk``       FF      28.7 ps, met (mean 301.6 ps)            9.7 ps, met
-``ring_clk``  SS      12.2 ps, met
-``ring_clk``  FF      3.9 ps, met
+``clk``       SS      21.1 ps, met (mean 553.6 ps)            1.6 ps, met
+``clk``       FF      26.3 ps, met (mean 316.5 ps)            6.9 ps, met
+``ring_clk``  SS      3.8 ps, met
+``ring_clk``  FF      7.5 ps, met
 ============  ======  ======================================  ==================
 
-At SS the top's registers spread 26.0 ps by sign-off's parasitics and
-24.4 ps by the project's own. At FF sign-off's parasitics give 32.5 ps, over
-the 30 ps, where the project's own give 28.7 ps. The ECO stage levels the
-tree at SS alone (section 10.2).
+Route-27's ECO stage levels the register tree at SS and FF on sign-off's
+extraction, and again after its repairs (``runs/top_clock_tree.rst``). On
+release 1.0's route-23 the project's own extraction, which lacked the via
+resistance, gave 24.4 ps at SS and 28.7 ps at FF, and sign-off's parasitics
+26.0 ps and 32.5 ps, over the 30 ps at FF.
 
 Inside each slice the registers lie 197.8 ps (SS) and 123.7 ps (FF) behind the
-slice clock pin on average (``make clock-report`` on slice run 14). By the
-sessions above, the mean arrival at the slices' registers is therefore about
-544 ps at SS and 339 ps at FF, against 549 ps and 317 ps at the top's
-registers. Route-23 meets the spread between the slice clock pins at every
-corner, and the one at the top's registers at SS and TT.
+slice clock pin on average (``make clock-report`` on slice run 14, and the
+same on slice run 16). By the sessions above, the mean arrival at the
+slices' registers on route-23 was therefore about 544 ps at SS and 339 ps
+at FF, against 549 ps and 317 ps at the top's registers. On route-27 the
+slice clock pins lie at a mean of 365.4 ps (SS) and 224.9 ps (FF), which
+puts the slices' registers at about 563 ps and 349 ps, against 553.6 ps and
+316.5 ps at the top's registers (``make clock-report``).
 
 5.3 Core reset
 --------------
@@ -486,28 +501,31 @@ the first ``ring_clk`` flop. The paths from ``ring_clk`` to ``clk`` keep their
 1.0 ns bound without a hold check in both modes, because no scan link runs
 that way. These exceptions are set in ``constraints/sgl_walker.sdc``.
 
-Sign-off's worst slacks on route-23, from its whole run in the clean
-``make signoff`` run of commit 8cc8f2a, are listed below; its release run
-in the release run of commit a25a0ce gave the same.
+Sign-off's worst slacks on route-27, from its release run in the release
+run of commit 0925947 (``runs/release_1_1.rst``), are listed below beside
+route-23's, release 1.0's.
 
-=========  ======  ==========  ==========
-Mode       Corner  Setup       Hold
-=========  ======  ==========  ==========
-``func``   SS      +21.8 ps    +20.8 ps
-``func``   TT      +158.4 ps   +11.9 ps
-``func``   FF      +228.7 ps   +7.5 ps
-``shift``  SS      +124.1 ps   +20.8 ps
-``shift``  TT      +423.5 ps   +11.9 ps
-``shift``  FF      +587.2 ps   +7.5 ps
-=========  ======  ==========  ==========
+=========  ======  ==========  ==========  ==========  ==========
+Mode       Corner  Setup       Hold        Setup       Hold
+                   route-27    route-27    route-23    route-23
+=========  ======  ==========  ==========  ==========  ==========
+``func``   SS      +97.0 ps    +21.9 ps    +21.8 ps    +20.8 ps
+``func``   TT      +189.5 ps   +14.5 ps    +158.4 ps   +11.9 ps
+``func``   FF      +240.1 ps   +9.2 ps     +228.7 ps   +7.5 ps
+``shift``  SS      +307.8 ps   +21.9 ps    +124.1 ps   +20.8 ps
+``shift``  TT      +519.1 ps   +14.5 ps    +423.5 ps   +11.9 ps
+``shift``  FF      +630.1 ps   +9.2 ps     +587.2 ps   +7.5 ps
+=========  ======  ==========  ==========  ==========  ==========
 
-The worst setup path is a boundary path, from ``dma_credit`` into
-``u_dma_merge.credit_return`` behind five hold buffers. The worst hold path,
-+7.5 ps at FF in both modes, is a scan link of the top's own segment, from a
-register of the DMA merge buffers of row 4 to the scan input of a spine
-register of the descriptor read arbiter. Route-21 read +10.5 ps of setup and
-+7.6 ps of hold, and the ECO stage's clock levelling gave route-23 the
-difference in setup.
+Route-27's ECO stage repairs with every coupling capacitance counted twice
+for setup at SS and none for hold at FF (section 10.2), which leaves the
+margins above at sign-off's single count. On route-23 the worst setup path
+was a boundary path, from ``dma_credit`` into
+``u_dma_merge.credit_return`` behind five hold buffers, and the worst hold
+path, +7.5 ps at FF in both modes, a scan link of the top's own segment,
+from a register of the DMA merge buffers of row 4 to the scan input of a
+spine register of the descriptor read arbiter. Route-27's worst paths have
+not been read for these notes.
 
 7. Scan
 =======
@@ -555,7 +573,10 @@ clocks.
 The chains of route-23 hold the flops below (SGL Walker Specification,
 section 10.2). The top segments are those that ``make check-scan-top`` traces
 on route-23, and the slice chains those of slice run 14. The shift simulation
-traced the same full chains through route-23's routed netlist.
+traced the same full chains through route-23's routed netlist. On route-27
+in the release run of commit 0925947, ``make check-scan-top`` traced top
+segments of the same lengths, with the lockup latch on ``clk`` in chain 0,
+and the slice chains of slice run 16 have the same lengths.
 
 =====  ===============  ========================================  ==========
 Chain  Slice chains     Top segment                               Full chain
@@ -675,31 +696,20 @@ firmware must respect.
 
 This release has the limits below.
 
-* At FF the top's registers spread 32.5 ps with sign-off's parasitics,
-  against the specification's 30 ps. The ECO stage of this release levels
-  the tree at SS alone (section 5.2), and the project's clock report read
-  28.7 ps from a SPEF without via resistance. The slice clock pins meet
-  their 10 ps at every corner. After the release, route-27 spreads 26.3 ps
-  at FF with parasitics equal to sign-off's (``runs/top_clock_tree.rst``).
 * Crosstalk is not analysed by sign-off, and the router's buffering against it
   is turned off. The project's own bound, ``make crosstalk``, times both levels
   with each coupling capacitance counted twice for setup at SS and not at all
-  for hold at FF. On route-23 with slice run 14 it misses at the top by
-  -193.5 ps of setup in both modes, at the ring node's crossing against its
-  1.0 ns bound, and by -135.3 ps on ``clk`` paths along the spine, and in the
-  slice by -1.3 ps of hold in both modes. Timed flat, the top misses hold
-  by -4.0 ps in ``func`` and -3.2 ps in ``shift`` at its port inputs into the
-  completion router, whose minimum input delay is 0 ps
-  (``runs/crosstalk.rst``). The release run of commit a25a0ce gave
-  the same figures
-  (``runs/release_1_0.rst``). Commits after the
-  release add a repair at these bounds to both ECO stages and bind the scan
-  links' multicycle paths in flat timing as sign-off binds them. Slice run
-  16 and route-27 then meet the bounds on the check's own timer (top
-  +10.4 ps of setup and +5.5 ps of hold, slice +26.0 and +10.3 ps), in the
-  clean ``make signoff`` of commit c3cade2 that passed all 13 steps
-  (``runs/make_signoff_3.rst``). Those layouts are not part of release 1.0,
-  and release 1.1 has not yet been cut from them.
+  for hold at FF, and both ECO stages repair at it. In the release run of
+  commit 0925947, slice run 16 and route-27 meet it on the check's own timer
+  in every session, each at +5 ps or more (top ``func`` SS +10.4 ps of setup,
+  hold +5.5 ps; slice +26.0 ps and +10.3 ps; ``runs/release_1_1.rst``). It is a bound on
+  the delay, not a noise analysis: no glitch on a quiet net was judged.
+  Release 1.0's route-23 missed it by -193.5 ps of setup at the top and
+  -1.3 ps of hold in the slice (``runs/crosstalk.rst``).
+* The repair at the coupling bound leaves the top with 29.0% of its cells in
+  SLVT (specification: at most 35%) and 16% more cell area than release
+  1.0's route-23, for 0.5% more power on the workload and a drop on VSS of
+  1.13% against 0.98% (``runs/release_1_1.rst``, section 3).
 * The kit's Liberty of the sequential cells gives each clock gate's clock arc
   a condition on its enable and SE. Timed with it in ``shift``, a clock gate
   whose SE is held at 1 passes no rising edge, and the registers behind it go
