@@ -17,6 +17,7 @@ module sgl_decode
 
   // Blocks from the fetch engine
   input  logic [ACTIVE_CMDS-1:0] block_ready,
+  input  logic [ACTIVE_CMDS-1:0] block_follow,
   input  logic [ACTIVE_CMDS-1:0][ACTIVE_CMDS-1:0] older,
   output logic                   block_pop,
   output logic [CTX_W-1:0]       block_pop_ctx,
@@ -27,6 +28,11 @@ module sgl_decode
   input  logic [1:0]             info_kind,
   input  logic                   info_final,
   input  logic                   info_empty,
+  input  logic                   info_shift,
+  input  logic                   info_lead,
+  input  logic                   info_hold,
+  input  logic [LOCAL_TAG_W-1:0] info_prev_tag,
+  input  logic [3:0]             info_prev_last,
   output logic                   tag_free,
   output logic [LOCAL_TAG_W-1:0] tag_free_tag,
 
@@ -35,20 +41,24 @@ module sgl_decode
   output logic [LOCAL_TAG_W-1:0] read_tag,
   output logic [2:0]             read_pair,
   output logic                   read_upper,
-  output logic                   read_capture,
   output logic                   read_shift,
+  output logic                   read_carry,
+  output logic                   read_capture,
+  output logic                   read_from_skid,
+  output logic                   read_skid,
   input  logic [2*DESC_W-1:0]    read_data,
 
   // Segment pointer to the fetch engine
   output logic                   seg_valid,
   input  logic                   seg_ready,
   output logic [CTX_W-1:0]       seg_ctx,
-  output logic [59:0]            seg_addr,
+  output logic [60:0]            seg_addr,
   output logic [27:0]            seg_count,
   output logic                   seg_last,
 
   // Context state to the fetch engine
   output logic [ACTIVE_CMDS-1:0] ctx_closed,
+  output logic [ACTIVE_CMDS-1:0] ctx_carry,
   input  logic [ACTIVE_CMDS-1:0] fetch_active,
   output logic [CTX_W-1:0]       func_ctx,
   input  logic [7:0]             func,
@@ -107,11 +117,19 @@ module sgl_decode
   logic [CTX_W-1:0]       next_ctx;
   logic [CTX_W-1:0]       pick_ctx;
   logic                   cur_load;
+  logic                   follow_valid;
+  logic                   follow_wait;
+  logic [CTX_W-1:0]       follow_ctx;
 
   // The oldest command with a ready block goes first, so commands finish in
   // about the order they came. A round robin over contexts finishes them all
   // together, and the slice then waits a whole fetch round trip for the next
   // ones. older[c][j] is set when context j arrived before context c.
+  //
+  // A block whose carry goes on into the next block of its context is
+  // followed by that block as soon as that one is complete, which saves a
+  // join read. Until then the pick of another context waits for the block's
+  // last two pairs.
   always_comb begin
     pick_ctx = '0;
     for (int c = 0; c < ACTIVE_CMDS; c++) begin
@@ -119,12 +137,15 @@ module sgl_decode
         pick_ctx = pick_ctx | CTX_W'(c);
       end
     end
+    if (follow_valid) begin
+      pick_ctx = follow_ctx;
+    end
   end
 
   // The pick refills the holding register in the cycle it moves on. Both
   // depend on flops only, which keeps the fetch engine's queue update off the
   // piece handshake.
-  assign block_pop     = (~next_valid | cur_load) & (|block_ready);
+  assign block_pop     = (~next_valid | cur_load) & (((|block_ready) & ~follow_wait) | follow_valid);
   assign block_pop_ctx = pick_ctx;
 
   always_ff @(posedge clk) begin
@@ -144,15 +165,21 @@ module sgl_decode
   // ---------------------------------------------------------------------------
   // Pair read
   // ---------------------------------------------------------------------------
-  // A block is read in aligned pairs. The macro output holds the last read
-  // until the next one, so it serves as the stage between the read and the
-  // capture register.
+  // A block is read in aligned pairs of 16-byte words. The macro output holds
+  // the last read until the next one and feeds a queue of two entries in the
+  // store: the pair register, which the lanes below take apart, and a skid
+  // entry behind it. A read is made whenever the macro output or the skid
+  // entry is free at the start of the cycle, so the read enable is a function
+  // of flops and never waits for the lanes to take the pair register.
   //
-  // A half pair (the odd last descriptor of a block) gives at most one piece,
-  // so the read behind it is made one cycle early, while the pair register
-  // still holds its own upper descriptor. The half pair is then taken in that
-  // cycle whatever the handshake does, either by a normal load or by a shift
-  // behind the held descriptor, so the read enable stays a function of flops.
+  // A segment at 8 mod 16 is read as whole words, and the store joins each
+  // descriptor from the upper half of one word (the carry) and the lower half
+  // of the next as the words enter the queue, so the segment's first word
+  // gives no descriptor. A block whose segment goes on in the next block
+  // hands its carry straight on if the decoder moves to that block at once.
+  // Otherwise the block keeps its tag, and the next block of its context
+  // starts with a join read, which reads the carry again from the kept tag's
+  // last word and frees the tag.
 
   logic                   cur_valid;
   logic [CTX_W-1:0]       cur_ctx;
@@ -162,16 +189,34 @@ module sgl_decode
   logic [1:0]             cur_kind;
   logic                   cur_final;
   logic                   cur_empty;
+  logic                   cur_shift;
+  logic                   cur_lead;
+  logic                   cur_hold;
+  logic                   cur_join;
+  logic [LOCAL_TAG_W-1:0] cur_prev_tag;
+  logic [3:0]             cur_prev_last;
   logic                   cur_last_pair;
   logic                   cur_drop;
   logic                   cur_end;
+  logic                   cur_keep;
+  logic                   read_room;
+  logic                   join_fire;
   logic                   fire;
 
+  logic [ACTIVE_CMDS-1:0] carry_held;
+
   logic                   mem_valid;
+  logic                   mem_join;
   logic [CTX_W-1:0]       mem_ctx;
   logic [1:0]             mem_kind;
-  logic                   mem_upper;
+  logic [1:0]             mem_lanes;
   logic [1:0]             mem_segment_end;
+
+  logic [1:0]             skid_pending;
+  logic [CTX_W-1:0]       skid_ctx;
+  logic [1:0]             skid_kind;
+  logic [1:0]             skid_segment_end;
+  logic                   skid_valid;
 
   logic [1:0]             pair_pending;
   logic [CTX_W-1:0]       pair_ctx;
@@ -179,27 +224,42 @@ module sgl_decode
   logic [1:0]             pair_segment_end;
   logic                   pair_valid;
   logic                   pair_consume;
-  logic                   pair_load;
-  logic                   pair_merge;
-  logic                   pair_shift;
+  logic                   pair_free;
+  logic                   mem_pair;
+  logic                   mem_to_pair;
+  logic                   mem_to_skid;
+  logic                   skid_to_pair;
 
   assign pair_valid    = |pair_pending;
+  assign skid_valid    = |skid_pending;
+  assign mem_pair      = mem_valid & ~mem_join;
+  assign read_room     = ~mem_pair | ~skid_valid;
   assign cur_last_pair = cur_pair == cur_last_index[3:1];
-  assign cur_drop      = cur_valid & (closed[cur_ctx] | cur_empty);
-  assign pair_merge    = (pair_pending == 2'b10) & ~mem_upper & (mem_ctx == pair_ctx) & (mem_kind == pair_kind);
-  assign fire          = cur_valid & ~closed[cur_ctx] & ~cur_empty & (~mem_valid | ~pair_valid | pair_merge);
+  assign cur_join      = cur_valid & cur_shift & ~cur_lead & carry_held[cur_ctx];
+  assign cur_drop      = cur_valid & ~cur_join & (closed[cur_ctx] | cur_empty);
+  assign join_fire     = cur_join & read_room;
+  assign fire          = cur_valid & ~cur_join & ~closed[cur_ctx] & ~cur_empty & read_room;
   assign cur_end       = cur_drop | (fire & cur_last_pair);
   assign cur_load      = next_valid & (~cur_valid | cur_end);
+  assign follow_ctx    = cur_load ? next_ctx : cur_ctx;
+  assign follow_valid  = (cur_load ? info_hold : (cur_valid & cur_hold)) & block_follow[follow_ctx];
+  assign follow_wait   = cur_load ? info_hold
+                                  : cur_valid & cur_hold & ~closed[cur_ctx] & (cur_pair + 3'd1 < cur_last_index[3:1]);
   assign block_head_ctx = next_ctx;
   assign info_tag       = block_head_tag;
 
-  assign read_enable   = fire;
-  assign read_tag      = cur_tag;
-  assign read_pair     = cur_pair;
-  assign read_upper    = ~cur_last_pair | cur_last_index[0];
+  // A block that passes its carry on keeps its tag, unless the next block of
+  // its context follows at once
+  assign cur_keep      = cur_hold & fire & cur_last_pair & ~(next_valid & (next_ctx == cur_ctx));
 
-  assign tag_free      = cur_end;
-  assign tag_free_tag  = cur_tag;
+  assign read_enable   = fire | join_fire;
+  assign read_tag      = cur_join ? cur_prev_tag : cur_tag;
+  assign read_pair     = cur_join ? cur_prev_last[3:1] : cur_pair;
+  assign read_upper    = cur_join ? cur_prev_last[0] : (~cur_last_pair | cur_last_index[0]);
+  assign read_shift    = cur_shift;
+
+  assign tag_free      = join_fire | (cur_end & ~cur_keep);
+  assign tag_free_tag  = cur_join ? cur_prev_tag : cur_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -211,6 +271,11 @@ module sgl_decode
       cur_kind       <= '0;
       cur_final      <= 1'b0;
       cur_empty      <= 1'b0;
+      cur_shift      <= 1'b0;
+      cur_lead       <= 1'b0;
+      cur_hold       <= 1'b0;
+      cur_prev_tag   <= '0;
+      cur_prev_last  <= '0;
     end else if (cur_load) begin
       cur_valid      <= 1'b1;
       cur_ctx        <= next_ctx;
@@ -220,6 +285,11 @@ module sgl_decode
       cur_kind       <= info_kind;
       cur_final      <= info_final;
       cur_empty      <= info_empty;
+      cur_shift      <= info_shift;
+      cur_lead       <= info_lead;
+      cur_hold       <= info_hold;
+      cur_prev_tag   <= info_prev_tag;
+      cur_prev_last  <= info_prev_last;
     end else if (cur_end) begin
       cur_valid      <= 1'b0;
     end else if (fire) begin
@@ -227,27 +297,72 @@ module sgl_decode
     end
   end
 
-  assign pair_load    = mem_valid & (~pair_valid | pair_consume);
-  assign pair_shift   = mem_valid & pair_merge & ~pair_consume;
-  assign read_capture = pair_load;
-  assign read_shift   = pair_shift;
+  assign ctx_carry = carry_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_held <= '0;
+    end else begin
+      for (int c = 0; c < ACTIVE_CMDS; c++) begin
+        if (cur_keep & (cur_ctx == CTX_W'(c))) begin
+          carry_held[c] <= 1'b1;
+        end else if (join_fire & (cur_ctx == CTX_W'(c))) begin
+          carry_held[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Queue moves. The skid entry is only ever full behind a full pair
+  // register, and the macro output stays put only while both are full and
+  // the pair register is held. A join read only loads the carry, and so does
+  // a read without descriptors (a segment's first word alone in its block),
+  // which leaves an empty entry.
+  assign pair_free    = ~pair_valid | pair_consume;
+  assign skid_to_pair = skid_valid & pair_free;
+  assign mem_to_pair  = mem_pair & pair_free & ~skid_valid;
+  assign mem_to_skid  = mem_pair & (skid_valid ? pair_consume : ~pair_free);
+
+  assign read_capture   = skid_to_pair | mem_to_pair;
+  assign read_from_skid = skid_valid;
+  assign read_skid      = mem_to_skid;
+  assign read_carry     = mem_to_pair | mem_to_skid | (mem_valid & mem_join);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_valid       <= 1'b0;
+      mem_join        <= 1'b0;
       mem_ctx         <= '0;
       mem_kind        <= '0;
-      mem_upper       <= 1'b0;
+      mem_lanes       <= '0;
       mem_segment_end <= '0;
-    end else if (fire) begin
+    end else if (read_enable) begin
       mem_valid          <= 1'b1;
+      mem_join           <= cur_join;
       mem_ctx            <= cur_ctx;
       mem_kind           <= cur_kind;
-      mem_upper          <= read_upper;
+      mem_lanes[0]       <= ~(cur_lead & (cur_pair == 3'd0));
+      mem_lanes[1]       <= read_upper;
       mem_segment_end[0] <= cur_final & cur_last_pair & ~cur_last_index[0];
       mem_segment_end[1] <= cur_final & cur_last_pair & cur_last_index[0];
-    end else if (pair_load | pair_shift) begin
+    end else if (read_carry) begin
       mem_valid          <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_pending     <= '0;
+      skid_ctx         <= '0;
+      skid_kind        <= '0;
+      skid_segment_end <= '0;
+    end else if (mem_to_skid) begin
+      skid_pending     <= mem_lanes;
+      skid_ctx         <= mem_ctx;
+      skid_kind        <= mem_kind;
+      skid_segment_end <= mem_segment_end;
+    end else if (skid_to_pair) begin
+      skid_pending     <= '0;
     end
   end
 
@@ -277,7 +392,7 @@ module sgl_decode
       logic [3:0]  desc_type;
       logic [3:0]  desc_subtype;
       logic [31:0] desc_len;
-      logic [3:0]  desc_align;
+      logic [2:0]  desc_align;
       logic        pointer;
       logic        unknown;
       logic        pointer_bad;
@@ -287,14 +402,14 @@ module sgl_decode
       desc_type    = lane_desc[l][DESC_TYPE_LSB +: 4];
       desc_subtype = lane_desc[l][DESC_SUB_LSB +: 4];
       desc_len     = lane_desc[l][DESC_LEN_LSB +: DESC_LEN_W];
-      desc_align   = lane_desc[l][DESC_ADDR_LSB +: 4];
+      desc_align   = lane_desc[l][DESC_ADDR_LSB +: 3];
       segment_end  = pair_segment_end[l] | (pair_kind == KIND_INLINE);
 
       unknown        = (desc_subtype != 4'h0) | (desc_type[3:2] != 2'b00);
       pointer        = desc_type[1];
       lane_data[l]   = desc_type == SGL_DATA_BLOCK;
       lane_bucket[l] = desc_type == SGL_BIT_BUCKET;
-      pointer_bad    = (desc_align != 4'h0) | (desc_len[3:0] != 4'h0) | (desc_len[31:4] == '0);
+      pointer_bad    = (desc_align != 3'h0) | (desc_len[3:0] != 4'h0) | (desc_len[31:4] == '0);
       lane_zero[l]   = (desc_len == '0) | (lane_bucket[l] & pair_write);
       lane_final[l]  = segment_end & (pair_kind != KIND_SEGMENT);
 
@@ -370,7 +485,7 @@ module sgl_decode
   end
 
   assign seg_ctx   = pair_ctx;
-  assign seg_addr  = lane_desc[pointer_lane][DESC_ADDR_LSB + 4 +: 60];
+  assign seg_addr  = lane_desc[pointer_lane][DESC_ADDR_LSB + 3 +: 61];
   assign seg_count = lane_desc[pointer_lane][DESC_LEN_LSB + 4 +: 28];
   assign seg_last  = lane_desc[pointer_lane][DESC_TYPE_LSB +: 4] == SGL_LAST_SEGMENT;
 
@@ -380,14 +495,16 @@ module sgl_decode
       pair_ctx         <= '0;
       pair_kind        <= '0;
       pair_segment_end <= '0;
-    end else if (pair_load) begin
-      pair_pending     <= {mem_upper, 1'b1};
+    end else if (skid_to_pair) begin
+      pair_pending     <= skid_pending;
+      pair_ctx         <= skid_ctx;
+      pair_kind        <= skid_kind;
+      pair_segment_end <= skid_segment_end;
+    end else if (mem_to_pair) begin
+      pair_pending     <= mem_lanes;
       pair_ctx         <= mem_ctx;
       pair_kind        <= mem_kind;
       pair_segment_end <= mem_segment_end;
-    end else if (pair_shift) begin
-      pair_pending     <= 2'b11;
-      pair_segment_end <= {mem_segment_end[0], pair_segment_end[1]};
     end else begin
       pair_pending     <= pair_pending & ~lane_take;
     end
@@ -595,6 +712,7 @@ module sgl_decode
       held[c] = (next_valid   & (next_ctx   == CTX_W'(c)))
               | (cur_valid    & (cur_ctx    == CTX_W'(c)))
               | (mem_valid    & (mem_ctx    == CTX_W'(c)))
+              | (skid_valid   & (skid_ctx   == CTX_W'(c)))
               | (pair_valid   & (pair_ctx   == CTX_W'(c)))
               | (split_valid  & (split_ctx  == CTX_W'(c)))
               | (stage_valid  & (stage_ctx  == CTX_W'(c)))
@@ -655,7 +773,7 @@ module sgl_decode
     end
   end
 
-  assign decode_idle = ~(|busy) & ~next_valid & ~cur_valid & ~mem_valid & ~pair_valid
+  assign decode_idle = ~(|busy) & ~next_valid & ~cur_valid & ~mem_valid & ~skid_valid & ~pair_valid
                      & ~split_valid & ~stage_valid & ~out_valid;
 
   // ---------------------------------------------------------------------------
@@ -674,12 +792,22 @@ module sgl_decode
 
   always @(posedge clk) begin
     if (checks_armed && rst_n === 1'b1 && block_pop === 1'b1) begin
-      assert (block_ready[pick_ctx] === 1'b1)
+      assert ((block_ready[pick_ctx] | (follow_valid & block_follow[pick_ctx])) === 1'b1)
         else $error("sgl_decode: block pick of context %0d without a ready block", pick_ctx);
     end
-    if (checks_armed && rst_n === 1'b1 && fire === 1'b1 && mem_valid === 1'b1) begin
-      assert ((pair_load | pair_shift) === 1'b1)
+    if (checks_armed && rst_n === 1'b1 && read_enable === 1'b1 && mem_valid === 1'b1) begin
+      assert (read_carry === 1'b1)
         else $error("sgl_decode: pair read over an uncaptured read");
+    end
+    if (checks_armed && rst_n === 1'b1 && cmd_valid === 1'b1) begin
+      assert (carry_held[cmd_ctx] === 1'b0)
+        else $error("sgl_decode: new command on context %0d, whose carry tag is still kept", cmd_ctx);
+    end
+    if (checks_armed && rst_n === 1'b1 && cur_load === 1'b1 && info_shift === 1'b1 && info_lead === 1'b0
+        && closed[next_ctx] === 1'b0) begin
+      assert (carry_held[next_ctx] === 1'b1
+              || (cur_end === 1'b1 && cur_hold === 1'b1 && cur_keep === 1'b0 && cur_ctx == next_ctx))
+        else $error("sgl_decode: block of context %0d without its carry", next_ctx);
     end
   end
 

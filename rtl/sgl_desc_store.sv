@@ -1,5 +1,5 @@
 // =============================================================================
-// sgl_desc_store.sv     Descriptor store, four banks of 128 descriptors
+// sgl_desc_store.sv     Descriptor store, four banks of 128 words
 // =============================================================================
 
 module sgl_desc_store
@@ -9,24 +9,27 @@ module sgl_desc_store
   input  logic                   rst_n,
   input  logic                   test_mode,
 
-  // Completion beat, descriptors 2j and 2j+1 of block beat_tag
+  // Completion beat, words 2j and 2j+1 of block beat_tag
   input  logic                   beat_write,
   input  logic [LOCAL_TAG_W-1:0] beat_tag,
   input  logic [2:0]             beat_index,
   input  logic [2*DESC_W-1:0]    beat_data,
 
-  // Inline descriptor, descriptor 0 of block inline_tag
+  // Inline descriptor, word 0 of block inline_tag
   input  logic                   inline_write,
   input  logic [LOCAL_TAG_W-1:0] inline_tag,
   input  logic [DESC_W-1:0]      inline_data,
 
-  // Aligned pair read, registered output
+  // Aligned pair read, joined into descriptors, through a two-entry queue
   input  logic                   read_enable,
   input  logic [LOCAL_TAG_W-1:0] read_tag,
   input  logic [2:0]             read_pair,
   input  logic                   read_upper,
-  input  logic                   read_capture,
   input  logic                   read_shift,
+  input  logic                   read_carry,
+  input  logic                   read_capture,
+  input  logic                   read_from_skid,
+  input  logic                   read_skid,
   output logic [2*DESC_W-1:0]    read_data,
 
   // Memory BIST, registered by the slice
@@ -48,15 +51,21 @@ module sgl_desc_store
   logic [RAM_ADDR_W-1:0]            bank_rd_addr;
   logic [BANKS-1:0][DESC_W-1:0]     bank_rd_data;
   logic                             read_parity;
+  logic                             read_join;
+  logic                             read_last_upper;
+  logic [DESC_W-1:0]                word_0;
+  logic [DESC_W-1:0]                word_1;
+  logic [63:0]                      carry;
   logic [DESC_W-1:0]                lane_0;
   logic [DESC_W-1:0]                lane_1;
 
   // ---------------------------------------------------------------------------
   // Bank select
   // ---------------------------------------------------------------------------
-  // Descriptor d of block t lies in bank 2(t mod 2) + (d mod 2) at entry
-  // (t/2)*8 + d/2. The fetch engine never writes an inline descriptor into the
-  // bank pair that takes a completion beat in the same cycle.
+  // The store keeps the 16-byte words of each read as they arrive. Word d of
+  // block t lies in bank 2(t mod 2) + (d mod 2) at entry (t/2)*8 + d/2. The
+  // fetch engine never writes an inline descriptor into the bank pair that
+  // takes a completion beat in the same cycle.
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -107,34 +116,79 @@ module sgl_desc_store
   end
 
   // ---------------------------------------------------------------------------
-  // Lane mux and read register
+  // Lane mux and descriptor join
   // ---------------------------------------------------------------------------
   // Reads are pair aligned, so lane 0 always comes from the even bank of the
   // pair and the mux only selects by block parity. The macro output holds
-  // between reads, so the capture may come any cycle before the next read.
-  // A shift moves the held upper descriptor down and appends the lower lane
-  // of a half pair behind it.
+  // between reads. In a segment at 8 mod 16 each descriptor is the upper half
+  // of one word and the lower half of the next, so lane 0 joins the carry
+  // with word 0 and lane 1 joins word 0 with word 1. The carry then takes the
+  // upper half of the last word read.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_parity <= 1'b0;
+      read_parity     <= 1'b0;
+      read_join       <= 1'b0;
+      read_last_upper <= 1'b0;
     end else if (read_enable) begin
-      read_parity <= read_tag[0];
+      read_parity     <= read_tag[0];
+      read_join       <= read_shift;
+      read_last_upper <= read_upper;
     end
   end
 
-  assign lane_0 = read_parity ? bank_rd_data[2] : bank_rd_data[0];
-  assign lane_1 = read_parity ? bank_rd_data[3] : bank_rd_data[1];
+  assign word_0 = read_parity ? bank_rd_data[2] : bank_rd_data[0];
+  assign word_1 = read_parity ? bank_rd_data[3] : bank_rd_data[1];
+  assign lane_0 = read_join ? {word_0[63:0], carry} : word_0;
+  assign lane_1 = read_join ? {word_1[63:0], word_0[127:64]} : word_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_data <= '0;
-    end else if (read_shift) begin
-      read_data <= {lane_0, read_data[DESC_W +: DESC_W]};
-    end else if (read_capture) begin
-      read_data <= {lane_1, lane_0};
+      carry <= '0;
+    end else if (read_carry) begin
+      carry <= read_last_upper ? word_1[127:64] : word_0[127:64];
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Read queue
+  // ---------------------------------------------------------------------------
+  // The pair register is the head that the decoder reads. The skid entry
+  // takes a pair that arrives while the head is still held, so the next read
+  // need not wait for the head to be taken. Reserved bits 119:96 are
+  // ignored by the decoder and not kept.
+
+  localparam int KEPT_W = DESC_W - 24;
+
+  function automatic logic [KEPT_W-1:0] keep_fields(logic [DESC_W-1:0] descriptor);
+    return {descriptor[DESC_W-1:120], descriptor[95:0]};
+  endfunction
+
+  function automatic logic [DESC_W-1:0] restore_fields(logic [KEPT_W-1:0] kept);
+    return {kept[KEPT_W-1:96], 24'b0, kept[95:0]};
+  endfunction
+
+  logic [1:0][KEPT_W-1:0] pair_fields;
+  logic [1:0][KEPT_W-1:0] skid_fields;
+  logic [1:0][KEPT_W-1:0] macro_fields;
+
+  assign macro_fields = {keep_fields(lane_1), keep_fields(lane_0)};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_fields <= '0;
+      skid_fields <= '0;
+    end else begin
+      if (read_capture) begin
+        pair_fields <= read_from_skid ? skid_fields : macro_fields;
+      end
+      if (read_skid) begin
+        skid_fields <= macro_fields;
+      end
+    end
+  end
+
+  assign read_data = {restore_fields(pair_fields[1]), restore_fields(pair_fields[0])};
 
   // ---------------------------------------------------------------------------
   // Checks

@@ -25,7 +25,7 @@ module sgl_fetch
   input  logic                        seg_valid,
   output logic                        seg_ready,
   input  logic [CTX_W-1:0]            seg_ctx,
-  input  logic [59:0]                 seg_addr,
+  input  logic [60:0]                 seg_addr,
   input  logic [27:0]                 seg_count,
   input  logic                        seg_last,
 
@@ -49,6 +49,7 @@ module sgl_fetch
 
   // Blocks to the decoder
   output logic [ACTIVE_CMDS-1:0]      block_ready,
+  output logic [ACTIVE_CMDS-1:0]      block_follow,
   input  logic                        block_pop,
   input  logic [CTX_W-1:0]            block_pop_ctx,
   input  logic [CTX_W-1:0]            block_head_ctx,
@@ -58,11 +59,17 @@ module sgl_fetch
   output logic [1:0]                  info_kind,
   output logic                        info_final,
   output logic                        info_empty,
+  output logic                        info_shift,
+  output logic                        info_lead,
+  output logic                        info_hold,
+  output logic [LOCAL_TAG_W-1:0]      info_prev_tag,
+  output logic [3:0]                  info_prev_last,
   input  logic                        tag_free,
   input  logic [LOCAL_TAG_W-1:0]      tag_free_tag,
 
   // Context state from the decoder
   input  logic [ACTIVE_CMDS-1:0]      ctx_closed,
+  input  logic [ACTIVE_CMDS-1:0]      ctx_carry,
   input  logic                        done_valid,
   input  logic [CTX_W-1:0]            done_ctx,
   input  logic [CTX_W-1:0]            func_ctx,
@@ -95,12 +102,14 @@ module sgl_fetch
   logic [ACTIVE_CMDS-1:0][31:0]             cursor_len;
   logic [ACTIVE_CMDS-1:0][3:0]              cursor_type;
   logic [ACTIVE_CMDS-1:0]                   cursor_subtype;
+  logic [ACTIVE_CMDS-1:0]                   cursor_shift;
   logic [ACTIVE_CMDS-1:0][7:0]              func_table;
   logic [ACTIVE_CMDS-1:0][2:0]              blocks;
 
   // Block queue per context, in chain order
   logic [ACTIVE_CMDS-1:0][BLOCKS_PER_CMD-1:0][LOCAL_TAG_W-1:0] queue_tag;
   logic [ACTIVE_CMDS-1:0][BLOCKS_PER_CMD-1:0]                  queue_done;
+  logic [ACTIVE_CMDS-1:0][BLOCKS_PER_CMD-1:0]                  queue_hold;
   logic [ACTIVE_CMDS-1:0][QUEUE_W-1:0]                         queue_wr;
   logic [ACTIVE_CMDS-1:0][QUEUE_W-1:0]                         queue_rd;
   logic [ACTIVE_CMDS-1:0][QUEUE_W:0]                           queue_count;
@@ -113,6 +122,8 @@ module sgl_fetch
   logic [FETCH_TAGS-1:0][1:0]               tag_kind;
   logic [FETCH_TAGS-1:0]                    tag_final;
   logic [FETCH_TAGS-1:0]                    tag_empty;
+  logic [FETCH_TAGS-1:0]                    tag_shift;
+  logic [FETCH_TAGS-1:0]                    tag_lead;
   logic [FETCH_TAGS-1:0]                    tag_reading;
   logic [FETCH_TAGS-1:0][2:0]               tag_beat;
 
@@ -123,14 +134,14 @@ module sgl_fetch
   // Segment pointer taken from a completion beat
   logic                                     early_valid;
   logic [CTX_W-1:0]                         early_ctx;
-  logic [59:0]                              early_addr;
+  logic [60:0]                              early_addr;
   logic [27:0]                              early_count;
   logic                                     early_last;
 
   // Held segment pointer from the decoder
   logic                                     hold_valid;
   logic [CTX_W-1:0]                         hold_ctx;
-  logic [59:0]                              hold_addr;
+  logic [60:0]                              hold_addr;
   logic [27:0]                              hold_count;
   logic                                     hold_last;
 
@@ -144,6 +155,7 @@ module sgl_fetch
   logic [31:0]                              c_len;
   logic [3:0]                               c_type;
   logic                                     c_subtype;
+  logic                                     c_shift;
   logic [4:0]                               c_count;
 
   // Round-robin pointer
@@ -154,7 +166,9 @@ module sgl_fetch
   // ---------------------------------------------------------------------------
   // Inline descriptors go ahead of segment reads, so a new command gets its
   // first block ahead of further reads of older commands. A segment read also
-  // needs a drd credit and a block under the per-command limit.
+  // needs a drd credit and a block under the per-command limit. A closed
+  // context is not read further, except for the one block that frees the tag
+  // that the decoder keeps for a carry.
 
   logic [ACTIVE_CMDS-1:0] inline_eligible;
   logic [ACTIVE_CMDS-1:0] segment_eligible;
@@ -172,7 +186,8 @@ module sgl_fetch
 
       in_flight           = (b_valid & (b_ctx == CTX_W'(c))) | (c_valid & (c_ctx == CTX_W'(c)));
       inline_eligible[c]  = ~in_flight & (cursor_state[c] == CURSOR_INLINE);
-      segment_eligible[c] = ~in_flight & (cursor_state[c] == CURSOR_SEGMENT) & ~ctx_closed[c]
+      segment_eligible[c] = ~in_flight & (cursor_state[c] == CURSOR_SEGMENT)
+                          & (~ctx_closed[c] | (ctx_carry[c] & (blocks[c] == 3'd1)))
                           & (blocks[c] < 3'(BLOCKS_PER_CMD)) & (credits != 2'd0);
     end
     pick_inline = |inline_eligible;
@@ -204,8 +219,9 @@ module sgl_fetch
   // ---------------------------------------------------------------------------
   // Stage B: cursor read and read size
   // ---------------------------------------------------------------------------
-  // A read is at most 16 descriptors and ends at the 4 KiB page boundary, so
-  // only address bits 11:4 take part.
+  // A segment cursor counts 16-byte words, and a segment at 8 mod 16 holds
+  // one word more than it has descriptors. A read is at most 16 words and
+  // ends at the 4 KiB page boundary, so only address bits 11:4 take part.
 
   logic [63:0] b_addr;
   logic [31:0] b_len;
@@ -216,7 +232,7 @@ module sgl_fetch
   assign b_addr  = cursor_addr[b_ctx];
   assign b_len   = cursor_len[b_ctx];
   assign b_room  = (b_addr[11:8] == 4'hF) ? 5'd16 - {1'b0, b_addr[7:4]} : 5'd16;
-  assign b_left  = (b_len[27:4] != '0) ? 5'd16 : {1'b0, b_len[3:0]};
+  assign b_left  = (b_len[28:4] != '0) ? 5'd16 : {1'b0, b_len[3:0]};
   assign b_count = (b_left < b_room) ? b_left : b_room;
 
   // ---------------------------------------------------------------------------
@@ -264,13 +280,22 @@ module sgl_fetch
   // Cursor advance
   logic [8:0]  next_low;
   logic [51:0] next_page;
-  logic [27:0] next_left;
+  logic [28:0] next_left;
   logic        segment_done;
+  logic        c_lead;
+  logic        c_hold;
 
   assign next_low     = {1'b0, c_addr[11:4]} + {4'b0, c_count};
   assign next_page    = next_low[8] ? c_addr[63:12] + 52'd1 : c_addr[63:12];
-  assign next_left    = c_len[27:0] - {23'b0, c_count};
+  assign next_left    = c_len[28:0] - {24'b0, c_count};
   assign segment_done = next_left == '0;
+
+  // Address bit 3 of a segment cursor is set only until its first read, and
+  // so marks the read whose first word holds only the upper half of the
+  // segment's first descriptor. Every read of such a segment but the last
+  // passes the upper half of its last word on to the next.
+  assign c_lead = ~c_inline & c_shift & c_addr[3];
+  assign c_hold = ~c_inline & c_shift & ~segment_done;
 
   // Read request
   assign drd_valid = c_fire & ~c_inline;
@@ -308,28 +333,42 @@ module sgl_fetch
   // The final descriptor of a segment that is not the last one must be a
   // pointer. It is taken from the completion beat that completes the block,
   // so the next segment is read without waiting for the decoder. The decoder
-  // then reads the block without that descriptor. A pointer that fails its
-  // checks, or one that meets a full early register, is left to the decoder.
+  // then reads the block without that descriptor. In a segment at 8 mod 16
+  // the pointer spans two words, and it is taken here only when both are in
+  // the final beat, as bits 191:64. A pointer that fails its checks, lies
+  // across two beats, or meets a full early register, is left to the decoder.
 
-  logic [1:0]        lane_pointer;
-  logic [DESC_W-1:0] final_desc;
-  logic              early_take;
-  logic              early_free;
+  localparam int WINDOWS = 3;
+
+  logic [WINDOWS-1:0] window_pointer;
+  logic [DESC_W-1:0]  final_desc;
+  logic               final_pointer;
+  logic               early_take;
+  logic               early_free;
 
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      lane_pointer[l] = (cpl_data[l*DESC_W + DESC_TYPE_LSB + 1 +: 3] == 3'b001)
-                      & (cpl_data[l*DESC_W + DESC_SUB_LSB +: 4] == 4'h0)
-                      & (cpl_data[l*DESC_W + DESC_ADDR_LSB +: 4] == 4'h0)
-                      & (cpl_data[l*DESC_W + DESC_LEN_LSB +: 4] == 4'h0)
-                      & (cpl_data[l*DESC_W + DESC_LEN_LSB + 4 +: DESC_LEN_W - 4] != '0);
+    for (int w = 0; w < WINDOWS; w++) begin
+      window_pointer[w] = (cpl_data[w*64 + DESC_TYPE_LSB + 1 +: 3] == 3'b001)
+                        & (cpl_data[w*64 + DESC_SUB_LSB +: 4] == 4'h0)
+                        & (cpl_data[w*64 + DESC_ADDR_LSB +: 3] == 3'h0)
+                        & (cpl_data[w*64 + DESC_LEN_LSB +: 4] == 4'h0)
+                        & (cpl_data[w*64 + DESC_LEN_LSB + 4 +: DESC_LEN_W - 4] != '0);
     end
   end
 
-  assign final_desc = cpl_data[tag_last_index[cpl_tag][0]*DESC_W +: DESC_W];
+  always_comb begin
+    if (tag_shift[cpl_tag]) begin
+      final_desc    = cpl_data[64 +: DESC_W];
+      final_pointer = tag_last_index[cpl_tag][0] & window_pointer[1];
+    end else begin
+      final_desc    = cpl_data[tag_last_index[cpl_tag][0]*DESC_W +: DESC_W];
+      final_pointer = window_pointer[2*tag_last_index[cpl_tag][0]];
+    end
+  end
+
   assign early_free = ~early_valid | ~cmd_valid;
   assign early_take = beat_write & beat_last & tag_final[cpl_tag] & (tag_kind[cpl_tag] == KIND_SEGMENT)
-                    & lane_pointer[tag_last_index[cpl_tag][0]] & early_free;
+                    & final_pointer & early_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -341,7 +380,7 @@ module sgl_fetch
     end else if (early_take) begin
       early_valid <= 1'b1;
       early_ctx   <= tag_ctx[cpl_tag];
-      early_addr  <= final_desc[DESC_ADDR_LSB + 4 +: 60];
+      early_addr  <= final_desc[DESC_ADDR_LSB + 3 +: 61];
       early_count <= final_desc[DESC_LEN_LSB + 4 +: 28];
       early_last  <= final_desc[DESC_TYPE_LSB] == 1'b1;
     end else if (~cmd_valid) begin
@@ -364,47 +403,67 @@ module sgl_fetch
   logic [31:0]      bus_len;
   logic [3:0]       bus_type;
   logic             bus_subtype;
+  logic             bus_shift;
   logic             cmd_pointer;
+  logic             new_segment;
+  logic [60:0]      new_addr;
+  logic [27:0]      new_count;
+  logic [28:0]      new_words;
 
-  assign cmd_pointer = (cmd_type[3:1] == 3'b001) & (cmd_subtype == 4'h0) & (cmd_addr[3:0] == 4'h0)
+  assign cmd_pointer = (cmd_type[3:1] == 3'b001) & (cmd_subtype == 4'h0) & (cmd_addr[2:0] == 3'h0)
                      & (cmd_len[3:0] == 4'h0) & (cmd_len[DESC_LEN_W-1:4] != '0);
+
+  // A new segment from any source, counted in words
+  always_comb begin
+    new_segment = 1'b1;
+    new_addr    = hold_addr;
+    new_count   = hold_count;
+    if (cmd_valid) begin
+      new_segment = cmd_pointer;
+      new_addr    = cmd_addr[63:3];
+      new_count   = cmd_len[DESC_LEN_W-1:4];
+    end else if (early_valid) begin
+      new_addr    = early_addr;
+      new_count   = early_count;
+    end else if (~hold_valid) begin
+      new_segment = 1'b0;
+    end
+  end
+
+  assign new_words = {1'b0, new_count} + 29'(new_addr[0]);
 
   always_comb begin
     bus_write   = 1'b0;
     bus_ctx     = c_ctx;
     bus_state   = CURSOR_IDLE;
     bus_addr    = {next_page, next_low[7:0], 4'b0};
-    bus_len     = {4'b0, next_left};
+    bus_len     = {3'b0, next_left};
     bus_type    = c_type;
     bus_subtype = 1'b0;
-    if (cmd_valid & cmd_pointer) begin
+    bus_shift   = c_shift;
+    if (new_segment) begin
       bus_write   = 1'b1;
-      bus_ctx     = cmd_ctx;
       bus_state   = CURSOR_SEGMENT;
-      bus_addr    = cmd_addr;
-      bus_len     = {4'b0, cmd_len[DESC_LEN_W-1:4]};
-      bus_type    = cmd_type;
-    end else if (cmd_valid) begin
+      bus_addr    = {new_addr, 3'b0};
+      bus_len     = {3'b0, new_words};
+      bus_shift   = new_addr[0];
+    end
+    if (cmd_valid) begin
       bus_write   = 1'b1;
       bus_ctx     = cmd_ctx;
-      bus_state   = CURSOR_INLINE;
-      bus_addr    = cmd_addr;
-      bus_len     = cmd_len;
       bus_type    = cmd_type;
-      bus_subtype = cmd_subtype != 4'h0;
+      if (~cmd_pointer) begin
+        bus_state   = CURSOR_INLINE;
+        bus_addr    = cmd_addr;
+        bus_len     = cmd_len;
+        bus_subtype = cmd_subtype != 4'h0;
+        bus_shift   = 1'b0;
+      end
     end else if (early_valid) begin
-      bus_write   = 1'b1;
       bus_ctx     = early_ctx;
-      bus_state   = CURSOR_SEGMENT;
-      bus_addr    = {early_addr, 4'b0};
-      bus_len     = {4'b0, early_count};
       bus_type    = early_last ? {2'b0, KIND_LAST} : {2'b0, KIND_SEGMENT};
     end else if (hold_valid) begin
-      bus_write   = 1'b1;
       bus_ctx     = hold_ctx;
-      bus_state   = CURSOR_SEGMENT;
-      bus_addr    = {hold_addr, 4'b0};
-      bus_len     = {4'b0, hold_count};
       bus_type    = hold_last ? {2'b0, KIND_LAST} : {2'b0, KIND_SEGMENT};
     end else if (c_fire) begin
       bus_write   = 1'b1;
@@ -419,6 +478,7 @@ module sgl_fetch
       cursor_len     <= '0;
       cursor_type    <= '0;
       cursor_subtype <= '0;
+      cursor_shift   <= '0;
       func_table     <= '0;
     end else begin
       for (int c = 0; c < ACTIVE_CMDS; c++) begin
@@ -428,6 +488,7 @@ module sgl_fetch
           cursor_len[c]     <= bus_len;
           cursor_type[c]    <= bus_type;
           cursor_subtype[c] <= bus_subtype;
+          cursor_shift[c]   <= bus_shift;
         end else if (done_valid & (done_ctx == CTX_W'(c))) begin
           cursor_state[c]   <= CURSOR_IDLE;
         end
@@ -493,6 +554,7 @@ module sgl_fetch
       c_len     <= '0;
       c_type    <= '0;
       c_subtype <= 1'b0;
+      c_shift   <= 1'b0;
       c_count   <= '0;
     end else if (c_load) begin
       c_valid   <= b_valid;
@@ -502,6 +564,7 @@ module sgl_fetch
       c_len     <= b_len;
       c_type    <= cursor_type[b_ctx];
       c_subtype <= cursor_subtype[b_ctx];
+      c_shift   <= cursor_shift[b_ctx];
       c_count   <= b_count;
     end
   end
@@ -555,6 +618,8 @@ module sgl_fetch
       tag_kind       <= '0;
       tag_final      <= '0;
       tag_empty      <= '0;
+      tag_shift      <= '0;
+      tag_lead       <= '0;
       tag_reading    <= '0;
       tag_beat       <= '0;
     end else begin
@@ -567,6 +632,8 @@ module sgl_fetch
           tag_kind[t]       <= c_inline ? KIND_INLINE : c_type[1:0];
           tag_final[t]      <= c_inline | segment_done;
           tag_empty[t]      <= 1'b0;
+          tag_shift[t]      <= ~c_inline & c_shift;
+          tag_lead[t]       <= c_lead;
           tag_reading[t]    <= ~c_inline;
           tag_beat[t]       <= '0;
         end else if (tag_free & (tag_free_tag == LOCAL_TAG_W'(t))) begin
@@ -580,7 +647,7 @@ module sgl_fetch
           if (early_take) begin
             tag_last_index[t] <= tag_last_index[t] - 4'd1;
             tag_final[t]      <= 1'b0;
-            tag_empty[t]      <= tag_last_index[t] == 4'd0;
+            tag_empty[t]      <= tag_last_index[t] == {3'b0, tag_lead[t]};
           end
         end
       end
@@ -591,6 +658,8 @@ module sgl_fetch
   assign info_kind       = tag_kind[info_tag];
   assign info_final      = tag_final[info_tag];
   assign info_empty      = tag_empty[info_tag];
+  assign info_shift      = tag_shift[info_tag];
+  assign info_lead       = tag_lead[info_tag];
 
   // ---------------------------------------------------------------------------
   // Block queues
@@ -608,6 +677,7 @@ module sgl_fetch
     if (!rst_n) begin
       queue_tag   <= '0;
       queue_done  <= '0;
+      queue_hold  <= '0;
       queue_wr    <= '0;
       queue_rd    <= '0;
       queue_count <= '0;
@@ -621,6 +691,7 @@ module sgl_fetch
         if (push) begin
           queue_tag[c][queue_wr[c]]  <= new_tag;
           queue_done[c][queue_wr[c]] <= c_inline;
+          queue_hold[c][queue_wr[c]] <= c_hold;
           queue_wr[c]                <= queue_wr[c] + QUEUE_W'(1);
         end
         if (complete & (complete_ctx == CTX_W'(c))) begin
@@ -638,17 +709,35 @@ module sgl_fetch
     end
   end
 
+  // A block that passes a carry on is ready only once the block that takes
+  // it is complete too, and it may follow its own context's previous block in
+  // the decoder as soon as it is complete itself. The decoder then mostly
+  // moves on to the next block of the context at once, without a join read.
+  // A closed context drops its blocks and keeps nothing.
   always_comb begin
     for (int c = 0; c < ACTIVE_CMDS; c++) begin
-      block_ready[c] = (queue_count[c] != '0) & queue_done[c][queue_rd[c]];
+      logic [QUEUE_W-1:0] following;
+      logic               head;
+      logic               free_head;
+
+      following       = queue_rd[c] + QUEUE_W'(1);
+      head            = (queue_count[c] != '0) & queue_done[c][queue_rd[c]];
+      free_head       = ~queue_hold[c][queue_rd[c]] | ctx_closed[c];
+      block_ready[c]  = head & (free_head | ((queue_count[c] > (QUEUE_W + 1)'(1)) & queue_done[c][following]));
+      block_follow[c] = head;
     end
   end
 
   // The tag of a popped block is looked up in the cycle after its pop, from
   // the decoder's holding register, which keeps the tag mux off the pick. The
   // entry behind the read pointer is not written again before that cycle ends,
-  // because a context never holds more blocks than its queue has entries.
+  // because a context never holds more blocks than its queue has entries. The
+  // entry before it names the context's previous block, whose tag the decoder
+  // may still hold for its carry.
   assign block_head_tag = queue_tag[block_head_ctx][queue_rd[block_head_ctx] - QUEUE_W'(1)];
+  assign info_hold      = queue_hold[block_head_ctx][queue_rd[block_head_ctx] - QUEUE_W'(1)];
+  assign info_prev_tag  = queue_tag[block_head_ctx][queue_rd[block_head_ctx] - QUEUE_W'(2)];
+  assign info_prev_last = tag_last_index[info_prev_tag];
 
   // ---------------------------------------------------------------------------
   // Status

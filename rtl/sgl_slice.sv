@@ -193,7 +193,7 @@ module sgl_slice
   logic                   seg_valid;
   logic                   seg_ready;
   logic [CTX_W-1:0]       seg_ctx;
-  logic [59:0]            seg_addr;
+  logic [60:0]            seg_addr;
   logic [27:0]            seg_count;
   logic                   seg_last;
   logic                   drd_next_valid;
@@ -205,6 +205,7 @@ module sgl_slice
   logic [LOCAL_TAG_W-1:0] inline_tag;
   logic [DESC_W-1:0]      inline_data;
   logic [ACTIVE_CMDS-1:0] block_ready;
+  logic [ACTIVE_CMDS-1:0] block_follow;
   logic                   block_pop;
   logic [CTX_W-1:0]       block_pop_ctx;
   logic [CTX_W-1:0]       block_head_ctx;
@@ -214,9 +215,15 @@ module sgl_slice
   logic [1:0]             info_kind;
   logic                   info_final;
   logic                   info_empty;
+  logic                   info_shift;
+  logic                   info_lead;
+  logic                   info_hold;
+  logic [LOCAL_TAG_W-1:0] info_prev_tag;
+  logic [3:0]             info_prev_last;
   logic                   tag_free;
   logic [LOCAL_TAG_W-1:0] tag_free_tag;
   logic [ACTIVE_CMDS-1:0] ctx_closed;
+  logic [ACTIVE_CMDS-1:0] ctx_carry;
   logic [ACTIVE_CMDS-1:0] fetch_active;
   logic [CTX_W-1:0]       func_ctx;
   logic [7:0]             func;
@@ -232,8 +239,11 @@ module sgl_slice
   logic [LOCAL_TAG_W-1:0] read_tag;
   logic [2:0]             read_pair;
   logic                   read_upper;
-  logic                   read_capture;
   logic                   read_shift;
+  logic                   read_carry;
+  logic                   read_capture;
+  logic                   read_from_skid;
+  logic                   read_skid;
   logic [2*DESC_W-1:0]    read_data;
   logic [7:0]             store_bist_fail;
 
@@ -283,6 +293,7 @@ module sgl_slice
     .inline_tag      (inline_tag),
     .inline_data     (inline_data),
     .block_ready     (block_ready),
+    .block_follow    (block_follow),
     .block_pop       (block_pop),
     .block_pop_ctx   (block_pop_ctx),
     .block_head_ctx  (block_head_ctx),
@@ -292,9 +303,15 @@ module sgl_slice
     .info_kind       (info_kind),
     .info_final      (info_final),
     .info_empty      (info_empty),
+    .info_shift      (info_shift),
+    .info_lead       (info_lead),
+    .info_hold       (info_hold),
+    .info_prev_tag   (info_prev_tag),
+    .info_prev_last  (info_prev_last),
     .tag_free        (tag_free),
     .tag_free_tag    (tag_free_tag),
     .ctx_closed      (ctx_closed),
+    .ctx_carry       (ctx_carry),
     .done_valid      (done_valid),
     .done_ctx        (done_ctx),
     .func_ctx        (func_ctx),
@@ -305,30 +322,33 @@ module sgl_slice
   );
 
   sgl_desc_store u_desc_store (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .test_mode    (test_mode),
-    .beat_write   (beat_write),
-    .beat_tag     (beat_tag),
-    .beat_index   (beat_index),
-    .beat_data    (cpl_in_data),
-    .inline_write (inline_write),
-    .inline_tag   (inline_tag),
-    .inline_data  (inline_data),
-    .read_enable  (read_enable),
-    .read_tag     (read_tag),
-    .read_pair    (read_pair),
-    .read_upper   (read_upper),
-    .read_capture (read_capture),
-    .read_shift   (read_shift),
-    .read_data    (read_data),
-    .bist_mode    (bist_in_mode),
-    .bist_write   (bist_in_write),
-    .bist_read    (bist_in_read),
-    .bist_addr    (bist_in_addr),
-    .bist_data    (bist_in_data),
-    .bist_clear   (bist_in_clear),
-    .bist_fail    (store_bist_fail)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .test_mode      (test_mode),
+    .beat_write     (beat_write),
+    .beat_tag       (beat_tag),
+    .beat_index     (beat_index),
+    .beat_data      (cpl_in_data),
+    .inline_write   (inline_write),
+    .inline_tag     (inline_tag),
+    .inline_data    (inline_data),
+    .read_enable    (read_enable),
+    .read_tag       (read_tag),
+    .read_pair      (read_pair),
+    .read_upper     (read_upper),
+    .read_shift     (read_shift),
+    .read_carry     (read_carry),
+    .read_capture   (read_capture),
+    .read_from_skid (read_from_skid),
+    .read_skid      (read_skid),
+    .read_data      (read_data),
+    .bist_mode      (bist_in_mode),
+    .bist_write     (bist_in_write),
+    .bist_read      (bist_in_read),
+    .bist_addr      (bist_in_addr),
+    .bist_data      (bist_in_data),
+    .bist_clear     (bist_in_clear),
+    .bist_fail      (store_bist_fail)
   );
 
   sgl_decode u_decode (
@@ -338,6 +358,7 @@ module sgl_slice
     .cmd_ctx         (alloc_ctx),
     .cmd_write       (cmd_in_data[CMD_WRITE_BIT]),
     .block_ready     (block_ready),
+    .block_follow    (block_follow),
     .older           (older),
     .block_pop       (block_pop),
     .block_pop_ctx   (block_pop_ctx),
@@ -348,14 +369,22 @@ module sgl_slice
     .info_kind       (info_kind),
     .info_final      (info_final),
     .info_empty      (info_empty),
+    .info_shift      (info_shift),
+    .info_lead       (info_lead),
+    .info_hold       (info_hold),
+    .info_prev_tag   (info_prev_tag),
+    .info_prev_last  (info_prev_last),
     .tag_free        (tag_free),
     .tag_free_tag    (tag_free_tag),
     .read_enable     (read_enable),
     .read_tag        (read_tag),
     .read_pair       (read_pair),
     .read_upper      (read_upper),
-    .read_capture    (read_capture),
     .read_shift      (read_shift),
+    .read_carry      (read_carry),
+    .read_capture    (read_capture),
+    .read_from_skid  (read_from_skid),
+    .read_skid       (read_skid),
     .read_data       (read_data),
     .seg_valid       (seg_valid),
     .seg_ready       (seg_ready),
@@ -364,6 +393,7 @@ module sgl_slice
     .seg_count       (seg_count),
     .seg_last        (seg_last),
     .ctx_closed      (ctx_closed),
+    .ctx_carry       (ctx_carry),
     .fetch_active    (fetch_active),
     .func_ctx        (func_ctx),
     .func            (func),

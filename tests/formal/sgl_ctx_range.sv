@@ -37,6 +37,7 @@ module sgl_ctx_range
       assert (u_decode.next_ctx < ACTIVE_CMDS);
       assert (u_decode.cur_ctx < ACTIVE_CMDS);
       assert (u_decode.mem_ctx < ACTIVE_CMDS);
+      assert (u_decode.skid_ctx < ACTIVE_CMDS);
       assert (u_decode.pair_ctx < ACTIVE_CMDS);
       assert (u_decode.split_ctx < ACTIVE_CMDS);
       assert (u_decode.stage_ctx < ACTIVE_CMDS);

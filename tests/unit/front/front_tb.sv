@@ -11,11 +11,26 @@ module tb;
   // Run settings
   // ---------------------------------------------------------------------------
 
+  localparam int PHASE_RANDOM = 0;
+  localparam int PHASE_STREAM = 1;
+  localparam int PHASE_SPARSE = 2;
+  localparam int PHASE_CARRY  = 3;
+
+  // The sparse phase counts completion beats over a window after a warm-up
+  localparam int SPARSE_WARMUP  = 3000;
+  localparam int SPARSE_WINDOW  = 8000;
+  localparam int SPARSE_LATENCY = 20;
+
   int unsigned seed;
   int          random_commands;
   int          stream_commands;
   int          error_rate;
   int          abort_rate;
+  int          qword_rate;
+  int          stream_qword_rate;
+  int          beat_floor;
+  int          keep_abort_rate;
+  int          slow_rate;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -23,6 +38,11 @@ module tb;
     if (!$value$plusargs("stream=%d", stream_commands)) stream_commands = 48;
     if (!$value$plusargs("errors=%d", error_rate)) error_rate = 12;
     if (!$value$plusargs("aborts=%d", abort_rate)) abort_rate = 5;
+    if (!$value$plusargs("qword=%d", qword_rate)) qword_rate = 30;
+    if (!$value$plusargs("stream_qword=%d", stream_qword_rate)) stream_qword_rate = 0;
+    if (!$value$plusargs("beat_floor=%d", beat_floor)) beat_floor = 990;
+    if (!$value$plusargs("keep_aborts=%d", keep_abort_rate)) keep_abort_rate = 25;
+    if (!$value$plusargs("slow=%d", slow_rate)) slow_rate = 10;
     void'($urandom(seed));
   end
 
@@ -55,7 +75,7 @@ module tb;
   logic                   seg_valid;
   logic                   seg_ready;
   logic [CTX_W-1:0]       seg_ctx;
-  logic [59:0]            seg_addr;
+  logic [60:0]            seg_addr;
   logic [27:0]            seg_count;
   logic                   seg_last;
   logic                   drd_next_valid;
@@ -69,6 +89,7 @@ module tb;
   logic [LOCAL_TAG_W-1:0] inline_tag;
   logic [DESC_W-1:0]      inline_data;
   logic [ACTIVE_CMDS-1:0] block_ready;
+  logic [ACTIVE_CMDS-1:0] block_follow;
   logic                   block_pop;
   logic [CTX_W-1:0]       block_pop_ctx;
   logic [CTX_W-1:0]       block_head_ctx;
@@ -78,9 +99,15 @@ module tb;
   logic [1:0]             info_kind;
   logic                   info_final;
   logic                   info_empty;
+  logic                   info_shift;
+  logic                   info_lead;
+  logic                   info_hold;
+  logic [LOCAL_TAG_W-1:0] info_prev_tag;
+  logic [3:0]             info_prev_last;
   logic                   tag_free;
   logic [LOCAL_TAG_W-1:0] tag_free_tag;
   logic [ACTIVE_CMDS-1:0] ctx_closed;
+  logic [ACTIVE_CMDS-1:0] ctx_carry;
   logic [ACTIVE_CMDS-1:0] fetch_active;
   logic [CTX_W-1:0]       func_ctx;
   logic [7:0]             func;
@@ -91,8 +118,11 @@ module tb;
   logic [LOCAL_TAG_W-1:0] read_tag;
   logic [2:0]             read_pair;
   logic                   read_upper;
-  logic                   read_capture;
   logic                   read_shift;
+  logic                   read_carry;
+  logic                   read_capture;
+  logic                   read_from_skid;
+  logic                   read_skid;
   logic [2*DESC_W-1:0]    read_data;
   logic [7:0]             bist_fail;
   logic [ACTIVE_CMDS-1:0][ACTIVE_CMDS-1:0] older;
@@ -138,6 +168,7 @@ module tb;
     .inline_tag      (inline_tag),
     .inline_data     (inline_data),
     .block_ready     (block_ready),
+    .block_follow    (block_follow),
     .block_pop       (block_pop),
     .block_pop_ctx   (block_pop_ctx),
     .block_head_ctx  (block_head_ctx),
@@ -147,9 +178,15 @@ module tb;
     .info_kind       (info_kind),
     .info_final      (info_final),
     .info_empty      (info_empty),
+    .info_shift      (info_shift),
+    .info_lead       (info_lead),
+    .info_hold       (info_hold),
+    .info_prev_tag   (info_prev_tag),
+    .info_prev_last  (info_prev_last),
     .tag_free        (tag_free),
     .tag_free_tag    (tag_free_tag),
     .ctx_closed      (ctx_closed),
+    .ctx_carry       (ctx_carry),
     .done_valid      (done_valid),
     .done_ctx        (done_ctx),
     .func_ctx        (func_ctx),
@@ -160,30 +197,33 @@ module tb;
   );
 
   sgl_desc_store u_desc_store (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .test_mode    (1'b0),
-    .beat_write   (beat_write),
-    .beat_tag     (beat_tag),
-    .beat_index   (beat_index),
-    .beat_data    (cpl_in_data),
-    .inline_write (inline_write),
-    .inline_tag   (inline_tag),
-    .inline_data  (inline_data),
-    .read_enable  (read_enable),
-    .read_tag     (read_tag),
-    .read_pair    (read_pair),
-    .read_upper   (read_upper),
-    .read_capture (read_capture),
-    .read_shift   (read_shift),
-    .read_data    (read_data),
-    .bist_mode    (1'b0),
-    .bist_write   (1'b0),
-    .bist_read    (1'b0),
-    .bist_addr    ('0),
-    .bist_data    (1'b0),
-    .bist_clear   (1'b0),
-    .bist_fail    (bist_fail)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (1'b0),
+    .beat_write     (beat_write),
+    .beat_tag       (beat_tag),
+    .beat_index     (beat_index),
+    .beat_data      (cpl_in_data),
+    .inline_write   (inline_write),
+    .inline_tag     (inline_tag),
+    .inline_data    (inline_data),
+    .read_enable    (read_enable),
+    .read_tag       (read_tag),
+    .read_pair      (read_pair),
+    .read_upper     (read_upper),
+    .read_shift     (read_shift),
+    .read_carry     (read_carry),
+    .read_capture   (read_capture),
+    .read_from_skid (read_from_skid),
+    .read_skid      (read_skid),
+    .read_data      (read_data),
+    .bist_mode      (1'b0),
+    .bist_write     (1'b0),
+    .bist_read      (1'b0),
+    .bist_addr      ('0),
+    .bist_data      (1'b0),
+    .bist_clear     (1'b0),
+    .bist_fail      (bist_fail)
   );
 
   sgl_decode u_decode (
@@ -193,6 +233,7 @@ module tb;
     .cmd_ctx         (cmd_in_ctx),
     .cmd_write       (cmd_in_write),
     .block_ready     (block_ready),
+    .block_follow    (block_follow),
     .older           (older),
     .block_pop       (block_pop),
     .block_pop_ctx   (block_pop_ctx),
@@ -203,14 +244,22 @@ module tb;
     .info_kind       (info_kind),
     .info_final      (info_final),
     .info_empty      (info_empty),
+    .info_shift      (info_shift),
+    .info_lead       (info_lead),
+    .info_hold       (info_hold),
+    .info_prev_tag   (info_prev_tag),
+    .info_prev_last  (info_prev_last),
     .tag_free        (tag_free),
     .tag_free_tag    (tag_free_tag),
     .read_enable     (read_enable),
     .read_tag        (read_tag),
     .read_pair       (read_pair),
     .read_upper      (read_upper),
-    .read_capture    (read_capture),
     .read_shift      (read_shift),
+    .read_carry      (read_carry),
+    .read_capture    (read_capture),
+    .read_from_skid  (read_from_skid),
+    .read_skid       (read_skid),
     .read_data       (read_data),
     .seg_valid       (seg_valid),
     .seg_ready       (seg_ready),
@@ -219,6 +268,7 @@ module tb;
     .seg_count       (seg_count),
     .seg_last        (seg_last),
     .ctx_closed      (ctx_closed),
+    .ctx_carry       (ctx_carry),
     .fetch_active    (fetch_active),
     .func_ctx        (func_ctx),
     .func            (func),
@@ -288,8 +338,25 @@ module tb;
     logic        error;
   } piece_t;
 
-  logic [127:0] memory [logic [59:0]];
+  // Host memory in 8-byte words, so that segments may start at 8 mod 16.
+  // Words that no list wrote read as noise.
+  logic [63:0] memory [logic [60:0]];
   longint unsigned place_next = 64'h0000_0001_0000_0000;
+
+  function automatic logic [63:0] host_qword(logic [63:0] addr);
+    logic [60:0] index;
+    index = addr[63:3];
+    return memory.exists(index) ? memory[index] : {$urandom(), $urandom()};
+  endfunction
+
+  function automatic logic [127:0] host_read(logic [63:0] addr);
+    return {host_qword(addr + 64'd8), host_qword(addr)};
+  endfunction
+
+  function automatic void host_write(logic [63:0] addr, logic [127:0] d);
+    memory[addr[63:3]]         = d[63:0];
+    memory[addr[63:3] + 61'd1] = d[127:64];
+  endfunction
 
   function automatic logic [127:0] make_desc(logic [3:0] kind, logic [31:0] len, logic [63:0] addr);
     return {kind, 4'h0, 24'h0, len, addr};
@@ -316,12 +383,22 @@ module tb;
     endcase
   endfunction
 
-  // A segment of count descriptors, placed so that it may cross a page
-  function automatic logic [63:0] place_segment(int count);
+  // A segment of count descriptors at 16 or 8 mod 16. Some are placed across
+  // a page boundary, which then cuts a descriptor of a segment at 8 mod 16.
+  function automatic logic [63:0] place_segment(int count, bit qword);
     logic [63:0] base;
-    base       = place_next + 64'($urandom_range(0, 255)) * 16;
+    if ($urandom_range(0, 3) == 0) begin
+      base = ((place_next + 64'h1000) & ~64'hFFF) - 64'($urandom_range(1, count)) * 16;
+    end else begin
+      base = place_next + 64'($urandom_range(0, 255)) * 16;
+    end
+    if (qword) base += 8;
     place_next = (base + 64'(count) * 16 + 64'h1000) & ~64'hF;
     return base;
+  endfunction
+
+  function automatic bit pick_qword(bit stream_mode);
+    return $urandom_range(0, 99) < (stream_mode ? stream_qword_rate : qword_rate);
   endfunction
 
   function automatic logic [127:0] random_leaf(bit allow_bucket);
@@ -331,20 +408,38 @@ module tb;
     return make_desc(SGL_DATA_BLOCK, random_data_len(), random_data_addr());
   endfunction
 
+  // Sparse lists: three data blocks of length 0 to one of 64 to 2,048 bytes
+  function automatic logic [127:0] sparse_leaf(int i, int data_place);
+    if (i % 4 == data_place) begin
+      return make_desc(SGL_DATA_BLOCK, 32'($urandom_range(64, 2048)), random_data_addr());
+    end
+    return make_desc(SGL_DATA_BLOCK, 32'd0, random_data_addr());
+  endfunction
+
   // Builds a chain in memory and returns its inline descriptor
-  function automatic logic [127:0] build_command(bit stream_mode);
+  function automatic logic [127:0] build_command(int mode);
     int          segments;
     int          count;
+    int          data_place;
     logic [63:0] base;
     logic [127:0] pointer;
     logic [127:0] inline_desc;
     int          error_kind;
     int          error_seg;
+    bit          stream_mode;
 
-    if (!stream_mode && $urandom_range(0, 3) == 0) begin
+    stream_mode = mode != PHASE_RANDOM;
+    data_place  = $urandom_range(0, 3);
+    if (mode == PHASE_CARRY) begin
+      base = place_segment(40, 1'b1);
+      for (int i = 0; i < 40; i++) begin
+        host_write(base + 64'(i) * 16, make_desc(SGL_DATA_BLOCK, 32'($urandom_range(1, 4096)), random_data_addr()));
+      end
+      inline_desc = make_desc(SGL_LAST_SEGMENT, 32'd640, base);
+    end else if (!stream_mode && $urandom_range(0, 3) == 0) begin
       inline_desc = random_leaf(1);
     end else begin
-      segments = stream_mode ? 3 : $urandom_range(1, 3);
+      segments = (mode == PHASE_SPARSE) ? 4 : stream_mode ? 3 : $urandom_range(1, 3);
       error_kind = ($urandom_range(0, 99) < error_rate && !stream_mode) ? $urandom_range(1, 12) : 0;
       error_seg  = $urandom_range(0, segments - 1);
       pointer    = '0;
@@ -352,13 +447,15 @@ module tb;
       for (int s = segments - 1; s >= 0; s--) begin
         bit last_seg;
         last_seg = (s == segments - 1);
-        count = stream_mode ? 40 : $urandom_range(1, 40);
+        count = (mode == PHASE_SPARSE) ? 63 : stream_mode ? 40 : $urandom_range(1, 40);
         if (!last_seg && count < 2 && $urandom_range(0, 1) == 0) count = 2;
-        base = place_segment(count);
+        base = place_segment(count, pick_qword(stream_mode));
         for (int i = 0; i < count; i++) begin
           logic [127:0] d;
           if (!last_seg && i == count - 1) begin
             d = pointer;
+          end else if (mode == PHASE_SPARSE) begin
+            d = sparse_leaf(i, data_place);
           end else if (stream_mode) begin
             d = make_desc(SGL_DATA_BLOCK, 32'($urandom_range(64, 2048)),
                           {32'($urandom()), 20'($urandom()), 12'h000});
@@ -368,9 +465,9 @@ module tb;
           // Pointer closing the last segment; ranges ending exactly at 2^24
           if (error_kind == 10 && last_seg && i == count - 1) begin
             logic [63:0] extra;
-            extra = place_segment(2);
-            memory[60'(extra >> 4)]       = make_desc(SGL_DATA_BLOCK, 32'h100, 64'h3000);
-            memory[60'((extra >> 4) + 1)] = make_desc(SGL_DATA_BLOCK, 32'h100, 64'h4000);
+            extra = place_segment(2, pick_qword(0));
+            host_write(extra,         make_desc(SGL_DATA_BLOCK, 32'h100, 64'h3000));
+            host_write(extra + 64'd16, make_desc(SGL_DATA_BLOCK, 32'h100, 64'h4000));
             d = make_desc(SGL_LAST_SEGMENT, 32'h20, extra);
           end
           if (error_kind == 11 && s == 0 && i == 0 && (last_seg || count > 1)) begin
@@ -384,18 +481,18 @@ module tb;
               1: d[127:124] = 4'($urandom_range(4, 15));
               2: d[123:120] = 4'($urandom_range(1, 15));
               3: d = make_desc(SGL_SEGMENT, 32'h40, 64'h1000);
-              4: d = make_desc(SGL_LAST_SEGMENT, 32'h40, 64'h1000);
+              4: d = make_desc(SGL_LAST_SEGMENT, 32'h40, 64'h1008);
               5: d = make_desc(SGL_BIT_BUCKET, 32'h0100_0000 + 32'($urandom_range(1, 100)), 64'h0);
               6: d = make_desc(SGL_BIT_BUCKET, 32'hFFFF_FFF0, 64'h0);
               7: d = make_desc(SGL_DATA_BLOCK, 32'h0100_0000 + 32'($urandom_range(0, 8000)), {40'h5, 24'h0});
               default: d[127:124] = 4'hF;
             endcase
           end
-          memory[60'((base >> 4) + 64'(i))] = d;
+          host_write(base + 64'(i) * 16, d);
         end
         pointer = make_desc(last_seg ? SGL_LAST_SEGMENT : SGL_SEGMENT, 32'(count * 16), base);
-        if (error_kind == 8 && s == 0) pointer[3:0] = 4'h8;
-        if (error_kind == 9 && s == 0) pointer[95:64] = 32'h0;
+        if (error_kind == 8 && s == 0) pointer[2:0] = 3'($urandom_range(1, 7));
+        if (error_kind == 9 && s == 0) pointer[95:64] = ($urandom_range(0, 1) == 0) ? 32'h0 : 32'(count * 16 + 8);
       end
       inline_desc = pointer;
     end
@@ -441,7 +538,7 @@ module tb;
         segment_end = (i == current.size() - 1) || kind == 0;
         final_desc  = segment_end && kind != 2;
         pointer     = typ == 2 || typ == 3;
-        bad         = addr[3:0] != 0 || len[3:0] != 0 || len == 0;
+        bad         = addr[2:0] != 0 || len[3:0] != 0 || len == 0;
         error       = sub != 0 || typ > 3
                    || (pointer && (bad || !segment_end || kind == 3))
                    || (!pointer && segment_end && kind == 2);
@@ -455,7 +552,7 @@ module tb;
           stop = 1;
         end else if (pointer) begin
           for (int j = 0; j < int'(len / 16); j++) begin
-            following.push_back(memory[60'((addr >> 4) + 64'(j))]);
+            following.push_back(host_read(addr + 64'(j) * 16));
           end
           next_kind = typ;
         end else begin
@@ -553,14 +650,31 @@ module tb;
   int          seen_carrier;
   int          seen_bucket;
   int          seen_abort;
+  int          seen_join_read;
+  int          seen_closed_join;
+  int          seen_word_lead;
+  int          seen_word_join;
+  int          seen_empty_lead;
+  int          seen_closed_read;
+  int          seen_direct_carry;
+  int          seen_early_straddle;
+  int          seen_decoder_pointer;
   int          credit_due[$];
   int          abort_due;
   int          abort_due_ctx;
+  int          phase;
   bit          stream_phase;
   bit          stream_armed;
   longint      stream_start;
   int          stream_pieces;
+  int          stream_beats;
+  bit          sparse_stop;
+  bit          hold_credits;
+  int          carry_limit;
+  bit          carry_aborted;
   longint      last_progress;
+
+  assign stream_phase = phase != PHASE_RANDOM;
 
   task automatic fail(string message);
     errors++;
@@ -626,6 +740,22 @@ module tb;
         end
       end
 
+      // Abort of a command whose decoder block has just kept its carry tag, so
+      // that the command closes with the tag kept, always where the block that
+      // takes the carry has no read yet
+      if (u_decode.cur_keep && abort_due < 0 && (phase == PHASE_RANDOM || phase == PHASE_CARRY)) begin
+        int c;
+        c = int'(u_decode.cur_ctx);
+        if (ctx_used[c] && !ctx_aborted[c] && keep_abort_rate > 0
+            && (u_fetch.queue_count[c] == 0 || $urandom_range(0, 99) < keep_abort_rate)) begin
+          if (phase == PHASE_CARRY) carry_aborted = 1;
+          abort_due      = 0;
+          seen_abort++;
+          abort_due_ctx  = c;
+          ctx_aborted[c] = 1;
+        end
+      end
+
       // Abort, two cycles after the triggering piece
       abort_valid <= 1'b0;
       if (abort_due == 0) begin
@@ -670,7 +800,10 @@ module tb;
         read_addr[t]  = longint'(drd_out_data[63:0]);
         read_descs[t] = int'(drd_out_data[DRD_LEN_LSB +: 16]) / 16;
         read_beat[t]  = 0;
-        read_time[t]  = cycle + (stream_phase ? 4 : $urandom_range(3, 40));
+        read_time[t]  = cycle + ((phase == PHASE_SPARSE) ? SPARSE_LATENCY
+                                : stream_phase ? 4
+                                : ($urandom_range(0, 99) < slow_rate) ? $urandom_range(100, 300)
+                                : $urandom_range(3, 40));
         read_ctx[t]   = int'(u_fetch.tag_ctx[t]);
         if (drd_out_data[DRD_LEN_LSB +: 16] == 0 || drd_out_data[DRD_LEN_LSB +: 16] > 256
             || drd_out_data[3:0] != 0
@@ -685,7 +818,7 @@ module tb;
 
       // Row buffer credits, one a cycle
       drd_credit_in <= 1'b0;
-      if (credit_due.size() > 0 && credit_due[0] <= int'(cycle)) begin
+      if (credit_due.size() > 0 && credit_due[0] <= int'(cycle) && !hold_credits) begin
         drd_credit_in <= 1'b1;
         void'(credit_due.pop_front());
       end
@@ -715,16 +848,28 @@ module tb;
           d = 2 * read_beat[t];
           cpl_in_valid <= 1'b1;
           cpl_in_tag   <= LOCAL_TAG_W'(t);
-          cpl_in_data[127:0]   <= memory.exists(60'((read_addr[t] >> 4) + d))
-                                  ? memory[60'((read_addr[t] >> 4) + d)] : 128'h0;
-          cpl_in_data[255:128] <= (d + 1 < read_descs[t] && memory.exists(60'((read_addr[t] >> 4) + d + 1)))
-                                  ? memory[60'((read_addr[t] >> 4) + d + 1)]
+          cpl_in_data[127:0]   <= host_read(read_addr[t] + 64'(d) * 16);
+          cpl_in_data[255:128] <= (d + 1 < read_descs[t]) ? host_read(read_addr[t] + 64'(d + 1) * 16)
                                   : {$urandom(), $urandom(), $urandom(), $urandom()};
           read_beat[t]++;
           if (2 * read_beat[t] >= read_descs[t]) read_busy[t] = 0;
         end
       end
       if (drop_cpl) drops++;
+      if (u_decode.join_fire) seen_join_read++;
+      if (u_decode.join_fire && ctx_closed[u_decode.cur_ctx]) seen_closed_join++;
+      if (u_fetch.pick_valid && !u_fetch.pick_inline && ctx_closed[u_fetch.pick_ctx]) seen_closed_read++;
+      if (u_decode.cur_load && u_decode.info_shift && !u_decode.info_lead && !u_decode.carry_held[u_decode.next_ctx]) begin
+        seen_direct_carry++;
+      end
+      if (u_fetch.early_take && u_fetch.tag_shift[cpl_in_tag]) seen_early_straddle++;
+      if (u_decode.cur_load && u_decode.info_shift && info_last_index == 0) begin
+        if (u_decode.info_lead && u_decode.info_empty) seen_empty_lead++;
+        else if (u_decode.info_lead) seen_word_lead++;
+        else seen_word_join++;
+      end
+      if (seg_valid && seg_ready && seg_addr[0]) seen_decoder_pointer++;
+      if (stream_armed && beat_write) stream_beats++;
 
       // Piece back-pressure
       piece_ready <= stream_phase ? 1'b1 : ($urandom_range(0, 99) < 75);
@@ -733,7 +878,9 @@ module tb;
       cmd_in_valid <= 1'b0;
       begin
         int limit;
-        limit = stream_phase ? random_commands + stream_commands : random_commands;
+        limit = (phase == PHASE_CARRY) ? carry_limit
+              : (phase == PHASE_SPARSE) ? (sparse_stop ? issued : issued + 1)
+              : stream_phase ? random_commands + stream_commands : random_commands;
         if (issued < limit && (stream_phase || $urandom_range(0, 3) == 0)) begin
           int c;
           c = -1;
@@ -744,7 +891,7 @@ module tb;
             logic [127:0] d;
             bit w;
             piece_t walked[$];
-            d = build_command(stream_phase);
+            d = build_command(phase);
             w = stream_phase ? 1'b0 : 1'($urandom_range(0, 1));
             issued++;
             command_id[c]  = issued;
@@ -794,9 +941,20 @@ module tb;
              finished, pieces_total, strays, drops, cycle);
     $display("random phase: %0d error carriers, %0d zero-length carriers, %0d bucket pieces, %0d aborts",
              seen_error, seen_carrier, seen_bucket, seen_abort);
+    $display("random phase: %0d join reads, %0d direct carries, %0d early and %0d decoded pointers to 8 mod 16",
+             seen_join_read, seen_direct_carry, seen_early_straddle, seen_decoder_pointer);
+    $display("random phase: %0d join reads and %0d further reads of closed commands",
+             seen_closed_join, seen_closed_read);
+    $display("random phase: one-word blocks at 8 mod 16: %0d first, %0d later, %0d emptied by an early pointer",
+             seen_word_lead, seen_word_join, seen_empty_lead);
+    if (qword_rate > 0 && (seen_join_read == 0 || seen_direct_carry == 0 || seen_early_straddle == 0
+                           || seen_decoder_pointer == 0 || seen_word_lead == 0 || seen_word_join == 0
+                           || seen_empty_lead == 0 || (keep_abort_rate > 0 && seen_closed_join == 0))) begin
+      fail("random phase left a case of segments at 8 mod 16 untried");
+    end
 
     // Streaming traffic without back-pressure, for throughput
-    stream_phase = 1;
+    phase = PHASE_STREAM;
     repeat (200) @(posedge clk);
     stream_armed = 1;
     stream_start = cycle;
@@ -805,6 +963,48 @@ module tb;
     $display("FIGURE front_piece_per_kcycle %0d", 1000 * stream_pieces / int'(cycle - stream_start));
     while (finished < random_commands + stream_commands && cycle - last_progress < 20000) @(posedge clk);
     if (finished < random_commands + stream_commands) fail("stream phase stalled");
+
+    // Sparse lists, where the completion beats and not the pieces set the
+    // rate: four segments of 63 descriptors, three of every four of them
+    // zero-length data blocks, reads answered after 20 cycles
+    phase         = PHASE_SPARSE;
+    stream_pieces = 0;
+    stream_beats  = 0;
+    repeat (SPARSE_WARMUP) @(posedge clk);
+    stream_armed = 1;
+    repeat (SPARSE_WINDOW) @(posedge clk);
+    stream_armed = 0;
+    $display("FIGURE front_sparse_beat_per_kcycle %0d", 1000 * stream_beats / SPARSE_WINDOW);
+    $display("FIGURE front_sparse_piece_per_kcycle %0d", 1000 * stream_pieces / SPARSE_WINDOW);
+    if (1000 * stream_beats / SPARSE_WINDOW < beat_floor) begin
+      fail($sformatf("sparse lists: %0d completion beats in %0d cycles", stream_beats, SPARSE_WINDOW));
+    end
+    sparse_stop = 1;
+    while (finished < issued && cycle - last_progress < 20000) @(posedge clk);
+    if (finished < issued) fail("sparse phase stalled");
+
+    // A command that closes while the decoder keeps a carry tag and the
+    // block that takes the carry has no read yet: the reads of the segment
+    // at 8 mod 16 wait for descriptor read credits, and the command is
+    // aborted when its second block ends
+    phase            = PHASE_CARRY;
+    seen_closed_join = 0;
+    seen_closed_read = 0;
+    repeat (20) @(posedge clk);
+    hold_credits = 1;
+    carry_limit  = issued + 1;
+    while (finished < issued || issued < carry_limit) begin
+      @(posedge clk);
+      if (hold_credits && (carry_aborted || cycle - last_progress > 400)) begin
+        repeat (20) @(posedge clk);
+        hold_credits = 0;
+      end
+      if (cycle - last_progress > 20000) break;
+    end
+    if (finished < issued) fail("carry phase stalled");
+    $display("carry phase: %0d join reads and %0d further reads of the closed command",
+             seen_closed_join, seen_closed_read);
+    if (seen_closed_join != 1 || seen_closed_read != 1) fail("carry phase missed its case");
 
     repeat (50) @(posedge clk);
     if (strays != drops) fail($sformatf("%0d stray beats but %0d drops", strays, drops));
