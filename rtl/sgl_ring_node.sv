@@ -73,6 +73,7 @@ module sgl_ring_node
   logic                       ack_seen;
   logic                       flag_seen;
   logic                       response_error;
+  logic                       response_failed;
   logic [CFG_DATA_W-1:0]      response_data;
   logic [RING_W-1:0]          response_packet;
   logic [RING_W-1:0]          refusal_packet;
@@ -136,12 +137,15 @@ module sgl_ring_node
                            ring_in_data[RING_ADDR_LSB +: 16],
                            {CFG_DATA_W{1'b0}}};
 
+  // A response that leaves in the cycle in which the core reset is first seen
+  // already carries the error
+  assign response_failed = response_error | flag_seen;
   assign response_packet = {1'b1,
                             request_write,
-                            response_error,
+                            response_failed,
                             RING_NODE,
                             request_address,
-                            response_error ? {CFG_DATA_W{1'b0}} : response_data};
+                            response_failed ? {CFG_DATA_W{1'b0}} : response_data};
 
   // ---------------------------------------------------------------------------
   // Output port register
@@ -192,9 +196,10 @@ module sgl_ring_node
   // Access handshake
   // ---------------------------------------------------------------------------
 
-  // A core reset seen at any point from the request to one cycle after the
-  // acknowledge falls marks the access failed. The extra cycle covers the
-  // two synchronizers resolving the reset's edges one ring cycle apart.
+  // A core reset seen at any point from the request until the response
+  // leaves marks the access failed. The check cycle after the acknowledge
+  // falls covers the two synchronizers resolving the reset's edges one ring
+  // cycle apart.
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       ring_state      <= RING_IDLE;
@@ -262,6 +267,9 @@ module sgl_ring_node
         end
 
         RING_RESPOND: begin
+          if (flag_seen) begin
+            response_error <= 1'b1;
+          end
           if (!forward && !refuse) begin
             ring_state <= RING_IDLE;
           end
