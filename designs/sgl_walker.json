@@ -70,7 +70,8 @@
       "+test=ordering",
       "+test=reset_core",
       "+test=ring",
-      "+test=mbist"
+      "+test=segment_align",
+      "+test=ring_core_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -94,26 +94,38 @@ package sgl_ref_pkg;
   // ---------------------------------------------------------------------------
   // Host memory holding the SGL segments
   // ---------------------------------------------------------------------------
-  // Descriptors are kept by address bits 63:4. A word that was never written
-  // reads as type 15, so the model ends such a chain with an error.
+  // Memory is kept in 8-byte words by address bits 63:3, since a segment need
+  // only be 8-byte aligned. A word that was never written reads as zero in
+  // the low half of a descriptor and as type 15 in the high half, so the
+  // model ends a chain that reaches it with an error.
 
   class sgl_host_memory;
 
-    bit [DESC_W-1:0] words [bit [59:0]];
+    bit [63:0] qwords [bit [60:0]];
 
     function void write(bit [63:0] address, bit [DESC_W-1:0] descriptor);
-      words[address[63:4]] = descriptor;
+      qwords[address[63:3]]     = descriptor[63:0];
+      qwords[address[63:3] + 1] = descriptor[127:64];
+    endfunction
+
+    function void write_qword(bit [63:0] address, bit [63:0] value);
+      qwords[address[63:3]] = value;
     endfunction
 
     function bit holds(bit [63:0] address);
-      return words.exists(address[63:4]);
+      return qwords.exists(address[63:3]) && qwords.exists(address[63:3] + 1);
     endfunction
 
     function bit [DESC_W-1:0] read(bit [63:0] address);
-      if (words.exists(address[63:4])) begin
-        return words[address[63:4]];
+      bit [DESC_W-1:0] descriptor;
+      descriptor = sgl_descriptor(4'hF, 64'h0, 32'h0);
+      if (qwords.exists(address[63:3])) begin
+        descriptor[63:0] = qwords[address[63:3]];
       end
-      return sgl_descriptor(4'hF, 64'h0, 32'h0);
+      if (qwords.exists(address[63:3] + 1)) begin
+        descriptor[127:64] = qwords[address[63:3] + 1];
+      end
+      return descriptor;
     endfunction
 
   endclass
@@ -339,7 +351,7 @@ package sgl_ref_pkg;
           if (!inline_descriptor && (in_last_segment || !final_of_segment)) begin
             decode_error  = 1'b1;
             decode_offset = offset;
-          end else if (address[3:0] != 4'h0 || length == 0 || length[3:0] != 4'h0) begin
+          end else if (address[2:0] != 3'h0 || length == 0 || length[3:0] != 4'h0) begin
             decode_error  = 1'b1;
             decode_offset = offset;
           end else begin

@@ -102,7 +102,9 @@ output_ns = [0.0, 2.0]
 # ------------------------------------------------------------------------------
 # dma_seg_per_kcycle: DMA requests per 1,000 cycles, all eight slices streaming
 # slice_seg_per_kcycle: DMA requests per 1,000 cycles, all traffic to one slice
-# cpl_beat_per_kcycle: completion beats accepted per 1,000 offered back to back
+# cpl_beat_per_kcycle: completion beats taken per 1,000 cycles, all traffic to one
+#   slice, with reads answered promptly and lists of at least two descriptors a
+#   piece, so that neither the host nor DMA sets the rate
 # xlt_dma_latency_max: translation response to DMA request, without contention
 
 [[goal]]

@@ -176,9 +176,25 @@ module sgl_ref_model_test;
     error(8);
     check("pointer final in a last segment", sgl_descriptor(SGL_LAST_SEGMENT, 64'h2_5000, 32));
 
+    // Segments at 8 mod 16, the second across a page
+    segment(64'h2_B008, '{sgl_descriptor(SGL_DATA_BLOCK, 64'hC000, 32),
+                          sgl_descriptor(SGL_BIT_BUCKET, 64'h0, 16),
+                          sgl_descriptor(SGL_LAST_SEGMENT, 64'h2_BFF8, 32)});
+    segment(64'h2_BFF8, '{sgl_descriptor(SGL_DATA_BLOCK, 64'hD000, 8),
+                          sgl_descriptor(SGL_DATA_BLOCK, 64'hE000, 8)});
+    host.write_qword(64'h2_B000, 64'hFFFF_FFFF_FFFF_FFFF);
+    host.write_qword(64'h2_B038, 64'hFFFF_FFFF_FFFF_FFFF);
+    data(0, 32, 64'hC000);
+    bucket(32, 16);
+    data(48, 8, 64'hD000);
+    data(56, 8, 64'hE000, 1);
+    check("segments at 8 mod 16", sgl_descriptor(SGL_SEGMENT, 64'h2_B008, 48));
+
     // Malformed pointers
     error(0);
-    check("unaligned pointer", sgl_descriptor(SGL_LAST_SEGMENT, 64'h2_2008, 32));
+    check("pointer at 4 mod 8", sgl_descriptor(SGL_LAST_SEGMENT, 64'h2_2004, 32));
+    error(0);
+    check("pointer at 12 mod 16", sgl_descriptor(SGL_LAST_SEGMENT, 64'h2_200C, 32));
     error(0);
     check("zero-length pointer", sgl_descriptor(SGL_SEGMENT, 64'h2_2000, 0));
     error(0);

@@ -61,7 +61,18 @@ package sgl_tb_pkg;
     bit [31:0]       pointer_length;
     bit [3:0]        pointer_subtype;
     bit              near_page_end;
+    bit              shifted;
+    int              cut;
+    bit              cut_final;
+    bit              fixed;
     bit [63:0]       address;
+
+    function new();
+      shifted   = 1'b0;
+      cut       = -1;
+      cut_final = 1'b0;
+      fixed     = 1'b0;
+    endfunction
   endclass
 
   class sgl_tb_command;
@@ -108,10 +119,15 @@ package sgl_tb_pkg;
       has_tag = 1'b1;
     endfunction
 
+    // Reads cover whole 16-byte words, so a segment at 8 mod 16 owns the
+    // words that hold its first and last 8 bytes
     function bit owns_read(bit [63:0] address, longint unsigned bytes);
+      bit [63:0] first;
+      bit [63:0] after;
       foreach (regions[i]) begin
-        if (address >= regions[i].address &&
-            address + bytes <= regions[i].address + regions[i].bytes) begin
+        first = regions[i].address & ~64'hF;
+        after = (regions[i].address + regions[i].bytes + 15) & ~64'hF;
+        if (address >= first && address + bytes <= after) begin
           return 1'b1;
         end
       end
@@ -153,6 +169,8 @@ package sgl_tb_pkg;
     int write_percent;
     int page_data_percent;
     int near_page_end_percent;
+    int shift_percent;
+    int cut_final_percent;
   } sgl_tb_shape_t;
 
   // ---------------------------------------------------------------------------
@@ -226,15 +244,24 @@ package sgl_tb_pkg;
       staged[staged.size() - 1].descriptors.push_back(descriptor);
     endfunction
 
-    function bit [63:0] allocate(int bytes, bit near_page_end);
+    // A segment at 8 mod 16 whose descriptor number cut is given ends that
+    // descriptor 8 bytes into the next page
+    function bit [63:0] allocate(int bytes, bit near_page_end, bit shifted = 1'b0, int cut = -1);
       bit [63:0] address;
       int        start;
       int        pages;
-      start = 16 * int'(random.range(0, 255));
-      if (near_page_end && bytes > 16) begin
-        start = 4096 - 16 * int'(random.range(1, (bytes / 16) - 1 > 15 ? 15 : (bytes / 16) - 1));
-      end else if (random.chance(30)) begin
-        start = 0;
+      if (shifted && cut >= 0) begin
+        start = 4096 - 16 * cut - 8;
+      end else begin
+        start = 16 * int'(random.range(0, 255));
+        if (near_page_end && bytes > 16) begin
+          start = 4096 - 16 * int'(random.range(1, (bytes / 16) - 1 > 15 ? 15 : (bytes / 16) - 1));
+        end else if (random.chance(30)) begin
+          start = 0;
+        end
+        if (shifted) begin
+          start = start + 8;
+        end
       end
       pages     = (start + bytes + 4095) / 4096;
       address   = (next_page << 12) + start;
@@ -262,7 +289,12 @@ package sgl_tb_pkg;
       // Segment addresses
       foreach (staged[i]) begin
         count = staged[i].descriptors.size() + (staged[i].has_pointer ? 1 : 0);
-        staged[i].address = allocate(16 * count, staged[i].near_page_end);
+        if (staged[i].cut_final) begin
+          staged[i].cut = count - 1;
+        end
+        if (!staged[i].fixed) begin
+          staged[i].address = allocate(16 * count, staged[i].near_page_end, staged[i].shifted, staged[i].cut);
+        end
       end
 
       // Pointers and memory
@@ -281,6 +313,12 @@ package sgl_tb_pkg;
         end
         foreach (staged[i].descriptors[j]) begin
           host.write(staged[i].address + 16 * j, staged[i].descriptors[j]);
+        end
+
+        // Other data in the 8 bytes either side of a segment at 8 mod 16
+        if (staged[i].address[3]) begin
+          host.write_qword(staged[i].address - 8, random.next());
+          host.write_qword(staged[i].address + 16 * staged[i].descriptors.size(), random.next());
         end
         command.regions.push_back('{staged[i].address, 16 * staged[i].descriptors.size()});
       end
@@ -325,6 +363,13 @@ package sgl_tb_pkg;
       end
       extra_regions.push_back('{address, 16 * descriptors});
       return address;
+    endfunction
+
+    // An address change that breaks the 8-byte alignment of a pointer
+    function bit [63:0] misalignment();
+      longint unsigned change;
+      change = random.range(1, 14);
+      return 64'(change < 8 ? change : change + 1);
     endfunction
 
     // Reserved bits 119:96 carry noise in some descriptors, since the decoder ignores them
@@ -427,7 +472,11 @@ package sgl_tb_pkg;
         end else begin
           segments = int'(random.range(1, shape.max_segments));
           for (int s = 0; s < segments; s++) begin
-            void'(segment(random.chance(shape.near_page_end_percent)));
+            chosen = segment(random.chance(shape.near_page_end_percent));
+            if (shape.shift_percent != 0 && random.chance(shape.shift_percent)) begin
+              chosen.shifted   = 1'b1;
+              chosen.cut_final = random.chance(shape.cut_final_percent);
+            end
             count = int'(random.range(s == segments - 1 ? 1 : 0, shape.max_descriptors));
             for (int d = 0; d < count; d++) begin
               add(random_leaf(shape, write));
@@ -441,7 +490,7 @@ package sgl_tb_pkg;
             case (kind)
               0, 2, 3, 4: staged_inline[DESC_TYPE_LSB +: 4] = 4'(random.range(4, 15));
               1:          staged_inline[DESC_SUB_LSB +: 4]  = 4'(random.range(1, 15));
-              5:          staged_inline = sgl_descriptor(SGL_SEGMENT, random_page_address() + 16 * random.range(0, 8) + random.range(1, 15), 32);
+              5:          staged_inline = sgl_descriptor(SGL_SEGMENT, random_page_address() + 16 * random.range(0, 8) + misalignment(), 32);
               6:          staged_inline = sgl_descriptor(SGL_BIT_BUCKET, 64'h0, 32'(random.range(64'h100_0001, 64'h200_0000)));
               default:    staged_inline = sgl_descriptor(SGL_DATA_BLOCK, inject_fault(function_number), 32'(random.range(1, 9000)));
             endcase
@@ -487,16 +536,16 @@ package sgl_tb_pkg;
                   staged[0].has_pointer = 1'b0;
                   staged[0].descriptors.push_back(random_leaf(shape, write));
                 end else begin
-                  staged_inline_change = 64'(random.range(1, 15));
+                  staged_inline_change = misalignment();
                 end
               end
               5: begin
                 case (random.range(0, 2))
                   0: begin
                     if (chosen.has_pointer) begin
-                      chosen.pointer_address_change = 64'(random.range(1, 15));
+                      chosen.pointer_address_change = misalignment();
                     end else begin
-                      staged_inline_change = 64'(random.range(1, 15));
+                      staged_inline_change = misalignment();
                     end
                   end
                   1: begin

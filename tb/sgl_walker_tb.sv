@@ -15,6 +15,7 @@ module sgl_walker_tb;
   localparam int       RESET_GRACE   = 8;
   localparam int       RING_GRACE    = 4;
   localparam int       RETAIN_CYCLES = 4000;
+  localparam bit [4:0] FILLER_NODE   = 5'h0B;
 
   // ===========================================================================
   // Ports
@@ -112,6 +113,8 @@ module sgl_walker_tb;
   longint          ready_cycle     = 0;
   longint          release_cycle   = 0;
   real             reset_fall_time = -1.0;
+  longint          fall_ring_cycle  = -1;
+  longint          edge3_ring_cycle = -1;
 
   // Ring reset
   int              ring_reset_hold = 10;
@@ -158,6 +161,8 @@ module sgl_walker_tb;
   int              drd_ready_percent = 90;
   longint          cpl_offered     = 0;
   longint          cpl_accepted    = 0;
+  bit              count_pieces    = 1'b0;
+  longint          cpl_pieces      = 0;
   longint          read_count      = 0;
 
   // Translations
@@ -206,6 +211,11 @@ module sgl_walker_tb;
   bit [55:0]       ring_send [$];
   ring_event_t     ring_sent [$];
   ring_event_t     ring_seen [$];
+  int              ring_fill_percent = 0;
+  longint          ring_fill_from    = 0;
+  longint          filler_count      = 0;
+  ring_event_t     filler_sent [$];
+  ring_event_t     filler_seen [$];
 
   // ===========================================================================
   // Reporting
@@ -293,6 +303,16 @@ module sgl_walker_tb;
     credit_due.delete();
     accepted_after_reset.delete();
   endfunction
+
+  // Ring cycles counted at the fall of rst_n and at edge 3 of its release
+  always @(negedge rst_n) begin
+    fall_ring_cycle = ring_cycle;
+  end
+
+  always @(posedge rst_n) begin
+    #(4.0 * period_ns);
+    edge3_ring_cycle = ring_cycle;
+  end
 
   always @(posedge clk) begin : core_reset_control
     if (reset_hold > 0) begin
@@ -518,6 +538,21 @@ module sgl_walker_tb;
     fetch_busy[read.tag] = 1'b0;
   endfunction
 
+  // DMA requests that one descriptor of an aligned segment asks for
+  function automatic int word_pieces(sgl_tb_command owner, bit [DESC_W-1:0] descriptor);
+    bit [63:0] address;
+    bit [63:0] length;
+    address = descriptor[DESC_ADDR_LSB +: 64];
+    length  = 64'(descriptor[DESC_LEN_LSB +: DESC_LEN_W]);
+    if (descriptor[DESC_TYPE_LSB +: 4] == SGL_DATA_BLOCK && length != 0) begin
+      return int'(((64'(address[11:0]) + length - 1) >> 12) + 1);
+    end
+    if (descriptor[DESC_TYPE_LSB +: 4] == SGL_BIT_BUCKET && length != 0 && !owner.write) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
   // A valid waiting for ready holds itself and its data
   logic                 drd_waiting     = 1'b0;
   logic [DRD_W-1:0]     drd_waiting_data;
@@ -573,6 +608,12 @@ module sgl_walker_tb;
         note($sformatf("beat tag %02h %s stale queue %0d valid %b", cpl_tag, cpl_current == null ? "stale" : "current", stale_beats.size(), cpl_valid));
       end
       if (cpl_current != null) begin
+        if (count_pieces && cpl_current.owner != null) begin
+          cpl_pieces += word_pieces(cpl_current.owner, builder.host.read(cpl_current.address + 32 * cpl_current.beat));
+          if (2 * cpl_current.beat + 1 < cpl_current.count) begin
+            cpl_pieces += word_pieces(cpl_current.owner, builder.host.read(cpl_current.address + 32 * cpl_current.beat + 16));
+          end
+        end
         cpl_current.beat++;
         if (2 * cpl_current.beat >= cpl_current.count) begin
           finish_read(cpl_current);
@@ -772,7 +813,30 @@ module sgl_walker_tb;
   // DMA engine and scoreboard
   // ===========================================================================
 
+  // A command that ends without error has read every 16-byte word that
+  // holds one of its segments
+  function automatic void check_segment_words(sgl_tb_command command);
+    bit [59:0] word;
+    bit [59:0] last;
+    if (command.prediction.error) begin
+      return;
+    end
+    foreach (command.prediction.segments[i]) begin
+      word = command.prediction.segments[i].address[63:4];
+      last = 60'((command.prediction.segments[i].address + command.prediction.segments[i].bytes - 1) >> 4);
+      while (word <= last) begin
+        if (!command.words_read.exists(word)) begin
+          fail($sformatf("command %0d (%s) ended without reading the word at %016h of its segment at %016h",
+                         command.id, command.name, {word, 4'h0}, command.prediction.segments[i].address));
+          break;
+        end
+        word++;
+      end
+    end
+  endfunction
+
   function automatic void end_command(sgl_tb_command command);
+    check_segment_words(command);
     command.ended     = 1'b1;
     command.end_cycle = cycle;
     live.delete(command.tag);
@@ -899,6 +963,9 @@ module sgl_walker_tb;
 
     if (ring_out_valid === 1'b1) begin
       ring_seen.push_back('{ring_cycle, $realtime, ring_out_data});
+      if (ring_out_data[RING_NODE_LSB +: RING_NODE_W] == FILLER_NODE && !ring_out_data[RING_RESP_BIT]) begin
+        filler_seen.push_back('{ring_cycle, $realtime, ring_out_data});
+      end
     end else if (ring_out_valid !== 1'b0 && ring_rst_n && ring_reset_age == 0 && ring_cycle > 20) begin
       fail("ring_out_valid unknown");
     end
@@ -908,6 +975,14 @@ module sgl_walker_tb;
       ring_in_data  <= ring_send[0];
       ring_sent.push_back('{ring_cycle, $realtime, ring_send[0]});
       void'(ring_send.pop_front());
+    end else if (ring_fill_percent != 0 && ring_cycle >= ring_fill_from && random.chance(ring_fill_percent)) begin
+      bit [55:0] filler;
+      filler = ring_packet(random.chance(50), 16'(filler_count), 32'(random.next()), FILLER_NODE);
+      filler_count++;
+      ring_in_valid <= 1'b1;
+      ring_in_data  <= filler;
+      ring_sent.push_back('{ring_cycle, $realtime, filler});
+      filler_sent.push_back('{ring_cycle, $realtime, filler});
     end else begin
       ring_in_valid <= 1'b0;
       ring_in_data  <= '0;
@@ -1251,6 +1326,8 @@ module sgl_walker_tb;
     shape.write_percent         = 40;
     shape.page_data_percent     = 30;
     shape.near_page_end_percent = 30;
+    shape.shift_percent         = 0;
+    shape.cut_final_percent     = 0;
     return shape;
   endfunction
 
@@ -1350,15 +1427,78 @@ module sgl_walker_tb;
     wait_cycles(500);
     measure_window(5000, requests, offered, accepted);
     $display("FIGURE slice_seg_per_kcycle %0d", requests * 1000 / 5000);
-    if (offered == 0) begin
-      fail("one-slice run offered no completion beats");
-      offered = 1;
-    end
-    $display("FIGURE cpl_beat_per_kcycle %0d", accepted * 1000 / offered);
-    note($sformatf("completion beats offered %0d accepted %0d in the window", offered, accepted));
     supply_run = 1'b0;
     wait_cycles(2);
     wait_idle(20000, "one slice");
+    check_command_counters();
+    one_slice_descriptor_rate();
+  endtask
+
+  // Four segments of 63 descriptors, each segment but the last ending in its
+  // pointer. Three of every four descriptors are zero-length data blocks.
+  function automatic sgl_tb_command sparse_chain(int slice);
+    builder.start();
+    for (int s = 0; s < 4; s++) begin
+      void'(builder.segment());
+      for (int d = 0; d < (s == 3 ? 63 : 62); d++) begin
+        builder.add(data_block(builder.random_data_address(), d % 4 == 3 ? 32'(random.range(64, 2048)) : 32'h0));
+      end
+    end
+    return builder.finish(slice, random.chance(50), 8'(random.range(0, 255)), "sparse chain");
+  endfunction
+
+  // Completion beats taken with the reads answered promptly and lists that
+  // hold more descriptors than pieces, so the slice alone sets the rate
+  task automatic one_slice_descriptor_rate();
+    int     warm_up = 3000;
+    int     window  = 8000;
+    longint beats_start;
+    longint requests_start;
+    longint pieces_start;
+    longint beats;
+    longint requests;
+    longint pieces;
+
+    profile_fast();
+    cpl_latency_min = 20;
+    cpl_latency_max = 20;
+    xlt_latency_min = 6;
+    xlt_latency_max = 6;
+    dma_return_min  = 1;
+    dma_return_max  = 1;
+    supply_run = 1'b1;
+    fork
+      while (supply_run) begin
+        if (command_queue.size() < 2) begin
+          push(sparse_chain(5));
+        end
+        @(posedge clk);
+      end
+    join_none
+    wait_cycles(warm_up);
+
+    count_pieces   = 1'b1;
+    beats_start    = cpl_accepted;
+    requests_start = dma_count;
+    pieces_start   = cpl_pieces;
+    note($sformatf("descriptor rate window from cycle %0d to %0d", cycle, cycle + window));
+    wait_cycles(window);
+    beats    = cpl_accepted - beats_start;
+    requests = dma_count - requests_start;
+    pieces   = cpl_pieces - pieces_start;
+    count_pieces = 1'b0;
+    $display("FIGURE cpl_beat_per_kcycle %0d", beats * 1000 / window);
+    note($sformatf("completion beats taken %0d, DMA requests %0d, pieces in the beats taken %0d in %0d cycles",
+                   beats, requests, pieces, window));
+
+    // Pieces still between the descriptor store and DMA at either end of the
+    // window shift the count by a few dozen at most
+    if (requests + 48 < pieces) begin
+      fail($sformatf("%0d DMA requests in the window for %0d pieces in the completion beats taken", requests, pieces));
+    end
+    supply_run = 1'b0;
+    wait_cycles(2);
+    wait_idle(20000, "descriptor rate");
     check_command_counters();
   endtask
 
@@ -1535,7 +1675,7 @@ module sgl_walker_tb;
     builder.start();
     void'(builder.segment());
     builder.add(some_data());
-    builder.staged_inline_change = 64'h8;
+    builder.staged_inline_change = 64'hC;
     push(builder.finish(next_slice(), 0, 8'h17, "inline pointer not aligned"));
     builder.start();
     void'(builder.segment());
@@ -1903,6 +2043,149 @@ module sgl_walker_tb;
     directed_early_pointer();
     directed_pointer_handover(6);
     directed_pointer_handover(1);
+    check_command_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Segments at 8 mod 16
+  // ---------------------------------------------------------------------------
+
+  function automatic bit [DESC_W-1:0] some_leaf();
+    case (random.range(0, 5))
+      0:       return bit_bucket(32'(random.range(1, 3000)));
+      1:       return data_block(builder.random_data_address(), 32'h0);
+      2:       return data_block(builder.random_page_address() + 64'(random.range(1, 4095)), 32'h1000);
+      default: return some_data();
+    endcase
+  endfunction
+
+  function automatic sgl_tb_segment shifted_segment(int descriptors, int cut = -1);
+    sgl_tb_segment added;
+    added         = builder.segment();
+    added.shifted = 1'b1;
+    added.cut     = cut;
+    for (int d = 0; d < descriptors; d++) begin
+      builder.add(some_leaf());
+    end
+    return added;
+  endfunction
+
+  task automatic align_directed();
+    sgl_tb_segment added;
+    bit            write;
+    int            sizes   [6] = '{1, 2, 3, 16, 17, 40};
+    int            cuts    [5] = '{0, 1, 3, 5, 6};
+    int            changes [7] = '{1, 2, 4, 7, 9, 12, 15};
+
+    // Inline last segment of n data blocks
+    foreach (sizes[i]) begin
+      builder.start();
+      added = builder.segment();
+      if (sizes[i] == 3) begin
+        added.fixed   = 1'b1;
+        added.address = 64'h2000_0000_0108;
+      end else begin
+        added.shifted = 1'b1;
+      end
+      for (int d = 0; d < sizes[i]; d++) begin
+        builder.add(some_data());
+      end
+      push(builder.finish(next_slice(), i % 2, 8'(random.range(0, 255)),
+                          $sformatf("inline last segment of %0d at 8 mod 16", sizes[i])));
+    end
+
+    // Segment of six descriptors and its pointer, the page boundary inside
+    // one of them, then a last segment that crosses a page too
+    foreach (cuts[i]) begin
+      write = random.chance(50);
+      builder.start();
+      void'(shifted_segment(6, cuts[i]));
+      void'(shifted_segment(21, 4 * i));
+      push(builder.finish(next_slice(), write, 8'(random.range(0, 255)),
+                          $sformatf("segment cut at descriptor %0d, last segment cut at %0d", cuts[i], 4 * i)));
+    end
+
+    // One descriptor across a page, alone and as the inline pointer's target
+    builder.start();
+    void'(shifted_segment(1, 0));
+    push(builder.finish(next_slice(), 0, 8'(random.range(0, 255)), "one descriptor across a page"));
+    builder.start();
+    void'(shifted_segment(16, 15));
+    push(builder.finish(next_slice(), 0, 8'(random.range(0, 255)), "sixteen descriptors, the last across a page"));
+
+    // Chains that mix the two alignments, and one whose pointers all cross a page
+    builder.start();
+    void'(builder.segment());
+    builder.add(some_data());
+    builder.add(bit_bucket(32'h80));
+    void'(shifted_segment(30));
+    void'(builder.segment(1'b1));
+    builder.add(some_data());
+    builder.add(some_data());
+    push(builder.finish(next_slice(), 0, 8'(random.range(0, 255)), "aligned, 8 mod 16, aligned"));
+    builder.start();
+    for (int s = 0; s < 4; s++) begin
+      added = shifted_segment(int'(random.range(1, 20)));
+      added.cut_final = s < 3;
+    end
+    push(builder.finish(next_slice(), 1, 8'(random.range(0, 255)), "four segments at 8 mod 16, pointers across pages"));
+
+    // Long segments, read in several pieces
+    builder.start();
+    void'(shifted_segment(63, 40));
+    void'(shifted_segment(63, 62));
+    push(builder.finish(next_slice(), 0, 8'(random.range(0, 255)), "two segments of 63 at 8 mod 16"));
+
+    // Pointers that break the 8-byte alignment, or give a bad length, still fail
+    foreach (changes[i]) begin
+      builder.start();
+      void'(shifted_segment(3));
+      builder.staged_inline_change = 64'(changes[i]);
+      push(builder.finish(next_slice(), 0, 8'(random.range(0, 255)),
+                          $sformatf("inline pointer %0d bytes off a segment at 8 mod 16", changes[i])));
+    end
+    builder.start();
+    void'(builder.segment());
+    builder.add(some_data());
+    builder.staged_inline_change = 64'h4;
+    push(builder.finish(next_slice(), 0, 8'(random.range(0, 255)), "inline pointer at 4 mod 16"));
+    builder.start();
+    void'(shifted_segment(4));
+    void'(shifted_segment(2));
+    builder.staged[0].pointer_address_change = 64'h4;
+    push(builder.finish(next_slice(), 0, 8'(random.range(0, 255)), "pointer at 12 mod 16"));
+    builder.start();
+    void'(shifted_segment(4));
+    void'(shifted_segment(2));
+    builder.staged[0].pointer_length_given = 1'b1;
+    builder.staged[0].pointer_length       = 24;
+    push(builder.finish(next_slice(), 0, 8'(random.range(0, 255)), "pointer at 8 mod 16 of length 24"));
+    wait_idle(20000, "segments at 8 mod 16");
+  endtask
+
+  task automatic align_random(int count);
+    sgl_tb_shape_t shape;
+    shape = shape_default();
+    shape.inline_percent        = 5;
+    shape.max_segments          = 4;
+    shape.near_page_end_percent = 40;
+    shape.shift_percent         = 85;
+    shape.cut_final_percent     = 30;
+    for (int n = 0; n < count; n++) begin
+      while (command_queue.size() >= 6) begin
+        @(posedge clk);
+      end
+      push(builder.random_command(int'(random.range(0, SLICES - 1)), shape, 8'(random.range(0, 255))));
+    end
+    wait_idle(40000, "random lists at 8 mod 16");
+  endtask
+
+  task automatic run_segment_align();
+    profile_random(0);
+    start_up();
+    align_directed();
+    profile_random(1);
+    align_random(300);
     check_command_counters();
   endtask
 
@@ -3110,6 +3393,292 @@ module sgl_walker_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Ring accesses against a core reset
+  // ---------------------------------------------------------------------------
+  // Rising edges of ring_clk are numbered by the value of ring_cycle after
+  // them. The node takes a request at the edge after the one that drives it
+  // onto ring_in, and a response that the bench sees at edge n + 1 was put on
+  // ring_out at edge n. With M edges before rst_n falls, the fourth edge
+  // after the fall is edge M + 4.
+
+  typedef struct {
+    string      what;
+    bit         write;
+    bit [15:0]  address;
+    bit [31:0]  mask;
+    bit [31:0]  expected;
+    bit         answered;
+    bit         error;
+    bit [31:0]  data;
+    longint     taken;
+    longint     left;
+  } ring_timed_t;
+
+  function automatic ring_timed_t ring_blank_access();
+    ring_timed_t access;
+    access.what     = "";
+    access.write    = 1'b0;
+    access.address  = '0;
+    access.mask     = 32'hFFFF_FFFF;
+    access.expected = '0;
+    access.answered = 1'b0;
+    access.error    = 1'b0;
+    access.data     = '0;
+    access.taken    = -1;
+    access.left     = -1;
+    return access;
+  endfunction
+
+  function automatic ring_timed_t ring_pick_access();
+    ring_timed_t access;
+    int          slice;
+    access = ring_blank_access();
+    slice  = int'(random.range(0, SLICES - 1));
+    case (random.range(0, 3))
+      0: begin
+        access.what     = "read of ID";
+        access.address  = 16'h0000;
+        access.expected = 32'h5347_4C01;
+      end
+      1: begin
+        access.what     = $sformatf("read of slice %0d STATUS", slice);
+        access.address  = slice_register(slice, 'h00);
+        access.mask     = 32'h0000_1F01;
+        access.expected = 32'h0000_0001;
+      end
+      2: begin
+        access.what    = "write of BIST_CTRL without start";
+        access.write   = 1'b1;
+        access.address = 16'h0004;
+      end
+      default: begin
+        access.what    = $sformatf("write of slice %0d DROP_CPL", slice);
+        access.write   = 1'b1;
+        access.address = slice_register(slice, 'h04);
+      end
+    endcase
+    return access;
+  endfunction
+
+  // One access, with the cycles in which the node took it and answered it
+  task automatic ring_timed_access(inout ring_timed_t access, input int timeout = 400);
+    bit [55:0] packet;
+    int        first_sent;
+    int        first_seen;
+    int        index;
+    packet     = ring_packet(access.write, access.address, access.write ? 32'hFFFF_FFFF : 32'h0);
+    first_sent = ring_sent.size();
+    first_seen = ring_seen.size();
+    ring_send.push_back(packet);
+    index = -1;
+    repeat (timeout) begin
+      @(posedge ring_clk);
+      #0.1;
+      index = ring_response(first_seen, access.address);
+      if (index >= 0) begin
+        break;
+      end
+    end
+    access.answered = index >= 0;
+    access.taken    = -1;
+    for (int i = first_sent; i < ring_sent.size(); i++) begin
+      if (ring_sent[i].data == packet) begin
+        access.taken = ring_sent[i].cycle + 2;
+        break;
+      end
+    end
+    if (access.answered) begin
+      access.left  = ring_seen[index].cycle;
+      access.error = ring_seen[index].data[RING_ERROR_BIT];
+      access.data  = ring_seen[index].data[RING_DATA_LSB +: 32];
+    end
+  endtask
+
+  // Reads of ID, one after another, until the node takes one at least ten
+  // ring cycles after edge 3 of the reset release
+  task automatic ring_probe_release(ref ring_timed_t accesses [$]);
+    ring_timed_t probe;
+    do begin
+      probe          = ring_blank_access();
+      probe.what     = "read of ID after the reset";
+      probe.expected = 32'h5347_4C01;
+      ring_timed_access(probe);
+      accesses.push_back(probe);
+    end while (probe.answered && (edge3_ring_cycle < fall_ring_cycle || probe.taken < edge3_ring_cycle + 10));
+  endtask
+
+  // The rule for one core reset: a response put out before the fourth ring
+  // edge after the fall is a normal one. Any later response of an access
+  // taken before the level clears carries error and zero data, and the level
+  // clears between edge 3 and ten ring cycles after it.
+  task automatic ring_judge_reset(ring_timed_t accesses [$], string phase);
+    longint fall;
+    longint edge3;
+    longint last_failed;
+    longint first_served;
+    bit     normal;
+    fall         = fall_ring_cycle;
+    edge3        = edge3_ring_cycle;
+    last_failed  = -1;
+    first_served = -1;
+    foreach (accesses[i]) begin
+      ring_timed_t access;
+      access = accesses[i];
+      if (!access.answered || access.taken < 0) begin
+        fail($sformatf("%s, %s: not answered", phase, access.what));
+        continue;
+      end
+      normal = !access.error && (access.write || (access.data & access.mask) === access.expected);
+      if ($test$plusargs("log")) begin
+        note($sformatf("%s, %s: taken %0d left %0d (fall %0d, edge 3 %0d) error %0d data %08h", phase, access.what,
+                       access.taken - fall, access.left - fall, fall, edge3 - fall, access.error, access.data));
+      end
+      if (access.error && access.data !== 32'h0) begin
+        fail($sformatf("%s, %s: error response with data %08h", phase, access.what, access.data));
+      end
+      if (access.left <= fall + 3) begin
+        if (!normal) begin
+          fail($sformatf("%s, %s: answered %0d ring cycles after rst_n fell with error %0d data %08h, before the core reset could be seen",
+                         phase, access.what, access.left - fall, access.error, access.data));
+        end
+      end else if (access.taken <= edge3) begin
+        if (!access.error) begin
+          fail($sformatf("%s, %s: taken %0d and answered %0d ring cycles after rst_n fell without error, data %08h",
+                         phase, access.what, access.taken - fall, access.left - fall, access.data));
+        end
+      end else if (access.taken >= edge3 + 10) begin
+        if (!normal) begin
+          fail($sformatf("%s, %s: taken %0d ring cycles after edge 3 of the release and answered with error %0d data %08h",
+                         phase, access.what, access.taken - edge3, access.error, access.data));
+        end
+      end else if (access.error) begin
+        last_failed = access.taken;
+      end else begin
+        if (first_served < 0) begin
+          first_served = access.taken;
+        end
+        if (!normal) begin
+          fail($sformatf("%s, %s: answered after the release with data %08h", phase, access.what, access.data));
+        end
+      end
+    end
+    if (first_served >= 0 && last_failed > first_served) begin
+      fail($sformatf("%s: a request taken %0d ring cycles after edge 3 was refused after one taken %0d cycles after it was served",
+                     phase, last_failed - edge3, first_served - edge3));
+    end
+  endtask
+
+  // Every packet for another node passes unchanged two ring cycles after it was sent
+  task automatic ring_check_fillers(string phase);
+    int count;
+    count = filler_sent.size() < filler_seen.size() ? filler_sent.size() : filler_seen.size();
+    if (filler_sent.size() != filler_seen.size()) begin
+      fail($sformatf("%s: %0d packets for node %0d sent, %0d forwarded", phase, filler_sent.size(), FILLER_NODE,
+                     filler_seen.size()));
+    end
+    for (int i = 0; i < count; i++) begin
+      if (filler_seen[i].data != filler_sent[i].data || filler_seen[i].cycle != filler_sent[i].cycle + 2) begin
+        fail($sformatf("%s: packet %0d for node %0d sent in ring cycle %0d came out changed or in cycle %0d", phase, i,
+                       FILLER_NODE, filler_sent[i].cycle, filler_seen[i].cycle));
+        break;
+      end
+    end
+    filler_sent.delete();
+    filler_seen.delete();
+  endtask
+
+  // The node's response waits behind packets for other nodes while a core
+  // reset starts, and leaves once they stop, in the core reset
+  task automatic ring_reset_held(int trials);
+    ring_timed_t accesses [$];
+    ring_timed_t access;
+    int          delay;
+    int          into;
+    for (int trial = 0; trial < trials; trial++) begin
+      accesses.delete();
+      access = ring_pick_access();
+      delay  = int'(random.range(12, 30));
+      into   = int'(random.range(60, 100));
+      fork
+        begin
+          ring_fill_from    = ring_cycle + 2;
+          ring_fill_percent = 100;
+          ring_timed_access(access);
+        end
+        begin
+          repeat (delay) begin
+            @(posedge ring_clk);
+          end
+          wait_cycles(int'(random.range(0, 4)));
+          reset_hold = into + int'(random.range(10, 40));
+          while (rst_n) begin
+            @(posedge clk);
+          end
+          wait_cycles(into);
+          ring_fill_percent = 0;
+        end
+      join
+      accesses.push_back(access);
+      ring_probe_release(accesses);
+      ring_judge_reset(accesses, $sformatf("held response, trial %0d (reset %0d ring cycles after the request)", trial, delay));
+      wait_core_up();
+      ring_check_fillers("held response");
+    end
+  endtask
+
+  // Accesses at random offsets against resets of random length, with 30% of
+  // the ring slots carrying packets for another node
+  task automatic ring_reset_random(int trials);
+    ring_timed_t accesses [$];
+    ring_timed_t access;
+    int          offset;
+    int          length;
+    for (int trial = 0; trial < trials; trial++) begin
+      accesses.delete();
+      access = ring_pick_access();
+      offset = int'(random.range(0, 200)) - 40;
+      length = int'(random.range(RESET_GRACE, 80));
+      ring_fill_from    = 0;
+      ring_fill_percent = 30;
+      fork
+        begin
+          if (offset < 0) begin
+            wait_cycles(-offset);
+          end
+          ring_timed_access(access);
+        end
+        begin
+          if (offset > 0) begin
+            wait_cycles(offset);
+          end
+          reset_hold = length;
+        end
+      join
+      while (reset_hold > 0 || !rst_n) begin
+        @(posedge clk);
+      end
+      accesses.push_back(access);
+      ring_probe_release(accesses);
+      ring_judge_reset(accesses, $sformatf("random trial %0d (reset %0d clk cycles after the request, %0d long)",
+                                           trial, offset, length));
+      ring_fill_percent = 0;
+      wait_core_up();
+      repeat (4) begin
+        @(posedge ring_clk);
+      end
+      ring_check_fillers("random trials");
+    end
+  endtask
+
+  task automatic run_ring_core_reset();
+    profile_random(0);
+    start_up();
+    ring_reset_held(12);
+    ring_reset_random(80);
+    ring_read_expect(16'h0000, 32'h5347_4C01, "ID after the resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Memory BIST
   // ---------------------------------------------------------------------------
 
@@ -3154,6 +3723,12 @@ module sgl_walker_tb;
   endtask
 
   task automatic run_mbist();
+    profile_random(0);
+    start_up();
+    mbist_rounds();
+  endtask
+
+  task automatic mbist_rounds();
     bit [31:0] value;
     longint    requested;
     longint    busy_sent;
@@ -3162,8 +3737,6 @@ module sgl_walker_tb;
     int        polls;
     bit        busy_seen;
 
-    profile_random(0);
-    start_up();
     ring_read_masked(16'h0004, 32'h0000_0700, 32'h0, "BIST_CTRL at rest");
     mbist_planted_faults();
 
@@ -3265,14 +3838,16 @@ module sgl_walker_tb;
 
     case (test_name)
       "workload":   begin watchdog_cycles = 40000;  run_workload();  end
-      "one_slice":  begin watchdog_cycles = 40000;  run_one_slice(); end
+      "one_slice":  begin watchdog_cycles = 60000;  run_one_slice(); end
       "latency":    begin watchdog_cycles = 40000;  run_latency();   end
       "random":     begin watchdog_cycles = 120000; run_random(int'(seed % 3), 400); end
       "directed":   begin watchdog_cycles = 120000; run_directed();  end
       "ordering":   begin watchdog_cycles = 120000; run_ordering();  end
       "reset_core": begin watchdog_cycles = 120000; run_reset_core(); end
-      "ring":       begin watchdog_cycles = 120000; run_ring();      end
+      "ring":       begin watchdog_cycles = 240000; run_ring(); mbist_rounds(); end
       "mbist":      begin watchdog_cycles = 120000; run_mbist();     end
+      "segment_align": begin watchdog_cycles = 120000; run_segment_align(); end
+      "ring_core_reset": begin watchdog_cycles = 120000; run_ring_core_reset(); end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
