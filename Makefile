@@ -20,7 +20,7 @@ TOP_UNITS   := sgl_cpl_router sgl_req_arb sgl_dma_merge sgl_spine_merge sgl_merg
                sgl_ring_node sgl_mbist sgl_reset_tree
 
 .PHONY: all synth-slice floorplan-slice pdn-slice place-slice ci-place-slice cts-slice grt-slice route-slice final-slice gds-slice views-slice \
-        check-floorplan-slice abstract-slice early-slice synth-top floorplan-top pdn-top place-top cts-top grt-top route-top gds-top check-scan-top early-top views-top handoff bump-sources clean-slice clean-top
+        check-floorplan-slice abstract-slice early-slice synth-top floorplan-top pdn-top place-top cts-top grt-top route-top gds-top check-scan-top early-top views-top picture-top handoff bump-sources clean-slice clean-top
 
 all: place-slice
 
@@ -333,6 +333,15 @@ TOP_PICTURE = TECH_LEF="$(TECH_LEF)" LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLIC
 $(TOP_DIR)/4_place.png: $(TOP_DIR)/4_place.odb flow/common/picture.tcl FORCE
 	$(call stamped,sgl_walker: placement picture,$(filter-out FORCE,$^) 'setting:picture=$(TOP_PICTURE)',\
 	  DEF=$(TOP_DIR)/4_place.def IMAGE=$@ $(TOP_PICTURE) > $(TOP_DIR)/logs/4_picture.log 2>&1)
+
+# Routed picture from the logic cells alone, and a reduced copy for the README
+picture-top: $(TOP_DIR)/7_route.png
+
+$(TOP_DIR)/7_route.png: $(TOP_DIR)/7_route.odb scripts/def_cells.py flow/common/picture.tcl FORCE
+	$(call stamped,sgl_walker: routed picture,$(filter-out FORCE,$^) 'setting:picture=$(TOP_PICTURE)',\
+	  python3 scripts/def_cells.py $(TOP_DIR)/7_route.def $(TOP_DIR)/7_route_cells.def && \
+	  DEF=$(TOP_DIR)/7_route_cells.def IMAGE=$@ $(TOP_PICTURE) > $(TOP_DIR)/logs/7_picture.log 2>&1 && \
+	  convert $@ -resize 480x $(TOP_DIR)/7_route_small.png)
 
 # The sign-off configuration reads the bumps' feed points from a committed
 # file, written here from the power grid stage's list
