@@ -60,6 +60,12 @@ VDD = [
   ["M9", 78.590, 369.600],
   ["M9", 78.590, 375.000],
   ["M9", 78.590, 380.400],
+  ["M9", 72.390, 469.600],
+  ["M9", 72.390, 475.000],
+  ["M9", 72.390, 480.400],
+  ["M9", 78.590, 469.600],
+  ["M9", 78.590, 475.000],
+  ["M9", 78.590, 480.400],
   ["M9", 121.990, 19.600],
   ["M9", 121.990, 25.000],
   ["M9", 121.990, 30.400],
@@ -114,6 +120,12 @@ VDD = [
   ["M9", 177.790, 369.600],
   ["M9", 177.790, 375.000],
   ["M9", 177.790, 380.400],
+  ["M9", 171.590, 469.600],
+  ["M9", 171.590, 475.000],
+  ["M9", 171.590, 480.400],
+  ["M9", 177.790, 469.600],
+  ["M9", 177.790, 475.000],
+  ["M9", 177.790, 480.400],
   ["M9", 221.190, 19.600],
   ["M9", 221.190, 25.000],
   ["M9", 221.190, 30.400],
@@ -168,6 +180,12 @@ VDD = [
   ["M9", 276.990, 369.600],
   ["M9", 276.990, 375.000],
   ["M9", 276.990, 380.400],
+  ["M9", 270.790, 469.600],
+  ["M9", 270.790, 475.000],
+  ["M9", 270.790, 480.400],
+  ["M9", 276.990, 469.600],
+  ["M9", 276.990, 475.000],
+  ["M9", 276.990, 480.400],
   ["M9", 320.390, 19.600],
   ["M9", 320.390, 25.000],
   ["M9", 320.390, 30.400],
@@ -224,6 +242,12 @@ VSS = [
   ["M9", 25.890, 369.600],
   ["M9", 25.890, 375.000],
   ["M9", 25.890, 380.400],
+  ["M9", 19.690, 469.600],
+  ["M9", 19.690, 475.000],
+  ["M9", 19.690, 480.400],
+  ["M9", 25.890, 469.600],
+  ["M9", 25.890, 475.000],
+  ["M9", 25.890, 480.400],
   ["M9", 69.290, 19.600],
   ["M9", 69.290, 25.000],
   ["M9", 69.290, 30.400],
@@ -305,6 +329,15 @@ VSS = [
   ["M9", 131.290, 369.600],
   ["M9", 131.290, 375.000],
   ["M9", 131.290, 380.400],
+  ["M9", 118.890, 469.600],
+  ["M9", 118.890, 475.000],
+  ["M9", 118.890, 480.400],
+  ["M9", 125.090, 469.600],
+  ["M9", 125.090, 475.000],
+  ["M9", 125.090, 480.400],
+  ["M9", 131.290, 469.600],
+  ["M9", 131.290, 475.000],
+  ["M9", 131.290, 480.400],
   ["M9", 168.490, 19.600],
   ["M9", 168.490, 25.000],
   ["M9", 168.490, 30.400],
@@ -386,6 +419,15 @@ VSS = [
   ["M9", 230.490, 369.600],
   ["M9", 230.490, 375.000],
   ["M9", 230.490, 380.400],
+  ["M9", 218.090, 469.600],
+  ["M9", 218.090, 475.000],
+  ["M9", 218.090, 480.400],
+  ["M9", 224.290, 469.600],
+  ["M9", 224.290, 475.000],
+  ["M9", 224.290, 480.400],
+  ["M9", 230.490, 469.600],
+  ["M9", 230.490, 475.000],
+  ["M9", 230.490, 480.400],
   ["M9", 273.890, 19.600],
   ["M9", 273.890, 25.000],
   ["M9", 273.890, 30.400],
@@ -440,4 +482,10 @@ VSS = [
   ["M9", 329.690, 369.600],
   ["M9", 329.690, 375.000],
   ["M9", 329.690, 380.400],
+  ["M9", 323.490, 469.600],
+  ["M9", 323.490, 475.000],
+  ["M9", 323.490, 480.400],
+  ["M9", 329.690, 469.600],
+  ["M9", 329.690, 475.000],
+  ["M9", 329.690, 480.400],
 ]
