@@ -45,11 +45,14 @@ set core_margin           0.54
 # Two columns of four slices either side of the spine. Slice k stands in row
 # k/2 + 1 from the south, even slices west and odd ones east; the east column
 # is mirrored about the y axis so that every slice has its pins on the spine.
+# The spine just holds the pin band, and the channels are cut to 5.94 um so
+# that the die stays under its area bound of 172,000 um2 with slices of
+# 147.42 x 113.94 um.
 set slice_cell            sgl_slice
 set slice_match           "u_slice_*"
 set slice_rows            4
-set spine_width           48.0
-set slice_channel         7.02
+set spine_width           46.5
+set slice_channel         5.94
 set slice_halo            1.0
 
 # Wide pins on the south edge at the foot of the spine, in the order of the
