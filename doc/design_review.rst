@@ -6,8 +6,9 @@ SGL Walker Design Review
 ========
 
 The plan was reviewed against the requirements before design work began, and
-then a second time by reading the plan and the requirements alone. A later
-change of the scan chain order was reviewed the same way. The reviewers
+then a second time by reading the plan and the requirements alone. Later
+changes of the scan chain order and of the descriptor alignment were reviewed
+the same way. The reviewers
 worked concrete cases through it and reported only faults that they could
 show. Each finding is listed below with its failing case, its severity, the
 fix taken into the specification, and the test or run that covers it.
@@ -38,11 +39,13 @@ R4     Completions and responses of an earlier    serious   The core reset is th
 R5     The top's ports open while rows 3 and 4    serious   One reset depth to every slice and the top;  every run sends its first commands
        are still in reset                                   readies wait for reset done from all         after each reset to slices 3 and 7
                                                             slices; credits announced afterwards
-R6     BIST starts on an out-of-date idle with a  serious   cmd_ready dropped first, then 8 cycles of    test=mbist
-       command in flight                                    full idle from every slice
-R7     A ring read that overlaps a core reset     serious   A core-reset level crosses to the ring side  test=reset_core and test=ring
-       returns reset data as good data                      and clears only after its acknowledge;
-                                                            overlapping accesses answer with error
+R6     BIST starts on an out-of-date idle with a  serious   cmd_ready dropped first, then 8 cycles of    test=mbist, and its rounds at the
+       command in flight                                    full idle from every slice                   end of test=ring
+R7     A ring read that overlaps a core reset     serious   A core-reset level crosses to the ring side  test=reset_core, test=ring and
+       returns reset data as good data                      and clears only after its acknowledge;       test=ring_core_reset
+                                                            overlapping accesses answer with error,
+                                                            also a response that leaves while the
+                                                            level is seen
 R8     The spine carries three times the          serious   One southbound bus at any section: row       top global route;
        southbound wires counted                             buffers and a merge chain with one north     runs/top_routing.rst
                                                             stage register
@@ -76,9 +79,10 @@ S2     A bit bucket in a write command shifts     serious   The write bit (bit 9
        later offsets                                        a bucket count zero bytes                    write commands
 S3     A final zero-length data block leaves the  serious   A zero-length final descriptor gives a       test=directed, zero-length final
        command without a last flag                          zero-length request with bucket and last     descriptor
-S4     A descriptor read crosses a 4 KiB          serious   Reads end at the page boundary. Segments     every run checks each read;
-       boundary, which PCIe forbids                         not aligned to 16 bytes end the command      test=directed
-                                                            with an error (open, section 5)
+S4     A descriptor read crosses a 4 KiB          serious   Reads end at the page boundary. A segment    every run checks each read;
+       boundary, which PCIe forbids                         at 8 mod 16 is read as whole 16-byte words,  test=directed and
+                                                            and a descriptor cut by the boundary is      test=segment_align
+                                                            joined from its two reads (section 6)
 S5     An error ends a command while its fetches  serious   The context, its tags, blocks and slots are  test=ordering, errors with returns
        and translations are outstanding                     reused only after every return; later        held, then context reuse
                                                             returns are dropped
@@ -144,10 +148,53 @@ C7     A piece is presented in its command's own    The first piece comes one cy
        cycle                                        command at the earliest
 =====  ===========================================  =============================================  ===============================
 
-6. Open points
-==============
+6. Review of the descriptor alignment change
+=============================================
 
-A segment whose address is 8-byte but not 16-byte aligned is legal in NVMe. Its
-descriptors straddle the 16-byte units of the descriptor store, and one of them
-can straddle a 4 KiB boundary between two reads. The walker does not join such
-descriptors and ends the command with an error instead.
+The change that walks segments at 8 mod 16 and gives the decoder a two-entry
+read queue was reviewed from the requirements and the changed specification,
+with the RTL and the testbench at hand to show each case in simulation. The
+first two items are the faults that the change mends. The review then gave
+items A3 to A7. A3 and A4 are open in the current RTL, and the integration
+notes list them as limits.
+
+=====  =========================================  ========  ===========================================  ===================================
+Item   Failing case                               Severity  Fix                                          Covered by
+=====  =========================================  ========  ===========================================  ===================================
+A1     One slice alone takes two descriptor       serious   A skid entry behind the pair register; a     test=one_slice, completion phase;
+       pairs in three cycles on lists with                  read goes out whenever the macro output or   front unit bench, sparse phase
+       zero-length blocks (682 completion beats             the skid entry is free at the start of the
+       per 1,000 cycles)                                    cycle
+A2     A segment at 8 mod 16, legal in NVMe,      serious   Cursors count 16-byte words, the store       test=segment_align; front unit
+       ends its command with an error                       keeps raw words, and the decoder joins each  bench, random and carry phases
+                                                            descriptor from a 64-bit carry and the next
+                                                            word, keeping a fetch tag across a turn to
+                                                            another command
+A3     A command that ends with an error while    serious   Open. Proposed: the decoder frees the kept   front unit bench, carry phase,
+       its slice keeps a tag makes one more read            tag when its context closes, and no further  shows the read; no chip-level run
+       after its last DMA request, when the host            read is made                                 reaches it
+       may have reused the segment's memory
+       (last segment of 40 descriptors at
+       0x1_00EE_3A38, closed in the cycle after
+       block 2's last pair: a read of
+       0x1_00EE_3C30 25 cycles later)
+A4     Lists whose segments all lie at 8 mod 16   serious   Open. Proposed: split the reads of such a    front unit bench with every segment
+       take 965 to 970 beats per 1,000 cycles               segment so that each but the last holds an   at 8 mod 16, below its floor of 990
+       against 1,000 when aligned, since join               even number of words, and keep a carry for
+       reads carry no descriptor; a final                   each context in place of the kept tag
+       pointer across two beats takes the
+       decoder's path, and DMA pieces fall to
+       950 per 1,000 cycles against 987 at 200
+       cycles of read latency
+A5     The specification had the fetch engine     minor     Specification 4.2 states that no read is     none
+       read past a pointer that ends a last                 made for it
+       segment, which the RTL never does
+A6     Completion beats were counted in           minor     Specification 2.5 and the interface,         every run answers each read by its
+       descriptors, which a read of a segment at            section 3.4, count words                     length
+       8 mod 16 does not hold whole
+A7     In the decoder, a 3-bit compare holds      minor     Open. No loss measured: no lost pop in       none
+       back another command's pop at pair 7 of a            three seeds, three needless join reads in
+       block of 15 or 16 words, and a tag is                one
+       kept needlessly when the next block pops
+       in the same cycle
+=====  =========================================  ========  ===========================================  ===================================

@@ -385,8 +385,9 @@ Edge   Event
        transfer is taken at edge 7
 9      the first command credits leave the slices, one a cycle for each of the
        12 contexts, until edge 20
-11     the first credit is in the top's counters, and a command waiting in the
-       port register is sent to its slice
+11     the first credit is in the top's counters, a command waiting in the port
+       register is sent to its slice, and ``cmd_ready`` rises again, so a second
+       command is taken at edge 12
 =====  ==========================================================================
 
 When ``rst_n`` falls, every register of the top and of the slices takes its
@@ -434,8 +435,10 @@ slice counters, ``STATUS``  cleared                                 kept
 neighbours on ``clk``       reset together with the walker          no action
 ==========================  ======================================  ======================================
 
-The core-reset level clears only after the ring side has acknowledged it, after
-the core has left reset, so accesses are still refused with an error for a few
+An access open at any time from 4 ``ring_clk`` cycles after ``rst_n`` falls
+until the core-reset level clears is answered with error set and data zero. The
+level clears only after the ring side has acknowledged it, after the core has
+left reset, so requests are still refused with an error for at most 10
 ``ring_clk`` cycles after edge 3 of section 5.3. Software that finds an error
 after a core reset reads ``ID`` (0x0000) again until it answers without error
 (SGL Walker Interface, section 4.2). Packets of other nodes that pass the
@@ -654,9 +657,14 @@ be synthesized and laid out again, while the slices stay as they are.
 The walker has the limits below, which the neighbours and the controller's
 firmware must respect.
 
-* A segment whose address is 8-byte but not 16-byte aligned is legal in NVMe,
-  but the walker ends its command with an error (SGL Walker Specification,
-  section 4.6).
+* A command that ends with an error while its slice keeps a fetch tag for a
+  segment at 8 mod 16 makes one more descriptor read of that segment, which
+  can leave after the command's last DMA request. The host must keep the
+  segment readable until that read has returned (SGL Walker Design Review,
+  item A3).
+* Lists whose segments all lie at 8 mod 16 take about 965 to 970 completion
+  beats per 1,000 cycles in one slice, against 1,000 for aligned lists (SGL
+  Walker Design Review, item A4).
 * A command describes at most 16 MiB. A range that would end past 2^24 bytes
   ends the command with an error. A zero-length final or error request of a
   command that has described exactly 16 MiB carries offset 0 (SGL Walker
@@ -675,8 +683,8 @@ firmware must respect.
 * The DMA engine must return exactly one credit for each request and never
   more, since the walker's credit counter does not check for it.
 * The ring node serves one access at a time and refuses a second one with an
-  error. Accesses during a core reset, and for a few ring cycles after it, are
-  answered with an error. Packets in the two ring cycles after ``ring_rst_n``
+  error. Accesses open from 4 ring cycles after ``rst_n`` falls until 10 ring
+  cycles after the core leaves reset are answered with an error. Packets in the two ring cycles after ``ring_rst_n``
   rises are lost.
 * Commands are refused while memory BIST runs.
 * A slice holds at most 125 pieces in its 128-slot segment store. A piece is

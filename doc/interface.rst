@@ -133,12 +133,17 @@ Bits 87:85 of ``drd_data`` (tag bits 7:5) hold the number of the slice that
 issued the read. The transaction layer returns the read's data with the same
 tag.
 
+A segment at 8 mod 16 is read as the 16-byte words that hold it, so its reads
+also cover the 8 bytes before and after it. A command that ends while its
+slice keeps a fetch tag for such a segment makes one more read, which can
+leave after the command's last DMA request (specification 4.2).
+
 3.4 Completions
 ---------------
 
 ``cpl_ready`` rises with ``cmd_ready`` at reset done and then stays high until
-the next core reset, also while memory BIST runs. A read of n descriptors must
-return exactly ceil(n/2) beats, in order, all with the read's tag. Beats of
+the next core reset, also while memory BIST runs. A read of n words of 16
+bytes must return exactly ceil(n/2) beats, in order, all with the read's tag. Beats of
 different tags may interleave in any way.
 
 A beat goes to the slice named by ``cpl_tag[7:5]``. The slice then treats it as
@@ -215,8 +220,9 @@ open, or while the core-reset level is seen   own place, with error set, data
                                               bit
 ============================================  ==================================
 
-A response keeps the request's node, address and write bit, and sets the
-response bit. A forwarded packet or a refusal takes the output cycle first,
+An access is open from the ``ring_clk`` edge that takes its request until its
+response is on ``ring_out``. A response keeps the request's node, address and
+write bit, and sets the response bit. A forwarded packet or a refusal takes the output cycle first,
 and a waiting response goes out in the next cycle that neither takes. The
 access itself has the outcomes below.
 
@@ -229,7 +235,8 @@ write of a RW or WC register                  the write's effect (5.2), error
 write of a RO register                        no effect, error clear
 read or write of any other address,           error set, data zero
 including an address not a multiple of 4
-any access that overlaps a core reset         error set, data zero (4.2)
+any access open during a core reset, in the   error set, data zero
+window of 4.2
 ============================================  ==================================
 
 The ring's latencies are given in 4.4.
@@ -267,8 +274,9 @@ Edge   Event
        transfer is taken at edge 7
 9      the first command credits leave the slices, one a cycle for each of the
        12 contexts, until edge 20
-11     the first credit is in the top's counters, and a command waiting in the
-       port register is sent to its slice
+11     the first credit is in the top's counters, a command waiting in the port
+       register is sent to its slice, and ``cmd_ready`` rises again, so a second
+       command is taken at edge 12
 =====  ==========================================================================
 
 Edges 2, 3, 5 and 6 were measured in the top's unit test, with a stand-in slice
@@ -296,11 +304,12 @@ earlier life may arrive after it (section 7.3).
 The ring node keeps forwarding packets. A core reset sets a core-reset level
 in the core side of the ring node that the ring side sees through a
 synchronizer. The level clears only after the ring side has acknowledged it,
-after the core has left reset. Every access that overlaps the level, in any
-phase, is answered with error set and data zero, and a request that arrives
-while the ring side sees the level is refused at once. The level therefore
-still refuses accesses for a few ``ring_clk`` cycles after the core has left
-reset. Software that finds an error after a core reset reads ``ID`` again until
+after the core has left reset. Every access that is open at any time from 4
+``ring_clk`` cycles after ``rst_n`` falls until the level clears is answered
+with error set and data zero, and one whose response left before then is
+answered normally. A request that arrives while the ring side sees the level is
+refused at once. The level clears, and requests are served again, at most 10
+``ring_clk`` cycles after edge 3 (4.1). Software that finds an error after a core reset reads ``ID`` again until
 it answers without error.
 
 4.3 Ring reset alone
@@ -625,8 +634,8 @@ is open is answered at once with error set and is not queued. A write and a
 later read of the same register are served in that order, so the read returns
 the value after the write.
 
-A core reset that overlaps an access, in any phase, makes it answer with
-error set and data zero (4.2). A ring reset abandons the access (4.3).
+A core reset makes an open access answer with error set and data zero, in the
+window that 4.2 gives. A ring reset abandons the access (4.3).
 
 7.6 Memory BIST against traffic
 -------------------------------
@@ -635,12 +644,14 @@ A start of memory BIST raises ``BIST_CTRL`` busy in the cycle after the start
 reaches the controller, and ``cmd_ready`` is low from the next cycle on.
 Commands already taken are finished normally. The controller then waits until
 every slice has reported idle, and the top's command port register has been
-empty, for 8 consecutive cycles, and only then takes the register files. A command taken in the cycle before the start is therefore finished
-before the test begins. ``cpl_ready`` and ``xlt_rsp_ready`` stay high during
+empty, for 8 consecutive cycles, and only then takes the register files. A
+command taken in the cycle before the start is therefore finished in its slice
+before the test begins. Its last requests can still wait in the top's DMA
+buffers for credits. ``cpl_ready`` and ``xlt_rsp_ready`` stay high during
 the test. No beat or response is expected then, since no tag is outstanding,
 and any that arrives is dropped and counted without reaching a register file.
-Ring accesses are served during the test. ``cmd_ready`` rises again when the
-test ends.
+Ring accesses are served during the test. ``cmd_ready`` rises again in the
+cycle after done is set.
 
 7.7 Order that is free
 ----------------------

@@ -108,15 +108,19 @@ Bits        Field       Use
 159:152     function    function number, carried in reads and translations
 ==========  ==========  ========================================================
 
-Command tags are unique among the commands in flight in the whole walker. That
-is the transaction layer's rule and is not checked.
+Command tags are unique among the commands in flight in the whole walker. A
+command is in flight from the cycle in which it is taken until its request with
+last set has left the walker. Uniqueness is the transaction layer's rule and is
+not checked.
 
 2.4 Descriptor read
 -------------------
 
 A descriptor read asks for ``length`` bytes of host memory at ``address``. It
-holds 1 to 16 descriptors (16 to 256 bytes), lies in one 4 KiB page and starts
-on a 16-byte boundary.
+holds 1 to 16 words of 16 bytes (16 to 256 bytes), lies in one 4 KiB page and
+starts on a 16-byte boundary. A segment at 8 mod 16 is read as the words that
+hold it, from 8 bytes before its address to 8 bytes after its end, so each of
+its descriptors lies across two words and one can lie across two reads.
 
 ==========  ==========  ========================================================
 Bits        Field       Use
@@ -130,10 +134,10 @@ Bits        Field       Use
 2.5 Completion
 --------------
 
-The read's data returns as ceil(n/2) beats on ``cpl_data`` for n descriptors,
-all with the read's tag. Beat j holds descriptor 2j in bits 127:0 and
-descriptor 2j+1 in bits 255:128. The last beat of a read with an odd count
-holds one descriptor in bits 127:0, and bits 255:128 are ignored. Beats of one
+The read's data returns as ceil(n/2) beats on ``cpl_data`` for n words, all
+with the read's tag. Beat j holds word 2j in bits 127:0 and word 2j+1 in bits
+255:128. The last beat of a read with an odd count holds one word in bits
+127:0, and bits 255:128 are ignored. Beats of one
 tag arrive in order, and beats of different tags may interleave in any way.
 
 ``cpl_ready`` is low during a core reset and until reset done (5.2), and high
@@ -205,10 +209,11 @@ cycle in which its valid is high.
 ==========  ==========  ========================================================
 Bits        Field       Use
 ==========  ==========  ========================================================
-31:0        data        write data, or read data in a response
+31:0        data        write data in a write request, read data in a read's
+                        response, zero in a write's response
 47:32       address     register byte address (6.3)
 52:48       node        ring node number; the walker is node ``RING_NODE``
-53          error       in a response: the access failed
+53          error       in a response: the access failed; ignored in a request
 54          write       1 write, 0 read
 55          response    1 response, 0 request
 ==========  ==========  ========================================================
@@ -331,15 +336,29 @@ last segment descriptor (type 3) points to the last segment, which holds only
 data block and bit bucket descriptors. The final descriptor of the last segment
 is the command's final descriptor.
 
-The fetch engine reads a segment in chunks of at most 16 descriptors that never
-cross a 4 KiB boundary, each under its own fetch tag, which owns block t of the
-descriptor store. The decoder takes a command's blocks in the order of their
-addresses, whatever order their completions came in, and never starts a block
-before its last beat has been written.
+The fetch engine reads a segment in chunks of at most 16 words that never cross
+a 4 KiB boundary, each under its own fetch tag, which owns block t of the
+descriptor store. The store keeps the words as they arrive. The decoder takes a
+command's blocks in the order of their addresses, whatever order their
+completions came in, and never starts a block before its last beat has been
+written.
+
+In a segment at 8 mod 16 the decoder joins each descriptor from the upper half
+of one word, held in a 64-bit carry, and the lower half of the next. When it
+goes on to the segment's next block at once, the carry passes straight on.
+When it turns to another command first, it keeps the block's fetch tag, and
+the next block of the segment starts with one read of the kept word. A
+command that ends while its tag is kept gets the one further read that frees
+the tag, so a descriptor read of that command can leave after its last DMA
+request.
 
 The fetch engine takes a well-formed segment pointer straight from the command,
 or from the completion beat that completes a segment's final block, and starts
 the next segment's reads at once, before the decoder has reached the pointer.
+A pointer that ends a last segment is an error (4.6), and no read is made for
+it. In a segment at 8 mod 16 the pointer is
+taken from the beat only when both its halves lie in that beat. Otherwise the
+decoder passes the pointer on when it reaches it.
 If the command ends with an error before the pointer, those reads still return
 and their data is dropped.
 
@@ -355,8 +374,9 @@ The decoder turns descriptors into pieces, one per DMA request:
   translation, of the descriptor's length.
 * A bit bucket in a write command counts zero bytes, since the SGL then
   describes the source.
-* A descriptor of zero bytes (a data block of length 0, or a bit bucket in a
-  write command) gives no piece, unless it is the command's final descriptor.
+* A descriptor of zero bytes (a data block or bit bucket of length 0, or any bit
+  bucket in a write command) gives no piece, unless it is the command's final
+  descriptor.
   Then it gives one zero-length piece with bucket and last set, so that the
   command still ends.
 
@@ -397,14 +417,15 @@ Each of the following ends the command with an error:
 * a segment or last segment descriptor that is not the final descriptor of a
   segment, or one that appears in a last segment;
 * a segment whose final descriptor is a data block or bit bucket;
-* a segment or last segment descriptor whose address is not 16-byte aligned,
-  or whose length is zero or not a multiple of 16;
+* a segment or last segment descriptor whose address is not 8-byte aligned, or
+  whose length is zero or not a multiple of 16;
 * a range that would end past 2^24 bytes;
 * a translation response with nonzero status.
 
 The command then ends with a zero-length request that has last and error set,
 address zero and bucket clear, at the offset of the failing piece or
-descriptor. Pieces below that offset are released as usual. Nothing above it is
+descriptor. For a segment that ends in a data block or bit bucket, the failing
+descriptor is that final one, and no piece of it is released. Pieces below that offset are released as usual. Nothing above it is
 released: pieces already queued are dropped, and no further descriptors of the
 command are decoded.
 
@@ -591,8 +612,8 @@ before any halo or gap, and 120.8 um with the strips of logic above and below,
 more than the slice's 115.6 um (the design review, items R12 and S6). The
 macros therefore stand in five columns of two, 2 x 33.6 + 2.0 = 69.2 um high.
 
-The columns are ordered by the data flow. A completion beat writes descriptor
-2j into lane 0 and descriptor 2j + 1 into lane 1, and lane 0 lies in banks 0
+The columns are ordered by the data flow. A completion beat writes word 2j
+into lane 0 and word 2j + 1 into lane 1, and lane 0 lies in banks 0
 and 2, lane 1 in banks 1 and 3. The banks of one lane face each other across a
 logic channel, banks 0 and 2 across the first and banks 1 and 3 across the
 second, so each channel holds one lane's write data and read select, and only
@@ -1102,22 +1123,24 @@ bit, and reports a fail when one register file holds a stuck bit.
 11.1 Cell counts
 ----------------
 
-The cell counts of the RTL of commit a2833c8 are listed below, from
-``make synth-slice`` and ``make synth-top``. Synthesis figures count the
-synthesized netlist before scan. Row buffers, spine merges and merge turns
-are counted together over their copies.
+The cell counts are listed below, from ``make synth-slice`` on the RTL of
+commit 96f5834 and ``make synth-top`` on that of commit a2833c8. Synthesis
+figures count the synthesized netlist before scan. Row buffers, spine merges
+and merge turns are counted together over their copies. The top's synthesis
+of commit d692c56, whose ring node answers with an error across a core reset,
+gives 24,923 cells, 1,133 of them in the ring node.
 
 ===================================  =========  =========
 Item                                 Cells      Registers
 ===================================  =========  =========
-slice                                36,896     7,964
-``sgl_fetch``                        12,108     2,665
-``sgl_decode``                       3,758      791
-``sgl_desc_store`` (8 macros)        2,033      273
-``sgl_cmd_ctx``                      8,188      1,357
-``sgl_xlt_tags``                     7,493      1,994
-``sgl_release`` (2 macros)           521        18
-slice ports and registers            2,795      866
+slice                                38,510     8,353
+``sgl_fetch``                        12,907     2,792
+``sgl_decode``                       3,907      827
+``sgl_desc_store`` (8 macros)        2,896      499
+``sgl_cmd_ctx``                      8,071      1,357
+``sgl_xlt_tags``                     7,439      1,994
+``sgl_release`` (2 macros)           490        18
+slice ports and registers            2,800      866
 top                                  24,729     10,202
 ``sgl_row_buffer`` (24)              15,975     7,680
 ``sgl_spine_merge`` (3)              2,039      318
@@ -1143,7 +1166,7 @@ the one-slice run still gives 974 DMA requests per 1,000 cycles with it.
 ===============  ======  =========  =============  ===============  ==============
 
 The first estimates and the limits are 26,000 cells a slice with a ceiling of
-52,000, and 18,000 at the top with a ceiling of 28,000. The slice is 42% over
+52,000, and 18,000 at the top with a ceiling of 28,000. The slice is 48% over
 its first estimate, mostly in the fetch engine's 12 cursors and the
 translation tag table, and within its ceiling. The routed slice meets setup by
 60.0 ps and hold by 10.0 ps in sign-off's whole run.
@@ -1175,6 +1198,7 @@ Item                          Size                         Held in
 ============================  ===========================  =================
 active commands               12 (``ACTIVE_CMDS``)         flops
 descriptor store              512 x 128 bits, 4 banks      8 register files
+descriptor read queue         2 x 208 bits, 64-bit carry   flops
 segment store                 128 x 128 bits               2 register files
 fetch tags, translation tags  32 each                      flops
 blocks per command            at most 4                    flops
@@ -1288,8 +1312,12 @@ setup of the capturing register. The read address and enable must be at the
 macro 50 ps before the read clock.
 
 The descriptor store's read data passes a 2:1 lane mux, chosen by the block's
-parity, and is registered in ``sgl_desc_store`` before any decoding, so the
-decoder starts each cycle from a flop. The segment store's read data goes to
+parity, and the join with the carry, and is registered in ``sgl_desc_store``
+before any decoding, so the decoder starts each cycle from a flop. The store's
+read side is a two-entry queue, the pair register and a skid entry, and a read
+is issued whenever the macro output or the skid entry is free at the start of
+the cycle. The read enable is therefore a function of flops, and the decoder
+takes a pair in every cycle but those of the join reads of 4.2. The segment store's read data goes to
 the slice's DMA output register with only the command tag added from a flop
 (4.7, cycle 4), and the segment store stands in the column nearest the
 release logic (7.2).
