@@ -30,7 +30,10 @@ report_worst_slack -min -digits 1
 # -----------------------------------------------------------------------------
 
 # Setup and hold in every mode and corner, with the slew limits, on wires that
-# are extracted, rerouted and extracted again each round
+# are extracted, rerouted and extracted again each round. The test ports'
+# trees take part as switching nets: held constant, scan_en's tree read ideal
+# slews here, and sign-off found 345 ps against 320 on one of its nets.
+release_test_trees $test_ports
 set route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
                     -top_routing_layer $top_routing_layer \
                     -droute_end_iter $route_iterations]
