@@ -28,12 +28,12 @@ module invariant_top_103 (
 endmodule
 
 // -----------------------------------------------------------------------------
-// Slice 96: reset of context 9's next group switched off
+// Slice 97: reset of context 9's next group switched off
 // -----------------------------------------------------------------------------
 
 // The refill pipeline loads the next group of every granted context, valid or
 // not, and marks the load valid only for a valid next group.
-module invariant_slice_96 (
+module invariant_slice_97 (
   (* gold = "u_cmd_ctx.next_valid" *)     input  logic [11:0] next_valid,
   (* gold = "u_cmd_ctx.next_group[9]" *)  input  logic [4:0]  next_group_gold,
   (* gate = "u_cmd_ctx.next_group[9]" *)  input  logic [4:0]  next_group_gate,
@@ -53,7 +53,7 @@ module invariant_slice_96 (
 endmodule
 
 // -----------------------------------------------------------------------------
-// Slice 21: decoder idle without the output register's valid
+// Slice 25: decoder idle without the output register's valid
 // -----------------------------------------------------------------------------
 
 // The mutant differs only where a piece waits in the output register of a
@@ -62,85 +62,147 @@ endmodule
 // for a context that the decoder has finished. The block count of each
 // context must match its tags, since the decoder finishes a context on a zero
 // count alone. Each output is a lemma, checked after the step on its own.
-module invariant_slice_21 (
-  (* gold = "cmd_in_valid" *)            input  logic                  cmd_valid,
-  (* gold = "u_cmd_ctx.busy" *)          input  logic [11:0]           ctx_busy,
-  (* gold = "u_cmd_ctx.done" *)          input  logic [11:0]           ctx_done,
-  (* gold = "u_cmd_ctx.age" *)           input  logic [11:0][11:0]     age,
-  (* gold = "u_decode.busy" *)           input  logic [11:0]           busy,
-  (* gold = "u_decode.closed" *)         input  logic [11:0]           closed,
-  (* gold = "u_decode.done_valid" *)     input  logic                  done_valid,
-  (* gold = "u_decode.done_ctx" *)       input  logic [3:0]            done_ctx,
-  (* gold = "u_decode.next_valid" *)     input  logic                  next_valid,
-  (* gold = "u_decode.next_ctx" *)       input  logic [3:0]            next_ctx,
-  (* gold = "u_decode.cur_valid" *)      input  logic                  cur_valid,
-  (* gold = "u_decode.cur_ctx" *)        input  logic [3:0]            cur_ctx,
-  (* gold = "u_decode.cur_tag" *)        input  logic [4:0]            cur_tag,
-  (* gold = "u_decode.mem_valid" *)      input  logic                  mem_valid,
-  (* gold = "u_decode.mem_ctx" *)        input  logic [3:0]            mem_ctx,
-  (* gold = "u_decode.pair_pending" *)   input  logic [1:0]            pair_pending,
-  (* gold = "u_decode.pair_ctx" *)       input  logic [3:0]            pair_ctx,
-  (* gold = "u_decode.split_valid" *)    input  logic                  split_valid,
-  (* gold = "u_decode.split_ctx" *)      input  logic [3:0]            split_ctx,
-  (* gold = "u_decode.stage_valid" *)    input  logic                  stage_valid,
-  (* gold = "u_decode.stage_ctx" *)      input  logic [3:0]            stage_ctx,
-  (* gold = "u_decode.out_valid" *)      input  logic                  out_valid,
-  (* gold = "u_decode.out_ctx" *)        input  logic [3:0]            out_ctx,
-  (* gold = "u_fetch.b_valid" *)         input  logic                  b_valid,
-  (* gold = "u_fetch.b_ctx" *)           input  logic [3:0]            b_ctx,
-  (* gold = "u_fetch.c_valid" *)         input  logic                  c_valid,
-  (* gold = "u_fetch.c_ctx" *)           input  logic [3:0]            c_ctx,
-  (* gold = "u_fetch.early_valid" *)     input  logic                  early_valid,
-  (* gold = "u_fetch.early_ctx" *)       input  logic [3:0]            early_ctx,
-  (* gold = "u_fetch.hold_valid" *)      input  logic                  hold_valid,
-  (* gold = "u_fetch.hold_ctx" *)        input  logic [3:0]            hold_ctx,
-  (* gold = "u_fetch.cursor_state" *)    input  logic [11:0][1:0]      cursor_state,
-  (* gold = "u_fetch.blocks" *)          input  logic [11:0][2:0]      blocks,
-  (* gold = "u_fetch.queue_tag" *)       input  logic [11:0][3:0][4:0] queue_tag,
-  (* gold = "u_fetch.queue_done" *)      input  logic [11:0][3:0]      queue_done,
-  (* gold = "u_fetch.queue_wr" *)        input  logic [11:0][1:0]      queue_wr,
-  (* gold = "u_fetch.queue_rd" *)        input  logic [11:0][1:0]      queue_rd,
-  (* gold = "u_fetch.queue_count" *)     input  logic [11:0][2:0]      queue_count,
-  (* gold = "u_fetch.tag_is_free" *)     input  logic [31:0]           tag_is_free,
-  (* gold = "u_fetch.tag_ctx" *)         input  logic [31:0][3:0]      tag_ctx,
-  (* gold = "u_fetch.tag_pos" *)         input  logic [31:0][1:0]      tag_pos,
-  (* gold = "u_fetch.tag_reading" *)     input  logic [31:0]           tag_reading,
+//
+// A tag kept for a carry is one of these tags, and only the join read of the
+// next block of its context frees it, so that block must continue the
+// segment. A block that passes its carry on is therefore followed, in queue
+// order, by one that continues its segment, and the cursor stays in the
+// segment while such a block is last. The pointer to the next segment, from a
+// completion beat or from the decoder, is pending at most once, and only
+// while the cursor is idle.
+module invariant_slice_25 (
+  (* gold = "cmd_in_valid" *)                input  logic                  cmd_valid,
+  (* gold = "u_cmd_ctx.busy" *)              input  logic [11:0]           ctx_busy,
+  (* gold = "u_cmd_ctx.done" *)              input  logic [11:0]           ctx_done,
+  (* gold = "u_cmd_ctx.age" *)               input  logic [11:0][11:0]     age,
+  (* gold = "u_decode.busy" *)               input  logic [11:0]           busy,
+  (* gold = "u_decode.closed" *)             input  logic [11:0]           closed,
+  (* gold = "u_decode.carry_held" *)         input  logic [11:0]           carry_held,
+  (* gold = "u_decode.done_valid" *)         input  logic                  done_valid,
+  (* gold = "u_decode.done_ctx" *)           input  logic [3:0]            done_ctx,
+  (* gold = "u_decode.next_valid" *)         input  logic                  next_valid,
+  (* gold = "u_decode.next_ctx" *)           input  logic [3:0]            next_ctx,
+  (* gold = "u_decode.cur_valid" *)          input  logic                  cur_valid,
+  (* gold = "u_decode.cur_ctx" *)            input  logic [3:0]            cur_ctx,
+  (* gold = "u_decode.cur_tag" *)            input  logic [4:0]            cur_tag,
+  (* gold = "u_decode.cur_prev_tag" *)       input  logic [4:0]            cur_prev_tag,
+  (* gold = "u_decode.cur_hold" *)           input  logic                  cur_hold,
+  (* gold = "u_decode.cur_shift" *)          input  logic                  cur_shift,
+  (* gold = "u_decode.cur_lead" *)           input  logic                  cur_lead,
+  (* gold = "u_decode.cur_kind" *)           input  logic [1:0]            cur_kind,
+  (* gold = "u_decode.cur_final" *)          input  logic                  cur_final,
+  (* gold = "u_decode.cur_last_index" *)     input  logic [3:0]            cur_last_index,
+  (* gold = "u_decode.cur_pair" *)           input  logic [2:0]            cur_pair,
+  (* gold = "u_decode.mem_valid" *)          input  logic                  mem_valid,
+  (* gold = "u_decode.mem_join" *)           input  logic                  mem_join,
+  (* gold = "u_decode.mem_ctx" *)            input  logic [3:0]            mem_ctx,
+  (* gold = "u_decode.mem_kind" *)           input  logic [1:0]            mem_kind,
+  (* gold = "u_decode.mem_lanes" *)          input  logic [1:0]            mem_lanes,
+  (* gold = "u_decode.mem_segment_end" *)    input  logic [1:0]            mem_segment_end,
+  (* gold = "u_decode.skid_pending" *)       input  logic [1:0]            skid_pending,
+  (* gold = "u_decode.skid_ctx" *)           input  logic [3:0]            skid_ctx,
+  (* gold = "u_decode.skid_kind" *)          input  logic [1:0]            skid_kind,
+  (* gold = "u_decode.skid_segment_end" *)   input  logic [1:0]            skid_segment_end,
+  (* gold = "u_decode.pair_pending" *)       input  logic [1:0]            pair_pending,
+  (* gold = "u_decode.pair_ctx" *)           input  logic [3:0]            pair_ctx,
+  (* gold = "u_decode.pair_kind" *)          input  logic [1:0]            pair_kind,
+  (* gold = "u_decode.pair_segment_end" *)   input  logic [1:0]            pair_segment_end,
+  (* gold = "u_decode.split_valid" *)        input  logic                  split_valid,
+  (* gold = "u_decode.split_ctx" *)          input  logic [3:0]            split_ctx,
+  (* gold = "u_decode.stage_valid" *)        input  logic                  stage_valid,
+  (* gold = "u_decode.stage_ctx" *)          input  logic [3:0]            stage_ctx,
+  (* gold = "u_decode.out_valid" *)          input  logic                  out_valid,
+  (* gold = "u_decode.out_ctx" *)            input  logic [3:0]            out_ctx,
+  (* gold = "u_fetch.b_valid" *)             input  logic                  b_valid,
+  (* gold = "u_fetch.b_ctx" *)               input  logic [3:0]            b_ctx,
+  (* gold = "u_fetch.c_valid" *)             input  logic                  c_valid,
+  (* gold = "u_fetch.c_ctx" *)               input  logic [3:0]            c_ctx,
+  (* gold = "u_fetch.c_inline" *)            input  logic                  c_inline,
+  (* gold = "u_fetch.c_type" *)              input  logic [3:0]            c_type,
+  (* gold = "u_fetch.c_shift" *)             input  logic                  c_shift,
+  (* gold = "u_fetch.c_addr" *)              input  logic [63:0]           c_addr,
+  (* gold = "u_fetch.early_valid" *)         input  logic                  early_valid,
+  (* gold = "u_fetch.early_ctx" *)           input  logic [3:0]            early_ctx,
+  (* gold = "u_fetch.hold_valid" *)          input  logic                  hold_valid,
+  (* gold = "u_fetch.hold_ctx" *)            input  logic [3:0]            hold_ctx,
+  (* gold = "u_fetch.cursor_state" *)        input  logic [11:0][1:0]      cursor_state,
+  (* gold = "u_fetch.cursor_type" *)         input  logic [11:0][3:0]      cursor_type,
+  (* gold = "u_fetch.cursor_shift" *)        input  logic [11:0]           cursor_shift,
+  (* gold = "u_fetch.cursor_addr" *)         input  logic [11:0][63:0]     cursor_addr,
+  (* gold = "u_fetch.blocks" *)              input  logic [11:0][2:0]      blocks,
+  (* gold = "u_fetch.queue_tag" *)           input  logic [11:0][3:0][4:0] queue_tag,
+  (* gold = "u_fetch.queue_done" *)          input  logic [11:0][3:0]      queue_done,
+  (* gold = "u_fetch.queue_hold" *)          input  logic [11:0][3:0]      queue_hold,
+  (* gold = "u_fetch.queue_wr" *)            input  logic [11:0][1:0]      queue_wr,
+  (* gold = "u_fetch.queue_rd" *)            input  logic [11:0][1:0]      queue_rd,
+  (* gold = "u_fetch.queue_count" *)         input  logic [11:0][2:0]      queue_count,
+  (* gold = "u_fetch.tag_is_free" *)         input  logic [31:0]           tag_is_free,
+  (* gold = "u_fetch.tag_ctx" *)             input  logic [31:0][3:0]      tag_ctx,
+  (* gold = "u_fetch.tag_pos" *)             input  logic [31:0][1:0]      tag_pos,
+  (* gold = "u_fetch.tag_reading" *)         input  logic [31:0]           tag_reading,
+  (* gold = "u_fetch.tag_kind" *)            input  logic [31:0][1:0]      tag_kind,
+  (* gold = "u_fetch.tag_last_index" *)      input  logic [31:0][3:0]      tag_last_index,
+  (* gold = "u_fetch.tag_final" *)           input  logic [31:0]           tag_final,
+  (* gold = "u_fetch.tag_shift" *)           input  logic [31:0]           tag_shift,
+  (* gold = "u_fetch.tag_lead" *)            input  logic [31:0]           tag_lead,
 
   // Lemmas
-  output logic                           age_order,
-  output logic                           ctx_range,
-  output logic                           next_busy,
-  output logic                           cur_busy,
-  output logic                           mem_busy,
-  output logic                           pair_busy,
-  output logic                           split_busy,
-  output logic                           stage_busy,
-  output logic                           out_busy,
-  output logic [11:0]                    fetch_busy,
-  output logic [11:0]                    block_count,
-  output logic [11:0]                    queue_tags,
-  output logic [11:0]                    cursor_blocks,
-  output logic [11:0]                    queue_pointers,
-  output logic [11:0]                    queue_entries,
-  output logic                           held_blocks,
-  output logic [11:0]                    finish_order,
+  output logic                               age_order,
+  output logic                               ctx_range,
+  output logic                               next_busy,
+  output logic                               cur_busy,
+  output logic                               mem_busy,
+  output logic                               skid_busy,
+  output logic                               pair_busy,
+  output logic                               split_busy,
+  output logic                               stage_busy,
+  output logic                               out_busy,
+  output logic [11:0]                        fetch_busy,
+  output logic [11:0]                        block_count,
+  output logic [11:0]                        queue_tags,
+  output logic [11:0]                        cursor_blocks,
+  output logic [11:0]                        queue_pointers,
+  output logic [11:0]                        queue_entries,
+  output logic                               held_blocks,
+  output logic                               cur_entry,
+  output logic                               inline_blocks,
+  output logic                               segment_ends,
+  output logic [11:0]                        kept_tag,
+  output logic [11:0]                        carry_chain,
+  output logic [11:0]                        pointer_order,
+  output logic [11:0]                        finish_order,
 
   // Input rule
-  output logic                           assumes
+  output logic                               assumes
 );
 
   localparam logic [1:0] CURSOR_IDLE    = 2'd0;
   localparam logic [1:0] CURSOR_INLINE  = 2'd1;
   localparam logic [1:0] CURSOR_SEGMENT = 2'd2;
+  localparam logic [1:0] KIND_INLINE    = 2'd0;
 
   // Commands arrive only with a free context, as the credits allow
   assign assumes = !cmd_valid | !(&ctx_busy);
 
   logic [11:0][11:0] older;
   logic [11:0][5:0]  tags;
+  logic [11:0][5:0]  pointers;
   logic [11:0]       fetch_clear;
+  logic [11:0][3:0]  queued;
+  logic [11:0]       in_next;
+  logic [11:0]       in_cur;
+  logic [11:0][2:0]  chain_size;
+  logic [11:0][1:0]  chain_first;
+  logic [11:0][1:0]  kept_place;
+  logic [11:0][1:0]  cur_place;
+  logic [11:0]       tail_hold;
+  logic [11:0]       cursor_continues;
   logic [4:0]        head_tag;
+  logic [4:0]        kept;
+  logic [4:0]        member;
+  logic [4:0]        following;
   logic [1:0]        place;
+  logic              hold_here;
 
   // Tags are selected by comparison with constants, which keeps the check
   // free of wide shifters
@@ -162,9 +224,9 @@ module invariant_slice_21 (
     end
 
     // Context numbers in range
-    ctx_range = (next_ctx < 12) & (cur_ctx < 12) & (mem_ctx < 12) & (pair_ctx < 12) & (split_ctx < 12)
-              & (stage_ctx < 12) & (out_ctx < 12) & (b_ctx < 12) & (c_ctx < 12) & (early_ctx < 12)
-              & (hold_ctx < 12) & (done_ctx < 12);
+    ctx_range = (next_ctx < 12) & (cur_ctx < 12) & (mem_ctx < 12) & (skid_ctx < 12) & (pair_ctx < 12)
+              & (split_ctx < 12) & (stage_ctx < 12) & (out_ctx < 12) & (b_ctx < 12) & (c_ctx < 12)
+              & (early_ctx < 12) & (hold_ctx < 12) & (done_ctx < 12);
     for (int t = 0; t < 32; t++) begin
       ctx_range &= tag_is_free[t] | (tag_ctx[t] < 12);
       ctx_range &= !tag_reading[t] | !tag_is_free[t];
@@ -174,6 +236,7 @@ module invariant_slice_21 (
     next_busy  = !next_valid | busy[next_ctx];
     cur_busy   = !cur_valid | busy[cur_ctx];
     mem_busy   = !mem_valid | busy[mem_ctx];
+    skid_busy  = !(|skid_pending) | busy[skid_ctx];
     pair_busy  = !(|pair_pending) | busy[pair_ctx];
     split_busy = !split_valid | busy[split_ctx];
     stage_busy = !stage_valid | busy[stage_ctx];
@@ -188,43 +251,138 @@ module invariant_slice_21 (
       end
     end
 
+    // Blocks of a context in queue order: the kept tag, the current block,
+    // the next block and the queue entries
     for (int c = 0; c < 12; c++) begin
-      tags[c] = '0;
+      in_next[c]     = next_valid & (next_ctx == c);
+      in_cur[c]      = cur_valid & (cur_ctx == c);
+      cur_place[c]   = queue_rd[c] - 2'd1 - 2'(in_next[c]);
+      kept_place[c]  = cur_place[c] - 2'(in_cur[c]);
+      chain_first[c] = kept_place[c] + 2'(!carry_held[c]);
+      chain_size[c]  = 3'(carry_held[c]) + 3'(in_cur[c]) + 3'(in_next[c]) + queue_count[c];
+      tail_hold[c]   = 1'b0;
+      for (int e = 0; e < 4; e++) begin
+        place        = 2'(e) - queue_rd[c];
+        queued[c][e] = 3'(place) < queue_count[c];
+        if (queue_wr[c] - 2'd1 == 2'(e)) begin
+          tail_hold[c] = (chain_size[c] != '0) & queue_hold[c][e];
+        end
+      end
+      if (c_valid & (c_ctx == c)) begin
+        cursor_continues[c] = !c_inline & c_shift & !c_addr[3];
+      end else begin
+        cursor_continues[c] = (cursor_state[c] == CURSOR_SEGMENT) & cursor_shift[c] & !cursor_addr[c][3];
+      end
+    end
+
+    for (int c = 0; c < 12; c++) begin
+      tags[c]     = '0;
+      pointers[c] = 6'(early_valid & (early_ctx == c)) + 6'(hold_valid & (hold_ctx == c))
+                  + 6'(mem_valid & !mem_join & (mem_ctx == c)
+                       & (|(mem_lanes & (mem_segment_end | {2{mem_kind == KIND_INLINE}}))))
+                  + 6'((skid_ctx == c) & (|(skid_pending & (skid_segment_end | {2{skid_kind == KIND_INLINE}}))))
+                  + 6'((pair_ctx == c) & (|(pair_pending & (pair_segment_end | {2{pair_kind == KIND_INLINE}}))));
       for (int t = 0; t < 32; t++) begin
-        tags[c] += 6'(!tag_is_free[t] & (tag_ctx[t] == c));
+        tags[c]     += 6'(!tag_is_free[t] & (tag_ctx[t] == c));
+        pointers[c] += 6'(!tag_is_free[t] & (tag_ctx[t] == c) & tag_final[t]);
       end
 
       // Block count against tags
       block_count[c] = 6'(blocks[c]) == 6'(c_valid & (c_ctx == c)) + tags[c];
-      queue_tags[c]  = tags[c] == 6'(queue_count[c]) + 6'(next_valid & (next_ctx == c))
-                                + 6'(cur_valid & (cur_ctx == c));
+      queue_tags[c]  = tags[c] == 6'(chain_size[c]);
       cursor_blocks[c] = (6'(blocks[c]) + 6'(b_valid & (b_ctx == c)) <= 6'd4)
                        & ((cursor_state[c] != CURSOR_INLINE)
                           | ((tags[c] == '0) & (6'(blocks[c]) + 6'(b_valid & (b_ctx == c)) <= 6'd1)))
-                       & (cursor_state[c] != 2'd3);
+                       & (cursor_state[c] != 2'd3)
+                       & !(b_valid & (b_ctx == c) & c_valid & (c_ctx == c));
 
       // Queue entries: distinct busy tags of the context at their own place,
       // read when marked done
       queue_pointers[c] = queue_wr[c] == queue_rd[c] + queue_count[c][1:0];
       queue_entries[c]  = 1'b1;
       for (int e = 0; e < 4; e++) begin
-        place = 2'(e) - queue_rd[c];
-        if (3'(place) < queue_count[c]) begin
+        if (queued[c][e]) begin
           for (int t = 0; t < 32; t++) begin
             if (queue_tag[c][e] == 5'(t)) begin
               queue_entries[c] &= !tag_is_free[t] & (tag_ctx[t] == c) & (tag_pos[t] == 2'(e));
               queue_entries[c] &= !queue_done[c][e] | !tag_reading[t];
             end
           end
-          queue_entries[c] &= !(cur_valid & (cur_ctx == c)) | (queue_tag[c][e] != cur_tag);
-          queue_entries[c] &= !(next_valid & (next_ctx == c)) | (queue_tag[c][e] != head_tag);
+          queue_entries[c] &= !in_cur[c] | (queue_tag[c][e] != cur_tag);
+          queue_entries[c] &= !in_next[c] | (queue_tag[c][e] != head_tag);
           for (int f = 0; f < 4; f++) begin
-            if ((f != e) & (3'(2'(f) - queue_rd[c]) < queue_count[c])) begin
+            if ((f != e) & queued[c][f]) begin
               queue_entries[c] &= queue_tag[c][e] != queue_tag[c][f];
             end
           end
         end
       end
+
+      // Kept tag: busy, read, of the context, apart from its other blocks,
+      // and joined by the current block
+      kept      = '0;
+      hold_here = 1'b0;
+      for (int e = 0; e < 4; e++) begin
+        if (kept_place[c] == 2'(e)) begin
+          kept      = queue_tag[c][e];
+          hold_here = queue_hold[c][e];
+        end
+      end
+      kept_tag[c] = hold_here;
+      for (int t = 0; t < 32; t++) begin
+        if (kept == 5'(t)) begin
+          kept_tag[c] &= !tag_is_free[t] & (tag_ctx[t] == c) & !tag_reading[t];
+        end
+      end
+      for (int e = 0; e < 4; e++) begin
+        if (queued[c][e]) begin
+          kept_tag[c] &= queue_tag[c][e] != kept;
+        end
+      end
+      kept_tag[c] &= !in_next[c] | (head_tag != kept);
+      kept_tag[c] &= !in_cur[c] | ((cur_tag != kept) & (cur_prev_tag == kept) & cur_shift & !cur_lead);
+      kept_tag[c] = !carry_held[c] | kept_tag[c];
+
+      // A block that passes its carry on is not final, and is followed by
+      // one that continues the segment, or is last with the cursor still in
+      // the segment
+      carry_chain[c] = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        hold_here = 1'b0;
+        member    = '0;
+        following = '0;
+        for (int e = 0; e < 4; e++) begin
+          if (chain_first[c] + 2'(i) == 2'(e)) begin
+            hold_here = queue_hold[c][e];
+            member    = queue_tag[c][e];
+          end
+          if (chain_first[c] + 2'(i + 1) == 2'(e)) begin
+            following = queue_tag[c][e];
+          end
+        end
+        if (3'(i) < chain_size[c]) begin
+          for (int t = 0; t < 32; t++) begin
+            if (member == 5'(t)) begin
+              carry_chain[c] &= !hold_here | !tag_final[t];
+            end
+          end
+        end
+        if (3'(i + 1) < chain_size[c]) begin
+          for (int t = 0; t < 32; t++) begin
+            if (following == 5'(t)) begin
+              carry_chain[c] &= !hold_here | (tag_shift[t] & !tag_lead[t]);
+            end
+          end
+        end
+      end
+      carry_chain[c] &= !tail_hold[c] | cursor_continues[c];
+
+      // At most one pointer of the context is pending, and until it is taken
+      // the cursor stays idle behind a last block that passes no carry on
+      pointer_order[c] = (pointers[c] <= 6'd1)
+                       & ((pointers[c] == '0)
+                          | ((cursor_state[c] == CURSOR_IDLE) & !(c_valid & (c_ctx == c))
+                             & !(b_valid & (b_ctx == c)) & !tail_hold[c]));
 
       // Nothing in flight in the fetch engine for a context that the decoder
       // holds idle
@@ -250,6 +408,42 @@ module invariant_slice_21 (
         held_blocks &= !tag_is_free[t] & (tag_ctx[t] == cur_ctx) & !tag_reading[t];
       end
     end
+
+    // The current block is its queue entry, with that tag's segment flags
+    cur_entry = 1'b1;
+    for (int c = 0; c < 12; c++) begin
+      for (int e = 0; e < 4; e++) begin
+        if (in_cur[c] & (cur_place[c] == 2'(e))) begin
+          cur_entry &= (cur_tag == queue_tag[c][e]) & (cur_hold == queue_hold[c][e]);
+        end
+      end
+    end
+    for (int t = 0; t < 32; t++) begin
+      if (cur_valid & (cur_tag == 5'(t))) begin
+        cur_entry &= (cur_shift == tag_shift[t]) & (cur_lead == tag_lead[t]) & (cur_kind == tag_kind[t])
+                   & (cur_final == tag_final[t]) & (cur_last_index == tag_last_index[t]);
+      end
+    end
+    cur_entry &= !cur_valid | (cur_kind != KIND_INLINE) | (cur_pair == '0);
+
+    // Only an inline block has the inline kind, and it is one final
+    // descriptor, so it ends its command's list as a segment's final block
+    // does
+    inline_blocks = !(c_valid & !c_inline) | (c_type[1:0] != KIND_INLINE);
+    inline_blocks &= !b_valid | (cursor_state[b_ctx] == CURSOR_INLINE) | (cursor_state[b_ctx] == CURSOR_SEGMENT);
+    for (int c = 0; c < 12; c++) begin
+      inline_blocks &= (cursor_state[c] != CURSOR_SEGMENT) | (cursor_type[c][1:0] != KIND_INLINE);
+    end
+    for (int t = 0; t < 32; t++) begin
+      inline_blocks &= tag_is_free[t] | (tag_kind[t] != KIND_INLINE)
+                     | (tag_final[t] & (tag_last_index[t] == '0) & !tag_shift[t] & !tag_lead[t]);
+    end
+    inline_blocks &= !(mem_valid & !mem_join) | (mem_kind != KIND_INLINE) | !mem_lanes[1];
+    inline_blocks &= (skid_kind != KIND_INLINE) | !skid_pending[1];
+    inline_blocks &= (pair_kind != KIND_INLINE) | !pair_pending[1];
+
+    // A segment ends in one lane of a pair
+    segment_ends = (mem_segment_end != 2'b11) & (skid_segment_end != 2'b11) & (pair_segment_end != 2'b11);
   end
 
 endmodule
