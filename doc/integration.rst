@@ -105,31 +105,31 @@ uncommitted changes.
 3.1 Outline
 -----------
 
-The top die is 352.62 x 482.22 um (170,040 um2) and the slice 145.26 x
-111.78 um. The eight slices stand in two columns of four either side of a
-north-south spine, which is 48.06 um wide and spans x = 152.28 to 200.34 um.
+The top die is 353.70 x 485.46 um (171,707 um2) and the slice 147.42 x
+113.94 um. The eight slices stand in two columns of four either side of a
+north-south spine, which is 46.98 um wide and spans x = 153.36 to 200.34 um.
 The west column uses the slice as drawn (R0) and the east column uses it
 mirrored about the y axis (MY), so every slice has its pins on the spine edge
 (SGL Walker Specification, section 7.5).
 
-The slices stand at the positions below in the routed top DEF of route-23. The
+The slices stand at the positions below in the routed top DEF of route-30. The
 origin is the lower left corner of the placed outline, and DEF's ``N`` and
 ``FN`` are given as R0 and MY.
 
 =============  ===  ======  ==========  ==========  ===========
 Instance       Row  Column  x (um)      y (um)      Orientation
 =============  ===  ======  ==========  ==========  ===========
-``u_slice_0``  1    west    7.020       7.104       R0
-``u_slice_1``  1    east    200.340     7.104       MY
-``u_slice_2``  2    west    7.020       125.952     R0
+``u_slice_0``  1    west    5.940       5.952       R0
+``u_slice_1``  1    east    200.340     5.952       MY
+``u_slice_2``  2    west    5.940       125.952     R0
 ``u_slice_3``  2    east    200.340     125.952     MY
-``u_slice_4``  3    west    7.020       244.608     R0
-``u_slice_5``  3    east    200.340     244.608     MY
-``u_slice_6``  4    west    7.020       363.456     R0
-``u_slice_7``  4    east    200.340     363.456     MY
+``u_slice_4``  3    west    5.940       245.760     R0
+``u_slice_5``  3    east    200.340     245.760     MY
+``u_slice_6``  4    west    5.940       365.568     R0
+``u_slice_7``  4    east    200.340     365.568     MY
 =============  ===  ======  ==========  ==========  ===========
 
-The channels are 7.02 um at the west and east die edges and 6.88 to 7.10 um
+The channels are 5.94 um at the west and east die edges and 5.87 to 6.06 um
 between rows and at the south and north edges. The top's own cells stand in
 the spine and the channels, and the foot of the spine holds the port
 registers, the ring node and the BIST controller.
@@ -170,14 +170,14 @@ The walker has one supply, VDD and VSS, with no power switch or second domain.
 It expects package bumps on a 50 um array over the whole block, VDD and VSS in
 a checkerboard. Bump (i, j), counted from the block's lower left corner, has
 its centre at ((i + 0.5) x 50, (j + 0.5) x 50) um and carries VDD where i + j is
-even. A bump counts where its 16 um pad lies wholly on the die, so the die
-holds 7 columns by 9 rows, 32 VDD and 31 VSS bumps. The chip's package must
+even. A bump counts where its 16 um pad lies wholly on the die, so the die of
+route-30 holds 7 columns by 10 rows, 35 VDD and 35 VSS bumps. The chip's package must
 keep this array and its phase over the block.
 
 Each bump feeds every M9 strap of its net that lies wholly under its pad, at
 points 5.4 um apart along the strap. The power grid stage lists these points
-in ``bumps.tsv`` (bump, net, layer, x and y in um), 432 for route-23 (192 VDD
-and 240 VSS). Sign-off takes them as the top's supply sources from
+in ``bumps.tsv`` (bump, net, layer, x and y in um), 480 for route-30 (210 VDD
+and 270 VSS). Sign-off takes them as the top's supply sources from
 ``signoff/sgl_walker_sources.toml``, which ``make bump-sources`` writes from
 that list. ``make check-bump-sources`` writes it again from the grid stage's
 list and compares the two. On route-23 they match point for point.

@@ -697,37 +697,24 @@ The top holds two columns of four slices either side of a north-south spine.
 Slice k stands in row k/2 + 1, counted from the south edge, in the west column
 for even k and in the east column for odd k. The east column uses the slice
 mirrored about y (MY), so that every slice has its pins on the spine. Channels
-between slices, and between slices and the die edge, are 7.02 um wide, within
-the limit of 10 um.
+between slices, and between slices and the die edge, are 5.94 um wide, within
+the limit of 10 um, and the spine is 46.98 um wide, so that the die stays
+within its bound of 172,000 um2.
 
-The die follows from the slice outline, the spine and the channels. The
-table derives it for the 16-context slice of 7.1 and gives an earlier layout
-made on the slice's front units alone. The current layout (route-9), on the
-slice with 12 contexts, measures 351.54 x 482.22 um.
+The die follows from the slice outline, the spine and the channels, and is
+rounded up to whole groups of 10 sites and an even number of rows. The table
+gives the sums for route-30.
 
-===========  ==================================  ==========  ==========
-Dimension    Sum                                 Complete    Current
-                                                 slice       layout
-===========  ==================================  ==========  ==========
-width        2 x slice + 48.06 + 2 x 7.02        364.50 um   302.94 um
-height       4 x slice + 5 x 7.02                501.66 um   404.46 um
-===========  ==================================  ==========  ==========
+===========  ==================================  ==========
+Dimension    Sum                                 Route-30
+===========  ==================================  ==========
+width        2 x 147.42 + 46.5 + 2 x 5.94        353.70 um
+height       4 x 113.94 + 5 x 5.94               485.46 um
+===========  ==================================  ==========
 
-With the complete slice the slices stand at the positions below (lower left
-corner of the placed outline).
-
-=====  ======  ============  ==============  ==========
-Row    Slices  Orientation   x (um)          y (um)
-=====  ======  ============  ==============  ==========
-1      0, 1    R0, MY        7.02, 206.28    7.02
-2      2, 3    R0, MY        7.02, 206.28    130.68
-3      4, 5    R0, MY        7.02, 206.28    254.34
-4      6, 7    R0, MY        7.02, 206.28    378.00
-=====  ======  ============  ==============  ==========
-
-The spine then spans x = 158.22 to 206.28 um. The figures for the top in 7.6,
-7.7, 9.2 and 11 come from the current layout, in which the rows stand 24.30 um
-closer together.
+The slices stand at the positions that the SGL Walker Integration Notes give
+in section 3.1. The figures for the top in 7.6, 7.7, 9.2 and 11 come from
+earlier layouts, as each of those sections states.
 
 The foot of the spine, at the south edge, holds the port registers, the
 completion router, the spare entries of the merges, the ring node and the BIST
@@ -741,8 +728,9 @@ uses M2 to M7, and M8 and M9 carry supply only.
 The spine width is set so that the wires at its busiest section take about a
 third of the vertical tracks. M3, M5 and M7 together give 64.2 tracks per um
 (pitches 0.036, 0.048 and 0.064 um). For the 950 wires first counted at
-any section (the design review, item R8) this is 950 / 21.4 = 44.4 um, which is
-rounded up to 48 um and becomes 48.06 um on the site grid.
+any section (the design review, item R8) this is 950 / 21.4 = 44.4 um. The
+spine is set to 46.5 um, which holds the pin band of 7.7, and becomes 46.98 um
+on the site grid.
 
 The wires that cross the spine just above the foot, counted from the RTL, are
 listed below.
@@ -763,7 +751,7 @@ stops)
 total                                              1,244
 =================================================  =======
 
-The total takes 40% of the 3,087 vertical tracks of the 48.06 um spine. The
+The total takes 41% of the 3,016 vertical tracks of the 46.98 um spine. The
 register read data and the BIST fail bits return to the foot separately for
 each slice (344 wires), which the first count did not include. The count falls
 towards row 4, where it is about 940.
@@ -838,8 +826,8 @@ are on M9 (8.1).
 Package bumps lie on a 50 um array over the whole die. Bump (i, j) has its
 centre at ((i + 0.5) x 50, (j + 0.5) x 50) um and carries VDD where i + j is
 even and VSS elsewhere. A bump counts where its pad lies wholly on the die.
-The current die (352.62 x 482.22 um) holds 7 columns by 9 rows, 32 VDD and
-31 VSS bumps. Each bump feeds every M9 strap of its net that lies wholly
+The current die (353.70 x 485.46 um) holds 7 columns by 10 rows, 35 VDD and
+35 VSS bumps. Each bump feeds every M9 strap of its net that lies wholly
 under its 16 um pad, at points 5.4 um apart along the strap. The power grid
 stage lists these points in ``build/sgl_walker/bumps.tsv``, and sign-off
 reads them as the top's supply sources from
@@ -1168,8 +1156,8 @@ the one-slice run still gives 974 DMA requests per 1,000 cycles with it.
 The first estimates and the limits are 26,000 cells a slice with a ceiling of
 52,000, and 18,000 at the top with a ceiling of 28,000. The slice is 48% over
 its first estimate, mostly in the fetch engine's 12 cursors and the
-translation tag table, and within its ceiling. The routed slice meets setup by
-60.0 ps and hold by 10.0 ps in sign-off's whole run.
+translation tag table, and within its ceiling. The routed slice (slice run 18)
+meets setup by 57.7 ps and hold by 11.6 ps in sign-off's whole run.
 
 The top's row buffers write their entries through clock gates. Without them
 every entry flop took a hold mux and an inverter, and an earlier top of the
