@@ -155,8 +155,8 @@ The change that walks segments at 8 mod 16 and gives the decoder a two-entry
 read queue was reviewed from the requirements and the changed specification,
 with the RTL and the testbench at hand to show each case in simulation. The
 first two items are the faults that the change mends. The review then gave
-items A3 to A7. A3 and A4 are open in the current RTL, and the integration
-notes list them as limits.
+items A3 to A7. A4 and A7 are open in the current RTL, and the integration
+notes list A4 as a limit.
 
 =====  =========================================  ========  ===========================================  ===================================
 Item   Failing case                               Severity  Fix                                          Covered by
@@ -170,11 +170,11 @@ A2     A segment at 8 mod 16, legal in NVMe,      serious   Cursors count 16-byt
                                                             descriptor from a 64-bit carry and the next
                                                             word, keeping a fetch tag across a turn to
                                                             another command
-A3     A command that ends with an error while    serious   Open. Proposed: the decoder frees the kept   front unit bench, carry phase,
-       its slice keeps a tag makes one more read            tag when its context closes, and no further  shows the read; no chip-level run
-       after its last DMA request, when the host            read is made                                 reaches it
-       may have reused the segment's memory
-       (last segment of 40 descriptors at
+A3     A command that ends with an error while    serious   The fetch engine picks no block of a closed  front unit bench, carry phase, and a
+       its slice keeps a tag makes one more read            command and drops a read picked just before  check in every phase that no read
+       after its last DMA request, when the host            the close; the decoder frees a kept tag      leaves for a closed command (three
+       may have reused the segment's memory                 itself when no block of the command follows  such reads on the earlier RTL, seed
+       (last segment of 40 descriptors at                                                                1); no chip-level run reaches it
        0x1_00EE_3A38, closed in the cycle after
        block 2's last pair: a read of
        0x1_00EE_3C30 25 cycles later)
@@ -192,9 +192,10 @@ A5     The specification had the fetch engine     minor     Specification 4.2 st
 A6     Completion beats were counted in           minor     Specification 2.5 and the interface,         every run answers each read by its
        descriptors, which a read of a segment at            section 3.4, count words                     length
        8 mod 16 does not hold whole
-A7     In the decoder, a 3-bit compare holds      minor     Open. No loss measured: no lost pop in       none
-       back another command's pop at pair 7 of a            three seeds, three needless join reads in
-       block of 15 or 16 words, and a tag is                one
-       kept needlessly when the next block pops
-       in the same cycle
+A7     In the decoder, a 3-bit compare holds      minor     Open. Ending the needless keep would put     none
+       back another command's pop at pair 7 of a            the block pick onto the tag-free path,
+       block of 15 or 16 words, and a tag is                which the decoder keeps a function of
+       kept needlessly when the next block pops             flops. No loss measured: no lost pop in
+       in the same cycle                                    three seeds, three needless join reads in
+                                                            one
 =====  =========================================  ========  ===========================================  ===================================

@@ -657,11 +657,6 @@ be synthesized and laid out again, while the slices stay as they are.
 The walker has the limits below, which the neighbours and the controller's
 firmware must respect.
 
-* A command that ends with an error while its slice keeps a fetch tag for a
-  segment at 8 mod 16 makes one more descriptor read of that segment, which
-  can leave after the command's last DMA request. The host must keep the
-  segment readable until that read has returned (SGL Walker Design Review,
-  item A3).
 * Lists whose segments all lie at 8 mod 16 take about 965 to 970 completion
   beats per 1,000 cycles in one slice, against 1,000 for aligned lists (SGL
   Walker Design Review, item A4).

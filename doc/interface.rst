@@ -134,9 +134,10 @@ issued the read. The transaction layer returns the read's data with the same
 tag.
 
 A segment at 8 mod 16 is read as the 16-byte words that hold it, so its reads
-also cover the 8 bytes before and after it. A command that ends while its
-slice keeps a fetch tag for such a segment makes one more read, which can
-leave after the command's last DMA request (specification 4.2).
+also cover the 8 bytes before and after it. A slice issues no read for a
+command once it has decoded the command's final descriptor or ended it with an
+error or an abort, so no read of a command follows its last DMA request
+(specification 4.2).
 
 3.4 Completions
 ---------------

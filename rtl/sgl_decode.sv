@@ -35,6 +35,8 @@ module sgl_decode
   input  logic [3:0]             info_prev_last,
   output logic                   tag_free,
   output logic [LOCAL_TAG_W-1:0] tag_free_tag,
+  output logic [CTX_W-1:0]       kept_ctx,
+  input  logic [LOCAL_TAG_W-1:0] kept_tag,
 
   // Descriptor store read
   output logic                   read_enable,
@@ -58,8 +60,8 @@ module sgl_decode
 
   // Context state to the fetch engine
   output logic [ACTIVE_CMDS-1:0] ctx_closed,
-  output logic [ACTIVE_CMDS-1:0] ctx_carry,
   input  logic [ACTIVE_CMDS-1:0] fetch_active,
+  input  logic [ACTIVE_CMDS-1:0] fetch_single,
   output logic [CTX_W-1:0]       func_ctx,
   input  logic [7:0]             func,
 
@@ -179,7 +181,9 @@ module sgl_decode
   // hands its carry straight on if the decoder moves to that block at once.
   // Otherwise the block keeps its tag, and the next block of its context
   // starts with a join read, which reads the carry again from the kept tag's
-  // last word and frees the tag.
+  // last word and frees the tag. The fetch engine reads nothing more for a
+  // closed context, so a context that closes with its tag kept and without a
+  // later block frees the tag here, without a read.
 
   logic                   cur_valid;
   logic [CTX_W-1:0]       cur_ctx;
@@ -258,8 +262,46 @@ module sgl_decode
   assign read_upper    = cur_join ? cur_prev_last[0] : (~cur_last_pair | cur_last_index[0]);
   assign read_shift    = cur_shift;
 
-  assign tag_free      = join_fire | (cur_end & ~cur_keep);
-  assign tag_free_tag  = cur_join ? cur_prev_tag : cur_tag;
+  // Kept tag of a closed context. The context's only block in the fetch
+  // engine is then the kept one, and the fetch engine looks its tag up behind
+  // the context's read pointer. The free waits for a cycle in which the
+  // current block frees nothing. The context's state is read again in that
+  // cycle, because a pop since the pick moves the read pointer.
+  logic                   kept_valid;
+  logic                   kept_free;
+  logic                   free_port;
+  logic [ACTIVE_CMDS-1:0] kept_waiting;
+  logic [CTX_W-1:0]       kept_pick;
+
+  always_comb begin
+    kept_pick = '0;
+    for (int c = ACTIVE_CMDS - 1; c >= 0; c--) begin
+      kept_waiting[c] = closed[c] & carry_held[c] & fetch_single[c]
+                      & ~(next_valid & (next_ctx == CTX_W'(c)))
+                      & ~(cur_valid & (cur_ctx == CTX_W'(c)));
+      if (kept_waiting[c]) begin
+        kept_pick = CTX_W'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_valid <= 1'b0;
+      kept_ctx   <= '0;
+    end else begin
+      kept_valid <= |kept_waiting;
+      kept_ctx   <= kept_pick;
+    end
+  end
+
+  assign free_port = ~cur_valid | ~(cur_join | closed[cur_ctx] | cur_empty | cur_last_pair);
+  assign kept_free = kept_valid & free_port & closed[kept_ctx] & carry_held[kept_ctx]
+                   & ~(next_valid & (next_ctx == kept_ctx))
+                   & ~(cur_valid & (cur_ctx == kept_ctx));
+
+  assign tag_free      = join_fire | (cur_end & ~cur_keep) | kept_free;
+  assign tag_free_tag  = free_port ? kept_tag : cur_join ? cur_prev_tag : cur_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -297,8 +339,6 @@ module sgl_decode
     end
   end
 
-  assign ctx_carry = carry_held;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       carry_held <= '0;
@@ -307,6 +347,8 @@ module sgl_decode
         if (cur_keep & (cur_ctx == CTX_W'(c))) begin
           carry_held[c] <= 1'b1;
         end else if (join_fire & (cur_ctx == CTX_W'(c))) begin
+          carry_held[c] <= 1'b0;
+        end else if (kept_free & (kept_ctx == CTX_W'(c))) begin
           carry_held[c] <= 1'b0;
         end
       end

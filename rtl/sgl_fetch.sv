@@ -66,15 +66,17 @@ module sgl_fetch
   output logic [3:0]                  info_prev_last,
   input  logic                        tag_free,
   input  logic [LOCAL_TAG_W-1:0]      tag_free_tag,
+  input  logic [CTX_W-1:0]            kept_ctx,
+  output logic [LOCAL_TAG_W-1:0]      kept_tag,
 
   // Context state from the decoder
   input  logic [ACTIVE_CMDS-1:0]      ctx_closed,
-  input  logic [ACTIVE_CMDS-1:0]      ctx_carry,
   input  logic                        done_valid,
   input  logic [CTX_W-1:0]            done_ctx,
   input  logic [CTX_W-1:0]            func_ctx,
   output logic [7:0]                  func,
   output logic [ACTIVE_CMDS-1:0]      fetch_active,
+  output logic [ACTIVE_CMDS-1:0]      fetch_single,
 
   // Status
   output logic                        drop_cpl,
@@ -167,13 +169,13 @@ module sgl_fetch
   // Inline descriptors go ahead of segment reads, so a new command gets its
   // first block ahead of further reads of older commands. A segment read also
   // needs a drd credit and a block under the per-command limit. A closed
-  // context is not read further, except for the one block that frees the tag
-  // that the decoder keeps for a carry.
+  // context is not read further.
 
   logic [ACTIVE_CMDS-1:0] inline_eligible;
   logic [ACTIVE_CMDS-1:0] segment_eligible;
   logic [ACTIVE_CMDS-1:0] eligible;
   logic                   c_fire;
+  logic                   c_drop;
   logic                   c_load;
   logic                   b_load;
   logic                   pick_valid;
@@ -187,7 +189,7 @@ module sgl_fetch
       in_flight           = (b_valid & (b_ctx == CTX_W'(c))) | (c_valid & (c_ctx == CTX_W'(c)));
       inline_eligible[c]  = ~in_flight & (cursor_state[c] == CURSOR_INLINE);
       segment_eligible[c] = ~in_flight & (cursor_state[c] == CURSOR_SEGMENT)
-                          & (~ctx_closed[c] | (ctx_carry[c] & (blocks[c] == 3'd1)))
+                          & ~ctx_closed[c]
                           & (blocks[c] < 3'(BLOCKS_PER_CMD)) & (credits != 2'd0);
     end
     pick_inline = |inline_eligible;
@@ -239,7 +241,9 @@ module sgl_fetch
   // Stage C: tag allocation, read issue and inline write
   // ---------------------------------------------------------------------------
   // An inline descriptor takes a tag whose bank pair is not written by the
-  // completion beat of the same cycle, and waits while there is none.
+  // completion beat of the same cycle, and waits while there is none. A
+  // segment read of a context that has closed since its pick is dropped here
+  // without a tag, and its block count and read credit are given back.
 
   logic                   even_found;
   logic                   odd_found;
@@ -273,8 +277,9 @@ module sgl_fetch
     end
   end
 
-  assign c_fire = c_valid & ~cmd_valid & ~early_valid & ~hold_valid & tag_found;
-  assign c_load = ~c_valid | c_fire;
+  assign c_drop = c_valid & ~c_inline & ctx_closed[c_ctx];
+  assign c_fire = c_valid & ~c_drop & ~cmd_valid & ~early_valid & ~hold_valid & tag_found;
+  assign c_load = ~c_valid | c_fire | c_drop;
   assign b_load = ~b_valid | c_load;
 
   // Cursor advance
@@ -579,7 +584,7 @@ module sgl_fetch
       credits <= 2'(DRD_BUFFER);
     end else begin
       avail   <= avail - AVAIL_W'(pick_valid) + AVAIL_W'(tag_free);
-      credits <= credits - {1'b0, pick_valid & ~pick_inline} + {1'b0, drd_credit};
+      credits <= credits - {1'b0, pick_valid & ~pick_inline} + {1'b0, drd_credit} + {1'b0, c_drop};
     end
   end
 
@@ -593,14 +598,12 @@ module sgl_fetch
       for (int c = 0; c < ACTIVE_CMDS; c++) begin
         logic up;
         logic down;
+        logic drop;
 
         up   = b_valid & c_load & (b_ctx == CTX_W'(c));
         down = tag_free & (tag_ctx[tag_free_tag] == CTX_W'(c));
-        if (up & ~down) begin
-          blocks[c] <= blocks[c] + 3'd1;
-        end else if (down & ~up) begin
-          blocks[c] <= blocks[c] - 3'd1;
-        end
+        drop = c_drop & (c_ctx == CTX_W'(c));
+        blocks[c] <= blocks[c] + 3'(up) - 3'(down) - 3'(drop);
       end
     end
   end
@@ -738,6 +741,7 @@ module sgl_fetch
   assign info_hold      = queue_hold[block_head_ctx][queue_rd[block_head_ctx] - QUEUE_W'(1)];
   assign info_prev_tag  = queue_tag[block_head_ctx][queue_rd[block_head_ctx] - QUEUE_W'(2)];
   assign info_prev_last = tag_last_index[info_prev_tag];
+  assign kept_tag       = queue_tag[kept_ctx][queue_rd[kept_ctx] - QUEUE_W'(1)];
 
   // ---------------------------------------------------------------------------
   // Status
@@ -750,6 +754,7 @@ module sgl_fetch
                       | (early_valid & (early_ctx == CTX_W'(c)))
                       | (hold_valid & (hold_ctx == CTX_W'(c)))
                       | (cursor_state[c] == CURSOR_INLINE);
+      fetch_single[c] = blocks[c] == 3'd1;
     end
   end
 
@@ -778,6 +783,10 @@ module sgl_fetch
       if (c_fire === 1'b1) begin
         assert (tag_is_free[new_tag] === 1'b1)
           else $error("sgl_fetch: allocated tag %0d is not free", new_tag);
+      end
+      if (tag_free === 1'b1) begin
+        assert (tag_is_free[tag_free_tag] === 1'b0)
+          else $error("sgl_fetch: freed tag %0d is already free", tag_free_tag);
       end
     end
   end

@@ -223,8 +223,10 @@ module sgl_slice
   logic                   tag_free;
   logic [LOCAL_TAG_W-1:0] tag_free_tag;
   logic [ACTIVE_CMDS-1:0] ctx_closed;
-  logic [ACTIVE_CMDS-1:0] ctx_carry;
+  logic [CTX_W-1:0]       kept_ctx;
+  logic [LOCAL_TAG_W-1:0] kept_tag;
   logic [ACTIVE_CMDS-1:0] fetch_active;
+  logic [ACTIVE_CMDS-1:0] fetch_single;
   logic [CTX_W-1:0]       func_ctx;
   logic [7:0]             func;
   logic                   drop_cpl;
@@ -310,13 +312,15 @@ module sgl_slice
     .info_prev_last  (info_prev_last),
     .tag_free        (tag_free),
     .tag_free_tag    (tag_free_tag),
+    .kept_ctx        (kept_ctx),
+    .kept_tag        (kept_tag),
     .ctx_closed      (ctx_closed),
-    .ctx_carry       (ctx_carry),
     .done_valid      (done_valid),
     .done_ctx        (done_ctx),
     .func_ctx        (func_ctx),
     .func            (func),
     .fetch_active    (fetch_active),
+    .fetch_single    (fetch_single),
     .drop_cpl        (drop_cpl),
     .fetch_idle      (fetch_idle)
   );
@@ -376,6 +380,8 @@ module sgl_slice
     .info_prev_last  (info_prev_last),
     .tag_free        (tag_free),
     .tag_free_tag    (tag_free_tag),
+    .kept_ctx        (kept_ctx),
+    .kept_tag        (kept_tag),
     .read_enable     (read_enable),
     .read_tag        (read_tag),
     .read_pair       (read_pair),
@@ -393,8 +399,8 @@ module sgl_slice
     .seg_count       (seg_count),
     .seg_last        (seg_last),
     .ctx_closed      (ctx_closed),
-    .ctx_carry       (ctx_carry),
     .fetch_active    (fetch_active),
+    .fetch_single    (fetch_single),
     .func_ctx        (func_ctx),
     .func            (func),
     .piece_valid     (piece_valid),

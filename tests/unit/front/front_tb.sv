@@ -107,8 +107,10 @@ module tb;
   logic                   tag_free;
   logic [LOCAL_TAG_W-1:0] tag_free_tag;
   logic [ACTIVE_CMDS-1:0] ctx_closed;
-  logic [ACTIVE_CMDS-1:0] ctx_carry;
+  logic [CTX_W-1:0]       kept_ctx;
+  logic [LOCAL_TAG_W-1:0] kept_tag;
   logic [ACTIVE_CMDS-1:0] fetch_active;
+  logic [ACTIVE_CMDS-1:0] fetch_single;
   logic [CTX_W-1:0]       func_ctx;
   logic [7:0]             func;
   logic                   drop_cpl;
@@ -185,13 +187,15 @@ module tb;
     .info_prev_last  (info_prev_last),
     .tag_free        (tag_free),
     .tag_free_tag    (tag_free_tag),
+    .kept_ctx        (kept_ctx),
+    .kept_tag        (kept_tag),
     .ctx_closed      (ctx_closed),
-    .ctx_carry       (ctx_carry),
     .done_valid      (done_valid),
     .done_ctx        (done_ctx),
     .func_ctx        (func_ctx),
     .func            (func),
     .fetch_active    (fetch_active),
+    .fetch_single    (fetch_single),
     .drop_cpl        (drop_cpl),
     .fetch_idle      (fetch_idle)
   );
@@ -251,6 +255,8 @@ module tb;
     .info_prev_last  (info_prev_last),
     .tag_free        (tag_free),
     .tag_free_tag    (tag_free_tag),
+    .kept_ctx        (kept_ctx),
+    .kept_tag        (kept_tag),
     .read_enable     (read_enable),
     .read_tag        (read_tag),
     .read_pair       (read_pair),
@@ -268,8 +274,8 @@ module tb;
     .seg_count       (seg_count),
     .seg_last        (seg_last),
     .ctx_closed      (ctx_closed),
-    .ctx_carry       (ctx_carry),
     .fetch_active    (fetch_active),
+    .fetch_single    (fetch_single),
     .func_ctx        (func_ctx),
     .func            (func),
     .piece_valid     (piece_valid),
@@ -656,6 +662,9 @@ module tb;
   int          seen_word_join;
   int          seen_empty_lead;
   int          seen_closed_read;
+  int          seen_closed_keep;
+  int          seen_closed_drop;
+  bit          keep_counted [ACTIVE_CMDS];
   int          seen_direct_carry;
   int          seen_early_straddle;
   int          seen_decoder_pointer;
@@ -672,6 +681,8 @@ module tb;
   bit          hold_credits;
   int          carry_limit;
   bit          carry_aborted;
+  int          carry_ctx;
+  int          carry_reuse;
   longint      last_progress;
 
   assign stream_phase = phase != PHASE_RANDOM;
@@ -743,12 +754,16 @@ module tb;
       // Abort of a command whose decoder block has just kept its carry tag, so
       // that the command closes with the tag kept, always where the block that
       // takes the carry has no read yet
-      if (u_decode.cur_keep && abort_due < 0 && (phase == PHASE_RANDOM || phase == PHASE_CARRY)) begin
+      if (u_decode.cur_keep && abort_due < 0
+          && (phase == PHASE_RANDOM || (phase == PHASE_CARRY && !carry_aborted))) begin
         int c;
         c = int'(u_decode.cur_ctx);
         if (ctx_used[c] && !ctx_aborted[c] && keep_abort_rate > 0
             && (u_fetch.queue_count[c] == 0 || $urandom_range(0, 99) < keep_abort_rate)) begin
-          if (phase == PHASE_CARRY) carry_aborted = 1;
+          if (phase == PHASE_CARRY) begin
+            carry_aborted = 1;
+            carry_ctx     = c;
+          end
           abort_due      = 0;
           seen_abort++;
           abort_due_ctx  = c;
@@ -782,6 +797,9 @@ module tb;
           for (int t = 0; t < FETCH_TAGS; t++) begin
             if (read_busy[t] && read_ctx[t] == c) begin
               fail($sformatf("context %0d done with tag %0d still reading", c, t));
+            end
+            if (!u_fetch.tag_is_free[t] && u_fetch.tag_ctx[t] == CTX_W'(c)) begin
+              fail($sformatf("context %0d done with tag %0d still held", c, t));
             end
           end
           ctx_used[c]    = 0;
@@ -858,7 +876,23 @@ module tb;
       if (drop_cpl) drops++;
       if (u_decode.join_fire) seen_join_read++;
       if (u_decode.join_fire && ctx_closed[u_decode.cur_ctx]) seen_closed_join++;
-      if (u_fetch.pick_valid && !u_fetch.pick_inline && ctx_closed[u_fetch.pick_ctx]) seen_closed_read++;
+      // The host may reuse a closed command's segments, so no descriptor
+      // read of it may leave after it closes
+      if (drd_next_valid && ctx_closed[u_fetch.c_ctx]) begin
+        seen_closed_read++;
+        fail($sformatf("context %0d command %0d: descriptor read %h after the command closed",
+                       u_fetch.c_ctx, command_id[u_fetch.c_ctx], drd_next_data[63:0]));
+      end
+      if (u_fetch.c_drop) seen_closed_drop++;
+      // Closed with the carry tag kept and no block that takes the carry
+      for (int c = 0; c < ACTIVE_CMDS; c++) begin
+        if (ctx_closed[c] && u_decode.carry_held[c] && u_fetch.blocks[c] == 3'd1
+            && !(u_fetch.b_valid && u_fetch.b_ctx == CTX_W'(c)) && !(u_fetch.c_valid && u_fetch.c_ctx == CTX_W'(c))
+            && !keep_counted[c]) begin
+          keep_counted[c] = 1;
+          seen_closed_keep++;
+        end
+      end
       if (u_decode.cur_load && u_decode.info_shift && !u_decode.info_lead && !u_decode.carry_held[u_decode.next_ctx]) begin
         seen_direct_carry++;
       end
@@ -885,7 +919,8 @@ module tb;
           int c;
           c = -1;
           for (int i = ACTIVE_CMDS - 1; i >= 0; i--) begin
-            if (!ctx_used[i] && ctx_release[i] <= int'(cycle)) c = i;
+            if (!ctx_used[i] && ctx_release[i] <= int'(cycle)
+                && !(phase == PHASE_CARRY && carry_aborted && i != carry_ctx)) c = i;
           end
           if (c >= 0) begin
             logic [127:0] d;
@@ -895,6 +930,8 @@ module tb;
             w = stream_phase ? 1'b0 : 1'($urandom_range(0, 1));
             issued++;
             command_id[c]  = issued;
+            keep_counted[c] = 0;
+            if (phase == PHASE_CARRY && carry_aborted && c == carry_ctx) carry_reuse++;
             ctx_used[c]    = 1;
             ctx_aborted[c] = 0;
             abort_sent[c]  = 0;
@@ -943,8 +980,9 @@ module tb;
              seen_error, seen_carrier, seen_bucket, seen_abort);
     $display("random phase: %0d join reads, %0d direct carries, %0d early and %0d decoded pointers to 8 mod 16",
              seen_join_read, seen_direct_carry, seen_early_straddle, seen_decoder_pointer);
-    $display("random phase: %0d join reads and %0d further reads of closed commands",
-             seen_closed_join, seen_closed_read);
+    $display("random phase: closed commands: %0d join reads, %0d kept tags without a later block, %0d reads",
+             seen_closed_join, seen_closed_keep, seen_closed_read);
+    $display("random phase: closed commands: %0d reads dropped after their pick", seen_closed_drop);
     $display("random phase: one-word blocks at 8 mod 16: %0d first, %0d later, %0d emptied by an early pointer",
              seen_word_lead, seen_word_join, seen_empty_lead);
     if (qword_rate > 0 && (seen_join_read == 0 || seen_direct_carry == 0 || seen_early_straddle == 0
@@ -986,10 +1024,13 @@ module tb;
     // A command that closes while the decoder keeps a carry tag and the
     // block that takes the carry has no read yet: the reads of the segment
     // at 8 mod 16 wait for descriptor read credits, and the command is
-    // aborted when its second block ends
+    // aborted when its second block ends. Its kept tag must be freed without
+    // a read, and a second command then takes the same context.
     phase            = PHASE_CARRY;
     seen_closed_join = 0;
+    seen_closed_keep = 0;
     seen_closed_read = 0;
+    carry_reuse      = 0;
     repeat (20) @(posedge clk);
     hold_credits = 1;
     carry_limit  = issued + 1;
@@ -999,12 +1040,18 @@ module tb;
         repeat (20) @(posedge clk);
         hold_credits = 0;
       end
+      if (carry_aborted && finished == issued && carry_reuse == 0 && issued == carry_limit) begin
+        carry_limit++;
+      end
       if (cycle - last_progress > 20000) break;
     end
     if (finished < issued) fail("carry phase stalled");
-    $display("carry phase: %0d join reads and %0d further reads of the closed command",
-             seen_closed_join, seen_closed_read);
-    if (seen_closed_join != 1 || seen_closed_read != 1) fail("carry phase missed its case");
+    $display("carry phase: closed command: %0d join reads, %0d kept tags without a later block, %0d reads",
+             seen_closed_join, seen_closed_keep, seen_closed_read);
+    $display("carry phase: %0d later commands on the closed command's context", carry_reuse);
+    if (!carry_aborted || seen_closed_keep != 1) fail("carry phase missed its case");
+    if (seen_closed_join != 0) fail("carry phase: join read of the closed command");
+    if (carry_reuse != 1) fail("carry phase: context not reused");
 
     repeat (50) @(posedge clk);
     if (strays != drops) fail($sformatf("%0d stray beats but %0d drops", strays, drops));
