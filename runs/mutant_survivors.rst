@@ -482,3 +482,59 @@ input rule that a command arrives only while a command context is free,
 which the credits give. The table at the head of this record still lists them as
 survivors, since the testbench does not catch them and sign-off's mutant
 check counts them so.
+
+Survivors of the top's later draw
+=================================
+
+The top's mutant check on commit 5368f76 left three survivors. Two now fail
+new phases of the segment_align run, and the third is the same change as top
+103 of the earlier draw and is proved equal to the RTL. The survivors and what
+answers them are listed below.
+
+=====  ======  ==============================  ==============================  ==========================
+Level  Number  Change                          Cause of survival               Run that catches it now
+=====  ======  ==============================  ==============================  ==========================
+top    23      slice 2, context 5: a block     the join read that follows      segment_align: carry into
+               that passes its carry on is     costs no rate, and no run       a held read, on every
+               ready without the block that    held the next block back        context of every slice
+               takes it
+top    104     slice 0: translation tag 8's    none: the same cell as top      none, proved
+               context not reset               103, proved as ``top-104``
+top    108     slice 5: lead flag of fetch     tag 25 is taken only with 28    segment_align: first read
+               tag 25 never set                tags busy, and no run took      at 8 mod 16 on every fetch
+                                               it for a segment at 8 mod 16    tag of every slice
+=====  ======  ==============================  ==============================  ==========================
+
+The first phase fills the fetch tags of all eight slices in four rounds. Tags
+are taken lowest even tag first, then lowest odd, so in each round aligned
+segments of whole reads, held by the host, take the lower tags, and segments
+at 8 mod 16 read in one piece take the next ones. The phase fails unless every
+one of the 256 tags has carried such a first read. The second phase gives
+every context of every slice a segment at 8 mod 16 of 20 data blocks and
+holds its second read for 200 cycles, during which no translation of the
+command may be requested. A measure of the completion rate of such lists
+was tried first for mutant 23 and dropped: every slice gave 987 to 1,000
+beats per 1,000 cycles with or without the mutant.
+
+Each catch was seen with the bench built against the sign-off run's mutated
+RTL, as its mutant check builds it. The times of the whole bench, measured
+one after the other on the same RTL, are given below.
+
+====================  ===========  ===========
+Run                   Before       After
+====================  ===========  ===========
+segment_align         1.52 s       3.17 s
+all twelve runs       15.9 s       17.4 s
+====================  ===========  ===========
+
+With the mutant on, segment_align fails for 23 (``slice 2 command 454: 2
+reads and 19 translations with its second read held``) and for 108 (``DMA
+request 0 of command 385 (segment at 8 mod 16 in one read, slice 5)``), and
+passes with no mutant and with 104. ``make mutant-proofs
+MUTANT_PROOFS=top-104``, on the RTL of commit 5368f76, proved 104 in 2 min
+13 s, each check under a second, and the target's default list now holds
+both.
+
+The sign-off command's design and bench checks passed with the new bench at
+both levels (``--only design,bench``) before the whole draw was run again in
+the sign-off runs of the next layouts.

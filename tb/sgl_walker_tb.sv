@@ -164,6 +164,7 @@ module sgl_walker_tb;
   bit              count_pieces    = 1'b0;
   longint          cpl_pieces      = 0;
   longint          read_count      = 0;
+  bit              lead_seen [256];
 
   // Translations
   sgl_tb_translation translations [$];
@@ -491,6 +492,11 @@ module sgl_walker_tb;
         owner.words_read[address[63:4] + i] = 1'b1;
       end
       owner.reads++;
+      foreach (owner.regions[i]) begin
+        if (owner.regions[i].address[3] && address == (owner.regions[i].address & ~64'hF)) begin
+          lead_seen[tag] = 1'b1;
+        end
+      end
     end
 
     read             = new();
@@ -2180,10 +2186,143 @@ module sgl_walker_tb;
     wait_idle(40000, "random lists at 8 mod 16");
   endtask
 
+  // A segment at the start of a page of its own, or 8 bytes into it, which
+  // its reads never leave
+  function automatic sgl_tb_segment page_segment(bit shifted);
+    sgl_tb_segment added;
+    bit [63:0]     page;
+    page          = builder.allocate(4096, 1'b0);
+    added         = builder.segment();
+    added.fixed   = 1'b1;
+    added.shifted = shifted;
+    added.address = {page[63:12], 12'h000} + (shifted ? 64'h8 : 64'h0);
+    return added;
+  endfunction
+
+  // Every fetch tag of every slice takes the first read of a segment at 8 mod
+  // 16. A free tag is taken lowest even tag first, then lowest odd, so in each
+  // round aligned segments of whole reads take the lower tags and segments at
+  // 8 mod 16 read in one piece take the next ones. Reads are held until a
+  // round has taken its tags.
+  task automatic align_lead_tags();
+    int            lower [4] = '{0, 12, 21, 27};
+    int            leads [4] = '{12, 9, 6, 5};
+    sgl_tb_command held [$];
+    int            left;
+    int            size;
+    string         missing;
+
+    foreach (lead_seen[t]) begin
+      lead_seen[t] = 1'b0;
+    end
+    foreach (lower[r]) begin
+      held.delete();
+      for (int k = 0; k < SLICES; k++) begin
+        left = lower[r];
+        while (left > 0) begin
+          size = (left < 4) ? left : 4;
+          left -= size;
+          builder.start();
+          void'(page_segment(1'b0));
+          for (int d = 0; d < size * BLOCK_DESCS - 1; d++) begin
+            builder.add(some_data());
+          end
+          void'(builder.segment());
+          builder.add(some_data());
+          held.push_back(builder.finish(k, random.chance(50), 8'(random.range(0, 255)), "aligned reads ahead"));
+        end
+      end
+      foreach (held[i]) begin
+        held[i].hold_reads_from = '0;
+        push(held[i]);
+      end
+      for (int k = 0; k < SLICES; k++) begin
+        wait_slice_reads(k, lower[r], "aligned reads ahead");
+      end
+
+      for (int n = 0; n < leads[r]; n++) begin
+        for (int k = 0; k < SLICES; k++) begin
+          builder.start();
+          void'(page_segment(1'b1));
+          repeat (random.range(1, 15)) begin
+            builder.add(some_leaf());
+          end
+          held.push_back(builder.finish(k, random.chance(50), 8'(random.range(0, 255)), "segment at 8 mod 16 in one read"));
+          held[$].hold_reads_from = '0;
+          push(held[$]);
+        end
+      end
+      for (int k = 0; k < SLICES; k++) begin
+        wait_slice_reads(k, lower[r] + leads[r], "single reads at 8 mod 16");
+      end
+      foreach (held[i]) begin
+        release_returns(held[i], int'(random.range(1, 40)));
+      end
+      wait_idle(20000, "first reads at 8 mod 16 on every fetch tag");
+    end
+
+    missing = "";
+    foreach (lead_seen[t]) begin
+      if (!lead_seen[t]) begin
+        missing = {missing, $sformatf(" %02h", t)};
+      end
+    end
+    if (missing != "") begin
+      fail($sformatf("fetch tags without the first read of a segment at 8 mod 16:%s", missing));
+    end
+  endtask
+
+  // The descriptor that a block of a segment at 8 mod 16 ends inside is
+  // joined from the carry as the decoder goes on to the next block at once,
+  // so the block waits for that one. With the second read held, no
+  // translation of the first block's descriptors is requested. Every context
+  // of every slice holds one such command.
+  task automatic align_carry_wait();
+    sgl_tb_command commands [$];
+    sgl_tb_segment added;
+    int            waited;
+    int            short;
+
+    for (int n = 0; n < ACTIVE_CMDS; n++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        builder.start();
+        added = page_segment(1'b1);
+        for (int d = 0; d < 20; d++) begin
+          builder.add(data_block(builder.random_data_address(), 32'(random.range(1, 3000))));
+        end
+        commands.push_back(builder.finish(k, random.chance(50), 8'(random.range(0, 255)), "carry into a held read"));
+        commands[$].hold_reads_from = {added.address[63:12], 12'h100};
+        push(commands[$]);
+      end
+    end
+
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      short = 0;
+      foreach (commands[i]) begin
+        short += (commands[i].reads < 2);
+      end
+    end while (short != 0 && waited < 2000);
+    wait_cycles(200);
+
+    foreach (commands[i]) begin
+      if (commands[i].reads != 2 || commands[i].translation_requests != 0) begin
+        fail($sformatf("slice %0d command %0d: %0d reads and %0d translations with its second read held",
+                       commands[i].slice, commands[i].id, commands[i].reads, commands[i].translation_requests));
+      end
+      release_returns(commands[i], int'(random.range(1, 40)));
+    end
+    wait_idle(20000, "carry into a held read");
+  endtask
+
   task automatic run_segment_align();
     profile_random(0);
     start_up();
     align_directed();
+    align_lead_tags();
+    align_carry_wait();
     profile_random(1);
     align_random(300);
     check_command_counters();
