@@ -273,7 +273,11 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v flow/sgl_walker/floorplan.tcl flo
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/sgl_walker/pdn.tcl flow/common/checks.tcl $(TOP_FLOW) FORCE
 	$(call top_stage,pdn,$<,3_pdn)
 
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb flow/sgl_walker/place.tcl flow/sgl_walker/scan.tcl \
+# The slice's place stage writes its scan chains' lengths beside its database
+$(SLICE_DIR)/scan_lengths.txt: $(SLICE_DIR)/4_place.odb ;
+
+$(TOP_DIR)/4_place.odb: private TOP_ENV += SLICE_SCAN_LENGTHS=$(SLICE_DIR)/scan_lengths.txt
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb $(SLICE_DIR)/scan_lengths.txt flow/sgl_walker/place.tcl flow/sgl_walker/scan.tcl \
                         flow/sgl_walker/budgets.tcl flow/common/util.tcl flow/common/checks.tcl $(TOP_FLOW) FORCE
 	$(call top_stage,place,$<,4_place)
 

@@ -109,10 +109,12 @@ proc stitch_scan_chains {chains strip_height ends} {
   set flops [lsort -integer -index 2 $flops]
   set count [llength $flops]
   set strip [expr {int($strip_height * $dbu)}]
+  set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last  [expr {($chain + 1) * $count / $chains - 1}]
     set band  [lrange $flops $first $last]
+    lappend lengths [llength $band]
     set ordered [lsort -command [list snake_order $strip] $band]
     set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set onward [lmap iterm [$head getITerms] {set iterm}]
@@ -144,7 +146,8 @@ proc stitch_scan_chains {chains strip_height ends} {
     $port connect $previous
     remove_dangling_driver $old
   }
-  puts "Scan chains stitched: $chains of about [expr {$count / $chains}] flops"
+  puts "Scan chains stitched: $chains of $lengths flops"
+  return $lengths
 }
 
 proc snake_order {strip a b} {

@@ -26,7 +26,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 # -----------------------------------------------------------------------------
 
-stitch_scan_chains $scan_chains $scan_strip_height ports
+# The top reads the chains' lengths to even out its own segments
+set scan_lengths [stitch_scan_chains $scan_chains $scan_strip_height ports]
+set channel [open $build_dir/scan_lengths.txt w]
+puts $channel $scan_lengths
+close $channel
 check_endpoints
 
 write_db  $build_dir/4_global_place.odb

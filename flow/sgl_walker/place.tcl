@@ -47,6 +47,14 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 # -----------------------------------------------------------------------------
 
+# The slice's place stage writes the lengths of its chains, which the top's
+# segments even out
+set channel [open $::env(SLICE_SCAN_LENGTHS)]
+set scan_slice_lengths [read -nonewline $channel]
+close $channel
+if {[llength $scan_slice_lengths] != $scan_chains} {
+  error "$::env(SLICE_SCAN_LENGTHS) gives [llength $scan_slice_lengths] chains, not $scan_chains"
+}
 stitch_top_scan_chains $scan_chains $scan_strip_height $scan_slice_lengths $scan_tail_clock $scan_lockup_cell \
   $scan_lockup_clock
 check_endpoints

@@ -227,10 +227,6 @@ set scan_tail_clock       ring_clk
 set scan_lockup_clock     clk
 set scan_lockup_cell      DLLx1_ASAP7_75t_R
 
-# Flops on each chain of one slice, as the trace of the slice's netlist counts
-# them, so that the top's segments even out the whole chains
-set scan_slice_lengths    {995 996 995 996 995 996 995 996}
-
 # Nets on these slice pins run the length of the spine, so they are routed
 # and estimated on the thick vertical layers M5 and M7, with M4 and M6 for
 # the taps into the slices' pins
