@@ -245,12 +245,14 @@ set routed_hold_margin    8
 # Repair at the coupling bounds of the crosstalk check: setup with every
 # coupling capacitance counted twice, hold with none. The slices enter as
 # their views at sign-off's count, so setup keeps a margin for their part of
-# the paths through them.
+# the paths through them. The check times the slices flat, which on route-30
+# read a completion input into the router 1.4 ps short of hold at FF where
+# the flow read it met, so hold keeps 4 ps.
 set coupling_rounds        2
 set coupling_setup_factor  2
 set coupling_hold_factor   0
 set coupling_setup_margin  90
-set coupling_hold_margin   0
+set coupling_hold_margin   4
 set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
