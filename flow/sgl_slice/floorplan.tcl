@@ -38,21 +38,26 @@ set macro_master [[lindex $macros 0] getMaster]
 set macro_width  [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_area / $core_width}]
+lassign $core_outline core_width core_height
 
-# The stack sets the least outline: two macros high with room for a strip of
-# logic above and below, and five columns wide with the logic beside them.
+# The stack needs two macros of height with a strip of logic above and below,
+# and five columns of width with the logic beside them
 set stack_height [expr {2 * $macro_height + $macro_pair_gap}]
 set stack_width  [expr {5 * $macro_width + 2 * $logic_channel + 2 * $macro_pair_gap + $macro_halo}]
-set core_height  [expr {max($core_height, $stack_height + 2 * $least_strip_height)}]
-set core_width   [expr {max($core_width, $stack_width + $least_logic_width)}]
+if {$core_height < $stack_height + 2 * $least_strip_height || $core_width < $stack_width + $least_logic_width} {
+  error "the core of $core_width x $core_height um does not hold the register file stack"
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > $core_utilization_max} {
+  error [format "cells and register files fill %.1f%% of the core, over %.0f%%" \
+           [expr {100 * $utilization}] [expr {100 * $core_utilization_max}]]
+}
 
-set rows        [expr {2 * int(ceil($core_height / (2 * $row_height)))}]
-set sites       [expr {10 * int(ceil($core_width / (10 * $site_width)))}]
-set core_height [expr {$rows * $row_height}]
-set core_width  [expr {$sites * $site_width}]
+set rows        [expr {round($core_height / $row_height)}]
+set sites       [expr {round($core_width / $site_width)}]
+if {$rows % 2 || $sites % 10} {
+  error "the core of $core_width x $core_height um is not an even number of rows of whole groups of 10 sites"
+}
 
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -18,9 +18,12 @@ set view_corner           ss
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Cells after scan and the register files over the core
-set core_utilization      0.53
-set aspect_ratio          1.3
+# The core outline is fixed, since the top's rows, spine and channels are
+# laid around it and both levels' die areas are bound. It is the outline
+# that 53% of utilization at 1.3:1 gave slice run 18. The cells after scan
+# and the register files may fill at most the share below of it.
+set core_outline          {146.34 112.86}
+set core_utilization_max  0.55
 set row_height            0.270
 set site_width            0.054
 
