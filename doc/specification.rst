@@ -575,39 +575,34 @@ while ``clk`` is low. No chain ends on a synchronizer's first stage.
 7.1 Slice outline
 -----------------
 
-The slice outline is computed from the synthesized netlist. The core area is
-the standard cell area, with every flop counted at the area of its scan twin,
-plus the area of the register files, divided by the utilization of 53%. The
-core width is the square root of 1.3 times that area. The outline is then
-raised where needed to hold the register file stack of 7.2 with strips of logic
-of at least 10 um above and below it and at least 40 um of logic between the
-stack and the spine edge. Width and height are rounded up to whole groups of 10
-sites (0.54 um) and to an even number of rows (0.27 um each).
+The slice's core is 146.34 x 112.86 um, 271 groups of 10 sites of 0.054 um
+and 418 rows of 0.27 um, and the die adds 0.54 um on each side. The outline
+was derived from the synthesized netlist of slice run 18: the standard cell
+area, with every flop counted at the area of its scan twin, plus the area of
+the register files, divided by a utilization of 53%, at 1.3:1, and rounded up
+to whole groups of sites and an even number of rows. It is held fixed since
+then, because the top's rows, spine and channels are laid around it and the
+die areas of both levels are bound. The floorplan stage fails if the outline
+cannot hold the register file stack of 7.2 with strips of logic of at least
+10 um above and below it and at least 40 um of logic between the stack and
+the spine edge, or if cells and register files fill more than 55% of the
+core.
 
-The derivation below was made by the slice floorplan stage
-(``make floorplan-slice``) on the complete slice RTL with 16 contexts. The
-same rule on the netlist with 12 contexts (slice run 13) gives a core of
-144.72 x 111.78 um.
+The figures below were given by the slice floorplan stage (``make
+floorplan-slice``) on the current RTL (slice run 19).
 
 ======================================  ====================  ========================
 Figure                                  Value                 Source
 ======================================  ====================  ========================
-standard cells after scan               6,315 um2             measured
+standard cells after scan               5,953 um2             measured
 register files                          2,809 um2             10 of 8.36 x 33.6 um
-core area at 53%                        17,215 um2            derived
-width and height at 1.3:1               149.6 x 115.1 um      derived
+core                                    146.34 x 112.86 um    fixed
 least width (stack 79.2 + logic 40)     119.2 um              derived (7.2)
 least height (stack 69.2 + 2 x 10)      89.2 um               derived (7.2)
-core                                    150.12 x 115.56 um    278 groups of sites,
-                                                              428 rows
-die (core plus 0.54 um each side)       151.20 x 116.64 um    derived
+die (core plus 0.54 um each side)       147.42 x 113.94 um    16,797 um2
 aspect ratio                            1.30                  derived
-utilization                             52.6%, routed 56%     measured
+utilization                             53.1%                 measured
 ======================================  ====================  ========================
-
-The area sets both sides of this outline, and the stack fits with room to
-spare. On the slice's front units alone (3,481 um2 of cells and eight register
-files) the stack had set the width, at 119.34 x 91.26 um.
 
 7.2 Register file stack
 -----------------------
