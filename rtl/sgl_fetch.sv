@@ -243,7 +243,8 @@ module sgl_fetch
   // An inline descriptor takes a tag whose bank pair is not written by the
   // completion beat of the same cycle, and waits while there is none. A
   // segment read of a context that has closed since its pick is dropped here
-  // without a tag, and its block count and read credit are given back.
+  // without a tag, and its tag count, block count and read credit are given
+  // back.
 
   logic                   even_found;
   logic                   odd_found;
@@ -583,7 +584,7 @@ module sgl_fetch
       avail   <= AVAIL_W'(FETCH_TAGS);
       credits <= 2'(DRD_BUFFER);
     end else begin
-      avail   <= avail - AVAIL_W'(pick_valid) + AVAIL_W'(tag_free);
+      avail   <= avail - AVAIL_W'(pick_valid) + AVAIL_W'(tag_free) + AVAIL_W'(c_drop);
       credits <= credits - {1'b0, pick_valid & ~pick_inline} + {1'b0, drd_credit} + {1'b0, c_drop};
     end
   end
@@ -787,6 +788,10 @@ module sgl_fetch
       if (tag_free === 1'b1) begin
         assert (tag_is_free[tag_free_tag] === 1'b0)
           else $error("sgl_fetch: freed tag %0d is already free", tag_free_tag);
+      end
+      if (fetch_idle === 1'b1) begin
+        assert (avail == AVAIL_W'(FETCH_TAGS))
+          else $error("sgl_fetch: %0d tags available with every tag free", avail);
       end
     end
   end
