@@ -28,6 +28,25 @@ module invariant_top_103 (
 endmodule
 
 // -----------------------------------------------------------------------------
+// Top 104: the same change as top 103, drawn again
+// -----------------------------------------------------------------------------
+
+module invariant_top_104 (
+  (* gold = "u_xlt_tags.tag_busy" *)     input  logic [31:0] tag_busy,
+  (* gold = "u_xlt_tags.entry_ctx[8]" *) input  logic [3:0]  entry_ctx_gold,
+  (* gate = "u_xlt_tags.entry_ctx[8]" *) input  logic [3:0]  entry_ctx_gate,
+  (* gold = "u_cmd_ctx.abort_valid" *)   input  logic        abort_valid,
+  (* gold = "u_cmd_ctx.abort_ctx" *)     input  logic [3:0]  abort_ctx_gold,
+  (* gate = "u_cmd_ctx.abort_ctx" *)     input  logic [3:0]  abort_ctx_gate,
+  output logic                           holds
+);
+
+  assign holds = (!tag_busy[8] | (entry_ctx_gold == entry_ctx_gate))
+               & (!abort_valid | (abort_ctx_gold == abort_ctx_gate));
+
+endmodule
+
+// -----------------------------------------------------------------------------
 // Slice 97: reset of context 9's next group switched off
 // -----------------------------------------------------------------------------
 
@@ -63,13 +82,15 @@ endmodule
 // context must match its tags, since the decoder finishes a context on a zero
 // count alone. Each output is a lemma, checked after the step on its own.
 //
-// A tag kept for a carry is one of these tags, and only the join read of the
-// next block of its context frees it, so that block must continue the
-// segment. A block that passes its carry on is therefore followed, in queue
-// order, by one that continues its segment, and the cursor stays in the
-// segment while such a block is last. The pointer to the next segment, from a
-// completion beat or from the decoder, is pending at most once, and only
-// while the cursor is idle.
+// A tag kept for a carry is one of these tags. It is freed by the join read
+// of the next block of its context, which must therefore continue the
+// segment, or by the decoder without a read once the context has closed. A
+// block that passes its carry on is followed, in queue order, by one that
+// continues its segment, and the cursor stays in the segment while such a
+// block is last. Stage C of the fetch engine drops a read of a closed context
+// and leaves its cursor as it was, so the read must hold a copy of that
+// cursor. The pointer to the next segment, from a completion beat or from the
+// decoder, is pending at most once, and only while the cursor is idle.
 module invariant_slice_25 (
   (* gold = "cmd_in_valid" *)                input  logic                  cmd_valid,
   (* gold = "u_cmd_ctx.busy" *)              input  logic [11:0]           ctx_busy,
@@ -167,6 +188,7 @@ module invariant_slice_25 (
   output logic                               cur_entry,
   output logic                               inline_blocks,
   output logic                               segment_ends,
+  output logic                               stage_cursor,
   output logic [11:0]                        kept_tag,
   output logic [11:0]                        carry_chain,
   output logic [11:0]                        pointer_order,
@@ -444,6 +466,15 @@ module invariant_slice_25 (
 
     // A segment ends in one lane of a pair
     segment_ends = (mem_segment_end != 2'b11) & (skid_segment_end != 2'b11) & (pair_segment_end != 2'b11);
+
+    // Segment read in stage C against its cursor
+    stage_cursor = 1'b1;
+    for (int c = 0; c < 12; c++) begin
+      if (c_valid & !c_inline & (c_ctx == c)) begin
+        stage_cursor &= (cursor_state[c] == CURSOR_SEGMENT) & (cursor_shift[c] == c_shift)
+                      & (cursor_addr[c] == c_addr);
+      end
+    end
   end
 
 endmodule
