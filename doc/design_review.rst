@@ -155,8 +155,8 @@ The change that walks segments at 8 mod 16 and gives the decoder a two-entry
 read queue was reviewed from the requirements and the changed specification,
 with the RTL and the testbench at hand to show each case in simulation. The
 first two items are the faults that the change mends. The review then gave
-items A3 to A7. A4 and A7 are open in the current RTL, and the integration
-notes list A4 as a limit.
+items A3 to A7, and A8 came from the mend of A3. A4 and A7 are open in the
+current RTL, and the integration notes list A4 as a limit.
 
 =====  =========================================  ========  ===========================================  ===================================
 Item   Failing case                               Severity  Fix                                          Covered by
@@ -198,4 +198,9 @@ A7     In the decoder, a 3-bit compare holds      minor     Open. Ending the nee
        kept needlessly when the next block pops             flops. No loss measured: no lost pop in
        in the same cycle                                    three seeds, three needless join reads in
                                                             one
+A8     The mend of A3 lost a fetch tag at         serious   The tag count takes the dropped read back    front unit bench, check of the tag
+       each read dropped after its command                                                               count at idle (28 of 32 tags before
+       ended, so that 32 such drops would stop                                                           the mend)
+       the slice; found by the proof of a
+       mutant, not by the review
 =====  =========================================  ========  ===========================================  ===================================

@@ -160,12 +160,16 @@ DEF and signed it off with the slice of run 14 (``make_signoff_1.rst``):
 setup +21.8 ps, hold +7.5 ps, static drop 1.45% and 0.98%, and no drc marker
 in the rules that the check judges.
 
-Route-27 is the current top, the top of release 1.1. The clean ``make
-signoff`` runs of commits ccf8282 and c3cade2 and the release run of commit
-0925947 built it with the same DEF and signed it off with the slice of run
-16 (``make_signoff_3.rst``, ``release_1_1.rst``): setup +97.0 ps, hold
-+9.2 ps, static drop 1.45% and 1.13%, and no drc marker in the rules that
-the check judges.
+Route-27 is the top of release 1.1. The clean ``make signoff`` runs of
+commits ccf8282 and c3cade2 and the release run of commit 0925947 built it
+with the same DEF and signed it off with the slice of run 16
+(``make_signoff_3.rst``, ``release_1_1.rst``): setup +97.0 ps, hold +9.2 ps,
+static drop 1.45% and 1.13%, and no drc marker in the rules that the check
+judges. Route-35 on slice run 21 is the current top.
+
+Slice runs 17 to 21 and route-28 to route-35 are listed with sign-off's
+figures in their records, ``decoder_alignment.rst`` and
+``closed_command_reads.rst``.
 
 3. Records
 ==========
@@ -198,5 +202,11 @@ The runs that decided something have a record of their own:
   runs of commits ccf8282 and c3cade2, the second with all 13 steps passed.
 * ``release_1_1.rst``: the release run of commit 0925947, all 13 steps
   passed with both levels' release runs.
+* ``decoder_alignment.rst``: the decoder's read queue, segments at 8 mod 16
+  and the ring answer across a core reset, slice runs 17 and 18 and route-28
+  to route-30.
+* ``closed_command_reads.rst``: no read after a command ends, the fixed slice
+  outline, the top's clock trees and scan lengths, slice runs 19 to 21 and
+  route-31 to route-35.
 * ``signoff.csv``: the figures that the sign-off command wrote with
   ``--record``.
