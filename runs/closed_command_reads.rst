@@ -155,4 +155,6 @@ chain on a flop with a reset, which needs a new layout of both levels, and is
 open. The scan shift of every chain at both levels, BIST, both floorplans,
 the top's chain order and flat timing passed; flat timing read +33.0 ps of
 setup at SS and +9.7 ps of hold at FF, with the slices' own hold at +13.2 ps
-inside the top. The clock report failed at FF by 1.0 ps (section 3).
+inside the top. The clock report failed at FF by 1.0 ps (section 3). The IR
+report at 1.25 times the load passed: top 1.72% and 1.21%, slice 0.46% and
+0.42%, sums 2.18% and 1.64%.
