@@ -147,13 +147,16 @@ routed netlist failed::
     ...
     ERROR: tests/xcheck/xcheck_slice_tb.sv:316: XCHECK FAIL: 64 unknown control outputs
 
-Chain 4 of slice run 21 ends on a flop without a reset, whose output reaches
-``scan_out[4]`` and is unknown until the flop is first written, 20 cycles
-after the reset release. At the top the port feeds the next slice's chain 4, and
-the top's own four-state check passes. The slice's stitching must end every
-chain on a flop with a reset, which needs a new layout of both levels, and is
-open. The scan shift of every chain at both levels, BIST, both floorplans,
-the top's chain order and flat timing passed; flat timing read +33.0 ps of
+Chain 4 of slice run 21 ends on bit 199 of the descriptor store's pair
+register (``u_desc_store.pair_fields[199]``), a data flop that holds unknown
+data in the check's run from cycle 8 to 27 after the reset release, and its
+output reaches ``scan_out[4]``. On slice run 18 the chains ended on other
+flops and the check passed. At the top the port feeds the next slice's chain
+4, and the top's own four-state check passes. The slice's stitching must end
+every chain on a flop that holds a known value after reset, or hold
+``scan_out`` low in functional mode, which needs a new layout of both
+levels, and is open. The scan shift of every chain at both levels, BIST,
+both floorplans, the top's chain order and flat timing passed; flat timing read +33.0 ps of
 setup at SS and +9.7 ps of hold at FF, with the slices' own hold at +13.2 ps
 inside the top. The clock report failed at FF by 1.0 ps (section 3). The IR
 report at 1.25 times the load passed: top 1.72% and 1.21%, slice 0.46% and
