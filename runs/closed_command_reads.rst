@@ -117,7 +117,7 @@ route-32  run 19    held                  20.3, 31.1     not run     trial
 route-33  run 19    free                  26.7, 27.0     not run     die 172,231
                                                                      um2
 route-34  run 20    free                                             tag leak
-route-35  run 21    free                  24.1, 31.0                 current
+route-35  run 21    free                  24.1, 31.0     hold +7.1   current
 ========  ========  ====================  =============  ==========  ==============
 
 Skew is the project's clock report on sign-off's parasitics, crosstalk the
@@ -160,4 +160,9 @@ both floorplans, the top's chain order and flat timing passed; flat timing read 
 setup at SS and +9.7 ps of hold at FF, with the slices' own hold at +13.2 ps
 inside the top. The clock report failed at FF by 1.0 ps (section 3). The IR
 report at 1.25 times the load passed: top 1.72% and 1.21%, slice 0.46% and
-0.42%, sums 2.18% and 1.64%.
+0.42%, sums 2.18% and 1.64%. Crosstalk passed in every session: the top read
++7.3 ps of setup at SS with every coupling capacitance counted twice and
++7.1 ps of hold at FF with none, the slice +7.3 ps and +13.2 ps. ``make
+signoff`` ended::
+
+    make signoff: FAIL, 11 of 13 steps passed in 144 min; failed: checks clock-report; not run: 0
