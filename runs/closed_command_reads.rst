@@ -166,3 +166,23 @@ report at 1.25 times the load passed: top 1.72% and 1.21%, slice 0.46% and
 signoff`` ended::
 
     make signoff: FAIL, 11 of 13 steps passed in 144 min; failed: checks clock-report; not run: 0
+
+5. Scan outputs held low
+========================
+
+The slice's place stage now puts an AND with ``scan_en`` after the last
+flop of each chain (commit a2ffa4f), so that a scan output stays low in
+functional mode whichever flop ends its chain, and the chain trace accepts
+such an AND only when its other input comes from ``scan_en``. A trial
+layout of the slice with it (slice run 22, in a build of its own) gave the
+results below. It was not signed off, and the top was not laid out on it.
+
+==================================  ==========================================
+Check                               Result on slice run 22
+==================================  ==========================================
+four-state check, routed netlist    XCHECK PASS
+scan shift, every chain             SCAN PASS, 8 chains of 1,044 and 1,045
+chain trace, AND fed by test_mode   fails (a copy of the netlist), as it must
+equivalence of the placed slice     EQUIVALENT, scan_en and test_mode at 0
+early sign-off of the placed slice  5 passed, as in CI
+==================================  ==========================================
