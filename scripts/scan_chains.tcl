@@ -237,29 +237,8 @@ set summaries  {}
 # Chain trace
 # -----------------------------------------------------------------------------
 
-# The input port or other driver that a net comes from through buffers
-proc buffered_source {module net} {
-  global ports
-  set table [dict get $::drivers $module]
-  while {![dict exists $ports $module $net]} {
-    if {![dict exists $table $net]} {
-      return $net
-    }
-    lassign [dict get $table $net] name master pin index
-    if {$master eq "assign"} {
-      set net $pin
-    } elseif {[regexp {^(BUF|HB)\w*_ASAP7_75t_} $master]} {
-      set net [pin_bit $module $name A 0]
-    } else {
-      return "$name ($master)"
-    }
-  }
-  return $net
-}
-
 # Each chain is followed backwards from its output through buffers,
-# inverters, lockup latches, scan flops (QN back to SI), an AND with scan_en
-# that holds a scan output low in functional mode, and the chains of
+# inverters, lockup latches, scan flops (QN back to SI) and the chains of
 # hardened blocks, until it reaches an input port. Any other cell on the way
 # is a fault. Returns {source flops latches invert} for an output port bit.
 proc trace_back {module port} {
@@ -305,13 +284,6 @@ proc trace_back {module port} {
       {^(DLL|DHL)\w*_ASAP7_75t_} {
         incr latches
         set net [pin_bit $module $name D 0]
-      }
-      {^AND2\w*_ASAP7_75t_} {
-        set enable [buffered_source $module [pin_bit $module $name B 0]]
-        if {$enable ne "scan_en"} {
-          error "$module $port: chain passes $master $name, enabled from $enable and not scan_en"
-        }
-        set net [pin_bit $module $name A 0]
       }
       default {
         if {![dict exists $ports $master]} {

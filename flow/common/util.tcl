@@ -150,31 +150,6 @@ proc stitch_scan_chains {chains strip_height ends} {
   return $lengths
 }
 
-# Each scan output passes through an AND with the scan enable, so that it
-# stays low in functional mode. A chain may end on any flop, and one that
-# holds data shows its unknown value at the port after reset.
-proc gate_scan_outputs {chains enable cell} {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  set enable_net [[$block findBTerm $enable] getNet]
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set port  [$block findBTerm "scan_out\[$chain\]"]
-    set chain_net [$port getNet]
-    set driver [lindex [lmap iterm [$chain_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    lassign [[$driver getInst] getLocation] x y
-    set gate [odb::dbInst_create $block $master scan_out_gate_$chain]
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    set out_net [odb::dbNet_create $block scan_out_gated_$chain]
-    $port disconnect
-    $port connect $out_net
-    [$gate findITerm A] connect $chain_net
-    [$gate findITerm B] connect $enable_net
-    [$gate findITerm Y] connect $out_net
-  }
-  puts "Scan outputs gated by $enable: $chains"
-}
-
 proc snake_order {strip a b} {
   set row_a [expr {[lindex $a 2] / $strip}]
   set row_b [expr {[lindex $b 2] / $strip}]

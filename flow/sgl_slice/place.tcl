@@ -31,7 +31,6 @@ set scan_lengths [stitch_scan_chains $scan_chains $scan_strip_height ports]
 set channel [open $build_dir/scan_lengths.txt w]
 puts $channel $scan_lengths
 close $channel
-gate_scan_outputs $scan_chains scan_en $scan_out_gate_cell
 check_endpoints
 
 write_db  $build_dir/4_global_place.odb

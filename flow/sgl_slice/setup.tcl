@@ -93,7 +93,6 @@ set test_ports            {scan_en test_mode}
 
 # Scan chains, stitched by place after global placement
 set scan_chains           8
-set scan_out_gate_cell    AND2x2_ASAP7_75t_R
 set scan_strip_height     4.32
 set tap_distance          25
 set tap_cell              TAPCELL_ASAP7_75t_R
