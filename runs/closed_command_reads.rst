@@ -170,12 +170,11 @@ signoff`` ended::
 5. Scan outputs held low
 ========================
 
-The slice's place stage now puts an AND with ``scan_en`` after the last
-flop of each chain (commit a2ffa4f), so that a scan output stays low in
-functional mode whichever flop ends its chain, and the chain trace accepts
-such an AND only when its other input comes from ``scan_en``. A trial
-layout of the slice with it (slice run 22, in a build of its own) gave the
-results below. It was not signed off, and the top was not laid out on it.
+Commit a2ffa4f put an AND with ``scan_en`` after the last flop of each of
+the slice's chains, so that a scan output stays low in functional mode
+whichever flop ends its chain, and let the chain trace accept such an AND
+only when its other input comes from ``scan_en``. A trial layout of the
+slice with it (slice run 22, in a build of its own) gave the results below.
 
 ==================================  ==========================================
 Check                               Result on slice run 22
@@ -186,3 +185,12 @@ chain trace, AND fed by test_mode   fails (a copy of the netlist), as it must
 equivalence of the placed slice     EQUIVALENT, scan_en and test_mode at 0
 early sign-off of the placed slice  5 passed, as in CI
 ==================================  ==========================================
+
+In a CI trial of commit 0572e1d, the top's place stage on that slice's views
+then stopped on 64 unconstrained endpoints: with ``scan_en`` held at 0 in
+functional mode, every slice scan output is constant, and so are the slices'
+``scan_in`` pins and two top flops behind them. Sign-off's check of
+constrained endpoints would judge the same, so the change was taken back
+(commit 5908598 reverts it, which restores the flow of commit 218e293,
+whose CI trial passed). Chains that end on flops with a known
+value after reset are the way left to try.
