@@ -136,8 +136,9 @@ tag.
 A segment at 8 mod 16 is read as the 16-byte words that hold it, so its reads
 also cover the 8 bytes before and after it. A slice issues no read for a
 command once it has decoded the command's final descriptor or ended it with an
-error or an abort, so no read of a command follows its last DMA request
-(specification 4.2).
+error or an abort. A read issued up to that cycle can still leave the walker
+after the command's last DMA request, also long after it while ``drd_ready`` is
+low, and its data is dropped (specification 4.2).
 
 3.4 Completions
 ---------------

@@ -352,13 +352,14 @@ frees the tag. A block that passes its carry on is offered to the decoder only
 once the block that takes the carry has all its data, or once its command has
 ended, so that the decoder can go on to that block at once.
 
-No descriptor read of a command is issued once the decoder has ended it, at
-its final descriptor, an error or an abort. The fetch engine picks no further
-block of an ended command, and drops a read that was picked just before the
-end instead of issuing it. When a command ends while its tag is kept, a block
-of the segment that already has its tag still starts with the read of the kept
-word and is then dropped. Without such a block the decoder frees the kept tag
-itself, with no read, in a cycle in which the current block frees no tag.
+No descriptor read of a command is issued after the cycle in which the decoder
+ends it, at its final descriptor, an error or an abort. The fetch engine picks
+no further block of an ended command, and drops a read that was picked just
+before the end instead of issuing it. When a command ends while its tag is
+kept, a block of the segment that already has its tag still starts with the
+read of the kept word and is then dropped. Without such a block the decoder
+frees the kept tag itself, with no read, in a cycle in which the current block
+frees no tag.
 
 The fetch engine takes a well-formed segment pointer straight from the command,
 or from the completion beat that completes a segment's final block, and starts
