@@ -94,8 +94,11 @@ proc limit_layer_over_macros {layer share} {
 # direction. Every link goes from a flop's QN to the next SI, so the chains
 # invert at each flop. Chain i starts at scan_in[i]. With ends "ports" it
 # ends at scan_out[i]; with "splice" it ends where scan_in[i] led before,
-# such as the chains of the slices at the top.
-proc stitch_scan_chains {chains strip_height ends} {
+# such as the chains of the slices at the top. With tails, a list of name
+# patterns, each chain ends on the band's register nearest the end of its
+# walk whose name matches one, so that its scan output carries a control
+# register's value in functional mode rather than data that may be unknown.
+proc stitch_scan_chains {chains strip_height ends {tails {}}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set flops {}
@@ -116,6 +119,25 @@ proc stitch_scan_chains {chains strip_height ends} {
     set band  [lrange $flops $first $last]
     lappend lengths [llength $band]
     set ordered [lsort -command [list snake_order $strip] $band]
+    if {[llength $tails]} {
+      set tail -1
+      for {set at [expr {[llength $ordered] - 1}]} {$at >= 0 && $tail < 0} {incr at -1} {
+        set name [[lindex $ordered $at 0] getName]
+        foreach pattern $tails {
+          if {[string match $pattern $name]} {
+            set tail $at
+            break
+          }
+        }
+      }
+      if {$tail < 0} {
+        error "Scan chain $chain: no register of its band matches the tail patterns $tails"
+      }
+      set last_flop [lindex $ordered $tail]
+      set ordered [linsert [lreplace $ordered $tail $tail] end $last_flop]
+      puts [format "Scan chain %d ends on %s, %d places from the end of its walk" $chain \
+              [[lindex $last_flop 0] getName] [expr {[llength $ordered] - 1 - $tail}]]
+    }
     set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set onward [lmap iterm [$head getITerms] {set iterm}]
     foreach iterm $onward {

@@ -27,7 +27,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # -----------------------------------------------------------------------------
 
 # The top reads the chains' lengths to even out its own segments
-set scan_lengths [stitch_scan_chains $scan_chains $scan_strip_height ports]
+set scan_lengths [stitch_scan_chains $scan_chains $scan_strip_height ports $scan_tail_registers]
 set channel [open $build_dir/scan_lengths.txt w]
 puts $channel $scan_lengths
 close $channel
