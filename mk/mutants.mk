@@ -5,7 +5,7 @@
 MUTANT_DIR        ?= $(BUILD)/mutants
 MUTANT_TABLE      ?= tests/formal/sgl_mutants.txt
 MUTANT_INVARIANTS ?= tests/formal/sgl_mutant_invariants.sv
-MUTANT_PROOFS     ?= top-103 top-104 slice-25 slice-97
+MUTANT_PROOFS     ?= top-103 top-104 slice-25 slice-97 slice-12
 MUTANT_METHOD     ?= lemmas
 MUTANT_SECONDS    ?= 1800
 MUTANT_JOBS       ?= 4

@@ -56,7 +56,7 @@ def replace_input(cells, user, old, new):
 
 # The reset of one element is a write port of its own, at a constant address
 # with zero data, enabled while the reset is asserted
-def reset_write_off(cells, nets, memory, index):
+def reset_write(cells, memory, index):
     def address(cell):
         bits = cell['connections']['ADDR']
         if all(isinstance(bit, str) for bit in bits):
@@ -68,7 +68,27 @@ def reset_write_off(cells, nets, memory, index):
              and address(cell) == int(index) and all(bit == '0' for bit in cell['connections']['DATA'])]
     if len(found) != 1:
         sys.exit(f'{memory}[{index}]: {len(found)} reset writes, not one')
-    found[0]['connections']['EN'] = ['0'] * len(found[0]['connections']['EN'])
+    return found[0]
+
+
+def reset_write_off(cells, nets, memory, index):
+    write = reset_write(cells, memory, index)
+    write['connections']['EN'] = ['0'] * len(write['connections']['EN'])
+
+
+# Each reset write has an inverter of its own on the reset. With its input
+# inverted the write is enabled outside the reset, where the element's own
+# write of the same cycle takes priority over it.
+def reset_write_inverted(cells, nets, memory, index):
+    write = reset_write(cells, memory, index)
+    enable = set(write['connections']['EN'])
+    found = [cell for cell in cells.values() if cell['type'] == '$not' and cell['connections']['Y'][0] in enable]
+    if len(enable) != 1 or len(found) != 1:
+        sys.exit(f'{memory}[{index}]: the reset write is not enabled by one inverter')
+    output = found[0]['connections']['Y'][0]
+    if len(readers(cells, output)) != 1:
+        sys.exit(f'{memory}[{index}]: the inverter of the reset write has other readers')
+    write['connections']['EN'] = found[0]['connections']['A'] * len(write['connections']['EN'])
 
 
 def not_stuck(cells, nets, net, source, value):
@@ -81,7 +101,8 @@ def not_inverted(cells, nets, net, source):
     replace_input(cells, user, output, bit)
 
 
-CHANGES = {'reset_write_off': reset_write_off, 'not_stuck': not_stuck, 'not_inverted': not_inverted}
+CHANGES = {'reset_write_off': reset_write_off, 'reset_write_inverted': reset_write_inverted,
+           'not_stuck': not_stuck, 'not_inverted': not_inverted}
 
 
 def apply(rtl_json, table, name, gold_path, gate_path):

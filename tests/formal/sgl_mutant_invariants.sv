@@ -72,6 +72,24 @@ module invariant_slice_97 (
 endmodule
 
 // -----------------------------------------------------------------------------
+// Slice 12: reset of context 2's head written bits inverted
+// -----------------------------------------------------------------------------
+
+// Outside the reset the context's own write wins over the inverted reset
+// write, so the bits differ only by a lost reset. They are read only under
+// tail_valid, which is reset and set with a load of them.
+module invariant_slice_12 (
+  (* gold = "u_cmd_ctx.tail_valid" *)       input  logic [11:0] tail_valid,
+  (* gold = "u_cmd_ctx.head_written[2]" *)  input  logic [3:0]  head_written_gold,
+  (* gate = "u_cmd_ctx.head_written[2]" *)  input  logic [3:0]  head_written_gate,
+  output logic                              holds
+);
+
+  assign holds = !tail_valid[2] | (head_written_gold == head_written_gate);
+
+endmodule
+
+// -----------------------------------------------------------------------------
 // Slice 25: decoder idle without the output register's valid
 // -----------------------------------------------------------------------------
 
