@@ -285,12 +285,17 @@ useful skew. In route-21 the one register of row 4 joins row 3, so three roots
 serve 590, 550 and 437 sinks, and the 91 clock gates have trees of their own
 below them.
 
-At the clock tree stage each row's mean arrival is set 172 ps after the mean
+At the clock tree stage each row's mean arrival is set 214 ps after the mean
 of the slice clock pins (at SS, midway between early and late) by pad buffers
-ahead of its root and steps in the root's size. The ECO stage then evens the
-network on the extracted wires of the routed top, sizing the branches, the
-leaves and the register roots. The slice network and the register roots are
-held from the other repairs. In route-21 the ECO stage took the slice pins
+ahead of its root and steps in the root's size, so that routed the top's
+registers come level with the slices' own (216 ps after the pin in the
+slice's SS view). The ECO stage then evens the network on the extracted
+wires of the routed top, sizing the branches, the leaves and the register
+roots. The slice network, the register roots and the register trees with
+their clock gates are held from the other repairs, and every cell of the
+register trees is RVT, since the tree builder is barred from the other
+flavours. Route-35's gates and the leaves behind them were SLVT and its other
+trees RVT, so its registers spread 31.0 ps at FF against 24.1 ps at SS. In route-21 the ECO stage took the slice pins
 from 16.5 ps to 3.1 ps apart (``clk_branch_high`` to BUFx10) and the rows'
 means from 27.4 ps to 23.7 ps apart (``clk_registers_1`` to BUFx24), on the
 flow's own extraction. Route-23 adds a levelling of the register network on

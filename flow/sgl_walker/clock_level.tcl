@@ -119,15 +119,18 @@ proc level_apply {move name} {
 }
 
 # The register rows and then their leaf groups. The roots, the pads ahead of
-# them and the net that feeds them are held again afterwards.
+# them, the net that feeds them and the trees below them are held again
+# afterwards.
 proc level_register_clock {roots} {
   set feeds [get_nets -of_objects [get_pins [lmap root $roots {format %s/A [lindex [row_chain $root] end]}]]]
   unset_dont_touch [get_cells clk_registers_*]
   unset_dont_touch $feeds
+  hold_register_tree $roots unset_dont_touch
   level_rows $roots $::clock_even_rounds
   level_register_groups $roots $::level_half $::level_rounds
   set_dont_touch [get_cells clk_registers_*]
   set_dont_touch $feeds
+  hold_register_tree $roots set_dont_touch
 }
 
 # -----------------------------------------------------------------------------

@@ -34,6 +34,38 @@ proc register_sinks {roots} {
   return $found
 }
 
+# Buffers, inverters and clock gates below the roots, with the nets that
+# they drive
+proc register_tree {roots} {
+  set block [ord::get_db_block]
+  set cells {}
+  set front [lmap root $roots {[$block findInst $root] findITerm Y}]
+  while {[llength $front]} {
+    set front [lassign $front output]
+    foreach iterm [[$output getNet] getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && ([regexp {^(BUF|INV)} $master] || [string match $::clock_gate_cell $master])} {
+        lappend cells [$inst getName]
+        foreach next [$inst getITerms] {
+          if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
+            lappend front $next
+          }
+        }
+      }
+    }
+  }
+  set cells [get_cells $cells]
+  list $cells [get_nets -of_objects [get_pins -of_objects $cells -filter "direction == output"]]
+}
+
+proc hold_register_tree {roots command} {
+  lassign [register_tree $roots] cells nets
+  $command $cells
+  $command $nets
+  return [llength $cells]
+}
+
 # The registers' clock pins by row root, or by the cell that drives them
 proc register_rows {roots {by root}} {
   set found {}

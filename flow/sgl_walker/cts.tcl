@@ -147,6 +147,26 @@ detailed_placement
 # Register trees and ring_clk
 # -----------------------------------------------------------------------------
 
+# Every clock cell in RVT, so that the corners scale the gated and free
+# branches alike. With the gates and the leaves behind them in SLVT and the
+# other trees in RVT, route-35's gated registers came about 20 ps late at FF.
+# Cells that the flow bars anyway stay barred afterwards.
+set barred_cells {}
+foreach cell [get_lib_cells [lmap pattern $clock_barred_cells {format */%s $pattern}]] {
+  set name [get_name $cell]
+  set flow_barred 0
+  foreach pattern $::env(PNR_DONT_USE) {
+    if {[string match $pattern $name]} {
+      set flow_barred 1
+    }
+  }
+  if {!$flow_barred} {
+    lappend barred_cells $cell
+  }
+}
+set_dont_use $barred_cells
+puts "Clock cells barred while the trees are built: [llength $barred_cells]"
+
 # Nets behind the clock gates get trees of their own first, since the
 # builder leaves a net that its list does not name as it stands. The
 # register trees come after and count the time behind each gate, so gated
@@ -168,6 +188,7 @@ if {[llength $gated_nets]} {
 clock_tree_synthesis -clk_nets [lmap name $register_roots {format %s_net $name}] -buf_list $clock_buffers \
                      -max_skew $register_max_skew
 clock_tree_synthesis -clk_nets ring_clk -buf_list $clock_buffers -max_skew $clock_max_skew
+unset_dont_use $barred_cells
 propagate_clocks
 
 # -----------------------------------------------------------------------------
@@ -296,6 +317,11 @@ set fixed_cells [get_cells {clk_root clk_trunk_* clk_branch_* clk_slice_* clk_re
 set_dont_touch $fixed_cells
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $fixed_cells -filter "direction == output"]]
 puts "Clock network held: [llength $fixed_cells] cells"
+
+# The register trees and their clock gates are held too, since the repairs
+# resize cells in Vt as well as in drive, and the trees are to stay RVT. The
+# ECO's levelling releases them for its own moves.
+puts "Register trees held: [hold_register_tree $register_roots set_dont_touch] cells"
 
 # Port budgets now count from the mean clock arrival at the registers, which
 # the constraints find from the tree with its wires

@@ -146,6 +146,12 @@ set clock_estimate_layer  M5
 set clock_max_skew        30
 set clock_gate_cell       ICG*
 
+# Clock cells of these flavours are barred while the trees are built. Left
+# free, the builder sized the gates to ICGx8DC and the leaves behind them to
+# BUFx12f to BUFx24 in SLVT, while the trees without gates stayed RVT.
+set clock_barred_cells    {BUF*_ASAP7_75t_SL BUF*_ASAP7_75t_L INV*_ASAP7_75t_SL INV*_ASAP7_75t_L
+                           ICG*_ASAP7_75t_SL ICG*_ASAP7_75t_L}
+
 # Each row's two slice clock pins hang alone on a leaf of this cell
 set slice_leaf_cell       BUFx12f_ASAP7_75t_R
 
@@ -156,11 +162,14 @@ set register_max_skew     15
 set register_row_minimum  100
 
 # Each row's registers are set this far after the mean of the slice clock
-# pins, on the constraints' measure at the clock tree stage. It is the offset
-# of the tree that met setup and hold on route-16 (172 ps). Routed, the same
-# structure read about 190 ps (route-14), against the slice's 201 ps mean
-# insertion. Rows are moved by pads and root sizes from these lists.
-set register_clock_offset 172.0
+# pins, on the constraints' measure at the clock tree stage, so that routed
+# they come level with the slice's own registers (216 ps after its pin in its
+# SS view). Timed flat, the ports count from the mean of all registers, the
+# slices' included. With the trees held through the repairs, 172 ps routed
+# to 184 ps and the crosstalk check missed setup into the completion router
+# by 29.5 ps (route-38); 204 ps routed to 209 ps and missed by 0.9 ps
+# (route-39). Rows are moved by pads and root sizes from these lists.
+set register_clock_offset 214.0
 set register_align_aim    4.0
 set register_align_rounds 6
 set register_root_cells   {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
