@@ -295,8 +295,10 @@ roots. The slice network, the register roots and the register trees with
 their clock gates are held from the other repairs, and every cell of the
 register trees is RVT, since the tree builder is barred from the other
 flavours. Route-35's gates and the leaves behind them were SLVT and its other
-trees RVT, so its registers spread 31.0 ps at FF against 24.1 ps at SS. In route-21 the ECO stage took the slice pins
-from 16.5 ps to 3.1 ps apart (``clk_branch_high`` to BUFx10) and the rows'
+trees RVT, so its registers spread 31.0 ps at FF against 24.1 ps at SS;
+route-40's spread 19.8 ps at FF and 17.5 ps at SS on parasitics equal to
+sign-off's. In route-21 the ECO stage took the slice pins from 16.5 ps to
+3.1 ps apart (``clk_branch_high`` to BUFx10) and the rows'
 means from 27.4 ps to 23.7 ps apart (``clk_registers_1`` to BUFx24), on the
 flow's own extraction. Route-23 adds a levelling of the register network on
 the extracted wires of the routed top: pad buffers and size steps at the

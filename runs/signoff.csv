@@ -3,33 +3,33 @@ sgl_slice,bench_cpl_beat_per_kcycle,1000
 sgl_slice,bench_dma_seg_per_kcycle,1000
 sgl_slice,bench_slice_seg_per_kcycle,1000
 sgl_slice,bench_xlt_dma_latency_max,8
-sgl_slice,cell_area_um2,6359.3
+sgl_slice,cell_area_um2,6353.1
 sgl_slice,core_area_um2,16515.9
 sgl_slice,die_area_um2,16797
 sgl_slice,excepted_endpoints,0
 sgl_slice,exceptions,2
-sgl_slice,hold_slack_ns,0.013121
+sgl_slice,hold_slack_ns,0.011767
 sgl_slice,period_ns,1
-sgl_slice,power_mw,43.6137
-sgl_slice,setup_slack_ns,0.039952
+sgl_slice,power_mw,43.6188
+sgl_slice,setup_slack_ns,0.038244
 sgl_slice,synth_cells,38927
 sgl_slice,timed_endpoints,35698
-sgl_slice,wire_length_um,339564
+sgl_slice,wire_length_um,339814
 sgl_walker,bench_cpl_beat_per_kcycle,1000
 sgl_walker,bench_dma_seg_per_kcycle,1000
 sgl_walker,bench_slice_seg_per_kcycle,1000
 sgl_walker,bench_xlt_dma_latency_max,8
-sgl_walker,cell_area_um2,7679.2
+sgl_walker,cell_area_um2,7067.65
 sgl_walker,core_area_um2,170802
 sgl_walker,die_area_um2,171707
 sgl_walker,excepted_endpoints,570
 sgl_walker,exceptions,11
-sgl_walker,hold_slack_ns,0.009748
+sgl_walker,hold_slack_ns,0.008988
 sgl_walker,max_delays_ns,1
 sgl_walker,multicycles,3
 sgl_walker,period_ns,1
-sgl_walker,power_mw,359.576
-sgl_walker,setup_slack_ns,0.092412
-sgl_walker,synth_cells,24700
+sgl_walker,power_mw,359.062
+sgl_walker,setup_slack_ns,0.053685
+sgl_walker,synth_cells,24899
 sgl_walker,timed_endpoints,49368
-sgl_walker,wire_length_um,846643
+sgl_walker,wire_length_um,848909
