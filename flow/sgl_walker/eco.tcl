@@ -112,6 +112,42 @@ proc size_scan_links {drive} {
   puts "Scan link repeaters: [dict size $repeaters], $sized sized up to x$drive"
 }
 
+# Input ports whose first cell the repairs moved far from the pin. On
+# route-40 cmd_valid's lay 78 um up the spine, so the port's driver saw
+# 33 fF of wire alone and the crosstalk check missed setup by 8.5 ps.
+proc pad_far_inputs {distance cell offset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set padded 0
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    lassign [[$block findBTerm $name] getFirstPinLocation] found x y
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    set far 0
+    foreach pin $loads {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {[[$inst getMaster] isBlock]} {
+        set far 0
+        break
+      }
+      lassign [$inst getLocation] load_x load_y
+      if {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu) > $distance} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    set pad port_pad_[incr padded]
+    insert_buffer -buffer_cell $cell -load_pins $loads \
+                  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $offset}]] \
+                  -buffer_name $pad -net_name ${pad}_net
+    set_dont_touch [get_cells $pad]
+    puts "Port $name: buffer $pad beside the pin"
+  }
+  return $padded
+}
+
 set slice_cells    [lmap cell [get_cells {clk_branch_* clk_slice_*}] {get_full_name $cell}]
 set register_roots [lsort [lmap cell [get_cells {clk_registers_?}] {get_full_name $cell}]]
 time_signoff_wires before
@@ -137,6 +173,9 @@ report_clock_latency -clocks clk -digits 1
 release_test_trees $test_ports
 repair_on_routes $routed_repair_rounds $routed_setup_margin $routed_hold_margin $slew_margin \
                  [list -droute_time_limit $route_time_limit]
+edits_begin
+puts "Input ports padded: [pad_far_inputs $port_pad_distance $port_pad_cell $port_pad_offset]"
+puts "Port pads placed and routed: [edits_route [list -droute_time_limit $route_time_limit]]"
 read_constraints
 propagate_clocks
 

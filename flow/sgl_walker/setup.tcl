@@ -251,6 +251,12 @@ set routed_repair_rounds  2
 set routed_setup_margin   0
 set routed_hold_margin    8
 
+# An input port whose first cell lies further than this from its pin gets a
+# buffer of this cell beside the pin, held from the repairs
+set port_pad_distance     30.0
+set port_pad_cell         BUFx8_ASAP7_75t_R
+set port_pad_offset       2.0
+
 # Repair at the coupling bounds of the crosstalk check: setup with every
 # coupling capacitance counted twice, hold with none. The slices enter as
 # their views at sign-off's count, so setup keeps a margin for their part of
