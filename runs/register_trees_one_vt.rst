@@ -158,3 +158,27 @@ Mutant survivors were those of run 21's draw: slice 12 (now proved), 25 and
 96 (proved as slice-25 and slice-97), and top 105 (the change of top-103).
 A CI trial of commit 5f677e1 in a fresh clone with an empty HOME and build
 passed in 1,192 s, at a lower priority beside the own checks.
+
+5. Port pad at cmd_valid
+========================
+
+Route-40's repairs had moved the first cell of ``cmd_valid`` (a BUFx12f,
+``rebuffer493``) 78 um up the spine, the only input port of 950 whose first
+cell lay more than 30 um from its pin. The ECO stage now puts a BUFx8 beside
+the pin of any such input after its repairs on the routes, holds it from
+later repairs, and routes it before the repair at the coupling bounds
+(commit 6ec69a9). Route-41 is route-40's detailed route with that
+stage run again; it padded ``cmd_valid`` alone. The crosstalk check's top
+sessions then passed::
+
+    top    func   SS  coupling x2   setup WNS      7.1 ps  TNS        0.0 ps  endpoints     0  loaded unannotated 0  ok
+    top    shift  SS  coupling x2   setup WNS     73.2 ps  TNS        0.0 ps  endpoints     0  loaded unannotated 0  ok
+    top    func   FF  coupling x0   hold  WNS      3.9 ps  TNS        0.0 ps  endpoints     0  loaded unannotated 0  ok
+    top    shift  FF  coupling x0   hold  WNS      4.2 ps  TNS        0.0 ps  endpoints     0  loaded unannotated 0  ok
+
+``u_cpl_router.cmd_ready`` now has +7.1 ps. The slice's sessions were not
+run again, since slice run 23 is unchanged. Route-41 has had no sign-off
+run, no clock report and none of the other own checks; the ECO stage's last
+report read the registers 24.0 ps apart at SS and 21.8 ps at FF on its own
+extraction, setup met and hold +8.9 ps. ``make signoff`` on this flow is
+the next step.
