@@ -178,11 +178,11 @@ A3     A command that ends with an error while    serious   The fetch engine pic
        0x1_00EE_3A38, closed in the cycle after
        block 2's last pair: a read of
        0x1_00EE_3C30 25 cycles later)
-A4     Lists whose segments all lie at 8 mod 16   serious   Open. Proposed: split the reads of such a    front unit bench with every segment
-       take 965 to 970 beats per 1,000 cycles               segment so that each but the last holds an   at 8 mod 16, below its floor of 990
-       against 1,000 when aligned, since join               even number of words, and keep a carry for
-       reads carry no descriptor; a final                   each context in place of the kept tag
-       pointer across two beats takes the
+A4     Lists whose segments all lie at 8 mod 16   serious   Open. Proposed: split the reads of such a    ``make unit-front-align``, the front
+       take 965 to 970 beats per 1,000 cycles               segment so that each but the last holds an   unit bench with every segment at 8
+       against 1,000 when aligned, since join               even number of words, and keep a carry for   mod 16; fails on the current RTL
+       reads carry no descriptor; a final                   each context in place of the kept tag        (967 beats per 1,000 cycles in its
+       pointer across two beats takes the                                                                sparse phase, floor 990)
        decoder's path, and DMA pieces fall to
        950 per 1,000 cycles against 987 at 200
        cycles of read latency
