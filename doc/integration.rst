@@ -296,7 +296,7 @@ their clock gates are held from the other repairs, and every cell of the
 register trees is RVT, since the tree builder is barred from the other
 flavours. Route-35's gates and the leaves behind them were SLVT and its other
 trees RVT, so its registers spread 31.0 ps at FF against 24.1 ps at SS;
-route-40's spread 19.8 ps at FF and 17.5 ps at SS on parasitics equal to
+route-41's spread 19.8 ps at FF and 17.4 ps at SS on parasitics equal to
 sign-off's. In route-21 the ECO stage took the slice pins from 16.5 ps to
 3.1 ps apart (``clk_branch_high`` to BUFx10) and the rows'
 means from 27.4 ps to 23.7 ps apart (``clk_registers_1`` to BUFx24), on the

@@ -165,9 +165,11 @@ commits ccf8282 and c3cade2 and the release run of commit 0925947 built it
 with the same DEF and signed it off with the slice of run 16
 (``make_signoff_3.rst``, ``release_1_1.rst``): setup +97.0 ps, hold +9.2 ps,
 static drop 1.45% and 1.13%, and no drc marker in the rules that the check
-judges. Route-40 on slice run 23 is the current top.
+judges. Route-41 on slice run 23 is the current top. ``make signoff`` at
+commit 7b52f64 passed all 13 of its steps on them, setup +63.0 ps and hold
++9.0 ps at the top (``register_trees_one_vt.rst``).
 
-Slice runs 17 to 23 and route-28 to route-40 are listed with sign-off's
+Slice runs 17 to 23 and route-28 to route-41 are listed with sign-off's
 figures in their records, ``decoder_alignment.rst``,
 ``closed_command_reads.rst`` and ``register_trees_one_vt.rst``.
 
@@ -209,7 +211,8 @@ The runs that decided something have a record of their own:
   outline, the top's clock trees and scan lengths, slice runs 19 to 21 and
   route-31 to route-35.
 * ``register_trees_one_vt.rst``: scan chains that end on flag registers, the
-  top's register trees in RVT and held through the repairs, slice run 23 and
-  route-36 to route-40.
+  top's register trees in RVT and held through the repairs, the pad at a far
+  input port, slice run 23 and route-36 to route-41, and the ``make
+  signoff`` of route-41 with all 13 steps passed.
 * ``signoff.csv``: the figures that the sign-off command wrote with
   ``--record``.

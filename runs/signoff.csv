@@ -19,17 +19,17 @@ sgl_walker,bench_cpl_beat_per_kcycle,1000
 sgl_walker,bench_dma_seg_per_kcycle,1000
 sgl_walker,bench_slice_seg_per_kcycle,1000
 sgl_walker,bench_xlt_dma_latency_max,8
-sgl_walker,cell_area_um2,7067.65
+sgl_walker,cell_area_um2,7069.68
 sgl_walker,core_area_um2,170802
 sgl_walker,die_area_um2,171707
 sgl_walker,excepted_endpoints,570
 sgl_walker,exceptions,11
-sgl_walker,hold_slack_ns,0.008988
+sgl_walker,hold_slack_ns,0.008991
 sgl_walker,max_delays_ns,1
 sgl_walker,multicycles,3
 sgl_walker,period_ns,1
-sgl_walker,power_mw,359.062
-sgl_walker,setup_slack_ns,0.053685
+sgl_walker,power_mw,359.076
+sgl_walker,setup_slack_ns,0.062972
 sgl_walker,synth_cells,24899
 sgl_walker,timed_endpoints,49368
-sgl_walker,wire_length_um,848909
+sgl_walker,wire_length_um,848853
