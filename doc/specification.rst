@@ -344,30 +344,30 @@ completions came in, and never starts a block before its last beat has been
 written.
 
 In a segment at 8 mod 16 the decoder joins each descriptor from the upper half
-of one word, held in a 64-bit carry, and the lower half of the next. When it
-goes on to the segment's next block at once, the carry passes straight on.
-When it turns to another command first, it keeps the block's fetch tag, and
-the next block of the segment starts with one read of the kept word, which
-frees the tag. A block that passes its carry on is offered to the decoder only
-once the block that takes the carry has all its data, or once its command has
-ended, so that the decoder can go on to that block at once.
+of one word, held in a 64-bit carry, and the lower half of the next. The store
+keeps a carry for each active command, so a block frees its fetch tag at its
+end like any other, and the decoder may turn to other commands before it takes
+the segment's next block. A block is offered to the decoder once it has all
+its data.
 
 No descriptor read of a command is issued after the cycle in which the decoder
 ends it, at its final descriptor, an error or an abort. The fetch engine picks
 no further block of an ended command, and drops a read that was picked just
-before the end instead of issuing it. When a command ends while its tag is
-kept, a block of the segment that already has its tag still starts with the
-read of the kept word and is then dropped. Without such a block the decoder
-frees the kept tag itself, with no read, in a cycle in which the current block
-frees no tag.
+before the end instead of issuing it. A block of the command that already has
+its tag is dropped without a read.
 
 The fetch engine takes a well-formed segment pointer straight from the command,
 or from the completion beat that completes a segment's final block, and starts
 the next segment's reads at once, before the decoder has reached the pointer.
 A pointer that ends a last segment is an error (4.6), and no read is made for
-it. In a segment at 8 mod 16 the pointer is
-taken from the beat only when both its halves lie in that beat. Otherwise the
-decoder passes the pointer on when it reaches it.
+it. In a segment at 8 mod 16 the pointer is the upper half of the segment's
+second last word and the lower half of its last, and it is taken from the beat
+only when both halves lie in that beat. The fetch engine therefore gives such
+a segment, other than a last segment, a final read of an even number of words:
+a read of 16 words that would leave one word takes 15, and a final read of an
+odd number of words from three up leaves its last two words to a read of their
+own. A pointer across a 4 KiB boundary, one that fails its checks and one that
+meets a full early register are passed on by the decoder when it reaches them.
 If the command ends with an error before the pointer, those reads still return
 and their data is dropped.
 
@@ -1190,7 +1190,8 @@ Item                          Size                         Held in
 ============================  ===========================  =================
 active commands               12 (``ACTIVE_CMDS``)         flops
 descriptor store              512 x 128 bits, 4 banks      8 register files
-descriptor read queue         2 x 208 bits, 64-bit carry   flops
+descriptor read queue         2 x 208 bits                 flops
+carries                       13 x 64 bits                 flops
 segment store                 128 x 128 bits               2 register files
 fetch tags, translation tags  32 each                      flops
 blocks per command            at most 4                    flops
@@ -1309,7 +1310,10 @@ before any decoding, so the decoder starts each cycle from a flop. The store's
 read side is a two-entry queue, the pair register and a skid entry, and a read
 is issued whenever the macro output or the skid entry is free at the start of
 the cycle. The read enable is therefore a function of flops, and the decoder
-takes a pair in every cycle but those of the join reads of 4.2. The segment store's read data goes to
+takes a pair in every cycle. The carry of the pair that enters the queue is
+the last one taken when it belongs to the same command, else that command's
+entry in a table of 12, which is written a cycle after the carry is taken, so
+its enables are functions of flops. The segment store's read data goes to
 the slice's DMA output register with only the command tag added from a flop
 (4.7, cycle 4), and the segment store stands in the column nearest the
 release logic (7.2).

@@ -17,7 +17,6 @@ module sgl_decode
 
   // Blocks from the fetch engine
   input  logic [ACTIVE_CMDS-1:0] block_ready,
-  input  logic [ACTIVE_CMDS-1:0] block_follow,
   input  logic [ACTIVE_CMDS-1:0][ACTIVE_CMDS-1:0] older,
   output logic                   block_pop,
   output logic [CTX_W-1:0]       block_pop_ctx,
@@ -30,13 +29,8 @@ module sgl_decode
   input  logic                   info_empty,
   input  logic                   info_shift,
   input  logic                   info_lead,
-  input  logic                   info_hold,
-  input  logic [LOCAL_TAG_W-1:0] info_prev_tag,
-  input  logic [3:0]             info_prev_last,
   output logic                   tag_free,
   output logic [LOCAL_TAG_W-1:0] tag_free_tag,
-  output logic [CTX_W-1:0]       kept_ctx,
-  input  logic [LOCAL_TAG_W-1:0] kept_tag,
 
   // Descriptor store read
   output logic                   read_enable,
@@ -45,6 +39,7 @@ module sgl_decode
   output logic                   read_upper,
   output logic                   read_shift,
   output logic                   read_carry,
+  output logic [CTX_W-1:0]       read_carry_ctx,
   output logic                   read_capture,
   output logic                   read_from_skid,
   output logic                   read_skid,
@@ -61,7 +56,6 @@ module sgl_decode
   // Context state to the fetch engine
   output logic [ACTIVE_CMDS-1:0] ctx_closed,
   input  logic [ACTIVE_CMDS-1:0] fetch_active,
-  input  logic [ACTIVE_CMDS-1:0] fetch_single,
   output logic [CTX_W-1:0]       func_ctx,
   input  logic [7:0]             func,
 
@@ -119,19 +113,11 @@ module sgl_decode
   logic [CTX_W-1:0]       next_ctx;
   logic [CTX_W-1:0]       pick_ctx;
   logic                   cur_load;
-  logic                   follow_valid;
-  logic                   follow_wait;
-  logic [CTX_W-1:0]       follow_ctx;
 
   // The oldest command with a ready block goes first, so commands finish in
   // about the order they came. A round robin over contexts finishes them all
   // together, and the slice then waits a whole fetch round trip for the next
   // ones. older[c][j] is set when context j arrived before context c.
-  //
-  // A block whose carry goes on into the next block of its context is
-  // followed by that block as soon as that one is complete, which saves a
-  // join read. Until then the pick of another context waits for the block's
-  // last two pairs.
   always_comb begin
     pick_ctx = '0;
     for (int c = 0; c < ACTIVE_CMDS; c++) begin
@@ -139,15 +125,12 @@ module sgl_decode
         pick_ctx = pick_ctx | CTX_W'(c);
       end
     end
-    if (follow_valid) begin
-      pick_ctx = follow_ctx;
-    end
   end
 
   // The pick refills the holding register in the cycle it moves on. Both
   // depend on flops only, which keeps the fetch engine's queue update off the
   // piece handshake.
-  assign block_pop     = (~next_valid | cur_load) & (((|block_ready) & ~follow_wait) | follow_valid);
+  assign block_pop     = (~next_valid | cur_load) & (|block_ready);
   assign block_pop_ctx = pick_ctx;
 
   always_ff @(posedge clk) begin
@@ -177,13 +160,10 @@ module sgl_decode
   // A segment at 8 mod 16 is read as whole words, and the store joins each
   // descriptor from the upper half of one word (the carry) and the lower half
   // of the next as the words enter the queue, so the segment's first word
-  // gives no descriptor. A block whose segment goes on in the next block
-  // hands its carry straight on if the decoder moves to that block at once.
-  // Otherwise the block keeps its tag, and the next block of its context
-  // starts with a join read, which reads the carry again from the kept tag's
-  // last word and frees the tag. The fetch engine reads nothing more for a
-  // closed context, so a context that closes with its tag kept and without a
-  // later block frees the tag here, without a read.
+  // gives no descriptor. The store keeps a carry for each context, so a
+  // block whose segment goes on in the next block of its context frees its
+  // tag at its end like any other, and the decoder may turn to other
+  // contexts before it takes that next block.
 
   logic                   cur_valid;
   logic [CTX_W-1:0]       cur_ctx;
@@ -195,22 +175,13 @@ module sgl_decode
   logic                   cur_empty;
   logic                   cur_shift;
   logic                   cur_lead;
-  logic                   cur_hold;
-  logic                   cur_join;
-  logic [LOCAL_TAG_W-1:0] cur_prev_tag;
-  logic [3:0]             cur_prev_last;
   logic                   cur_last_pair;
   logic                   cur_drop;
   logic                   cur_end;
-  logic                   cur_keep;
   logic                   read_room;
-  logic                   join_fire;
   logic                   fire;
 
-  logic [ACTIVE_CMDS-1:0] carry_held;
-
   logic                   mem_valid;
-  logic                   mem_join;
   logic [CTX_W-1:0]       mem_ctx;
   logic [1:0]             mem_kind;
   logic [1:0]             mem_lanes;
@@ -229,79 +200,29 @@ module sgl_decode
   logic                   pair_valid;
   logic                   pair_consume;
   logic                   pair_free;
-  logic                   mem_pair;
   logic                   mem_to_pair;
   logic                   mem_to_skid;
   logic                   skid_to_pair;
 
   assign pair_valid    = |pair_pending;
   assign skid_valid    = |skid_pending;
-  assign mem_pair      = mem_valid & ~mem_join;
-  assign read_room     = ~mem_pair | ~skid_valid;
+  assign read_room     = ~mem_valid | ~skid_valid;
   assign cur_last_pair = cur_pair == cur_last_index[3:1];
-  assign cur_join      = cur_valid & cur_shift & ~cur_lead & carry_held[cur_ctx];
-  assign cur_drop      = cur_valid & ~cur_join & (closed[cur_ctx] | cur_empty);
-  assign join_fire     = cur_join & read_room;
-  assign fire          = cur_valid & ~cur_join & ~closed[cur_ctx] & ~cur_empty & read_room;
+  assign cur_drop      = cur_valid & (closed[cur_ctx] | cur_empty);
+  assign fire          = cur_valid & ~closed[cur_ctx] & ~cur_empty & read_room;
   assign cur_end       = cur_drop | (fire & cur_last_pair);
   assign cur_load      = next_valid & (~cur_valid | cur_end);
-  assign follow_ctx    = cur_load ? next_ctx : cur_ctx;
-  assign follow_valid  = (cur_load ? info_hold : (cur_valid & cur_hold)) & block_follow[follow_ctx];
-  assign follow_wait   = cur_load ? info_hold
-                                  : cur_valid & cur_hold & ~closed[cur_ctx] & (cur_pair + 3'd1 < cur_last_index[3:1]);
   assign block_head_ctx = next_ctx;
   assign info_tag       = block_head_tag;
 
-  // A block that passes its carry on keeps its tag, unless the next block of
-  // its context follows at once
-  assign cur_keep      = cur_hold & fire & cur_last_pair & ~(next_valid & (next_ctx == cur_ctx));
-
-  assign read_enable   = fire | join_fire;
-  assign read_tag      = cur_join ? cur_prev_tag : cur_tag;
-  assign read_pair     = cur_join ? cur_prev_last[3:1] : cur_pair;
-  assign read_upper    = cur_join ? cur_prev_last[0] : (~cur_last_pair | cur_last_index[0]);
+  assign read_enable   = fire;
+  assign read_tag      = cur_tag;
+  assign read_pair     = cur_pair;
+  assign read_upper    = ~cur_last_pair | cur_last_index[0];
   assign read_shift    = cur_shift;
 
-  // Kept tag of a closed context. The context's only block in the fetch
-  // engine is then the kept one, and the fetch engine looks its tag up behind
-  // the context's read pointer. The free waits for a cycle in which the
-  // current block frees nothing. The context's state is read again in that
-  // cycle, because a pop since the pick moves the read pointer.
-  logic                   kept_valid;
-  logic                   kept_free;
-  logic                   free_port;
-  logic [ACTIVE_CMDS-1:0] kept_waiting;
-  logic [CTX_W-1:0]       kept_pick;
-
-  always_comb begin
-    kept_pick = '0;
-    for (int c = ACTIVE_CMDS - 1; c >= 0; c--) begin
-      kept_waiting[c] = closed[c] & carry_held[c] & fetch_single[c]
-                      & ~(next_valid & (next_ctx == CTX_W'(c)))
-                      & ~(cur_valid & (cur_ctx == CTX_W'(c)));
-      if (kept_waiting[c]) begin
-        kept_pick = CTX_W'(c);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      kept_valid <= 1'b0;
-      kept_ctx   <= '0;
-    end else begin
-      kept_valid <= |kept_waiting;
-      kept_ctx   <= kept_pick;
-    end
-  end
-
-  assign free_port = ~cur_valid | ~(cur_join | closed[cur_ctx] | cur_empty | cur_last_pair);
-  assign kept_free = kept_valid & free_port & closed[kept_ctx] & carry_held[kept_ctx]
-                   & ~(next_valid & (next_ctx == kept_ctx))
-                   & ~(cur_valid & (cur_ctx == kept_ctx));
-
-  assign tag_free      = join_fire | (cur_end & ~cur_keep) | kept_free;
-  assign tag_free_tag  = free_port ? kept_tag : cur_join ? cur_prev_tag : cur_tag;
+  assign tag_free      = cur_end;
+  assign tag_free_tag  = cur_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -315,9 +236,6 @@ module sgl_decode
       cur_empty      <= 1'b0;
       cur_shift      <= 1'b0;
       cur_lead       <= 1'b0;
-      cur_hold       <= 1'b0;
-      cur_prev_tag   <= '0;
-      cur_prev_last  <= '0;
     end else if (cur_load) begin
       cur_valid      <= 1'b1;
       cur_ctx        <= next_ctx;
@@ -329,9 +247,6 @@ module sgl_decode
       cur_empty      <= info_empty;
       cur_shift      <= info_shift;
       cur_lead       <= info_lead;
-      cur_hold       <= info_hold;
-      cur_prev_tag   <= info_prev_tag;
-      cur_prev_last  <= info_prev_last;
     end else if (cur_end) begin
       cur_valid      <= 1'b0;
     end else if (fire) begin
@@ -339,48 +254,30 @@ module sgl_decode
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      carry_held <= '0;
-    end else begin
-      for (int c = 0; c < ACTIVE_CMDS; c++) begin
-        if (cur_keep & (cur_ctx == CTX_W'(c))) begin
-          carry_held[c] <= 1'b1;
-        end else if (join_fire & (cur_ctx == CTX_W'(c))) begin
-          carry_held[c] <= 1'b0;
-        end else if (kept_free & (kept_ctx == CTX_W'(c))) begin
-          carry_held[c] <= 1'b0;
-        end
-      end
-    end
-  end
-
   // Queue moves. The skid entry is only ever full behind a full pair
   // register, and the macro output stays put only while both are full and
-  // the pair register is held. A join read only loads the carry, and so does
-  // a read without descriptors (a segment's first word alone in its block),
-  // which leaves an empty entry.
+  // the pair register is held. A read without descriptors (a segment's first
+  // word alone in its block) only loads the carry, and leaves an empty entry.
   assign pair_free    = ~pair_valid | pair_consume;
   assign skid_to_pair = skid_valid & pair_free;
-  assign mem_to_pair  = mem_pair & pair_free & ~skid_valid;
-  assign mem_to_skid  = mem_pair & (skid_valid ? pair_consume : ~pair_free);
+  assign mem_to_pair  = mem_valid & pair_free & ~skid_valid;
+  assign mem_to_skid  = mem_valid & (skid_valid ? pair_consume : ~pair_free);
 
   assign read_capture   = skid_to_pair | mem_to_pair;
   assign read_from_skid = skid_valid;
   assign read_skid      = mem_to_skid;
-  assign read_carry     = mem_to_pair | mem_to_skid | (mem_valid & mem_join);
+  assign read_carry     = mem_to_pair | mem_to_skid;
+  assign read_carry_ctx = mem_ctx;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_valid       <= 1'b0;
-      mem_join        <= 1'b0;
       mem_ctx         <= '0;
       mem_kind        <= '0;
       mem_lanes       <= '0;
       mem_segment_end <= '0;
     end else if (read_enable) begin
       mem_valid          <= 1'b1;
-      mem_join           <= cur_join;
       mem_ctx            <= cur_ctx;
       mem_kind           <= cur_kind;
       mem_lanes[0]       <= ~(cur_lead & (cur_pair == 3'd0));
@@ -832,24 +729,36 @@ module sgl_decode
     end
   end
 
+  // A block of a segment at 8 mod 16 that does not lead its segment joins
+  // its first descriptor from the carry of the block before it, which must be
+  // a block of the same context that has ended. The flags feed no logic.
+  logic [ACTIVE_CMDS-1:0] check_carry = '0;
+
   always @(posedge clk) begin
     if (checks_armed && rst_n === 1'b1 && block_pop === 1'b1) begin
-      assert ((block_ready[pick_ctx] | (follow_valid & block_follow[pick_ctx])) === 1'b1)
+      assert (block_ready[pick_ctx] === 1'b1)
         else $error("sgl_decode: block pick of context %0d without a ready block", pick_ctx);
     end
     if (checks_armed && rst_n === 1'b1 && read_enable === 1'b1 && mem_valid === 1'b1) begin
       assert (read_carry === 1'b1)
         else $error("sgl_decode: pair read over an uncaptured read");
     end
-    if (checks_armed && rst_n === 1'b1 && cmd_valid === 1'b1) begin
-      assert (carry_held[cmd_ctx] === 1'b0)
-        else $error("sgl_decode: new command on context %0d, whose carry tag is still kept", cmd_ctx);
-    end
     if (checks_armed && rst_n === 1'b1 && cur_load === 1'b1 && info_shift === 1'b1 && info_lead === 1'b0
         && closed[next_ctx] === 1'b0) begin
-      assert (carry_held[next_ctx] === 1'b1
-              || (cur_end === 1'b1 && cur_hold === 1'b1 && cur_keep === 1'b0 && cur_ctx == next_ctx))
+      assert (check_carry[next_ctx] === 1'b1
+              || (cur_end === 1'b1 && fire === 1'b1 && cur_shift === 1'b1 && cur_ctx == next_ctx))
         else $error("sgl_decode: block of context %0d without its carry", next_ctx);
+    end
+    if (rst_n !== 1'b1) begin
+      check_carry <= '0;
+    end else begin
+      if (cur_end === 1'b1 && fire === 1'b1 && cur_shift === 1'b1) begin
+        check_carry[cur_ctx] <= 1'b1;
+      end
+      // A block that takes its context's carry uses it up
+      if (cur_load === 1'b1) begin
+        check_carry[next_ctx] <= 1'b0;
+      end
     end
   end
 

@@ -4,7 +4,9 @@
 
 module sgl_desc_store
   import sgl_pkg::*;
-(
+#(
+  localparam int CTX_W = $clog2(ACTIVE_CMDS)
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,
@@ -27,6 +29,7 @@ module sgl_desc_store
   input  logic                   read_upper,
   input  logic                   read_shift,
   input  logic                   read_carry,
+  input  logic [CTX_W-1:0]       read_carry_ctx,
   input  logic                   read_capture,
   input  logic                   read_from_skid,
   input  logic                   read_skid,
@@ -56,6 +59,10 @@ module sgl_desc_store
   logic [DESC_W-1:0]                word_0;
   logic [DESC_W-1:0]                word_1;
   logic [63:0]                      carry;
+  logic [CTX_W-1:0]                 carry_owner;
+  logic                             carry_fresh;
+  logic [ACTIVE_CMDS-1:0][63:0]     carry_saved;
+  logic [63:0]                      carry_in;
   logic [DESC_W-1:0]                lane_0;
   logic [DESC_W-1:0]                lane_1;
 
@@ -124,6 +131,15 @@ module sgl_desc_store
   // of one word and the lower half of the next, so lane 0 joins the carry
   // with word 0 and lane 1 joins word 0 with word 1. The carry then takes the
   // upper half of the last word read.
+  //
+  // Each context has a carry of its own, so a segment's next block joins its
+  // first descriptor wherever the decoder turned in between. The last carry
+  // taken stays in one register beside its context number, and is copied
+  // into the context's entry of the carry table in the next cycle, so the
+  // table's enables are functions of flops. The carry of the entry that
+  // enters the queue (read_carry_ctx, the context of the macro output) comes
+  // from that register when it holds that context's carry, else from the
+  // table.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,16 +153,35 @@ module sgl_desc_store
     end
   end
 
-  assign word_0 = read_parity ? bank_rd_data[2] : bank_rd_data[0];
-  assign word_1 = read_parity ? bank_rd_data[3] : bank_rd_data[1];
-  assign lane_0 = read_join ? {word_0[63:0], carry} : word_0;
-  assign lane_1 = read_join ? {word_1[63:0], word_0[127:64]} : word_1;
+  assign word_0   = read_parity ? bank_rd_data[2] : bank_rd_data[0];
+  assign word_1   = read_parity ? bank_rd_data[3] : bank_rd_data[1];
+  assign carry_in = (carry_owner == read_carry_ctx) ? carry : carry_saved[read_carry_ctx];
+  assign lane_0   = read_join ? {word_0[63:0], carry_in} : word_0;
+  assign lane_1   = read_join ? {word_1[63:0], word_0[127:64]} : word_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      carry <= '0;
-    end else if (read_carry) begin
-      carry <= read_last_upper ? word_1[127:64] : word_0[127:64];
+      carry       <= '0;
+      carry_owner <= '0;
+      carry_fresh <= 1'b0;
+    end else begin
+      carry_fresh <= read_carry;
+      if (read_carry) begin
+        carry       <= read_last_upper ? word_1[127:64] : word_0[127:64];
+        carry_owner <= read_carry_ctx;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_saved <= '0;
+    end else begin
+      for (int c = 0; c < ACTIVE_CMDS; c++) begin
+        if (carry_fresh & (carry_owner == CTX_W'(c))) begin
+          carry_saved[c] <= carry;
+        end
+      end
     end
   end
 

@@ -49,7 +49,6 @@ module sgl_fetch
 
   // Blocks to the decoder
   output logic [ACTIVE_CMDS-1:0]      block_ready,
-  output logic [ACTIVE_CMDS-1:0]      block_follow,
   input  logic                        block_pop,
   input  logic [CTX_W-1:0]            block_pop_ctx,
   input  logic [CTX_W-1:0]            block_head_ctx,
@@ -61,13 +60,8 @@ module sgl_fetch
   output logic                        info_empty,
   output logic                        info_shift,
   output logic                        info_lead,
-  output logic                        info_hold,
-  output logic [LOCAL_TAG_W-1:0]      info_prev_tag,
-  output logic [3:0]                  info_prev_last,
   input  logic                        tag_free,
   input  logic [LOCAL_TAG_W-1:0]      tag_free_tag,
-  input  logic [CTX_W-1:0]            kept_ctx,
-  output logic [LOCAL_TAG_W-1:0]      kept_tag,
 
   // Context state from the decoder
   input  logic [ACTIVE_CMDS-1:0]      ctx_closed,
@@ -76,7 +70,6 @@ module sgl_fetch
   input  logic [CTX_W-1:0]            func_ctx,
   output logic [7:0]                  func,
   output logic [ACTIVE_CMDS-1:0]      fetch_active,
-  output logic [ACTIVE_CMDS-1:0]      fetch_single,
 
   // Status
   output logic                        drop_cpl,
@@ -111,7 +104,6 @@ module sgl_fetch
   // Block queue per context, in chain order
   logic [ACTIVE_CMDS-1:0][BLOCKS_PER_CMD-1:0][LOCAL_TAG_W-1:0] queue_tag;
   logic [ACTIVE_CMDS-1:0][BLOCKS_PER_CMD-1:0]                  queue_done;
-  logic [ACTIVE_CMDS-1:0][BLOCKS_PER_CMD-1:0]                  queue_hold;
   logic [ACTIVE_CMDS-1:0][QUEUE_W-1:0]                         queue_wr;
   logic [ACTIVE_CMDS-1:0][QUEUE_W-1:0]                         queue_rd;
   logic [ACTIVE_CMDS-1:0][QUEUE_W:0]                           queue_count;
@@ -224,18 +216,46 @@ module sgl_fetch
   // A segment cursor counts 16-byte words, and a segment at 8 mod 16 holds
   // one word more than it has descriptors. A read is at most 16 words and
   // ends at the 4 KiB page boundary, so only address bits 11:4 take part.
+  //
+  // The final pointer of a segment at 8 mod 16 is the upper half of its
+  // second last word and the lower half of its last. The reads of such a
+  // segment that is not the last one are cut so that its final read holds an
+  // even number of words: both halves are then in the final completion beat,
+  // where the early segment pointer below takes them. A read of 16 words
+  // that would leave one word takes 15, and a final read of an odd number of
+  // words from three up leaves its last two words to a read of their own. A
+  // pointer across a page boundary lies in two reads whatever the cut, and
+  // goes to the decoder.
 
   logic [63:0] b_addr;
   logic [31:0] b_len;
+  logic        b_near;
   logic [4:0]  b_room;
   logic [4:0]  b_left;
+  logic [4:0]  b_whole;
+  logic        b_even_end;
+  logic        b_final;
+  logic        b_leaves_one;
   logic [4:0]  b_count;
 
-  assign b_addr  = cursor_addr[b_ctx];
-  assign b_len   = cursor_len[b_ctx];
-  assign b_room  = (b_addr[11:8] == 4'hF) ? 5'd16 - {1'b0, b_addr[7:4]} : 5'd16;
-  assign b_left  = (b_len[28:4] != '0) ? 5'd16 : {1'b0, b_len[3:0]};
-  assign b_count = (b_left < b_room) ? b_left : b_room;
+  assign b_addr       = cursor_addr[b_ctx];
+  assign b_len        = cursor_len[b_ctx];
+  assign b_near       = b_addr[11:8] == 4'hF;
+  assign b_room       = b_near ? 5'd16 - {1'b0, b_addr[7:4]} : 5'd16;
+  assign b_left       = (b_len[28:4] != '0) ? 5'd16 : {1'b0, b_len[3:0]};
+  assign b_whole      = (b_left < b_room) ? b_left : b_room;
+  assign b_even_end   = cursor_shift[b_ctx] & (cursor_type[b_ctx][1:0] == KIND_SEGMENT);
+  assign b_final      = (b_len[28:5] == '0) & (b_len[4:0] == b_whole);
+  assign b_leaves_one = ~b_near & (b_len[28:0] == 29'd17);
+
+  always_comb begin
+    b_count = b_whole;
+    if (b_even_end & b_final & b_whole[0] & (b_whole != 5'd1)) begin
+      b_count = b_whole - 5'd2;
+    end else if (b_even_end & b_leaves_one) begin
+      b_count = 5'd15;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Stage C: tag allocation, read issue and inline write
@@ -289,7 +309,6 @@ module sgl_fetch
   logic [28:0] next_left;
   logic        segment_done;
   logic        c_lead;
-  logic        c_hold;
 
   assign next_low     = {1'b0, c_addr[11:4]} + {4'b0, c_count};
   assign next_page    = next_low[8] ? c_addr[63:12] + 52'd1 : c_addr[63:12];
@@ -301,7 +320,6 @@ module sgl_fetch
   // segment's first descriptor. Every read of such a segment but the last
   // passes the upper half of its last word on to the next.
   assign c_lead = ~c_inline & c_shift & c_addr[3];
-  assign c_hold = ~c_inline & c_shift & ~segment_done;
 
   // Read request
   assign drd_valid = c_fire & ~c_inline;
@@ -681,7 +699,6 @@ module sgl_fetch
     if (!rst_n) begin
       queue_tag   <= '0;
       queue_done  <= '0;
-      queue_hold  <= '0;
       queue_wr    <= '0;
       queue_rd    <= '0;
       queue_count <= '0;
@@ -695,7 +712,6 @@ module sgl_fetch
         if (push) begin
           queue_tag[c][queue_wr[c]]  <= new_tag;
           queue_done[c][queue_wr[c]] <= c_inline;
-          queue_hold[c][queue_wr[c]] <= c_hold;
           queue_wr[c]                <= queue_wr[c] + QUEUE_W'(1);
         end
         if (complete & (complete_ctx == CTX_W'(c))) begin
@@ -713,36 +729,18 @@ module sgl_fetch
     end
   end
 
-  // A block that passes a carry on is ready only once the block that takes
-  // it is complete too, and it may follow its own context's previous block in
-  // the decoder as soon as it is complete itself. The decoder then mostly
-  // moves on to the next block of the context at once, without a join read.
-  // A closed context drops its blocks and keeps nothing.
+  // The block at the head of a context's queue is ready once it is complete.
   always_comb begin
     for (int c = 0; c < ACTIVE_CMDS; c++) begin
-      logic [QUEUE_W-1:0] following;
-      logic               head;
-      logic               free_head;
-
-      following       = queue_rd[c] + QUEUE_W'(1);
-      head            = (queue_count[c] != '0) & queue_done[c][queue_rd[c]];
-      free_head       = ~queue_hold[c][queue_rd[c]] | ctx_closed[c];
-      block_ready[c]  = head & (free_head | ((queue_count[c] > (QUEUE_W + 1)'(1)) & queue_done[c][following]));
-      block_follow[c] = head;
+      block_ready[c] = (queue_count[c] != '0) & queue_done[c][queue_rd[c]];
     end
   end
 
   // The tag of a popped block is looked up in the cycle after its pop, from
   // the decoder's holding register, which keeps the tag mux off the pick. The
   // entry behind the read pointer is not written again before that cycle ends,
-  // because a context never holds more blocks than its queue has entries. The
-  // entry before it names the context's previous block, whose tag the decoder
-  // may still hold for its carry.
+  // because a context never holds more blocks than its queue has entries.
   assign block_head_tag = queue_tag[block_head_ctx][queue_rd[block_head_ctx] - QUEUE_W'(1)];
-  assign info_hold      = queue_hold[block_head_ctx][queue_rd[block_head_ctx] - QUEUE_W'(1)];
-  assign info_prev_tag  = queue_tag[block_head_ctx][queue_rd[block_head_ctx] - QUEUE_W'(2)];
-  assign info_prev_last = tag_last_index[info_prev_tag];
-  assign kept_tag       = queue_tag[kept_ctx][queue_rd[kept_ctx] - QUEUE_W'(1)];
 
   // ---------------------------------------------------------------------------
   // Status
@@ -755,7 +753,6 @@ module sgl_fetch
                       | (early_valid & (early_ctx == CTX_W'(c)))
                       | (hold_valid & (hold_ctx == CTX_W'(c)))
                       | (cursor_state[c] == CURSOR_INLINE);
-      fetch_single[c] = blocks[c] == 3'd1;
     end
   end
 

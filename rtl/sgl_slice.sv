@@ -205,7 +205,6 @@ module sgl_slice
   logic [LOCAL_TAG_W-1:0] inline_tag;
   logic [DESC_W-1:0]      inline_data;
   logic [ACTIVE_CMDS-1:0] block_ready;
-  logic [ACTIVE_CMDS-1:0] block_follow;
   logic                   block_pop;
   logic [CTX_W-1:0]       block_pop_ctx;
   logic [CTX_W-1:0]       block_head_ctx;
@@ -217,16 +216,10 @@ module sgl_slice
   logic                   info_empty;
   logic                   info_shift;
   logic                   info_lead;
-  logic                   info_hold;
-  logic [LOCAL_TAG_W-1:0] info_prev_tag;
-  logic [3:0]             info_prev_last;
   logic                   tag_free;
   logic [LOCAL_TAG_W-1:0] tag_free_tag;
   logic [ACTIVE_CMDS-1:0] ctx_closed;
-  logic [CTX_W-1:0]       kept_ctx;
-  logic [LOCAL_TAG_W-1:0] kept_tag;
   logic [ACTIVE_CMDS-1:0] fetch_active;
-  logic [ACTIVE_CMDS-1:0] fetch_single;
   logic [CTX_W-1:0]       func_ctx;
   logic [7:0]             func;
   logic                   drop_cpl;
@@ -243,6 +236,7 @@ module sgl_slice
   logic                   read_upper;
   logic                   read_shift;
   logic                   read_carry;
+  logic [CTX_W-1:0]       read_carry_ctx;
   logic                   read_capture;
   logic                   read_from_skid;
   logic                   read_skid;
@@ -295,7 +289,6 @@ module sgl_slice
     .inline_tag      (inline_tag),
     .inline_data     (inline_data),
     .block_ready     (block_ready),
-    .block_follow    (block_follow),
     .block_pop       (block_pop),
     .block_pop_ctx   (block_pop_ctx),
     .block_head_ctx  (block_head_ctx),
@@ -307,20 +300,14 @@ module sgl_slice
     .info_empty      (info_empty),
     .info_shift      (info_shift),
     .info_lead       (info_lead),
-    .info_hold       (info_hold),
-    .info_prev_tag   (info_prev_tag),
-    .info_prev_last  (info_prev_last),
     .tag_free        (tag_free),
     .tag_free_tag    (tag_free_tag),
-    .kept_ctx        (kept_ctx),
-    .kept_tag        (kept_tag),
     .ctx_closed      (ctx_closed),
     .done_valid      (done_valid),
     .done_ctx        (done_ctx),
     .func_ctx        (func_ctx),
     .func            (func),
     .fetch_active    (fetch_active),
-    .fetch_single    (fetch_single),
     .drop_cpl        (drop_cpl),
     .fetch_idle      (fetch_idle)
   );
@@ -342,6 +329,7 @@ module sgl_slice
     .read_upper     (read_upper),
     .read_shift     (read_shift),
     .read_carry     (read_carry),
+    .read_carry_ctx (read_carry_ctx),
     .read_capture   (read_capture),
     .read_from_skid (read_from_skid),
     .read_skid      (read_skid),
@@ -362,7 +350,6 @@ module sgl_slice
     .cmd_ctx         (alloc_ctx),
     .cmd_write       (cmd_in_data[CMD_WRITE_BIT]),
     .block_ready     (block_ready),
-    .block_follow    (block_follow),
     .older           (older),
     .block_pop       (block_pop),
     .block_pop_ctx   (block_pop_ctx),
@@ -375,19 +362,15 @@ module sgl_slice
     .info_empty      (info_empty),
     .info_shift      (info_shift),
     .info_lead       (info_lead),
-    .info_hold       (info_hold),
-    .info_prev_tag   (info_prev_tag),
-    .info_prev_last  (info_prev_last),
     .tag_free        (tag_free),
     .tag_free_tag    (tag_free_tag),
-    .kept_ctx        (kept_ctx),
-    .kept_tag        (kept_tag),
     .read_enable     (read_enable),
     .read_tag        (read_tag),
     .read_pair       (read_pair),
     .read_upper      (read_upper),
     .read_shift      (read_shift),
     .read_carry      (read_carry),
+    .read_carry_ctx  (read_carry_ctx),
     .read_capture    (read_capture),
     .read_from_skid  (read_from_skid),
     .read_skid       (read_skid),
@@ -400,7 +383,6 @@ module sgl_slice
     .seg_last        (seg_last),
     .ctx_closed      (ctx_closed),
     .fetch_active    (fetch_active),
-    .fetch_single    (fetch_single),
     .func_ctx        (func_ctx),
     .func            (func),
     .piece_valid     (piece_valid),

@@ -559,6 +559,19 @@ module sgl_walker_tb;
     return 0;
   endfunction
 
+  // Pieces of the descriptor that starts in the 16-byte word at the address,
+  // which in a segment at 8 mod 16 starts 8 bytes into the word
+  function automatic int word_start_pieces(sgl_tb_command owner, bit [63:0] address);
+    bit [63:0] start;
+    foreach (owner.regions[i]) begin
+      start = address + (owner.regions[i].address & 64'h8);
+      if (start >= owner.regions[i].address && start < owner.regions[i].address + owner.regions[i].bytes) begin
+        return word_pieces(owner, builder.host.read(start));
+      end
+    end
+    return 0;
+  endfunction
+
   // A valid waiting for ready holds itself and its data
   logic                 drd_waiting     = 1'b0;
   logic [DRD_W-1:0]     drd_waiting_data;
@@ -615,9 +628,9 @@ module sgl_walker_tb;
       end
       if (cpl_current != null) begin
         if (count_pieces && cpl_current.owner != null) begin
-          cpl_pieces += word_pieces(cpl_current.owner, builder.host.read(cpl_current.address + 32 * cpl_current.beat));
+          cpl_pieces += word_start_pieces(cpl_current.owner, cpl_current.address + 32 * cpl_current.beat);
           if (2 * cpl_current.beat + 1 < cpl_current.count) begin
-            cpl_pieces += word_pieces(cpl_current.owner, builder.host.read(cpl_current.address + 32 * cpl_current.beat + 16));
+            cpl_pieces += word_start_pieces(cpl_current.owner, cpl_current.address + 32 * cpl_current.beat + 16);
           end
         end
         cpl_current.beat++;
@@ -1442,10 +1455,12 @@ module sgl_walker_tb;
 
   // Four segments of 63 descriptors, each segment but the last ending in its
   // pointer. Three of every four descriptors are zero-length data blocks.
-  function automatic sgl_tb_command sparse_chain(int slice);
+  function automatic sgl_tb_command sparse_chain(int slice, bit shifted);
     builder.start();
     for (int s = 0; s < 4; s++) begin
-      void'(builder.segment());
+      sgl_tb_segment added;
+      added = builder.segment();
+      added.shifted = shifted;
       for (int d = 0; d < (s == 3 ? 63 : 62); d++) begin
         builder.add(data_block(builder.random_data_address(), d % 4 == 3 ? 32'(random.range(64, 2048)) : 32'h0));
       end
@@ -1454,16 +1469,11 @@ module sgl_walker_tb;
   endfunction
 
   // Completion beats taken with the reads answered promptly and lists that
-  // hold more descriptors than pieces, so the slice alone sets the rate
+  // hold more descriptors than pieces, so the slice alone sets the rate. The
+  // figure is the lower of two windows, one with 16-byte aligned segments and
+  // one with every segment at 8 mod 16.
   task automatic one_slice_descriptor_rate();
-    int     warm_up = 3000;
-    int     window  = 8000;
-    longint beats_start;
-    longint requests_start;
-    longint pieces_start;
-    longint beats;
-    longint requests;
-    longint pieces;
+    longint rate [2];
 
     profile_fast();
     cpl_latency_min = 20;
@@ -1472,11 +1482,30 @@ module sgl_walker_tb;
     xlt_latency_max = 6;
     dma_return_min  = 1;
     dma_return_max  = 1;
+    for (int shifted = 0; shifted < 2; shifted++) begin
+      descriptor_rate_window(shifted[0], rate[shifted]);
+    end
+    $display("FIGURE cpl_beat_aligned_per_kcycle %0d", rate[0]);
+    $display("FIGURE cpl_beat_shifted_per_kcycle %0d", rate[1]);
+    $display("FIGURE cpl_beat_per_kcycle %0d", rate[0] < rate[1] ? rate[0] : rate[1]);
+  endtask
+
+  task automatic descriptor_rate_window(bit shifted, output longint rate);
+    int     warm_up = 3000;
+    int     window  = 8000;
+    string  lists   = shifted ? "segments at 8 mod 16" : "aligned segments";
+    longint beats_start;
+    longint requests_start;
+    longint pieces_start;
+    longint beats;
+    longint requests;
+    longint pieces;
+
     supply_run = 1'b1;
     fork
       while (supply_run) begin
         if (command_queue.size() < 2) begin
-          push(sparse_chain(5));
+          push(sparse_chain(5, shifted));
         end
         @(posedge clk);
       end
@@ -1487,20 +1516,21 @@ module sgl_walker_tb;
     beats_start    = cpl_accepted;
     requests_start = dma_count;
     pieces_start   = cpl_pieces;
-    note($sformatf("descriptor rate window from cycle %0d to %0d", cycle, cycle + window));
+    note($sformatf("descriptor rate window, %s, from cycle %0d to %0d", lists, cycle, cycle + window));
     wait_cycles(window);
     beats    = cpl_accepted - beats_start;
     requests = dma_count - requests_start;
     pieces   = cpl_pieces - pieces_start;
     count_pieces = 1'b0;
-    $display("FIGURE cpl_beat_per_kcycle %0d", beats * 1000 / window);
-    note($sformatf("completion beats taken %0d, DMA requests %0d, pieces in the beats taken %0d in %0d cycles",
-                   beats, requests, pieces, window));
+    rate = beats * 1000 / window;
+    note($sformatf("%s: completion beats taken %0d, DMA requests %0d, pieces in the beats taken %0d in %0d cycles",
+                   lists, beats, requests, pieces, window));
 
     // Pieces still between the descriptor store and DMA at either end of the
     // window shift the count by a few dozen at most
     if (requests + 48 < pieces) begin
-      fail($sformatf("%0d DMA requests in the window for %0d pieces in the completion beats taken", requests, pieces));
+      fail($sformatf("%s: %0d DMA requests in the window for %0d pieces in the completion beats taken",
+                     lists, requests, pieces));
     end
     supply_run = 1'b0;
     wait_cycles(2);
@@ -1508,7 +1538,6 @@ module sgl_walker_tb;
     check_command_counters();
   endtask
 
-  // Uncontended translation response to DMA request
   task automatic run_latency();
     sgl_tb_command command;
     bit [63:0]     address;
@@ -2272,13 +2301,15 @@ module sgl_walker_tb;
     end
   endtask
 
-  // The descriptor that a block of a segment at 8 mod 16 ends inside is
-  // joined from the carry as the decoder goes on to the next block at once,
-  // so the block waits for that one. With the second read held, no
-  // translation of the first block's descriptors is requested. Every context
-  // of every slice holds one such command.
+  // A block of a segment at 8 mod 16 is decoded as soon as it has its data,
+  // and the descriptor that it ends inside is joined from its context's
+  // carry when the next block comes, whatever the decoder did in between.
+  // With the second read held, the 15 whole descriptors of the first block
+  // are translated and the 16th is not. Every context of every slice holds
+  // one such command, so every carry of every slice is used.
   task automatic align_carry_wait();
     sgl_tb_command commands [$];
+    int            expected [$];
     sgl_tb_segment added;
     int            waited;
     int            short;
@@ -2290,8 +2321,12 @@ module sgl_walker_tb;
         for (int d = 0; d < 20; d++) begin
           builder.add(data_block(builder.random_data_address(), 32'(random.range(1, 3000))));
         end
-        commands.push_back(builder.finish(k, random.chance(50), 8'(random.range(0, 255)), "carry into a held read"));
+        commands.push_back(builder.finish(k, random.chance(50), 8'(random.range(0, 255)), "carry across a held read"));
         commands[$].hold_reads_from = {added.address[63:12], 12'h100};
+        expected.push_back(0);
+        for (int d = 0; d < 15; d++) begin
+          expected[$] += word_pieces(commands[$], added.descriptors[d]);
+        end
         push(commands[$]);
       end
     end
@@ -2302,19 +2337,20 @@ module sgl_walker_tb;
       waited++;
       short = 0;
       foreach (commands[i]) begin
-        short += (commands[i].reads < 2);
+        short += (commands[i].reads < 2) || (commands[i].translation_requests < expected[i]);
       end
-    end while (short != 0 && waited < 2000);
+    end while (short != 0 && waited < 20000);
     wait_cycles(200);
 
     foreach (commands[i]) begin
-      if (commands[i].reads != 2 || commands[i].translation_requests != 0) begin
-        fail($sformatf("slice %0d command %0d: %0d reads and %0d translations with its second read held",
-                       commands[i].slice, commands[i].id, commands[i].reads, commands[i].translation_requests));
+      if (commands[i].reads != 2 || commands[i].translation_requests != expected[i]) begin
+        fail($sformatf("slice %0d command %0d: %0d reads and %0d translations with its second read held, not 2 and %0d",
+                       commands[i].slice, commands[i].id, commands[i].reads, commands[i].translation_requests,
+                       expected[i]));
       end
       release_returns(commands[i], int'(random.range(1, 40)));
     end
-    wait_idle(20000, "carry into a held read");
+    wait_idle(20000, "carry across a held read");
   endtask
 
   task automatic run_segment_align();
@@ -3977,7 +4013,7 @@ module sgl_walker_tb;
 
     case (test_name)
       "workload":   begin watchdog_cycles = 40000;  run_workload();  end
-      "one_slice":  begin watchdog_cycles = 60000;  run_one_slice(); end
+      "one_slice":  begin watchdog_cycles = 90000;  run_one_slice(); end
       "latency":    begin watchdog_cycles = 40000;  run_latency();   end
       "random":     begin watchdog_cycles = 120000; run_random(int'(seed % 3), 400); end
       "directed":   begin watchdog_cycles = 120000; run_directed();  end

@@ -43,7 +43,6 @@ module sgl_ctx_range
       assert (u_decode.stage_ctx < ACTIVE_CMDS);
       assert (u_decode.out_ctx < ACTIVE_CMDS);
       assert (u_decode.done_ctx < ACTIVE_CMDS);
-      assert (u_decode.kept_ctx < ACTIVE_CMDS);
 
       assert (u_cmd_ctx.abort_ctx < ACTIVE_CMDS);
       assert (u_cmd_ctx.refill1_ctx < ACTIVE_CMDS);

@@ -100,15 +100,13 @@ endmodule
 // context must match its tags, since the decoder finishes a context on a zero
 // count alone. Each output is a lemma, checked after the step on its own.
 //
-// A tag kept for a carry is one of these tags. It is freed by the join read
-// of the next block of its context, which must therefore continue the
-// segment, or by the decoder without a read once the context has closed. A
-// block that passes its carry on is followed, in queue order, by one that
-// continues its segment, and the cursor stays in the segment while such a
-// block is last. Stage C of the fetch engine drops a read of a closed context
-// and leaves its cursor as it was, so the read must hold a copy of that
-// cursor. The pointer to the next segment, from a completion beat or from the
-// decoder, is pending at most once, and only while the cursor is idle.
+// A context's tags are those of its queued blocks and of its blocks in the
+// decoder's holding and current registers, since the decoder frees a tag at
+// the end of its block. Stage C of the fetch engine drops a read of a closed
+// context and leaves its cursor as it was, so the read must hold a copy of
+// that cursor. The pointer to the next segment, from a completion beat or
+// from the decoder, is pending at most once, and only while the cursor is
+// idle.
 module invariant_slice_25 (
   (* gold = "cmd_in_valid" *)                input  logic                  cmd_valid,
   (* gold = "u_cmd_ctx.busy" *)              input  logic [11:0]           ctx_busy,
@@ -116,7 +114,6 @@ module invariant_slice_25 (
   (* gold = "u_cmd_ctx.age" *)               input  logic [11:0][11:0]     age,
   (* gold = "u_decode.busy" *)               input  logic [11:0]           busy,
   (* gold = "u_decode.closed" *)             input  logic [11:0]           closed,
-  (* gold = "u_decode.carry_held" *)         input  logic [11:0]           carry_held,
   (* gold = "u_decode.done_valid" *)         input  logic                  done_valid,
   (* gold = "u_decode.done_ctx" *)           input  logic [3:0]            done_ctx,
   (* gold = "u_decode.next_valid" *)         input  logic                  next_valid,
@@ -124,8 +121,6 @@ module invariant_slice_25 (
   (* gold = "u_decode.cur_valid" *)          input  logic                  cur_valid,
   (* gold = "u_decode.cur_ctx" *)            input  logic [3:0]            cur_ctx,
   (* gold = "u_decode.cur_tag" *)            input  logic [4:0]            cur_tag,
-  (* gold = "u_decode.cur_prev_tag" *)       input  logic [4:0]            cur_prev_tag,
-  (* gold = "u_decode.cur_hold" *)           input  logic                  cur_hold,
   (* gold = "u_decode.cur_shift" *)          input  logic                  cur_shift,
   (* gold = "u_decode.cur_lead" *)           input  logic                  cur_lead,
   (* gold = "u_decode.cur_kind" *)           input  logic [1:0]            cur_kind,
@@ -133,7 +128,6 @@ module invariant_slice_25 (
   (* gold = "u_decode.cur_last_index" *)     input  logic [3:0]            cur_last_index,
   (* gold = "u_decode.cur_pair" *)           input  logic [2:0]            cur_pair,
   (* gold = "u_decode.mem_valid" *)          input  logic                  mem_valid,
-  (* gold = "u_decode.mem_join" *)           input  logic                  mem_join,
   (* gold = "u_decode.mem_ctx" *)            input  logic [3:0]            mem_ctx,
   (* gold = "u_decode.mem_kind" *)           input  logic [1:0]            mem_kind,
   (* gold = "u_decode.mem_lanes" *)          input  logic [1:0]            mem_lanes,
@@ -171,7 +165,6 @@ module invariant_slice_25 (
   (* gold = "u_fetch.blocks" *)              input  logic [11:0][2:0]      blocks,
   (* gold = "u_fetch.queue_tag" *)           input  logic [11:0][3:0][4:0] queue_tag,
   (* gold = "u_fetch.queue_done" *)          input  logic [11:0][3:0]      queue_done,
-  (* gold = "u_fetch.queue_hold" *)          input  logic [11:0][3:0]      queue_hold,
   (* gold = "u_fetch.queue_wr" *)            input  logic [11:0][1:0]      queue_wr,
   (* gold = "u_fetch.queue_rd" *)            input  logic [11:0][1:0]      queue_rd,
   (* gold = "u_fetch.queue_count" *)         input  logic [11:0][2:0]      queue_count,
@@ -207,8 +200,6 @@ module invariant_slice_25 (
   output logic                               inline_blocks,
   output logic                               segment_ends,
   output logic                               stage_cursor,
-  output logic [11:0]                        kept_tag,
-  output logic [11:0]                        carry_chain,
   output logic [11:0]                        pointer_order,
   output logic [11:0]                        finish_order,
 
@@ -232,17 +223,9 @@ module invariant_slice_25 (
   logic [11:0]       in_next;
   logic [11:0]       in_cur;
   logic [11:0][2:0]  chain_size;
-  logic [11:0][1:0]  chain_first;
-  logic [11:0][1:0]  kept_place;
   logic [11:0][1:0]  cur_place;
-  logic [11:0]       tail_hold;
-  logic [11:0]       cursor_continues;
   logic [4:0]        head_tag;
-  logic [4:0]        kept;
-  logic [4:0]        member;
-  logic [4:0]        following;
   logic [1:0]        place;
-  logic              hold_here;
 
   // Tags are selected by comparison with constants, which keeps the check
   // free of wide shifters
@@ -291,34 +274,23 @@ module invariant_slice_25 (
       end
     end
 
-    // Blocks of a context in queue order: the kept tag, the current block,
-    // the next block and the queue entries
+    // Blocks of a context in queue order: the current block, the next block
+    // and the queue entries
     for (int c = 0; c < 12; c++) begin
-      in_next[c]     = next_valid & (next_ctx == c);
-      in_cur[c]      = cur_valid & (cur_ctx == c);
-      cur_place[c]   = queue_rd[c] - 2'd1 - 2'(in_next[c]);
-      kept_place[c]  = cur_place[c] - 2'(in_cur[c]);
-      chain_first[c] = kept_place[c] + 2'(!carry_held[c]);
-      chain_size[c]  = 3'(carry_held[c]) + 3'(in_cur[c]) + 3'(in_next[c]) + queue_count[c];
-      tail_hold[c]   = 1'b0;
+      in_next[c]    = next_valid & (next_ctx == c);
+      in_cur[c]     = cur_valid & (cur_ctx == c);
+      cur_place[c]  = queue_rd[c] - 2'd1 - 2'(in_next[c]);
+      chain_size[c] = 3'(in_cur[c]) + 3'(in_next[c]) + queue_count[c];
       for (int e = 0; e < 4; e++) begin
         place        = 2'(e) - queue_rd[c];
         queued[c][e] = 3'(place) < queue_count[c];
-        if (queue_wr[c] - 2'd1 == 2'(e)) begin
-          tail_hold[c] = (chain_size[c] != '0) & queue_hold[c][e];
-        end
-      end
-      if (c_valid & (c_ctx == c)) begin
-        cursor_continues[c] = !c_inline & c_shift & !c_addr[3];
-      end else begin
-        cursor_continues[c] = (cursor_state[c] == CURSOR_SEGMENT) & cursor_shift[c] & !cursor_addr[c][3];
       end
     end
 
     for (int c = 0; c < 12; c++) begin
       tags[c]     = '0;
       pointers[c] = 6'(early_valid & (early_ctx == c)) + 6'(hold_valid & (hold_ctx == c))
-                  + 6'(mem_valid & !mem_join & (mem_ctx == c)
+                  + 6'(mem_valid & (mem_ctx == c)
                        & (|(mem_lanes & (mem_segment_end | {2{mem_kind == KIND_INLINE}}))))
                   + 6'((skid_ctx == c) & (|(skid_pending & (skid_segment_end | {2{skid_kind == KIND_INLINE}}))))
                   + 6'((pair_ctx == c) & (|(pair_pending & (pair_segment_end | {2{pair_kind == KIND_INLINE}}))));
@@ -358,71 +330,12 @@ module invariant_slice_25 (
         end
       end
 
-      // Kept tag: busy, read, of the context, apart from its other blocks,
-      // and joined by the current block
-      kept      = '0;
-      hold_here = 1'b0;
-      for (int e = 0; e < 4; e++) begin
-        if (kept_place[c] == 2'(e)) begin
-          kept      = queue_tag[c][e];
-          hold_here = queue_hold[c][e];
-        end
-      end
-      kept_tag[c] = hold_here;
-      for (int t = 0; t < 32; t++) begin
-        if (kept == 5'(t)) begin
-          kept_tag[c] &= !tag_is_free[t] & (tag_ctx[t] == c) & !tag_reading[t];
-        end
-      end
-      for (int e = 0; e < 4; e++) begin
-        if (queued[c][e]) begin
-          kept_tag[c] &= queue_tag[c][e] != kept;
-        end
-      end
-      kept_tag[c] &= !in_next[c] | (head_tag != kept);
-      kept_tag[c] &= !in_cur[c] | ((cur_tag != kept) & (cur_prev_tag == kept) & cur_shift & !cur_lead);
-      kept_tag[c] = !carry_held[c] | kept_tag[c];
-
-      // A block that passes its carry on is not final, and is followed by
-      // one that continues the segment, or is last with the cursor still in
-      // the segment
-      carry_chain[c] = 1'b1;
-      for (int i = 0; i < 4; i++) begin
-        hold_here = 1'b0;
-        member    = '0;
-        following = '0;
-        for (int e = 0; e < 4; e++) begin
-          if (chain_first[c] + 2'(i) == 2'(e)) begin
-            hold_here = queue_hold[c][e];
-            member    = queue_tag[c][e];
-          end
-          if (chain_first[c] + 2'(i + 1) == 2'(e)) begin
-            following = queue_tag[c][e];
-          end
-        end
-        if (3'(i) < chain_size[c]) begin
-          for (int t = 0; t < 32; t++) begin
-            if (member == 5'(t)) begin
-              carry_chain[c] &= !hold_here | !tag_final[t];
-            end
-          end
-        end
-        if (3'(i + 1) < chain_size[c]) begin
-          for (int t = 0; t < 32; t++) begin
-            if (following == 5'(t)) begin
-              carry_chain[c] &= !hold_here | (tag_shift[t] & !tag_lead[t]);
-            end
-          end
-        end
-      end
-      carry_chain[c] &= !tail_hold[c] | cursor_continues[c];
-
       // At most one pointer of the context is pending, and until it is taken
-      // the cursor stays idle behind a last block that passes no carry on
+      // the cursor stays idle
       pointer_order[c] = (pointers[c] <= 6'd1)
                        & ((pointers[c] == '0)
                           | ((cursor_state[c] == CURSOR_IDLE) & !(c_valid & (c_ctx == c))
-                             & !(b_valid & (b_ctx == c)) & !tail_hold[c]));
+                             & !(b_valid & (b_ctx == c))));
 
       // Nothing in flight in the fetch engine for a context that the decoder
       // holds idle
@@ -454,7 +367,7 @@ module invariant_slice_25 (
     for (int c = 0; c < 12; c++) begin
       for (int e = 0; e < 4; e++) begin
         if (in_cur[c] & (cur_place[c] == 2'(e))) begin
-          cur_entry &= (cur_tag == queue_tag[c][e]) & (cur_hold == queue_hold[c][e]);
+          cur_entry &= cur_tag == queue_tag[c][e];
         end
       end
     end
@@ -478,7 +391,7 @@ module invariant_slice_25 (
       inline_blocks &= tag_is_free[t] | (tag_kind[t] != KIND_INLINE)
                      | (tag_final[t] & (tag_last_index[t] == '0) & !tag_shift[t] & !tag_lead[t]);
     end
-    inline_blocks &= !(mem_valid & !mem_join) | (mem_kind != KIND_INLINE) | !mem_lanes[1];
+    inline_blocks &= !mem_valid | (mem_kind != KIND_INLINE) | !mem_lanes[1];
     inline_blocks &= (skid_kind != KIND_INLINE) | !skid_pending[1];
     inline_blocks &= (pair_kind != KIND_INLINE) | !pair_pending[1];
 

@@ -16,6 +16,20 @@ module tb;
   localparam int PHASE_SPARSE = 2;
   localparam int PHASE_CARRY  = 3;
 
+  // Lists of the carry phase
+  localparam int LIST_FILLER = 0;
+  localparam int LIST_CLOSED = 1;
+  localparam int LIST_REUSE  = 2;
+
+  // The closed command's last segment at 8 mod 16 needs more reads than a
+  // command may have blocks, so reads are still due when it closes
+  localparam int CARRY_DESCS   = 100;
+  localparam int CARRY_LATENCY = 150;
+
+  // Block kind and cursor state codes of the fetch engine
+  localparam logic [1:0] KIND_SEGMENT   = 2'd2;
+  localparam logic [1:0] CURSOR_SEGMENT = 2'd2;
+
   // The sparse phase counts completion beats over a window after a warm-up
   localparam int SPARSE_WARMUP  = 3000;
   localparam int SPARSE_WINDOW  = 8000;
@@ -29,7 +43,7 @@ module tb;
   int          qword_rate;
   int          stream_qword_rate;
   int          beat_floor;
-  int          keep_abort_rate;
+  int          carry_abort_rate;
   int          slow_rate;
 
   initial begin
@@ -41,7 +55,7 @@ module tb;
     if (!$value$plusargs("qword=%d", qword_rate)) qword_rate = 30;
     if (!$value$plusargs("stream_qword=%d", stream_qword_rate)) stream_qword_rate = 0;
     if (!$value$plusargs("beat_floor=%d", beat_floor)) beat_floor = 990;
-    if (!$value$plusargs("keep_aborts=%d", keep_abort_rate)) keep_abort_rate = 25;
+    if (!$value$plusargs("carry_aborts=%d", carry_abort_rate)) carry_abort_rate = 25;
     if (!$value$plusargs("slow=%d", slow_rate)) slow_rate = 10;
     void'($urandom(seed));
   end
@@ -89,7 +103,6 @@ module tb;
   logic [LOCAL_TAG_W-1:0] inline_tag;
   logic [DESC_W-1:0]      inline_data;
   logic [ACTIVE_CMDS-1:0] block_ready;
-  logic [ACTIVE_CMDS-1:0] block_follow;
   logic                   block_pop;
   logic [CTX_W-1:0]       block_pop_ctx;
   logic [CTX_W-1:0]       block_head_ctx;
@@ -101,16 +114,10 @@ module tb;
   logic                   info_empty;
   logic                   info_shift;
   logic                   info_lead;
-  logic                   info_hold;
-  logic [LOCAL_TAG_W-1:0] info_prev_tag;
-  logic [3:0]             info_prev_last;
   logic                   tag_free;
   logic [LOCAL_TAG_W-1:0] tag_free_tag;
   logic [ACTIVE_CMDS-1:0] ctx_closed;
-  logic [CTX_W-1:0]       kept_ctx;
-  logic [LOCAL_TAG_W-1:0] kept_tag;
   logic [ACTIVE_CMDS-1:0] fetch_active;
-  logic [ACTIVE_CMDS-1:0] fetch_single;
   logic [CTX_W-1:0]       func_ctx;
   logic [7:0]             func;
   logic                   drop_cpl;
@@ -122,6 +129,7 @@ module tb;
   logic                   read_upper;
   logic                   read_shift;
   logic                   read_carry;
+  logic [CTX_W-1:0]       read_carry_ctx;
   logic                   read_capture;
   logic                   read_from_skid;
   logic                   read_skid;
@@ -170,7 +178,6 @@ module tb;
     .inline_tag      (inline_tag),
     .inline_data     (inline_data),
     .block_ready     (block_ready),
-    .block_follow    (block_follow),
     .block_pop       (block_pop),
     .block_pop_ctx   (block_pop_ctx),
     .block_head_ctx  (block_head_ctx),
@@ -182,20 +189,14 @@ module tb;
     .info_empty      (info_empty),
     .info_shift      (info_shift),
     .info_lead       (info_lead),
-    .info_hold       (info_hold),
-    .info_prev_tag   (info_prev_tag),
-    .info_prev_last  (info_prev_last),
     .tag_free        (tag_free),
     .tag_free_tag    (tag_free_tag),
-    .kept_ctx        (kept_ctx),
-    .kept_tag        (kept_tag),
     .ctx_closed      (ctx_closed),
     .done_valid      (done_valid),
     .done_ctx        (done_ctx),
     .func_ctx        (func_ctx),
     .func            (func),
     .fetch_active    (fetch_active),
-    .fetch_single    (fetch_single),
     .drop_cpl        (drop_cpl),
     .fetch_idle      (fetch_idle)
   );
@@ -217,6 +218,7 @@ module tb;
     .read_upper     (read_upper),
     .read_shift     (read_shift),
     .read_carry     (read_carry),
+    .read_carry_ctx (read_carry_ctx),
     .read_capture   (read_capture),
     .read_from_skid (read_from_skid),
     .read_skid      (read_skid),
@@ -237,7 +239,6 @@ module tb;
     .cmd_ctx         (cmd_in_ctx),
     .cmd_write       (cmd_in_write),
     .block_ready     (block_ready),
-    .block_follow    (block_follow),
     .older           (older),
     .block_pop       (block_pop),
     .block_pop_ctx   (block_pop_ctx),
@@ -250,19 +251,15 @@ module tb;
     .info_empty      (info_empty),
     .info_shift      (info_shift),
     .info_lead       (info_lead),
-    .info_hold       (info_hold),
-    .info_prev_tag   (info_prev_tag),
-    .info_prev_last  (info_prev_last),
     .tag_free        (tag_free),
     .tag_free_tag    (tag_free_tag),
-    .kept_ctx        (kept_ctx),
-    .kept_tag        (kept_tag),
     .read_enable     (read_enable),
     .read_tag        (read_tag),
     .read_pair       (read_pair),
     .read_upper      (read_upper),
     .read_shift      (read_shift),
     .read_carry      (read_carry),
+    .read_carry_ctx  (read_carry_ctx),
     .read_capture    (read_capture),
     .read_from_skid  (read_from_skid),
     .read_skid       (read_skid),
@@ -275,7 +272,6 @@ module tb;
     .seg_last        (seg_last),
     .ctx_closed      (ctx_closed),
     .fetch_active    (fetch_active),
-    .fetch_single    (fetch_single),
     .func_ctx        (func_ctx),
     .func            (func),
     .piece_valid     (piece_valid),
@@ -345,14 +341,19 @@ module tb;
   } piece_t;
 
   // Host memory in 8-byte words, so that segments may start at 8 mod 16.
-  // Words that no list wrote read as noise.
+  // Words that no list wrote read as noise. The noise is a hash of the
+  // address, because a malformed list may point into unwritten memory, and
+  // the reference walk and the carry check must see what the reads return.
   logic [63:0] memory [logic [60:0]];
   longint unsigned place_next = 64'h0000_0001_0000_0000;
 
   function automatic logic [63:0] host_qword(logic [63:0] addr);
     logic [60:0] index;
+    logic [63:0] noise;
     index = addr[63:3];
-    return memory.exists(index) ? memory[index] : {$urandom(), $urandom()};
+    noise = 64'(index) * 64'h9E37_79B9_7F4A_7C15;
+    noise = noise ^ (noise >> 29);
+    return memory.exists(index) ? memory[index] : noise;
   endfunction
 
   function automatic logic [127:0] host_read(logic [63:0] addr);
@@ -391,10 +392,14 @@ module tb;
 
   // A segment of count descriptors at 16 or 8 mod 16. Some are placed across
   // a page boundary, which then cuts a descriptor of a segment at 8 mod 16.
-  function automatic logic [63:0] place_segment(int count, bit qword);
+  // With cut_final, half of those segments at 8 mod 16 have their final
+  // descriptor across the boundary, so that its pointer goes to the decoder.
+  function automatic logic [63:0] place_segment(int count, bit qword, bit cut_final);
     logic [63:0] base;
+    int          words_before;
     if ($urandom_range(0, 3) == 0) begin
-      base = ((place_next + 64'h1000) & ~64'hFFF) - 64'($urandom_range(1, count)) * 16;
+      words_before = (qword && cut_final && $urandom_range(0, 1) == 0) ? count : $urandom_range(1, count);
+      base = ((place_next + 64'h1000) & ~64'hFFF) - 64'(words_before) * 16;
     end else begin
       base = place_next + 64'($urandom_range(0, 255)) * 16;
     end
@@ -422,6 +427,13 @@ module tb;
     return make_desc(SGL_DATA_BLOCK, 32'd0, random_data_addr());
   endfunction
 
+  // List of the next command of the carry phase
+  int carry_list;
+
+  // Segment pointers by target, set when the pointer lies in a segment at
+  // 8 mod 16
+  bit home_shift [logic [60:0]];
+
   // Builds a chain in memory and returns its inline descriptor
   function automatic logic [127:0] build_command(int mode);
     int          segments;
@@ -436,12 +448,12 @@ module tb;
 
     stream_mode = mode != PHASE_RANDOM;
     data_place  = $urandom_range(0, 3);
-    if (mode == PHASE_CARRY) begin
-      base = place_segment(40, 1'b1);
-      for (int i = 0; i < 40; i++) begin
+    if (mode == PHASE_CARRY && carry_list == LIST_CLOSED) begin
+      base = place_segment(CARRY_DESCS, 1'b1, 1'b0);
+      for (int i = 0; i < CARRY_DESCS; i++) begin
         host_write(base + 64'(i) * 16, make_desc(SGL_DATA_BLOCK, 32'($urandom_range(1, 4096)), random_data_addr()));
       end
-      inline_desc = make_desc(SGL_LAST_SEGMENT, 32'd640, base);
+      inline_desc = make_desc(SGL_LAST_SEGMENT, 32'(CARRY_DESCS * 16), base);
     end else if (!stream_mode && $urandom_range(0, 3) == 0) begin
       inline_desc = random_leaf(1);
     end else begin
@@ -452,14 +464,19 @@ module tb;
       // Segments are built from the last one back to the first
       for (int s = segments - 1; s >= 0; s--) begin
         bit last_seg;
+        bit qword;
         last_seg = (s == segments - 1);
         count = (mode == PHASE_SPARSE) ? 63 : stream_mode ? 40 : $urandom_range(1, 40);
         if (!last_seg && count < 2 && $urandom_range(0, 1) == 0) count = 2;
-        base = place_segment(count, pick_qword(stream_mode));
+        // Some segments hold only their pointer
+        if (!stream_mode && !last_seg && $urandom_range(0, 15) == 0) count = 1;
+        qword = (mode == PHASE_CARRY) ? carry_list == LIST_REUSE : pick_qword(stream_mode);
+        base  = place_segment(count, qword, !stream_mode);
         for (int i = 0; i < count; i++) begin
           logic [127:0] d;
           if (!last_seg && i == count - 1) begin
             d = pointer;
+            home_shift[pointer[63:3]] = qword;
           end else if (mode == PHASE_SPARSE) begin
             d = sparse_leaf(i, data_place);
           end else if (stream_mode) begin
@@ -471,7 +488,7 @@ module tb;
           // Pointer closing the last segment; ranges ending exactly at 2^24
           if (error_kind == 10 && last_seg && i == count - 1) begin
             logic [63:0] extra;
-            extra = place_segment(2, pick_qword(0));
+            extra = place_segment(2, pick_qword(0), 1'b0);
             host_write(extra,         make_desc(SGL_DATA_BLOCK, 32'h100, 64'h3000));
             host_write(extra + 64'd16, make_desc(SGL_DATA_BLOCK, 32'h100, 64'h4000));
             d = make_desc(SGL_LAST_SEGMENT, 32'h20, extra);
@@ -496,9 +513,10 @@ module tb;
           end
           host_write(base + 64'(i) * 16, d);
         end
+        // A bad pointer to a later segment ends the segment before it
         pointer = make_desc(last_seg ? SGL_LAST_SEGMENT : SGL_SEGMENT, 32'(count * 16), base);
-        if (error_kind == 8 && s == 0) pointer[2:0] = 3'($urandom_range(1, 7));
-        if (error_kind == 9 && s == 0) pointer[95:64] = ($urandom_range(0, 1) == 0) ? 32'h0 : 32'(count * 16 + 8);
+        if (error_kind == 8 && s == error_seg) pointer[2:0] = 3'($urandom_range(1, 7));
+        if (error_kind == 9 && s == error_seg) pointer[95:64] = ($urandom_range(0, 1) == 0) ? 32'h0 : 32'(count * 16 + 8);
       end
       inline_desc = pointer;
     end
@@ -656,18 +674,34 @@ module tb;
   int          seen_carrier;
   int          seen_bucket;
   int          seen_abort;
-  int          seen_join_read;
-  int          seen_closed_join;
   int          seen_word_lead;
   int          seen_word_join;
+  int          seen_word_cut;
   int          seen_empty_lead;
   int          seen_closed_read;
-  int          seen_closed_keep;
   int          seen_closed_drop;
-  bit          keep_counted [ACTIVE_CMDS];
-  int          seen_direct_carry;
+  int          seen_closed_carry;
+  int          seen_closed_block;
+  int          seen_carry_straight;
+  int          seen_carry_table;
+  int          seen_carry_checked;
   int          seen_early_straddle;
+  int          seen_full_straddle;
+  int          seen_bad_straddle;
+  int          seen_page_straddle;
+  int          seen_decoder_straddle;
   int          seen_decoder_pointer;
+
+  // Carry shadow. The expected carry of each context is the upper half of
+  // the last word that the decoder read for it, taken from host memory.
+  bit          tag_passes [FETCH_TAGS];
+  bit          tag_early [FETCH_TAGS];
+  logic [63:0] carry_expect [ACTIVE_CMDS];
+  bit          carry_open [ACTIVE_CMDS];
+  bit          carry_turned [ACTIVE_CMDS];
+  bit          mem_join;
+  bit          mem_first;
+  logic [63:0] mem_expect;
   int          credit_due[$];
   int          abort_due;
   int          abort_due_ctx;
@@ -678,11 +712,14 @@ module tb;
   int          stream_pieces;
   int          stream_beats;
   bit          sparse_stop;
-  bit          hold_credits;
   int          carry_limit;
+  bit          carry_issued;
   bit          carry_aborted;
   int          carry_ctx;
   int          carry_reuse;
+  int          carry_unread;
+  int          carry_reuse_checked;
+  int          carry_reuse_table;
   longint      last_progress;
 
   assign stream_phase = phase != PHASE_RANDOM;
@@ -751,25 +788,71 @@ module tb;
         end
       end
 
-      // Abort of a command whose decoder block has just kept its carry tag, so
-      // that the command closes with the tag kept, always where the block that
-      // takes the carry has no read yet
-      if (u_decode.cur_keep && abort_due < 0
-          && (phase == PHASE_RANDOM || (phase == PHASE_CARRY && !carry_aborted))) begin
+      // Carry join. Every entry of a segment at 8 mod 16 that enters the
+      // read queue joins its lane 0 descriptor from the carry of its context,
+      // which is compared with host memory. The first entry of a block that
+      // does not lead its segment takes the carry that the block before it
+      // passed on, from the carry register or, once the decoder has turned
+      // to other contexts, from the carry table.
+      if (read_carry && mem_join) begin
         int c;
-        c = int'(u_decode.cur_ctx);
-        if (ctx_used[c] && !ctx_aborted[c] && keep_abort_rate > 0
-            && (u_fetch.queue_count[c] == 0 || $urandom_range(0, 99) < keep_abort_rate)) begin
-          if (phase == PHASE_CARRY) begin
-            carry_aborted = 1;
-            carry_ctx     = c;
-          end
-          abort_due      = 0;
-          seen_abort++;
-          abort_due_ctx  = c;
-          ctx_aborted[c] = 1;
+        c = int'(read_carry_ctx);
+        seen_carry_checked++;
+        if (phase == PHASE_CARRY && carry_reuse > 0 && c == carry_ctx) carry_reuse_checked++;
+        if (u_desc_store.carry_in !== mem_expect) begin
+          fail($sformatf("context %0d command %0d: carry %h joined, expected %h", c, command_id[c],
+                         u_desc_store.carry_in, mem_expect));
+        end
+        if (mem_first && u_desc_store.carry_owner == read_carry_ctx) begin
+          seen_carry_straight++;
+        end else if (mem_first) begin
+          seen_carry_table++;
+          if (phase == PHASE_CARRY && carry_reuse > 0 && c == carry_ctx) carry_reuse_table++;
         end
       end
+
+      // Abort of a command whose block has passed its carry on, once an entry
+      // of another context has taken the carry register and before the next
+      // block of the segment is taken
+      if (read_carry) begin
+        for (int c = 0; c < ACTIVE_CMDS; c++) begin
+          if (carry_open[c] && !carry_turned[c] && c != int'(read_carry_ctx)) begin
+            carry_turned[c] = 1;
+            if (abort_due < 0 && ctx_used[c] && !ctx_aborted[c]
+                && ((phase == PHASE_RANDOM && $urandom_range(0, 99) < carry_abort_rate)
+                    || (phase == PHASE_CARRY && !carry_aborted && carry_issued && c == carry_ctx))) begin
+              if (phase == PHASE_CARRY) carry_aborted = 1;
+              abort_due      = 0;
+              seen_abort++;
+              abort_due_ctx  = c;
+              ctx_aborted[c] = 1;
+            end
+          end
+        end
+      end
+
+      // Decoder reads. A read of a segment at 8 mod 16 sets the context's
+      // expected carry from the last word that it reads.
+      if (read_enable) begin
+        int c;
+        int t;
+        int last_word;
+        c          = int'(u_decode.cur_ctx);
+        t          = int'(read_tag);
+        last_word  = 2 * int'(read_pair) + int'(read_upper);
+        mem_join   = u_decode.cur_shift && !(u_decode.cur_lead && read_pair == 0);
+        mem_first  = u_decode.cur_shift && !u_decode.cur_lead && read_pair == 0;
+        mem_expect = carry_expect[c];
+        if (u_decode.cur_shift) carry_expect[c] = host_qword(64'(read_addr[t]) + 64'(last_word) * 16 + 64'd8);
+      end
+
+      // A block that passes its carry on leaves it open until the next block
+      // of its context is taken
+      if (u_decode.fire && u_decode.cur_last_pair && tag_passes[u_decode.cur_tag]) begin
+        carry_open[u_decode.cur_ctx]   = 1;
+        carry_turned[u_decode.cur_ctx] = 0;
+      end
+      if (u_decode.cur_load) carry_open[u_decode.next_ctx] = 0;
 
       // Abort, two cycles after the triggering piece
       abort_valid <= 1'b0;
@@ -777,6 +860,13 @@ module tb;
         abort_valid <= 1'b1;
         abort_ctx   <= CTX_W'(abort_due_ctx);
         abort_sent[abort_due_ctx] = 1;
+        if (carry_open[abort_due_ctx] && carry_turned[abort_due_ctx]) begin
+          seen_closed_carry++;
+          if (phase == PHASE_CARRY && abort_due_ctx == carry_ctx) begin
+            carry_unread = (u_fetch.cursor_state[abort_due_ctx] == CURSOR_SEGMENT)
+                         ? int'(u_fetch.cursor_len[abort_due_ctx][28:0]) : 0;
+          end
+        end
         abort_due   = -1;
       end else if (abort_due > 0) begin
         abort_due--;
@@ -803,6 +893,7 @@ module tb;
             end
           end
           ctx_used[c]    = 0;
+          carry_open[c]  = 0;
           ctx_release[c] = int'(cycle) + $urandom_range(1, 6);
           if (abort_due >= 0 && abort_due_ctx == c) abort_due = -1;
           finished++;
@@ -818,11 +909,13 @@ module tb;
         read_addr[t]  = longint'(drd_out_data[63:0]);
         read_descs[t] = int'(drd_out_data[DRD_LEN_LSB +: 16]) / 16;
         read_beat[t]  = 0;
+        read_ctx[t]   = int'(u_fetch.tag_ctx[t]);
         read_time[t]  = cycle + ((phase == PHASE_SPARSE) ? SPARSE_LATENCY
+                                : (phase == PHASE_CARRY && read_ctx[t] == carry_ctx && !u_fetch.tag_lead[t])
+                                  ? CARRY_LATENCY
                                 : stream_phase ? 4
                                 : ($urandom_range(0, 99) < slow_rate) ? $urandom_range(100, 300)
                                 : $urandom_range(3, 40));
-        read_ctx[t]   = int'(u_fetch.tag_ctx[t]);
         if (drd_out_data[DRD_LEN_LSB +: 16] == 0 || drd_out_data[DRD_LEN_LSB +: 16] > 256
             || drd_out_data[3:0] != 0
             || (drd_out_data[11:0] + drd_out_data[DRD_LEN_LSB +: 16]) > 4096) begin
@@ -836,7 +929,7 @@ module tb;
 
       // Row buffer credits, one a cycle
       drd_credit_in <= 1'b0;
-      if (credit_due.size() > 0 && credit_due[0] <= int'(cycle) && !hold_credits) begin
+      if (credit_due.size() > 0 && credit_due[0] <= int'(cycle)) begin
         drd_credit_in <= 1'b1;
         void'(credit_due.pop_front());
       end
@@ -874,8 +967,6 @@ module tb;
         end
       end
       if (drop_cpl) drops++;
-      if (u_decode.join_fire) seen_join_read++;
-      if (u_decode.join_fire && ctx_closed[u_decode.cur_ctx]) seen_closed_join++;
       // The host may reuse a closed command's segments, so no descriptor
       // read of it may leave after it closes
       if (drd_next_valid && ctx_closed[u_fetch.c_ctx]) begin
@@ -884,25 +975,49 @@ module tb;
                        u_fetch.c_ctx, command_id[u_fetch.c_ctx], drd_next_data[63:0]));
       end
       if (u_fetch.c_drop) seen_closed_drop++;
-      // Closed with the carry tag kept and no block that takes the carry
-      for (int c = 0; c < ACTIVE_CMDS; c++) begin
-        if (ctx_closed[c] && u_decode.carry_held[c] && u_fetch.blocks[c] == 3'd1
-            && !(u_fetch.b_valid && u_fetch.b_ctx == CTX_W'(c)) && !(u_fetch.c_valid && u_fetch.c_ctx == CTX_W'(c))
-            && !keep_counted[c]) begin
-          keep_counted[c] = 1;
-          seen_closed_keep++;
+
+      // A block of a closed command that would have taken a carry
+      if (u_decode.cur_drop && ctx_closed[u_decode.cur_ctx] && u_decode.cur_shift && !u_decode.cur_lead) begin
+        seen_closed_block++;
+      end
+
+      // Fetch tags, with whether the block passes a carry on
+      if (u_fetch.c_fire) begin
+        tag_passes[u_fetch.new_tag] = !u_fetch.c_inline && u_fetch.c_shift && !u_fetch.segment_done;
+        tag_early[u_fetch.new_tag]  = 0;
+      end
+      if (u_fetch.early_take) tag_early[cpl_in_tag] = 1;
+
+      // Final pointer of a segment at 8 mod 16. Its two halves are in the
+      // final beat unless it lies across a page boundary, where the final
+      // read holds only the word at the start of the page.
+      if (beat_write && u_fetch.beat_last && u_fetch.tag_final[cpl_in_tag]
+          && u_fetch.tag_kind[cpl_in_tag] == KIND_SEGMENT && u_fetch.tag_shift[cpl_in_tag]) begin
+        int t;
+        t = int'(cpl_in_tag);
+        if (u_fetch.early_take) begin
+          seen_early_straddle++;
+        end else if (u_fetch.final_pointer) begin
+          seen_full_straddle++;
+        end else if (u_fetch.tag_last_index[t][0]) begin
+          seen_bad_straddle++;
+        end else if (read_descs[t] == 1 && read_addr[t][11:0] == 0) begin
+          seen_page_straddle++;
+        end else begin
+          fail($sformatf("final read of a segment at 8 mod 16: %0d words at %h", read_descs[t], read_addr[t]));
         end
       end
-      if (u_decode.cur_load && u_decode.info_shift && !u_decode.info_lead && !u_decode.carry_held[u_decode.next_ctx]) begin
-        seen_direct_carry++;
-      end
-      if (u_fetch.early_take && u_fetch.tag_shift[cpl_in_tag]) seen_early_straddle++;
+
       if (u_decode.cur_load && u_decode.info_shift && info_last_index == 0) begin
         if (u_decode.info_lead && u_decode.info_empty) seen_empty_lead++;
         else if (u_decode.info_lead) seen_word_lead++;
+        else if (tag_early[info_tag]) seen_word_cut++;
         else seen_word_join++;
       end
-      if (seg_valid && seg_ready && seg_addr[0]) seen_decoder_pointer++;
+      if (seg_valid && seg_ready) begin
+        if (home_shift.exists(seg_addr) && home_shift[seg_addr]) seen_decoder_straddle++;
+        if (seg_addr[0]) seen_decoder_pointer++;
+      end
       if (stream_armed && beat_write) stream_beats++;
 
       // Piece back-pressure
@@ -920,19 +1035,26 @@ module tb;
           c = -1;
           for (int i = ACTIVE_CMDS - 1; i >= 0; i--) begin
             if (!ctx_used[i] && ctx_release[i] <= int'(cycle)
-                && !(phase == PHASE_CARRY && carry_aborted && i != carry_ctx)) c = i;
+                && !(phase == PHASE_CARRY && carry_aborted && carry_reuse == 0 && i != carry_ctx)) c = i;
           end
           if (c >= 0) begin
             logic [127:0] d;
             bit w;
             piece_t walked[$];
+            carry_list = !carry_issued ? LIST_CLOSED
+                       : (carry_aborted && carry_reuse == 0) ? LIST_REUSE
+                       : LIST_FILLER;
             d = build_command(phase);
             w = stream_phase ? 1'b0 : 1'($urandom_range(0, 1));
             issued++;
             command_id[c]  = issued;
-            keep_counted[c] = 0;
-            if (phase == PHASE_CARRY && carry_aborted && c == carry_ctx) carry_reuse++;
+            if (phase == PHASE_CARRY && carry_list == LIST_CLOSED) begin
+              carry_issued = 1;
+              carry_ctx    = c;
+            end
+            if (phase == PHASE_CARRY && carry_list == LIST_REUSE) carry_reuse++;
             ctx_used[c]    = 1;
+            carry_open[c]  = 0;
             ctx_aborted[c] = 0;
             abort_sent[c]  = 0;
             after_abort[c] = 0;
@@ -978,16 +1100,24 @@ module tb;
              finished, pieces_total, strays, drops, cycle);
     $display("random phase: %0d error carriers, %0d zero-length carriers, %0d bucket pieces, %0d aborts",
              seen_error, seen_carrier, seen_bucket, seen_abort);
-    $display("random phase: %0d join reads, %0d direct carries, %0d early and %0d decoded pointers to 8 mod 16",
-             seen_join_read, seen_direct_carry, seen_early_straddle, seen_decoder_pointer);
-    $display("random phase: closed commands: %0d join reads, %0d kept tags without a later block, %0d reads",
-             seen_closed_join, seen_closed_keep, seen_closed_read);
+    $display("random phase: carries at 8 mod 16: %0d straight on, %0d from the carry table, %0d joins checked",
+             seen_carry_straight, seen_carry_table, seen_carry_checked);
+    $display("random phase: final pointers at 8 mod 16: %0d early, %0d across a page, %0d at a full early register, %0d bad",
+             seen_early_straddle, seen_page_straddle, seen_full_straddle, seen_bad_straddle);
+    $display("random phase: decoded pointers: %0d from segments at 8 mod 16, %0d to segments at 8 mod 16",
+             seen_decoder_straddle, seen_decoder_pointer);
+    $display("random phase: closed commands: %0d with the carry in the table, %0d carry blocks dropped, %0d reads",
+             seen_closed_carry, seen_closed_block, seen_closed_read);
     $display("random phase: closed commands: %0d reads dropped after their pick", seen_closed_drop);
-    $display("random phase: one-word blocks at 8 mod 16: %0d first, %0d later, %0d emptied by an early pointer",
-             seen_word_lead, seen_word_join, seen_empty_lead);
-    if (qword_rate > 0 && (seen_join_read == 0 || seen_direct_carry == 0 || seen_early_straddle == 0
-                           || seen_decoder_pointer == 0 || seen_word_lead == 0 || seen_word_join == 0
-                           || seen_empty_lead == 0 || (keep_abort_rate > 0 && seen_closed_join == 0))) begin
+    $display("random phase: one-word blocks at 8 mod 16: %0d first, %0d later, %0d cut and %0d emptied by an early pointer",
+             seen_word_lead, seen_word_join, seen_word_cut, seen_empty_lead);
+    // A pointer meets a full early register only when a command arrives in
+    // the cycle after an early pointer, and a bad final pointer is one error
+    // kind among many, so neither is required
+    if (qword_rate > 0 && (seen_carry_straight == 0 || seen_carry_table == 0 || seen_early_straddle == 0
+                           || seen_page_straddle == 0 || seen_decoder_straddle == 0 || seen_decoder_pointer == 0
+                           || seen_word_lead == 0 || seen_word_join == 0 || seen_word_cut == 0
+                           || seen_empty_lead == 0 || (carry_abort_rate > 0 && seen_closed_carry == 0))) begin
       fail("random phase left a case of segments at 8 mod 16 untried");
     end
 
@@ -1021,41 +1151,40 @@ module tb;
     while (finished < issued && cycle - last_progress < 20000) @(posedge clk);
     if (finished < issued) fail("sparse phase stalled");
 
-    // A command that closes while the decoder keeps a carry tag and the
-    // block that takes the carry has no read yet: the reads of the segment
-    // at 8 mod 16 wait for descriptor read credits, and the command is
-    // aborted when its second block ends. Its kept tag must be freed without
-    // a read, and a second command then takes the same context.
-    phase            = PHASE_CARRY;
-    seen_closed_join = 0;
-    seen_closed_keep = 0;
-    seen_closed_read = 0;
-    carry_reuse      = 0;
+    // A command on a last segment at 8 mod 16 is aborted once its first
+    // block has passed its carry on and an entry of another command has taken
+    // the carry register. Its later blocks are answered late, and it has
+    // reads still due. Three other commands keep the decoder busy. The same
+    // context then takes a command of three segments at 8 mod 16, whose lead
+    // block must not join the old carry.
+    phase              = PHASE_CARRY;
+    seen_closed_carry  = 0;
+    seen_closed_block  = 0;
+    seen_closed_read   = 0;
+    carry_reuse        = 0;
+    carry_unread       = 0;
     repeat (20) @(posedge clk);
-    hold_credits = 1;
-    carry_limit  = issued + 1;
-    while (finished < issued || issued < carry_limit) begin
-      @(posedge clk);
-      if (hold_credits && (carry_aborted || cycle - last_progress > 400)) begin
-        repeat (20) @(posedge clk);
-        hold_credits = 0;
-      end
-      if (carry_aborted && finished == issued && carry_reuse == 0 && issued == carry_limit) begin
-        carry_limit++;
-      end
-      if (cycle - last_progress > 20000) break;
+    carry_limit = issued + 4;
+    while ((finished < issued || issued < carry_limit) && cycle - last_progress < 20000) @(posedge clk);
+    if (carry_aborted) begin
+      carry_limit = issued + 3;
+      while ((finished < issued || issued < carry_limit) && cycle - last_progress < 20000) @(posedge clk);
     end
     if (finished < issued) fail("carry phase stalled");
-    $display("carry phase: closed command: %0d join reads, %0d kept tags without a later block, %0d reads",
-             seen_closed_join, seen_closed_keep, seen_closed_read);
-    $display("carry phase: %0d later commands on the closed command's context", carry_reuse);
-    if (!carry_aborted || seen_closed_keep != 1) fail("carry phase missed its case");
-    if (seen_closed_join != 0) fail("carry phase: join read of the closed command");
+    $display("carry phase: closed command: %0d with the carry in the table, %0d words left unread, %0d carry blocks dropped, %0d reads",
+             seen_closed_carry, carry_unread, seen_closed_block, seen_closed_read);
+    $display("carry phase: %0d later commands on the closed command's context, %0d joins checked, %0d from the carry table",
+             carry_reuse, carry_reuse_checked, carry_reuse_table);
+    if (!carry_aborted || seen_closed_carry != 1 || carry_unread == 0) fail("carry phase missed its case");
     if (carry_reuse != 1) fail("carry phase: context not reused");
+    if (carry_reuse_table == 0) fail("carry phase: no carry of the later command from the carry table");
 
     repeat (50) @(posedge clk);
     if (strays != drops) fail($sformatf("%0d stray beats but %0d drops", strays, drops));
     if (!fetch_idle || !decode_idle) fail("front not idle at the end");
+    if ($countones(u_fetch.tag_is_free) != FETCH_TAGS || int'(u_fetch.avail) != FETCH_TAGS) begin
+      fail($sformatf("%0d tags free and %0d available at the end", $countones(u_fetch.tag_is_free), u_fetch.avail));
+    end
     if (errors == 0) begin
       $display("PASS %0d commands, %0d pieces", finished, pieces_total);
     end else begin
