@@ -45,7 +45,8 @@ equiv-slice: $(SLICE_DIR)/4_place.odb
 CI_MAKE = $(MAKE) --no-print-directory
 
 # Three lanes side by side: the sign-off command's function checks of each
-# level, and the layout steps with their checks
+# level (the slice's with the unit testbenches), and the layout steps with
+# their checks
 ci:
 	@bash scripts/ci.sh $(CI_DIR) \
 	  function-top    "$(SIGNOFF) run signoff/sgl_walker.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_TOP_JOBS) \
@@ -53,6 +54,7 @@ ci:
 	  :: \
 	  function-slice  "$(SIGNOFF) run signoff/sgl_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SLICE_JOBS) \
 	                   --out $(CI_DIR)/function_slice" \
+	  unit            "$(CI_MAKE) unit" \
 	  :: \
 	  place-slice     "$(CI_MAKE) place-slice" \
 	  floorplan-slice "$(CI_MAKE) check-floorplan-slice" \

@@ -7,7 +7,7 @@ UNIT_BUILD := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -W
 
 .PHONY: unit unit-front unit-slice unit-back unit-top unit-front-align
 
-unit: unit-front unit-slice unit-back unit-top
+unit: unit-front unit-front-align unit-slice unit-back unit-top
 
 # $(1) name, $(2) file list, $(3) top module, $(4) plusargs
 define unit_bench
@@ -22,9 +22,7 @@ endef
 unit-front:
 	$(call unit_bench,front,tests/unit/front/files.f,tb)
 
-# Every segment of the stream and sparse phases at 8 mod 16. This run fails
-# on the current RTL (design review, item A4) and stays out of unit until
-# the item is closed.
+# Every segment of the stream and sparse phases at 8 mod 16
 unit-front-align:
 	$(call unit_bench,front_align,tests/unit/front/files.f,tb,+stream_qword=100)
 
