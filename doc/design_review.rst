@@ -155,8 +155,8 @@ The change that walks segments at 8 mod 16 and gives the decoder a two-entry
 read queue was reviewed from the requirements and the changed specification,
 with the RTL and the testbench at hand to show each case in simulation. The
 first two items are the faults that the change mends. The review then gave
-items A3 to A7, and A8 came from the mend of A3. A4 and A7 are open in the
-current RTL, and the integration notes list A4 as a limit.
+items A3 to A7, and A8 came from the mend of A3. The mend of A4 gives each
+context a carry of its own, and with it the follow rule of A7 is gone.
 
 =====  =========================================  ========  ===========================================  ===================================
 Item   Failing case                               Severity  Fix                                          Covered by
@@ -168,23 +168,22 @@ A1     One slice alone takes two descriptor       serious   A skid entry behind 
 A2     A segment at 8 mod 16, legal in NVMe,      serious   Cursors count 16-byte words, the store       test=segment_align; front unit
        ends its command with an error                       keeps raw words, and the decoder joins each  bench, random and carry phases
                                                             descriptor from a 64-bit carry and the next
-                                                            word, keeping a fetch tag across a turn to
-                                                            another command
-A3     A command that ends with an error while    serious   The fetch engine picks no block of a closed  front unit bench, carry phase, and a
-       its slice keeps a tag makes one more read            command and drops a read picked just before  check in every phase that no read
-       after its last DMA request, when the host            the close; the decoder frees a kept tag      leaves for a closed command (three
-       may have reused the segment's memory                 itself when no block of the command follows  such reads on the earlier RTL, seed
+                                                            word
+A3     A command that ends with an error while    serious   The fetch engine picks no block of a closed  front unit bench, carry phase, and
+       its slice keeps a tag makes one more read            command and drops a read picked just before  a check in every phase that no read
+       after its last DMA request, when the host            the close. Since the mend of A4 no tag is    leaves for a closed command (three
+       may have reused the segment's memory                 kept                                         such reads on the earlier RTL, seed
        (last segment of 40 descriptors at                                                                1); no chip-level run reaches it
        0x1_00EE_3A38, closed in the cycle after
        block 2's last pair: a read of
        0x1_00EE_3C30 25 cycles later)
-A4     Lists whose segments all lie at 8 mod 16   serious   Open. Proposed: split the reads of such a    ``make unit-front-align``, the front
-       take 965 to 970 beats per 1,000 cycles               segment so that each but the last holds an   unit bench with every segment at 8
-       against 1,000 when aligned, since join               even number of words, and keep a carry for   mod 16; fails on the current RTL
-       reads carry no descriptor; a final                   each context in place of the kept tag        (967 beats per 1,000 cycles in its
-       pointer across two beats takes the                                                                sparse phase, floor 990)
-       decoder's path, and DMA pieces fall to
-       950 per 1,000 cycles against 987 at 200
+A4     Lists whose segments all lie at 8 mod 16   serious   The store keeps a carry for each context in  front unit bench with every segment
+       take 965 to 970 beats per 1,000 cycles               place of the kept tag, so no join read is    at 8 mod 16 (in make unit, floor
+       against 1,000 when aligned, since join               made, and the reads of a segment that is     990, 967 on the earlier RTL);
+       reads carry no descriptor; a final                   not the last are cut so that the final read  test=one_slice, window at 8 mod 16
+       pointer across two beats takes the                   holds an even number of words and its        (974 on the earlier RTL);
+       decoder's path, and DMA pieces fall to               pointer takes the early path                 test=segment_align, carry across a
+       950 per 1,000 cycles against 987 at 200                                                           held read
        cycles of read latency
 A5     The specification had the fetch engine     minor     Specification 4.2 states that no read is     none
        read past a pointer that ends a last                 made for it
@@ -192,12 +191,11 @@ A5     The specification had the fetch engine     minor     Specification 4.2 st
 A6     Completion beats were counted in           minor     Specification 2.5 and the interface,         every run answers each read by its
        descriptors, which a read of a segment at            section 3.4, count words                     length
        8 mod 16 does not hold whole
-A7     In the decoder, a 3-bit compare holds      minor     Open. Ending the needless keep would put     none
-       back another command's pop at pair 7 of a            the block pick onto the tag-free path,
-       block of 15 or 16 words, and a tag is                which the decoder keeps a function of
-       kept needlessly when the next block pops             flops. No loss measured: no lost pop in
-       in the same cycle                                    three seeds, three needless join reads in
-                                                            one
+A7     In the decoder, a 3-bit compare holds      minor     Gone with the mend of A4, which removes the  none
+       back another command's pop at pair 7 of a            follow rule that held the pop back and the
+       block of 15 or 16 words, and a tag is                kept tags
+       kept needlessly when the next block pops
+       in the same cycle
 A8     The mend of A3 lost a fetch tag at         serious   The tag count takes the dropped read back    front unit bench, check of the tag
        each read dropped after its command                                                               count at idle (28 of 32 tags before
        ended, so that 32 such drops would stop                                                           the mend)

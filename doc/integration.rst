@@ -664,9 +664,6 @@ be synthesized and laid out again, while the slices stay as they are.
 The walker has the limits below, which the neighbours and the controller's
 firmware must respect.
 
-* Lists whose segments all lie at 8 mod 16 take about 965 to 970 completion
-  beats per 1,000 cycles in one slice, against 1,000 for aligned lists (SGL
-  Walker Design Review, item A4).
 * A command describes at most 16 MiB. A range that would end past 2^24 bytes
   ends the command with an error. A zero-length final or error request of a
   command that has described exactly 16 MiB carries offset 0 (SGL Walker

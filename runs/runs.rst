@@ -171,7 +171,9 @@ commit 7b52f64 passed all 13 of its steps on them, setup +63.0 ps and hold
 
 Slice runs 17 to 23 and route-28 to route-41 are listed with sign-off's
 figures in their records, ``decoder_alignment.rst``,
-``closed_command_reads.rst`` and ``register_trees_one_vt.rst``.
+``closed_command_reads.rst`` and ``register_trees_one_vt.rst``. Slice run
+24 and route-42 hold the carry table of commit 2bb3ce3 and are listed in
+``segment_carry.rst``, with the flow's own figures only.
 
 3. Records
 ==========
@@ -214,5 +216,7 @@ The runs that decided something have a record of their own:
   top's register trees in RVT and held through the repairs, the pad at a far
   input port, slice run 23 and route-36 to route-41, and the ``make
   signoff`` of route-41 with all 13 steps passed.
+* ``segment_carry.rst``: a carry for each context, lists at 8 mod 16 from
+  974 to 1,000 completion beats per 1,000 cycles.
 * ``signoff.csv``: the figures that the sign-off command wrote with
   ``--record``.

@@ -1,0 +1,104 @@
+=====================================
+Carry per context, segments at 8 mod 16
+=====================================
+
+Lists whose segments all lie at 8 mod 16 took about 965 to 974 completion
+beats per 1,000 cycles in one slice, against 1,000 for aligned lists (SGL
+Walker Design Review, item A4). The change gives the descriptor store a
+carry for each command context and cuts the reads of such a segment so that
+its final pointer takes the early path. The slice became slice run 24 and the
+top route-42. Neither has had a sign-off run yet. The machine had 15 cores
+and 47 GB.
+
+1. Cause
+========
+
+The store held one 64-bit carry. When the decoder turned to another command
+between two blocks of a segment at 8 mod 16, the block kept its fetch tag,
+and the next block of the segment began with a join read of the kept word,
+which gives the read queue no descriptor. A block that passed its carry on
+was only offered to the decoder once the block after it was complete, but
+that rule did not reach the block after that. On the sparse lists of the
+front unit bench, 282 join reads stood against a shortfall of 276 beats in
+8,000 cycles. The fetch engine also left a segment's final pointer to the
+decoder when its halves lay in two beats, which at 8 mod 16 held for 141 of
+176 segment ends, so the next segment's first read waited for the decoder.
+
+2. Fix
+======
+
+* The store keeps the last carry taken in one register beside its context
+  number and copies it into that context's entry of a table of 12 in the next
+  cycle, so the table's enables are functions of flops. A pair entering the
+  read queue takes its carry from the register when the contexts match, else
+  from the table.
+* A block frees its tag at its end. The kept tags, the join read, the rule
+  that held a block back for the next one and the decoder's preference for
+  the next block of the same command are gone, and with them review item A7.
+* Stage B of the fetch engine cuts the reads of a segment at 8 mod 16 that is
+  not a last segment: a read of 16 words that would leave one word takes 15,
+  and a final read of an odd number of words from three up leaves its last
+  two words to a read of their own. The final pointer then lies in bits
+  191:64 of the final beat, where the early path takes it.
+
+3. Tests
+========
+
+The tests below fail on the RTL before the change (commit eebed02) and pass
+after it. The figures come from Verilator builds of each bench on both copies
+of the RTL, seed 1.
+
+==============================  ==========================  ===============  ===============
+Test                            Figure                      Before           After
+==============================  ==========================  ===============  ===============
+``make unit-front-align``       sparse phase, beats per     967 (floor 990)  994
+                                1,000 cycles
+``test=one_slice``              completion window at 8 mod  974              1,000
+                                16, beats per 1,000 cycles
+``test=one_slice``              completion window, aligned  1,000            1,000
+``test=segment_align``          first block translated      0 of 17 pieces,  every piece
+                                with its second read held   40 errors
+==============================  ==========================  ===============  ===============
+
+The testbench's completion figure is now the lower of the two windows of
+``test=one_slice``, which give 1,000 and 1,000 on seeds 1 to 3. The front
+unit bench checks every carry that a pair joins against host memory, and that
+the final read of every non-last segment at 8 mod 16 ends with its pointer
+whole, unless the pointer lies across a page. With every segment at 8 mod 16
+its sparse phase gives the figures below, against the floor of 990.
+
+======  ====  ====  ====  ====  ====  ====  ====  ====
+Seed    1     2     3     4     5     6     7     8
+======  ====  ====  ====  ====  ====  ====  ====  ====
+Beats   994   991   994   996   992   993   989   989
+======  ====  ====  ====  ====  ====  ====  ====  ====
+
+Seeds 7 and 8 miss the floor by one beat per 1,000 cycles. In their lost
+cycles every fetch tag is held by a complete block that waits for the
+decoder while only three or four reads are out (seed 7, cycles 155,679 to
+155,681). This is listed as open. Copies of the RTL with the carry table
+bypassed, with the register bypass removed, or without the 15-word cut each
+fail the front unit bench (79, 489 and 11 errors at seed 1).
+
+4. Layout
+=========
+
+Synthesis gives the slice 39,669 cells, 9,055 of them registers, against
+38,937 before. The outline is unchanged, and the floorplan check reads a
+placed utilization of 57.1%. The flow's own final reports of both levels are
+listed below, at SS for setup and FF for hold, on extracted wires.
+
+=========  ==================  ==========  =========
+Run        Setup WNS (ps)      Hold (ps)   Cells
+=========  ==================  ==========  =========
+slice 23   +31.0               +11.9       38,937
+slice 24   +33.0               +11.6       39,669
+route-41   (see section 5)
+route-42   (see section 5)
+=========  ==================  ==========  =========
+
+5. Not run
+==========
+
+``make signoff`` has not run on slice run 24 and route-42, so neither level
+of the new RTL is signed off.
