@@ -85,20 +85,27 @@ fail the front unit bench (79, 489 and 11 errors at seed 1).
 
 Synthesis gives the slice 39,669 cells, 9,055 of them registers, against
 38,937 before. The outline is unchanged, and the floorplan check reads a
-placed utilization of 57.1%. The flow's own final reports of both levels are
-listed below, at SS for setup and FF for hold, on extracted wires.
+placed utilization of 57.1%. The top was synthesized again on the new
+slice's views and laid out with the flow unchanged. The flow's own figures
+at the last stage are listed below, setup at SS and hold at FF, on extracted
+wires. For the top they are timed against the slice's views.
 
-=========  ==================  ==========  =========
-Run        Setup WNS (ps)      Hold (ps)   Cells
-=========  ==================  ==========  =========
-slice 23   +31.0               +11.9       38,937
-slice 24   +33.0               +11.6       39,669
-route-41   (see section 5)
-route-42   (see section 5)
-=========  ==================  ==========  =========
+=========  ===========  ==============  ==========  =========
+Run        Stage        Setup WNS (ps)  Hold (ps)   Cells
+=========  ===========  ==============  ==========  =========
+slice 23   final        +31.0           +11.9       38,937
+slice 24   final        +33.0           +11.6       39,669
+route-41   ECO          +26.6           +8.9
+route-42   ECO          +18.7           +8.0
+=========  ===========  ==============  ==========  =========
+
+Route-42's routed cells are pictured in ``pictures/sgl_walker_route42_small.png``
+(the routed picture step of the flow). The slice took 3.5 min from synthesis to its views and the top 21.6 min,
+beside the sign-off command's function checks of both levels.
 
 5. Not run
 ==========
 
 ``make signoff`` has not run on slice run 24 and route-42, so neither level
-of the new RTL is signed off.
+of the new RTL is signed off. The crosstalk, clock, flat timing and IR
+checks have not run on them either.
