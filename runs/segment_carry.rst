@@ -135,9 +135,13 @@ check-scan-top         pass      8 chains in the specified order
 checks                 pass      scan shift, four-state, BIST at both levels
 clock-report           pass      top registers 19.4 ps at SS and 16.1 ps at FF,
                                  slice pins 3.1 and 6.5 ps, slice 16.8 ps
-ir-report              top pass  top 1.724% and 1.212% at 1.25 times the load;
-                                 the slice's part stopped, since the slice's
-                                 sign-off report then named slice run 23
+flat-timing            pass      setup +33.9 ps at SS, hold +7.8 ps at FF, both
+                                 modes, multicycle links at 64 endpoints
+ir-report              pass      at 1.25 times the load: top 1.724% and 1.212%,
+                                 slice 0.459% and 0.408%, sums 2.183% and
+                                 1.620%; a first run's slice part stopped, since
+                                 the slice's sign-off report then named slice
+                                 run 23
 =====================  ========  =================================================
 
 The first sign-off runs of route-42 failed lvs with "1 cells differ
