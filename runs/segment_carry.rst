@@ -153,5 +153,12 @@ against slice run 24's 785,489. The stage now takes it from the run's own
 build folder (commit ef108b9), and route-42's GDS was written again with
 slice run 24's layout.
 
+The sign-off command's run on route-42 with the new GDS, without
+``--record``, had passed every check that had ended (lvs, slack, corners,
+gatesim, equivalence, mutants, routing and 17 more) when this record was
+written, with drc and the record check still running
+(``excerpts/sgl_walker_signoff_route42_partial.txt``). Its verdict is not
+part of this record.
+
 ``make signoff`` has not run on slice run 24 and route-42, so neither level
 of the new RTL is signed off. The crosstalk check has not run on them.
