@@ -154,11 +154,14 @@ build folder (commit ef108b9), and route-42's GDS was written again with
 slice run 24's layout.
 
 The sign-off command's run on route-42 with the new GDS, without
-``--record``, had passed every check that had ended (lvs, slack, corners,
-gatesim, equivalence, mutants, routing and 17 more) when this record was
-written, with drc and the record check still running
-(``excerpts/sgl_walker_signoff_route42_partial.txt``). Its verdict is not
-part of this record.
+``--record``, passed 28 checks, among them lvs, drc, slack, corners,
+gatesim, equivalence and mutants, with setup +42.2 ps, hold +7.8 ps and
+370.75 mW (route-41: +63.0 ps, +9.0 ps, 359.08 mW). It failed the record
+check, whose figures are route-41's, and the levels check, since the
+slice's report says FAIL for its own record check
+(``excerpts/sgl_walker_signoff_route42.txt``)::
+
+    SIGNOFF FAIL sgl_walker (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
 ``make signoff`` has not run on slice run 24 and route-42, so neither level
 of the new RTL is signed off. The crosstalk check has not run on them.
