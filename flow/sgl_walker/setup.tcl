@@ -276,8 +276,7 @@ set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7
 # -----------------------------------------------------------------------------
 
 # The register files and, until it is drawn, the slice have no layout here.
-# The slice's GDS is taken from the build folder of this run.
-set slice_gds             [file join [file dirname $::env(BUILD_DIR)] sgl_slice final.gds]
+# The GDS stage takes the slice's GDS from the build folder of its own run.
 set gds_allow_empty       {^(sgl_slice|fakeregfile_.*)$}
 
 # -----------------------------------------------------------------------------
