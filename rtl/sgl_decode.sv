@@ -377,6 +377,8 @@ module sgl_decode
   // one goes to the splitter and at most one is a segment pointer.
 
   logic       split_free;
+  logic       split_accept;
+  logic       hand_over;
   logic [1:0] lane_split;
   logic [1:0] lane_ends;
   logic [1:0] lane_can;
@@ -390,7 +392,7 @@ module sgl_decode
     for (int l = 0; l < 2; l++) begin
       lane_split[l] = lane_class[l][1];
       lane_ends[l]  = (lane_class[l] == CLASS_ERROR) | ((lane_class[l] == CLASS_PIECE) & lane_final[l]);
-      lane_can[l]   = lane_split[l] ? split_free
+      lane_can[l]   = lane_split[l] ? split_accept
                     : (lane_class[l] == CLASS_POINTER) ? seg_ready
                     : 1'b1;
     end
@@ -415,7 +417,7 @@ module sgl_decode
     pair_consume = (pair_pending & ~lane_take) == 2'b00;
 
     split_lane   = ~(pair_pending[0] & lane_split[0]);
-    split_load   = ~pair_drop & ((lane_take[0] & lane_split[0])
+    hand_over    = ~pair_drop & ((lane_take[0] & lane_split[0])
                                | (lane_take[1] & lane_split[1] & ~(lane_take[0] & lane_ends[0])));
     pointer_lane = ~(pair_pending[0] & (lane_class[0] == CLASS_POINTER));
     seg_valid    = ~pair_drop & pair_pending[pointer_lane]
@@ -465,6 +467,70 @@ module sgl_decode
   assign item_len     = (item_len_raw[31:25] != '0) ? REM_W'(1 << 25) : REM_W'(item_len_raw[24:0]);
   assign item_low     = item_addr[11:0];
 
+  // Descriptor handed over by the lanes, with its first piece worked out
+  logic [51:0]           hand_page;
+  logic [REM_W-1:0]      hand_rem;
+  logic [ROOM_W-1:0]     hand_room;
+  logic                  hand_translate;
+  logic                  hand_bucket;
+  logic                  hand_error;
+  logic                  hand_final;
+
+  assign hand_page      = item_addr[63:PAGE_BITS];
+  assign hand_rem       = (lane_zero[split_lane] | lane_class[split_lane][0]) ? '0 : item_len;
+  assign hand_room      = ROOM_W'(4096) - ROOM_W'(item_low);
+  assign hand_translate = (lane_class[split_lane] == CLASS_PIECE) & lane_data[split_lane] & ~lane_zero[split_lane];
+  assign hand_bucket    = (lane_class[split_lane] == CLASS_PIECE) & (lane_bucket[split_lane] | lane_zero[split_lane]);
+  assign hand_error     = lane_class[split_lane] == CLASS_ERROR;
+  assign hand_final     = lane_ends[split_lane];
+
+  // Park register. A descriptor that meets the splitter still cutting one
+  // at a page boundary waits here, so that the pair register moves on. The
+  // decoder takes one pair a cycle and no more, so a held pair is a beat lost.
+  logic                  park_valid;
+  logic [CTX_W-1:0]      park_ctx;
+  logic [51:0]           park_page;
+  logic [11:0]           park_low;
+  logic [REM_W-1:0]      park_rem;
+  logic [ROOM_W-1:0]     park_room;
+  logic                  park_translate;
+  logic                  park_bucket;
+  logic                  park_error;
+  logic                  park_final;
+  logic                  park_load;
+
+  assign split_accept = ~park_valid | split_free;
+  assign split_load   = split_free & (park_valid | hand_over);
+  assign park_load    = hand_over & (park_valid | ~split_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid     <= 1'b0;
+      park_ctx       <= '0;
+      park_page      <= '0;
+      park_low       <= '0;
+      park_rem       <= '0;
+      park_room      <= '0;
+      park_translate <= 1'b0;
+      park_bucket    <= 1'b0;
+      park_error     <= 1'b0;
+      park_final     <= 1'b0;
+    end else if (park_load) begin
+      park_valid     <= 1'b1;
+      park_ctx       <= pair_ctx;
+      park_page      <= hand_page;
+      park_low       <= item_low;
+      park_rem       <= hand_rem;
+      park_room      <= hand_room;
+      park_translate <= hand_translate;
+      park_bucket    <= hand_bucket;
+      park_error     <= hand_error;
+      park_final     <= hand_final;
+    end else if (split_free) begin
+      park_valid     <= 1'b0;
+    end
+  end
+
   logic                  split_valid;
   logic [CTX_W-1:0]      split_ctx;
   logic [51:0]           split_page;
@@ -499,17 +565,28 @@ module sgl_decode
       split_bucket    <= 1'b0;
       split_error     <= 1'b0;
       split_final     <= 1'b0;
+    end else if (split_load & park_valid) begin
+      split_valid     <= 1'b1;
+      split_ctx       <= park_ctx;
+      split_page      <= park_page;
+      split_low       <= park_low;
+      split_rem       <= park_rem;
+      split_room      <= park_room;
+      split_translate <= park_translate;
+      split_bucket    <= park_bucket;
+      split_error     <= park_error;
+      split_final     <= park_final;
     end else if (split_load) begin
       split_valid     <= 1'b1;
       split_ctx       <= pair_ctx;
-      split_page      <= item_addr[63:PAGE_BITS];
+      split_page      <= hand_page;
       split_low       <= item_low;
-      split_rem       <= (lane_zero[split_lane] | lane_class[split_lane][0]) ? '0 : item_len;
-      split_room      <= ROOM_W'(4096) - ROOM_W'(item_low);
-      split_translate <= (lane_class[split_lane] == CLASS_PIECE) & lane_data[split_lane] & ~lane_zero[split_lane];
-      split_bucket    <= (lane_class[split_lane] == CLASS_PIECE) & (lane_bucket[split_lane] | lane_zero[split_lane]);
-      split_error     <= lane_class[split_lane] == CLASS_ERROR;
-      split_final     <= lane_ends[split_lane];
+      split_rem       <= hand_rem;
+      split_room      <= hand_room;
+      split_translate <= hand_translate;
+      split_bucket    <= hand_bucket;
+      split_error     <= hand_error;
+      split_final     <= hand_final;
     end else if (split_emit & ~split_last) begin
       split_page      <= split_page + 52'd1;
       split_low       <= '0;
@@ -653,6 +730,7 @@ module sgl_decode
               | (mem_valid    & (mem_ctx    == CTX_W'(c)))
               | (skid_valid   & (skid_ctx   == CTX_W'(c)))
               | (pair_valid   & (pair_ctx   == CTX_W'(c)))
+              | (park_valid   & (park_ctx   == CTX_W'(c)))
               | (split_valid  & (split_ctx  == CTX_W'(c)))
               | (stage_valid  & (stage_ctx  == CTX_W'(c)))
               | (out_valid    & (out_ctx    == CTX_W'(c)));
@@ -684,7 +762,7 @@ module sgl_decode
         logic range_end;
         logic abort_end;
 
-        decode_end = split_load & ~pair_drop & (pair_ctx == CTX_W'(c)) & lane_ends[split_lane];
+        decode_end = hand_over & ~pair_drop & (pair_ctx == CTX_W'(c)) & lane_ends[split_lane];
         range_end  = stage_go & stage_past & (stage_ctx == CTX_W'(c));
         abort_end  = abort_valid & busy[c] & (abort_ctx == CTX_W'(c));
 
@@ -713,7 +791,7 @@ module sgl_decode
   end
 
   assign decode_idle = ~(|busy) & ~next_valid & ~cur_valid & ~mem_valid & ~skid_valid & ~pair_valid
-                     & ~split_valid & ~stage_valid & ~out_valid;
+                     & ~park_valid & ~split_valid & ~stage_valid & ~out_valid;
 
   // ---------------------------------------------------------------------------
   // Checks

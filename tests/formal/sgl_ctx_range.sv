@@ -39,6 +39,7 @@ module sgl_ctx_range
       assert (u_decode.mem_ctx < ACTIVE_CMDS);
       assert (u_decode.skid_ctx < ACTIVE_CMDS);
       assert (u_decode.pair_ctx < ACTIVE_CMDS);
+      assert (u_decode.park_ctx < ACTIVE_CMDS);
       assert (u_decode.split_ctx < ACTIVE_CMDS);
       assert (u_decode.stage_ctx < ACTIVE_CMDS);
       assert (u_decode.out_ctx < ACTIVE_CMDS);

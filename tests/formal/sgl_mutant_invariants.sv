@@ -140,6 +140,8 @@ module invariant_slice_25 (
   (* gold = "u_decode.pair_ctx" *)           input  logic [3:0]            pair_ctx,
   (* gold = "u_decode.pair_kind" *)          input  logic [1:0]            pair_kind,
   (* gold = "u_decode.pair_segment_end" *)   input  logic [1:0]            pair_segment_end,
+  (* gold = "u_decode.park_valid" *)         input  logic                  park_valid,
+  (* gold = "u_decode.park_ctx" *)           input  logic [3:0]            park_ctx,
   (* gold = "u_decode.split_valid" *)        input  logic                  split_valid,
   (* gold = "u_decode.split_ctx" *)          input  logic [3:0]            split_ctx,
   (* gold = "u_decode.stage_valid" *)        input  logic                  stage_valid,
@@ -186,6 +188,7 @@ module invariant_slice_25 (
   output logic                               mem_busy,
   output logic                               skid_busy,
   output logic                               pair_busy,
+  output logic                               park_busy,
   output logic                               split_busy,
   output logic                               stage_busy,
   output logic                               out_busy,
@@ -248,7 +251,7 @@ module invariant_slice_25 (
 
     // Context numbers in range
     ctx_range = (next_ctx < 12) & (cur_ctx < 12) & (mem_ctx < 12) & (skid_ctx < 12) & (pair_ctx < 12)
-              & (split_ctx < 12) & (stage_ctx < 12) & (out_ctx < 12) & (b_ctx < 12) & (c_ctx < 12)
+              & (park_ctx < 12) & (split_ctx < 12) & (stage_ctx < 12) & (out_ctx < 12) & (b_ctx < 12) & (c_ctx < 12)
               & (early_ctx < 12) & (hold_ctx < 12) & (done_ctx < 12);
     for (int t = 0; t < 32; t++) begin
       ctx_range &= tag_is_free[t] | (tag_ctx[t] < 12);
@@ -261,6 +264,7 @@ module invariant_slice_25 (
     mem_busy   = !mem_valid | busy[mem_ctx];
     skid_busy  = !(|skid_pending) | busy[skid_ctx];
     pair_busy  = !(|pair_pending) | busy[pair_ctx];
+    park_busy  = !park_valid | busy[park_ctx];
     split_busy = !split_valid | busy[split_ctx];
     stage_busy = !stage_valid | busy[stage_ctx];
     out_busy   = !out_valid | busy[out_ctx];
