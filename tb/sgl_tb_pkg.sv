@@ -189,6 +189,7 @@ package sgl_tb_pkg;
 
     bit [63:0]          next_page;
     int                 commands;
+    bit                 shifted_streams;
 
     // Staged command
     sgl_tb_segment      staged [$];
@@ -205,8 +206,9 @@ package sgl_tb_pkg;
       host        = new();
       map         = new();
       reference   = new(host, map);
-      next_page   = 64'h8000_0012_3400_0000 >> 12;
-      commands    = 0;
+      next_page       = 64'h8000_0012_3400_0000 >> 12;
+      commands        = 0;
+      shifted_streams = 1'b0;
     endfunction
 
     // Staging
@@ -404,7 +406,9 @@ package sgl_tb_pkg;
       start();
       address = random_page_address();
       for (int s = 0; s < segments; s++) begin
-        void'(segment());
+        sgl_tb_segment added;
+        added         = segment();
+        added.shifted = shifted_streams;
         for (int b = 0; b < blocks; b++) begin
           add(sgl_descriptor(SGL_DATA_BLOCK, address, 32'h1000));
           address = address + 64'h1000;

@@ -1373,14 +1373,15 @@ module sgl_walker_tb;
   // Runs
   // ===========================================================================
 
-  // All eight slices streaming
+  // All eight slices streaming, their segments at 8 mod 16 with +shifted
   task automatic run_workload();
     longint requests;
     longint offered;
     longint accepted;
     int     slice;
     profile_fast();
-    slice_limit = 4;
+    slice_limit             = 4;
+    builder.shifted_streams = $test$plusargs("shifted");
     start_up();
     supply_run = 1'b1;
     slice  = 0;
@@ -1405,7 +1406,9 @@ module sgl_walker_tb;
     check_command_counters();
   endtask
 
-  // All traffic to one slice
+  // All traffic to one slice. The streams' segments lie at 8 mod 16 with
+  // +shifted, and +cpl_latency and +blocks set the read latency and the
+  // blocks of each segment.
   task automatic run_one_slice();
     int     blocks;
     bit     bucket_lists;
@@ -1423,7 +1426,8 @@ module sgl_walker_tb;
     end
     if ($value$plusargs("blocks=%d", blocks)) begin
     end
-    bucket_lists = $test$plusargs("buckets");
+    bucket_lists            = $test$plusargs("buckets");
+    builder.shifted_streams = $test$plusargs("shifted");
     start_up();
     supply_run = 1'b1;
     fork
@@ -1454,15 +1458,18 @@ module sgl_walker_tb;
   endtask
 
   // Four segments of 63 descriptors, each segment but the last ending in its
-  // pointer. Three of every four descriptors are zero-length data blocks.
+  // pointer. Three of every four descriptors are zero-length data blocks, and
+  // the place of the fourth in its group is drawn for each command.
   function automatic sgl_tb_command sparse_chain(int slice, bit shifted);
+    int place;
     builder.start();
+    place = random.range(0, 3);
     for (int s = 0; s < 4; s++) begin
       sgl_tb_segment added;
       added = builder.segment();
       added.shifted = shifted;
       for (int d = 0; d < (s == 3 ? 63 : 62); d++) begin
-        builder.add(data_block(builder.random_data_address(), d % 4 == 3 ? 32'(random.range(64, 2048)) : 32'h0));
+        builder.add(data_block(builder.random_data_address(), d % 4 == place ? 32'(random.range(64, 2048)) : 32'h0));
       end
     end
     return builder.finish(slice, random.chance(50), 8'(random.range(0, 255)), "sparse chain");
@@ -1471,7 +1478,9 @@ module sgl_walker_tb;
   // Completion beats taken with the reads answered promptly and lists that
   // hold more descriptors than pieces, so the slice alone sets the rate. The
   // figure is the lower of two windows, one with 16-byte aligned segments and
-  // one with every segment at 8 mod 16.
+  // one with every segment at 8 mod 16. Each window follows 40,000 cycles of
+  // the same lists, since a decoder that falls behind fills the fetch tags
+  // only slowly and the beats are lost only once they are all held.
   task automatic one_slice_descriptor_rate();
     longint rate [2];
 
@@ -1491,7 +1500,7 @@ module sgl_walker_tb;
   endtask
 
   task automatic descriptor_rate_window(bit shifted, output longint rate);
-    int     warm_up = 3000;
+    int     warm_up = 40000;
     int     window  = 8000;
     string  lists   = shifted ? "segments at 8 mod 16" : "aligned segments";
     longint beats_start;
@@ -4013,7 +4022,7 @@ module sgl_walker_tb;
 
     case (test_name)
       "workload":   begin watchdog_cycles = 40000;  run_workload();  end
-      "one_slice":  begin watchdog_cycles = 90000;  run_one_slice(); end
+      "one_slice":  begin watchdog_cycles = 160000; run_one_slice(); end
       "latency":    begin watchdog_cycles = 40000;  run_latency();   end
       "random":     begin watchdog_cycles = 120000; run_random(int'(seed % 3), 400); end
       "directed":   begin watchdog_cycles = 120000; run_directed();  end
