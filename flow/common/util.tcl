@@ -131,6 +131,13 @@ proc stitch_scan_chains {chains strip_height ends {tails {}}} {
         }
       }
       if {$tail < 0} {
+        set names {}
+        foreach flop $band {
+          regsub -all {\\\[[0-9]+\\\]} [[lindex $flop 0] getName] {} name
+          regsub {\$_.*} $name {} name
+          lappend names $name
+        }
+        puts "Scan chain $chain: its band holds [join [lsort -unique $names] {, }]"
         error "Scan chain $chain: no register of its band matches the tail patterns $tails"
       }
       set last_flop [lindex $ordered $tail]

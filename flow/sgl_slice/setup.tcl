@@ -97,13 +97,14 @@ set scan_chains           8
 set scan_strip_height     4.32
 
 # Each chain ends on a flag register (a valid, pending, written, busy or
-# empty bit), which the reset sets or clears and only control logic changes,
-# so that scan_out is known in functional mode. Not every band holds a valid
-# flag. Chain 4 of slice
-# run 21 ended on a bit of the descriptor store's pair register, which takes
-# the macro's unwritten words after reset, and its scan_out was unknown for
-# 20 cycles in the four-state check.
-set scan_tail_registers   {*valid* *_pending* *_written* *_busy* *_empty*}
+# empty bit, or a translation entry's last bit), which the reset sets or
+# clears and only control logic changes, so that scan_out is known in
+# functional mode. Not every band holds a valid flag, and the southern band
+# of the slice after the park register holds only translation entries. Chain
+# 4 of slice run 21 ended on a bit of the descriptor store's pair register,
+# which takes the macro's unwritten words after reset, and its scan_out was
+# unknown for 20 cycles in the four-state check.
+set scan_tail_registers   {*valid* *_pending* *_written* *_busy* *_empty* *entry_last*}
 set tap_distance          25
 set tap_cell              TAPCELL_ASAP7_75t_R
 
