@@ -5,7 +5,9 @@
 MUTANT_DIR        ?= $(BUILD)/mutants
 MUTANT_TABLE      ?= tests/formal/sgl_mutants.txt
 MUTANT_INVARIANTS ?= tests/formal/sgl_mutant_invariants.sv
-MUTANT_PROOFS     ?= top-103 top-104 slice-25 slice-97 slice-12
+MUTANT_PROOFS     ?= top-103 top-104 slice-24 slice-25 slice-97 slice-12
+# A mutant proved by another's invariant
+MUTANT_INVARIANT_slice-24 := slice-25
 MUTANT_METHOD     ?= lemmas
 MUTANT_SECONDS    ?= 1800
 MUTANT_JOBS       ?= 4
@@ -45,7 +47,7 @@ $(MUTANT_PROOFS:%=$(MUTANT_WORK)/%/proved): $(MUTANT_WORK)/%/proved: $(MUTANT_DI
 	@rm -f $@
 	@WORK=$(MUTANT_WORK)/$* RTL_JSON=$(abspath $(MUTANT_DIR)/rtl.json) TABLE=$(MUTANT_TABLE) NAME=$* \
 	  LIB_FILES="$(MUTANT_LIBS)" PROOF_SECONDS=$(MUTANT_SECONDS) METHOD=$(MUTANT_METHOD) \
-	  INVARIANTS=$(MUTANT_INVARIANTS) JOBS=$(MUTANT_JOBS) SOLVER=$(MUTANT_SOLVER) bash scripts/mutant_proof.sh
+	  INVARIANTS=$(MUTANT_INVARIANTS) INVARIANT=$(or $(MUTANT_INVARIANT_$*),$*) JOBS=$(MUTANT_JOBS) SOLVER=$(MUTANT_SOLVER) bash scripts/mutant_proof.sh
 	@touch $@
 
 mutant-proofs: $(MUTANT_PROOFS:%=$(MUTANT_WORK)/%/proved)

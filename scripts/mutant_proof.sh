@@ -6,7 +6,8 @@
 # Environment: WORK (folder of the proof), RTL_JSON (the slice as the mutant
 # check reads it), TABLE, NAME, LIB_FILES (boxes of the macros and clock
 # gates), PROOF_SECONDS, METHOD (lemmas, induction or sequential),
-# INVARIANTS, JOBS (checks of the lemmas method side by side, 1 if unset)
+# INVARIANTS, INVARIANT (the mutant whose invariant module is used, NAME
+# if unset), JOBS (checks of the lemmas method side by side, 1 if unset)
 # and SOLVER (glucose or iprove, for the lemmas method).
 # Exit 0 only when the mutant is proved equal to the RTL at every output, 1
 # when they differ, 2 when the proof is undecided or the step fails.
@@ -52,7 +53,8 @@ yosys -q -l miter.log -p "$libraries
 # method checks it in one call, the lemmas method makes one call for the
 # start, one for the outputs and twins and one for each lemma.
 if [ "${METHOD:-lemmas}" != sequential ]; then
-  invariant=invariant_${NAME//-/_}
+  invariant_name=${INVARIANT:-$NAME}
+  invariant=invariant_${invariant_name//-/_}
   yosys -q -l invariant.log -p "read_verilog -sv $OLDPWD/$INVARIANTS; proc; write_json invariant.json" > /dev/null
   python3 "$OLDPWD/scripts/mutant_induction.py" miter.json invariant.json "$invariant" step.json step.v
 

@@ -99,6 +99,8 @@ endmodule
 // for a context that the decoder has finished. The block count of each
 // context must match its tags, since the decoder finishes a context on a zero
 // count alone. Each output is a lemma, checked after the step on its own.
+// Slice 24, the same change at the stage register's valid, is proved with
+// these lemmas too.
 //
 // A context's tags are those of its queued blocks and of its blocks in the
 // decoder's holding and current registers, since the decoder frees a tag at
