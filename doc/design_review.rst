@@ -156,7 +156,8 @@ read queue was reviewed from the requirements and the changed specification,
 with the RTL and the testbench at hand to show each case in simulation. The
 first two items are the faults that the change mends. The review then gave
 items A3 to A7, and A8 came from the mend of A3. The mend of A4 gives each
-context a carry of its own, and with it the follow rule of A7 is gone.
+context a carry of its own, which removes the follow rule of A7, and puts a
+park register in front of the splitter.
 
 =====  =========================================  ========  ===========================================  ===================================
 Item   Failing case                               Severity  Fix                                          Covered by
@@ -179,12 +180,16 @@ A3     A command that ends with an error while    serious   The fetch engine pic
        0x1_00EE_3C30 25 cycles later)
 A4     Lists whose segments all lie at 8 mod 16   serious   The store keeps a carry for each context in  front unit bench with every segment
        take 965 to 970 beats per 1,000 cycles               place of the kept tag, so no join read is    at 8 mod 16 (in make unit, floor
-       against 1,000 when aligned, since join               made, and the reads of a segment that is     990, 967 on the earlier RTL);
-       reads carry no descriptor; a final                   not the last are cut so that the final read  test=one_slice, window at 8 mod 16
-       pointer across two beats takes the                   holds an even number of words and its        (974 on the earlier RTL);
-       decoder's path, and DMA pieces fall to               pointer takes the early path                 test=segment_align, carry across a
-       950 per 1,000 cycles against 987 at 200                                                           held read
-       cycles of read latency
+       against 1,000 when aligned, since join               made, and the reads of a segment that is     990; 967 before the carry, 989 on
+       reads carry no descriptor; a final                   not the last are cut so that the final read  seeds 7 and 8 before the park
+       pointer across two beats takes the                   holds an even number of words and its        register); test=one_slice, window
+       decoder's path, and DMA pieces fall to               pointer takes the early path. A park         at 8 mod 16 after 40,000 cycles
+       950 per 1,000 cycles against 987 at 200              register in front of the splitter lets the   (974 before the carry, 989 before
+       cycles of read latency. With the carry,              pair register move on while a block is cut   the park register, seed 1);
+       the decoder still held its pair while a              at a page                                    test=segment_align, carry across a
+       block was cut at a page, and the rate                                                             held read
+       fell to 985 to 992 once complete blocks
+       held every fetch tag
 A5     The specification had the fetch engine     minor     Specification 4.2 states that no read is     none
        read past a pointer that ends a last                 made for it
        segment, which the RTL never does

@@ -392,6 +392,13 @@ The decoder turns descriptors into pieces, one per DMA request:
 Each piece's offset is the sum of the lengths of all earlier pieces of its
 command.
 
+The decoder takes one pair of descriptors a cycle, as many as a completion
+beat brings, and has no rate to spare. A block cut at a page boundary holds
+the splitter for a cycle a piece, so the next descriptor bound for the
+splitter waits in a park register of one entry and the decoder goes on
+taking pairs. Only a pair whose two descriptors both go to the splitter
+still waits a cycle.
+
 4.4 Order of release
 --------------------
 
@@ -1120,7 +1127,10 @@ commit 96f5834 and ``make synth-top`` on that of commit a2833c8. Synthesis
 figures count the synthesized netlist before scan. Row buffers, spine merges
 and merge turns are counted together over their copies. The top's synthesis
 of commit d692c56, whose ring node answers with an error across a core reset,
-gives 24,923 cells, 1,133 of them in the ring node.
+gives 24,923 cells, 1,133 of them in the ring node. The slice's synthesis
+of commit 68b859e, with a carry for each context and the decoder's park
+register, gives 41,160 cells, 9,167 of them registers, and 4,199 cells and
+916 registers in ``sgl_decode`` (slice run 25).
 
 ===================================  =========  =========
 Item                                 Cells      Registers

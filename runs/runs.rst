@@ -165,15 +165,18 @@ commits ccf8282 and c3cade2 and the release run of commit 0925947 built it
 with the same DEF and signed it off with the slice of run 16
 (``make_signoff_3.rst``, ``release_1_1.rst``): setup +97.0 ps, hold +9.2 ps,
 static drop 1.45% and 1.13%, and no drc marker in the rules that the check
-judges. Route-41 on slice run 23 is the current top. ``make signoff`` at
-commit 7b52f64 passed all 13 of its steps on them, setup +63.0 ps and hold
-+9.0 ps at the top (``register_trees_one_vt.rst``).
+judges. Route-41 on slice run 23 was signed off by ``make signoff`` at
+commit 7b52f64, with all 13 of its steps passed (``register_trees_one_vt.rst``).
+Route-43 on slice run 25 is the current top, signed off by ``make signoff``
+at commit 754c4ab with setup +49.2 ps and hold +8.9 ps at the top
+(``segment_carry.rst``).
 
 Slice runs 17 to 23 and route-28 to route-41 are listed with sign-off's
 figures in their records, ``decoder_alignment.rst``,
 ``closed_command_reads.rst`` and ``register_trees_one_vt.rst``. Slice run
-24 and route-42 hold the carry table of commit 2bb3ce3 and are listed in
-``segment_carry.rst``, with the flow's own figures only.
+24 and route-42 hold the carry table of commit 2bb3ce3, and slice run 25
+and route-43 add the park register of commit 68b859e; all four are listed
+in ``segment_carry.rst``.
 
 3. Records
 ==========
@@ -216,7 +219,9 @@ The runs that decided something have a record of their own:
   top's register trees in RVT and held through the repairs, the pad at a far
   input port, slice run 23 and route-36 to route-41, and the ``make
   signoff`` of route-41 with all 13 steps passed.
-* ``segment_carry.rst``: a carry for each context, lists at 8 mod 16 from
-  974 to 1,000 completion beats per 1,000 cycles.
+* ``segment_carry.rst``: a carry for each context and the decoder's park
+  register, lists at 8 mod 16 from 974 to 1,000 completion beats per 1,000
+  cycles, slice runs 24 and 25, route-42 and route-43, and the ``make
+  signoff`` of route-43.
 * ``signoff.csv``: the figures that the sign-off command wrote with
   ``--record``.
