@@ -267,6 +267,11 @@ The crosstalk check's failing paths start at the input ``drd_ready``, with
 500 ps of input delay from the launching slice's clock, pass its input
 buffer (``input9091``, BUFx4, 18.8 fF, 62.2 ps) and the arbiter's logic, and
 end at ``u_drd_arb.stop`` (-19.5 ps) and the arbiter's port clock gate
-(-19.1 ps). The ECO stage read the same bound as -4.2 ps on its own
-extraction after its repair, whose margin there is 90 ps, and stopped with
-setup violations left. The miss stands in ``signoff/pending``.
+(-19.1 ps). The check times the design flat, where the constraints' mean
+clock arrival lies in the slices' trees: the failing paths launch at
+759.7 ps, the clock pin of a register in slice 4, and are captured at a top
+register clocked at 639.3 ps. The ECO stage times the slices as views and
+keeps 90 ps of setup margin at the bound for that reason; it read these
+paths at -4.2 ps on its own extraction after its repair, 94.2 ps short of
+the margin, and stopped with setup violations left. The miss stands in
+``signoff/pending``.
