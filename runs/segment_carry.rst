@@ -271,7 +271,8 @@ end at ``u_drd_arb.stop`` (-19.5 ps) and the arbiter's port clock gate
 clock arrival lies in the slices' trees: the failing paths launch at
 759.7 ps, the clock pin of a register in slice 4, and are captured at a top
 register clocked at 639.3 ps. The ECO stage times the slices as views and
-keeps 90 ps of setup margin at the bound for that reason; it read these
-paths at -4.2 ps on its own extraction after its repair, 94.2 ps short of
-the margin, and stopped with setup violations left. The miss stands in
+keeps 90 ps of setup margin at the bound for that reason. After its repair
+it read a worst slack of -4.2 ps at the bound on its own extraction, 94.2 ps
+short of the margin, and stopped with setup violations left; which path
+that was was not read from its log. The miss stands in
 ``signoff/pending``.
